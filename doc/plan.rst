@@ -1,0 +1,402 @@
+RSMP specification
+==================
+
+RSMP is the two-pass, area-accumulating resampler of one channel of a 4K
+broadcast DVE processor. Pass 1 resamples rows and writes its result in 32x32
+tiles to an outside frame store. Pass 2 reads those tiles back, column by
+column, and resamples columns. Each pass has ``LANES`` identical lanes, each of
+which takes one source sample per cycle of ``vclk``. At 148.5 MHz and four
+lanes a pass carries 594 Msample/s, against the 498 Msample/s of 4K60's active
+picture.
+
+The block is built once on IHP SG13G2 and placed twice by the chip, one copy
+per DVE channel. Stepping 1 is signed off at 148.5 MHz. Stepping 2 runs ``vclk``
+at 154.6875 MHz (25/24) and reaches it by timing ECO rounds on the routed
+stepping-1 database.
+
+The ports and registers are specified in the interface description
+(:doc:`interface`). This document gives the arithmetic, the stream formats and
+their order, the error cases, the clocking and the floorplan.
+
+Samples and positions
+---------------------
+
+A sample is 48 bits of 4:4:4:4 video with four 12-bit unsigned components.
+
+=========  ======
+bits       field
+=========  ======
+[11:0]     Y
+[23:12]    Cb
+[35:24]    Cr
+[47:36]    key
+=========  ======
+
+A lane works on runs. A run is a sequence of source samples on the lane's
+sample stream together with a sequence of position words on its position
+stream. Source sample ``i`` of a run (counted from 0) covers the interval
+``[i, i+1)``. The positions are the edges of the run's output intervals, in
+source-sample units from the left edge of sample 0, unsigned 12.12 fixed point.
+Output ``k`` of a run covers ``[p(k-1), p(k))``.
+
+Position word
+~~~~~~~~~~~~~
+
+=======  ========  ====================================================
+bits     name      meaning
+=======  ========  ====================================================
+[23:0]   EDGE      edge, 12.12 unsigned
+[24]     FIRST     the run's left edge, which closes no output
+[25]     LAST      the run's last right edge
+[26]     EOF       on the LAST word of the frame's last run on this lane
+[27]     SEGEND    pass 2: the last word of a column's segment in the
+                   current tile
+[28]     EMPTY     pass 2: a segment in which no edge lies; EDGE is ignored
+[29]     START     the run's first right edge, with the left edge at 0.0
+                   and no FIRST word ahead of it
+[31:30]  --        reserved, written as zero, ignored
+=======  ========  ====================================================
+
+A run opens with either a FIRST word, which gives the left edge ``p(-1)``, or
+with a START word, which is the first right edge ``p(0)`` of a run whose left
+edge is 0.0. START exists for throughput: a pass-1 run at 1:1 with aligned
+edges has 32 source samples and 32 outputs, and with a FIRST word it would need
+33 position words, one more than the lane can take in 32 cycles. A word with
+both FIRST and START is taken as FIRST.
+
+Edges within a run rise strictly. Widths therefore range from 1/4096 up to the
+whole format.
+
+Ownership of an edge that lies on a sample boundary follows from the
+half-open intervals. A right edge at integer ``n`` closes inside sample
+``n-1``, and a left edge (FIRST) at integer ``n`` opens in sample ``n``. The
+same rule places edges in pass-2 segments, forms the front end's tag and drives
+the engine. In general, a right edge ``e`` falls in sample ``ceil(e) - 1`` and
+a left edge ``l`` in sample ``floor(l)``.
+
+Source samples that lie wholly before the left edge, or wholly after the LAST
+edge, are taken and dropped.
+
+Output arithmetic
+-----------------
+
+The output is defined by the normalizer's arithmetic, bit for bit. The
+reference model computes exactly these bits.
+
+Sum
+~~~
+
+The coverage of sample ``i`` by output ``k`` is
+``c = |[i, i+1) ∩ [p(k-1), p(k))|`` in units of 2^-12, an integer from 1 to
+4096. For each component the lane forms
+
+``S = sum over covered samples of (s_i * c_i)``
+
+which is exact. With ``W = p(k) - p(k-1)`` in units of 2^-12, ``S <= 4095 W <
+2^36``, so each sum is 36 bits.
+
+Reciprocal
+~~~~~~~~~~
+
+``W`` is an integer from 1 to 2^24 - 1. Let ``n`` be its count of leading zeros
+in 24 bits (0 to 23) and ``M = W << n``, so that ``2^23 <= M < 2^24``. The
+reciprocal is
+
+``R = floor(2^40 / M)``
+
+an 18-bit integer with ``2^16 < R <= 2^17``. It is the exact quotient, rounded
+down, that nine radix-4 SRT iterations with a final remainder correction give
+for 0.25 / (M / 2^24) (radix-4 SRT with a redundant digit set, after the
+textbook treatment in "SRT and Restoring Algorithm Based Double-Precision
+Floating-Point Divider Design", section 1.2; the normalisation of the divisor
+to [0.5, 1) follows "From Algorithm to Hardware: Non-Restoring and Radix-2 SRT
+Division", section 3.1).
+
+Output
+~~~~~~
+
+Each component's output is
+
+``y = min(4095, (S * R + 2^(39-n)) >> (40-n))``
+
+that is, the 54-bit product ``S * R`` shifted right by ``40 - n`` bits with the
+half-LSB added first (round half up) and clamped to 12 bits.
+
+Bound against the exact average
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``a = S / W`` be the exact area average. Because ``R`` is rounded down,
+``2^40 / M - 1 < R <= 2^40 / M``, and so
+
+``a - a * 2^-16 < S * R * 2^n / 2^40 <= a``.
+
+With ``a <= 4095`` the product lies at most 0.0625 below ``a``, and after
+rounding
+
+``a - 0.5625 < y <= a + 0.5``.
+
+The clamp never acts on a well-formed run. Two examples show what the
+definition settles. The interval ``[1/4096, 3 + 1/4096)`` over the samples
+1000, 4000, 4001, 3047 has the exact average 3000.49992, which the output
+rounds to 3000. An 18-bit reciprocal rounded to nearest would give 3001; the
+definition above gives 3000 because ``R`` is rounded down. The model's test
+holds the bound over random widths from 1/4096 to 4095 and random sample
+values.
+
+Lane operation
+--------------
+
+A lane contains, in pipeline order, the position FIFO, the front end with the
+SRT divider, the engine and the normalizer. The input skid buffers and the
+output queue sit at the lane's edge.
+
+Front end
+~~~~~~~~~
+
+The front end takes one position word a cycle from the FIFO and issues one
+entry a cycle to the divider. An entry describes one output interval: its right
+edge, its width, and, where it opens a run, its left edge. A FIRST word alone
+issues no entry; its left edge travels with the next word's entry. In pass 2 a
+FIRST word that is also the segment's last word issues an entry of its own,
+with no right edge.
+
+Each right edge gets a tag, which says whether the next edge of the run lies
+beyond the sample in which this edge falls:
+
+``tag = (next edge > ceil(e))``.
+
+The front end holds each word until the next word of the run has arrived, to
+form the tag. A LAST word and a pass-2 SEGEND word need no look-ahead: their
+tag is 1, since the next edge, if any, lies in a later segment.
+
+Engine
+~~~~~~
+
+Each cycle the engine compares the current entry's right edge with the right
+edge of the current sample and does one of three things:
+
+- take the sample whole into the open output, when the edge lies beyond the
+  sample;
+- split the sample, when the edge falls inside it and the tag is 1: the part
+  up to the edge closes the open output, which is emitted, and the rest opens
+  the next output;
+- emit and hold, when the edge falls inside the sample and the tag is 0: the
+  part up to the edge closes the open output, and the sample stays for the
+  next edge, as in magnification.
+
+Because the edge can never lie before the current sample, the compare reduces
+to an equality of ``ceil(e)`` with the sample's right edge, a 12-bit compare.
+The engine takes at most one sample and emits at most one output in a cycle,
+so a lane sustains one source sample per cycle when compressing and one output
+per cycle when magnifying. The split-or-hold tag exists because one compare
+cannot choose between the two. Without it a 1:3 magnification from phase 0.5
+would put 0.8333 of a sample into a 1/3-wide output, and holding on every
+straddle would cost a cycle per straddle at 2:1.
+
+Normalizer
+~~~~~~~~~~
+
+The normalizer takes each emitted output's four sums with the entry's ``R``
+and ``n`` and forms the four 12-bit results as defined above. It is a fixed
+pipeline and never stalls. The engine emits only with a credit from the lane's
+output queue, which holds every output that the normalizer has in flight.
+
+Pass 1
+------
+
+Pass 1 resamples the rows of the source frame into the intermediate frame of
+``DW x SH`` samples, where ``DW`` is the destination width and ``SH`` the
+source height. Both are taken from the pass's own size register at the pass's
+frame start (:doc:`interface`). The intermediate frame has
+``TC = ceil(DW/32)`` tile columns and ``TR = ceil(SH/32)`` tile rows.
+
+A pass-1 run is the segment of one source row that makes one tile row's 32
+outputs, or ``DW - 32 (TC-1)`` at the right edge of the frame. The outside
+input formatter sends the segment's source samples, with ``vin_tlast`` on its
+last sample and a straddling sample sent again at the start of the next
+segment. The runs are stateless.
+
+Runs arrive tile by tile, in raster order of tiles
+(``(0,0), (0,1), ... (0,TC-1), (1,0) ...``). Within a tile, row ``r`` (0 to
+31) goes to lane ``r mod L``, where ``L`` is the number of enabled lanes, so
+each lane takes its rows in rising order. A row of the last tile row that lies
+below ``SH`` has no run. The first sample of a frame on each lane carries
+``vin_tuser``. The last run of the frame on each lane ends with a position word
+that has both LAST and EOF.
+
+Tile buffer, pass 1
+~~~~~~~~~~~~~~~~~~~
+
+Eight 256x48 banks form two halves of four. Output ``x`` of tile row ``r`` is
+written to bank ``r mod 4`` of the filling half at address
+``32 (r div 4) + x``. The lane counts its outputs in a run. An output past the
+run's expected count is dropped and sets the lane's run error; a run that ends
+early leaves its remaining places to be read as zero. Each half keeps, for
+each of its 32 rows, the count of outputs written, and the draining half reads
+every place at or beyond that count as zero. Rows below ``SH`` read as zero in
+the same way, and so do columns at or beyond ``DW`` in the last tile column. A
+half is complete when every row of the tile that lies inside the frame has
+ended its run.
+
+The draining half is read at one address across its four banks, which gives
+four rows of one column. The frame store receives each tile as 256 words in
+column order: word ``w = 8x + q`` holds rows ``4q`` to ``4q+3`` of column
+``x``, row ``4q`` in bits [47:0]. This is the transpose. ``fs_wr_addr`` is
+``{tile row [21:15], tile column [14:8], word [7:0]}`` and ``fs_wr_last``
+marks word 255. Tiles leave in the order in which they were filled.
+
+The halves swap when the filling half is complete and the draining half has
+sent its word 255. With four or two lanes no two lanes ever write one bank in
+the same cycle. With three, each bank's write port grants one lane a cycle by
+fixed priority (lowest lane first), and a losing lane holds its output in a
+one-entry register and stalls until it is written.
+
+Pass 2
+------
+
+Pass 2 resamples the columns of the intermediate frame. A pass-2 run is a whole
+column, from its FIRST (or START) word to its LAST word, so an output may span
+any number of tiles.
+
+Tile order and column groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has ``C = ceil(32/LANES)`` column contexts. Column ``x`` of a tile
+goes to lane ``x mod L``. With ``L = LANES`` the lanes hold all 32 columns of
+a tile column. With fewer lanes enabled the frame store sends each tile column
+``G = LANES / L`` times, once for each group of ``L*C`` columns; group ``g``
+holds columns ``g L C`` to ``(g+1) L C - 1``. ``L`` must divide ``LANES``.
+
+The frame store sends tiles in this order: for each tile column ``c`` from 0,
+for each group ``g`` from 0, for each tile row ``t`` from 0, the 256 words of
+tile ``(t, c)`` in word order, with ``fs_rd_last`` on word 255 and
+``fs_rd_addr`` as on the write port. A word whose address is not the one
+expected sets the frame-store order error, and the block drops words up to the
+next word 0 whose tile is the one after the broken tile. The broken tile is
+then taken as complete, and places that it did not receive hold unspecified
+values. The number and flags of the outputs do not change.
+
+Tile buffer, pass 2
+~~~~~~~~~~~~~~~~~~~
+
+Each word from ``fs_rd`` is stored across the four banks of the filling half at
+the word's index, so a read of one address returns four rows of one column. A
+round-robin reader hands one whole word (four samples) a cycle to a lane whose
+8-sample input queue has room. A lane reads its columns in context order, one
+32-sample segment each. The halves swap when the filling half has received
+word 255 and every enabled lane has finished its segments of the draining
+half.
+
+Column contexts
+~~~~~~~~~~~~~~~
+
+A lane processes, for each tile row, the segments of its columns in context
+order (context ``j`` holds column ``l + jL`` of the current group, for
+``j = 0 .. C-1``, where that column exists). Each context keeps the column's
+four open sums, its last edge, and its run state. The lane swaps contexts at
+each segment end.
+
+The pass-2 position stream follows the same order: for each tile row, for each
+context in order, the words of the column's edges that fall in the segment's
+rows ``32t`` to ``32t+31``, with SEGEND on the last, or a single EMPTY word
+where no edge falls in the segment. By the ownership rule, a right edge ``e``
+belongs to tile row ``t`` when ``32t < e <= 32t+32``, and a left edge when
+``32t <= e < 32t+32``. EOF is on the LAST word of the frame's last run on the
+lane, which is in the last group of the last tile column.
+
+Outputs leave on ``vout`` in the order in which they close, so one lane's
+stream interleaves its columns by segment. ``vout_tlast`` marks a run's last
+output and ``vout_tuser`` the lane's first output of a frame.
+
+Errors
+------
+
+Each error sets a sticky bit (:doc:`interface`) and never stops the block.
+
+=================================  ==========================================
+case                               outcome
+=================================  ==========================================
+edge that does not rise            the open output is emitted as zero, as the
+                                   run's last output; words are dropped up to
+                                   the next FIRST or START, and (pass 1)
+                                   samples up to the run's ``vin_tlast``
+``vin_tlast`` before the LAST      the open output is emitted as zero, as the
+edge (pass 1)                      run's last output; words are dropped up to
+                                   the next FIRST or START
+a run's 4096th sample              the open output is emitted as zero, as the
+                                   run's last output; words are dropped up to
+                                   the next FIRST or START, samples up to the
+                                   run's ``vin_tlast``
+pass-1 output past the run's       dropped at the tile buffer
+expected count
+pass-2 edge outside its segment,   that column's context alone fails: its open
+or segment end with the edge       output is emitted as zero, as the run's last
+still open                         output, and its words are consumed to
+                                   SEGEND or EMPTY in each segment, without
+                                   output, until it gets a new FIRST or START
+pass-2 column still open at the    as above
+end of its last tile row
+``fs_rd`` word out of order        see Tile order and column groups
+=================================  ==========================================
+
+Other lanes and, in pass 2, the other columns of the lane are not disturbed.
+
+Reset, modes and frame synchronisation
+--------------------------------------
+
+The modes are off, bypass and resampling, chosen by CTRL.ENABLE and
+CTRL.BYPASS. BYPASS wins. In bypass, video-in lane ``j`` goes to video-out lane
+``j`` through two register stages, with ``vin_tready`` following the video-out
+ready, and the lanes, tile buffers, position and frame-store ports are idle
+with their clocks gated. In off mode no port transfers.
+
+BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. On a
+change the sequencer stops taking frames at video in (each lane holds
+``vin_tready`` low on its next ``vin_tuser`` sample), lets both passes finish
+their frames, switches, and raises ready again. A change therefore costs up to
+two frames. The frame sizes are separate: each pass takes its own size
+register at its own frame start, so a zoom can change sizes frame by frame
+while the two passes work on different frames.
+
+Position sources restart on request. ``pos1_restart`` and ``pos2_restart`` are
+high from reset and while the block enters resampling mode. While a restart is
+high the source discards whatever it has of the current frame. After it falls,
+the source sends from the first word of the next frame. Video in is dropped on
+each lane up to its next ``vin_tuser``, and ``fs_rd`` up to word 0 of tile
+(0, 0), so both streams of a pass begin with the same frame. A block that drops
+positions up to an EOF cannot do this, because its FIFO may already hold the
+next frame's first words when the reset comes.
+
+A ``vclk`` reset alone clears every lane, both tile buffers and the sequencer,
+holds every ready and valid of the ``vclk`` ports low while it lasts, and
+keeps the APB registers. After release the block takes a configuration
+snapshot, raises the restart outputs, and synchronises to frames as above
+before any result leaves. A ``pclk`` reset alone returns the registers to their
+defaults (ENABLE 0, BYPASS 1). The ``vclk`` side takes that configuration as
+its next mode change. Each side's reset state is its idle state, so the
+configuration handshake recovers from a reset of either side.
+
+Clocks and crossings
+--------------------
+
+=======  ======================================  ================
+clock    period                                  port
+=======  ======================================  ================
+vclk     6.734 ns (stepping 2: 6.4646 ns)        ``vclk``
+pclk     20 ns, asynchronous to vclk             ``pclk``
+shift    40 ns on both, scan_en and test_mode 1  the same ports
+=======  ======================================  ================
+
+The crossings are the configuration into ``vclk``, the status into ``pclk``
+and the two resets. The ``pclk`` side repeats a four-phase handshake without
+pause. It raises a request with a snapshot of every configuration register
+held, the ``vclk`` side captures the snapshot when its synchronised request
+rises and answers with an acknowledge, holding a status snapshot for the
+``pclk`` side to capture in turn. The ``vclk`` side therefore always works from
+a snapshot a few ``pclk`` cycles old, and a register written in one APB write
+is always taken whole. Each crossing is bounded by a maximum delay of 6.0 ns
+that ignores clock latency, with its hold check removed.
+
+Each reset is asserted asynchronously and released through its own two-flop
+synchroniser. In test mode the synchronisers are bypassed so that the reset
+ports control every flop.

@@ -400,3 +400,97 @@ that ignores clock latency, with its hold check removed.
 Each reset is asserted asynchronously and released through its own two-flop
 synchroniser. In test mode the synchronisers are bypassed so that the reset
 ports control every flop.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+A lane takes one source sample per cycle, so four lanes at 148.5 MHz carry
+594 Msample/s in each pass. 4K60 needs 3840 x 2160 x 60 = 497.7 Msample/s of
+active picture. The sign-off goal is 588 Msample/s from the bench's workload,
+which leaves 1% for the start and end of a finite run. No stage may lose
+cycles in steady streaming: pass 2 in particular is exactly balanced, since
+``fs_rd`` delivers 256 words a tile and four lanes consume 1024 samples in 256
+cycles. At two lanes the block carries 297 Msample/s, which suits 4K30
+(248.8 Msample/s).
+
+Clock period and stepping 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping 2 runs ``vclk`` at 154.6875 MHz, 6.4646 ns, which takes 0.269 ns from
+every path. Only sizing, buffering and moves of at most 3% of instances are
+allowed then, with the RTL, SRAMs, pins, tree and scan order frozen. We
+therefore repair stepping 1 with 0.35 ns of setup margin, so that no path
+needs more than resizing to gain the last 0.269 ns, and every layout run
+reports slack at both periods.
+
+SRAM reads
+~~~~~~~~~~
+
+At the slow corner an SRAM's clock-to-output is 5.33 ns at a 0.15 ns clock
+slew and 9 fF of load, 5.60 ns with the 5% derate. The scan flop's setup is
+about 0.32 ns and the setup uncertainty 0.2 ns.
+
+=====================  ============  ============
+item                   6.734 ns      6.4646 ns
+=====================  ============  ============
+clock-to-output        5.60          5.60
+flop setup             0.32          0.32
+uncertainty            0.20          0.20
+left for skew and wire 0.61          0.35
+=====================  ============  ============
+
+Each read therefore goes straight into a flop beside the macro, and each SRAM
+clock pin must arrive no later than the clock of its read flops at every
+corner. An early SRAM clock also helps hold at the SRAM's inputs, which need
+up to 0.42 ns at the fast corner.
+
+Ports
+~~~~~
+
+Port budgets are shares of the period taken by the logic outside the block,
+counted from the mean clock arrival at the port registers. Every port has one
+flop inside, so the inside share is a flop and a buffer chain to the pin.
+
+===============  =======  ===============  ================
+interface        outside  outside, 6.734   outside, 6.4646
+===============  =======  ===============  ================
+video in         40%      2.69 ns          2.59 ns
+positions        45%      3.03 ns          2.91 ns
+frame store      55%      3.70 ns          3.56 ns
+video out        45%      3.03 ns          2.91 ns
+APB (pclk)       50%      10.0 ns          10.0 ns
+===============  =======  ===============  ================
+
+Idle power
+~~~~~~~~~~
+
+The line card's budget assumes that the DVE spends most of its air time in
+bypass. With the streams stalled, at the inputs or at the outputs, and APB
+accesses going on, standard-cell power must stay at or below 15% of full load
+(the workload's steady window). Only the root tree, the root gates and their
+enable flops, the leaf-gated port slices, the sequencer and the ``pclk``
+domain are then clocked. Each of the 13 root gates (8 lanes, 4 tile-buffer
+halves and the sequencer's frame logic) sits one level below the clock root
+and is enabled by a flop beside it, clocked from an early ungated branch. The
+flop's input means that some stage of the unit can move: an input valid with
+room behind it, or work inside with an output credit. It is computed a cycle
+ahead, so no logic stands between the flop and the gate.
+
+Scan
+~~~~
+
+Full scan uses ``sg13g2_sdfrbpq_1`` flops, swapped in after the floorplan and
+stitched by location after global placement into 16 chains: 15 in ``vclk``,
+balanced within 10%, and one for the ``pclk`` domain. No chain ends on a
+synchroniser's first stage. Every clock gate is ``sg13g2_slgcp_1`` with its
+test enable on ``scan_en``. Shift runs at 25 MHz.
+
+Levels
+~~~~~~
+
+The block is one flat level, so the sign-off timing is already flat: there is
+no lower level whose drop or timing adds to it. The IR-drop limit of 2.5% per
+rail is the block's own share of the chip's budget.

@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+no part in it and who worked concrete cases through it. The table keeps each
+fault that they showed, what the plan or the specification now does about it,
+and the test or run that covers it. Bench runs are named by their ``+test``
+argument; model tests by their function in the model's test file.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - 12:1 vertical squeeze of 3840x2160 at 60 Hz with overlapping 32-row
+       windows reads 10,800 windows, 2.76 M cycles against 2.475 M a frame
+     - serious
+     - tiles without overlap, read down each tile column; pass-2 runs are whole
+       columns with a context per column; SEGEND and EMPTY position words
+     - bench ``workload`` (1:1 half-row phase and 12:1 squeeze, sustained
+       rate of both passes); bench ``extreme`` (output spanning three tiles)
+   * - 2
+     - a window at row 1000 needs a top row of 250 in a 7-bit ``fs_rd_addr``
+       field
+     - serious
+     - ``fs_rd_addr`` is tile row, tile column and word, 22 bits, as
+       ``fs_wr_addr``
+     - bench ``tall`` (32 x 2160, 68 tile rows, both passes)
+   * - 3
+     - one compare cannot choose between split and hold: 1:3 from 0.5 puts
+       0.8333 of a sample into a 1/3-wide output
+     - serious
+     - the front end tags each edge with whether the next edge lies beyond the
+       sample that this edge falls in
+     - bench ``magnify`` (1:3 and 2:1 from 0.5, bit-exact, with the
+       one-sample-or-one-output assertion); model tests of split and hold
+   * - 4
+     - ``[1/4096, 3+1/4096)`` over 1000, 4000, 4001, 3047 has an exact average
+       of 3000.49992; an 18-bit reciprocal rounded to nearest gives 3001
+     - serious
+     - the output is defined as the normalizer's arithmetic bit for bit
+       (``R = floor(2^40/M)``, round half up, clamp), with the bound
+       ``a - 0.5625 < y <= a + 0.5``
+     - model tests of the bound over random widths and of this example; every
+       bench run compares bit for bit with the model
+   * - 5
+     - LANES = 3 refused, though it is the only setting between 4 and 2
+     - serious
+     - LANES = 3 accepted; fixed-priority bank writes with a one-entry holding
+       register per lane
+     - case ``lanes3_basic`` in the project's three-lane test; synthesis
+       counts at 2, 3 and 4 lanes in runs/
+   * - 6
+     - LANE_EN = 0x3 leaves columns 2, 3, 6, 7 of every tile without a reader
+     - serious
+     - column ``x`` to lane ``x mod L``; with ``L`` below ``LANES`` each tile
+       column is read once per column group; ``L`` divides ``LANES``
+     - bench ``lanes`` (LANE_EN 0x3 and 0x1 through both passes)
+   * - 7
+     - a ``vclk`` reset in mid-traffic leaves positions of later runs in the
+       FIFO, paired with the wrong samples after release
+     - serious
+     - resynchronisation to frames after a ``vclk`` reset; replaced in the
+       second review (row 18) by the restart outputs
+     - bench ``resets``
+   * - 8
+     - with ``vout_tready`` and ``fs_wr_ready`` low, enables built from input
+       valids and occupancy keep all eight lanes clocked
+     - serious
+     - a gate enable means that some stage can move, using the port slices'
+       registered readys and the output credits
+     - bench ``idle`` (stalled at the inputs, then at the outputs); the
+       project's idle-power script
+   * - 9
+     - a path repaired to +0.25 ns at 6.734 ns reads -0.019 ns at 6.4646 ns
+     - serious
+     - stepping 1 is repaired with 0.35 ns of setup margin
+     - every layout run reports slack at both periods (runs/)
+   * - 10
+     - sized before the scan swap, a 62% outline grows to 69.5%
+     - serious
+     - the outline is fixed at RTL freeze from the cell area after scan, tree
+       and repair
+     - the floorplan check on every placed run
+   * - 11
+     - SRAM read budget taken as 0.8 ns, where 0.61 ns is left at 6.734 ns and
+       0.35 ns at 6.4646 ns
+     - serious
+     - each SRAM clock pin arrives no later than its read flops' clock, at
+       every corner, checked before the tree is frozen
+     - clock-arrival report of each SRAM and its read flops in every layout
+       run after the tree
+   * - 12
+     - a 40 um channel between facing rows with 20 um halos holds no rows,
+       yet must hold about 430 interface flops
+     - serious
+     - shared bank channels of at least 80 um, 60 um at the north edge, column
+       gaps sized for the lane buses
+     - the floorplan check and the global-route congestion map of each run
+   * - 13
+     - the ``pclk`` domain has 180 to 350 flops against at least 700 in each
+       ``vclk`` chain
+     - minor
+     - 15 ``vclk`` chains balanced within 10%, one ``pclk`` chain alone
+     - the scan check script
+   * - 14
+     - rising 12.12 edges allow widths of 1/4096, below the plan's 1/64
+     - minor
+     - the divider covers the whole format
+     - divider unit bench (every power of two, extremes, random); bench
+       ``extreme``
+   * - 15
+     - a late ``vin_tlast`` wraps the 24-bit edge
+     - minor
+     - a run's 4096th sample is an error with a defined output
+     - bench ``errors``; model error tests
+   * - 16
+     - a FIFO holding one entry can read the address written in the same
+       cycle
+     - minor
+     - the FIFO reads from its prefetch register and never the SRAM address
+       being written
+     - assertion in the FIFO; FIFO unit bench; bench ``apb`` (trickled
+       positions)
+   * - 17
+     - after a ``vclk`` reset alone, with the ``pclk`` side idle, nothing
+       starts a new handshake
+     - minor
+     - the ``pclk`` side repeats the handshake without pause
+     - bench ``resets``
+
+Noted, not a fault: a change of BYPASS, ENABLE or LANE_EN drains both passes
+and costs up to two frames. The specification says so.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - after a ``vclk`` reset, dropping positions through the next EOF pairs
+       frame 0's video with frame 1's positions, since the FIFO may already
+       hold the next frame's first words
+     - serious
+     - ``pos1_restart`` and ``pos2_restart``: position sources restart at the
+       first word of the next frame, video is dropped to ``vin_tuser`` and
+       ``fs_rd`` to word 0 of tile (0, 0)
+     - bench ``resets`` and ``modes``
+   * - 19
+     - sizes changed mid-frame reach both passes at once, though they work on
+       different frames
+     - serious
+     - P1_SIZE and P2_SIZE, each written whole and taken at its own pass's
+       frame start
+     - bench ``apb`` and ``lanes`` (sizes changed between frames)
+   * - 20
+     - a short pass-1 run leaves its tile incomplete and stalls every lane; an
+       overlong one writes into the next row
+     - serious
+     - per-row output counts: places not written read as zero, outputs past
+       the expected count are dropped and flagged
+     - bench ``errors`` (early ``vin_tlast``); model error tests
+   * - 21
+     - a pass-2 error drops to the next FIRST, losing the healthy columns'
+       words and the segment alignment
+     - serious
+     - only the faulty column's context fails; its words are consumed segment
+       by segment until it gets a new FIRST or START
+     - bench ``errors`` (edge outside its segment)
+   * - 22
+     - an edge on a sample or tile boundary has no defined owner: at 1:1 over
+       1440 rows the LAST edge falls in a tile row that does not exist
+     - serious
+     - a right edge at integer ``n`` closes in sample ``n-1``, a left edge at
+       ``n`` opens in sample ``n``; the same rule for segments, tags and the
+       engine
+     - model tests of edge ownership; bench ``workload`` (aligned 1:1 edges)
+   * - 23
+     - a pass-1 run at 1:1 needs 33 position words for 32 samples, which
+       limits the pass to 576 Msample/s
+     - serious
+     - START: the run's first right edge with its left edge at 0.0, with no
+       FIRST word
+     - bench ``workload`` (``FIGURE sustained_msps``)

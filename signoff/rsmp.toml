@@ -1,0 +1,46 @@
+# RSMP, stepping 1 (148.5 MHz)
+include = "signoff/rsmp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth/rsmp.v"
+def = "build/flow/final/rsmp.def"
+gds = "build/flow/final/rsmp.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsmp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsmp.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Configuration snapshot into vclk and status snapshot back into pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.p_req", "u_cfg_cdc.v_ack"]
+reason = "four-phase handshake request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.p_cfg_q", "u_cfg_cdc.v_stat_q"]
+reason = "snapshots held stable while the handshake's synchronised request or acknowledge selects them"
+
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n", "prst_n"]
+modes = ["func"]
+reason = "outside reset pins, released through their own two-flop synchronisers"

@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+RSMP is delivered as one hardened block, placed twice on the chip, once per
+DVE channel. Both copies come from the same database. These notes say what the
+chip must provide around it. Ports, registers and transfer rules are in the
+interface description (:doc:`interface`).
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into
+``build/views/``:
+
+=====================  =====================================================
+view                   use
+=====================  =====================================================
+``rsmp.gds``           layout, with the kit's SRAMs merged
+``rsmp.lef``           abstract for the chip's floorplan and router
+``rsmp_slow.lib``,     timing views, each written in a session with its
+``rsmp_typ.lib``,      corner alone
+``rsmp_fast.lib``
+``rsmp.v``             routed netlist with the scan chains
+``rsmp_*.spef``        parasitics per corner
+``rsmp.sdc``           the block's constraints in functional mode
+=====================  =====================================================
+
+Stepping 2 has its own set, built by ``make views STEPPING=2``.
+
+Clocks and resets
+-----------------
+
+``vclk`` and ``pclk`` enter on the south edge and are asynchronous to each
+other. The block's tree has its root near the die centre, so the chip balances
+to the latency that the timing views give, not to the pin. ``vrst_n`` and
+``prst_n`` may be asserted at any time and are released inside the block
+through their own synchronisers. A reset of one domain alone is allowed; the
+specification (:doc:`plan`) gives its effect.
+
+In scan test, ``test_mode`` bypasses both reset synchronisers, ``scan_en``
+selects shift on all 16 chains and opens every clock gate's test enable, and
+both clocks run at 25 MHz.
+
+Sources and sinks
+-----------------
+
+The input formatter, the position generators, the frame-store controller and
+the keyer are outside the block and sit in the same ``vclk`` domain.
+
+- The position generators watch ``pos1_restart`` and ``pos2_restart``. While
+  one is high, its generator discards its current frame. After it falls, the
+  generator starts from the first word of the next frame. The block drops
+  video in up to each lane's next ``vin_tuser`` and ``fs_rd`` up to word 0 of
+  tile (0, 0) by itself.
+- The input formatter cuts each source row into tile-row segments, resends a
+  straddling sample at the start of the next segment and marks each segment's
+  last sample with ``vin_tlast``.
+- The frame-store controller stores ``fs_wr`` words at their addresses and
+  answers pass 2 in tile-column order, once per column group when fewer lanes
+  are enabled than built.
+- The keyer places ``vout`` outputs by the same geometry that fed the pass-2
+  positions: one lane's outputs interleave its columns segment by segment.
+
+Port timing
+-----------
+
+Each port has one flop inside the block. Outside delays, as shares of the
+period from the block's mean clock arrival, are 40% for video in, 45% for the
+positions and video out, 55% for the frame-store ports and 50% of ``pclk`` for
+APB. The frame-store ports drive up to 50 fF, the others 20 fF, and every
+input is driven as by ``sg13g2_buf_4``.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``, brought out as TopMetal2 straps that end
+on the die edge. The chip's grid joins them at the strap ends. The block's own
+static drop is held to 2.5% per rail, analysed with its sources at those ends,
+so the chip's grid must keep its own drop within the rest of the chip's
+budget. The SRAM array supply is joined to ``VDD`` inside the block.

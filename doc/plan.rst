@@ -51,7 +51,8 @@ bits     name      meaning
 [26]     EOF       on the LAST word of the frame's last run on this lane
 [27]     SEGEND    pass 2: the last word of a column's segment in the
                    current tile
-[28]     EMPTY     pass 2: a segment in which no edge lies; EDGE is ignored
+[28]     EMPTY     pass 2: a segment in which no edge lies; EDGE and SEGEND
+                   are ignored and the word ends the segment
 [29]     START     the run's first right edge, with the left edge at 0.0
                    and no FIRST word ahead of it
 [31:30]  --        reserved, written as zero, ignored
@@ -104,7 +105,7 @@ reciprocal is
 
 ``R = floor(2^40 / M)``
 
-an 18-bit integer with ``2^16 < R <= 2^17``. It is the exact quotient, rounded
+an 18-bit integer with ``2^16 <= R <= 2^17``. It is the exact quotient, rounded
 down, that nine radix-4 SRT iterations with a final remainder correction give
 for 0.25 / (M / 2^24) (radix-4 SRT with a redundant digit set, after the
 textbook treatment in "SRT and Restoring Algorithm Based Double-Precision
@@ -138,8 +139,9 @@ rounding
 The clamp never acts on a well-formed run. Two examples show what the
 definition settles. The interval ``[1/4096, 3 + 1/4096)`` over the samples
 1000, 4000, 4001, 3047 has the exact average 3000.49992, which the output
-rounds to 3000. An 18-bit reciprocal rounded to nearest would give 3001; the
-definition above gives 3000 because ``R`` is rounded down. The model's test
+rounds to 3000. A reciprocal rounded up (87382 in place of 87381) would give
+3001, so the rounding of ``R`` must be fixed for the model and the RTL to
+agree on such cases. The model's test
 holds the bound over random widths from 1/4096 to 4095 and random sample
 values.
 
@@ -302,7 +304,9 @@ rows ``32t`` to ``32t+31``, with SEGEND on the last, or a single EMPTY word
 where no edge falls in the segment. By the ownership rule, a right edge ``e``
 belongs to tile row ``t`` when ``32t < e <= 32t+32``, and a left edge when
 ``32t <= e < 32t+32``. EOF is on the LAST word of the frame's last run on the
-lane, which is in the last group of the last tile column.
+lane, which is usually in the last group of the last tile column. In a narrow
+frame a lane may have no column there, and its EOF then comes on the last
+LAST word that it has.
 
 Outputs leave on ``vout`` in the order in which they close, so one lane's
 stream interleaves its columns by segment. ``vout_tlast`` marks a run's last
@@ -323,15 +327,15 @@ edge that does not rise            the open output is emitted as zero, as the
 ``vin_tlast`` before the LAST      the open output is emitted as zero, as the
 edge (pass 1)                      run's last output; words are dropped up to
                                    the next FIRST or START
-a run's 4096th sample              the open output is emitted as zero, as the
-                                   run's last output; words are dropped up to
+a run's 4096th sample, before      the open output is emitted as zero, as the
+its LAST edge                      run's last output; words are dropped up to
                                    the next FIRST or START, samples up to the
                                    run's ``vin_tlast``
 pass-1 output past the run's       dropped at the tile buffer
 expected count
 pass-2 edge outside its segment,   that column's context alone fails: its open
-or segment end with the edge       output is emitted as zero, as the run's last
-still open                         output, and its words are consumed to
+or an edge that does not rise      output is emitted as zero, as the run's last
+                                   output, and its words are consumed to
                                    SEGEND or EMPTY in each segment, without
                                    output, until it gets a new FIRST or START
 pass-2 column still open at the    as above

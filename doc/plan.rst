@@ -437,14 +437,14 @@ At the slow corner an SRAM's clock-to-output is 5.33 ns at a 0.15 ns clock
 slew and 9 fF of load, 5.60 ns with the 5% derate. The scan flop's setup is
 about 0.32 ns and the setup uncertainty 0.2 ns.
 
-=====================  ============  ============
-item                   6.734 ns      6.4646 ns
-=====================  ============  ============
-clock-to-output        5.60          5.60
-flop setup             0.32          0.32
-uncertainty            0.20          0.20
-left for skew and wire 0.61          0.35
-=====================  ============  ============
+========================  ============  ============
+item                      6.734 ns      6.4646 ns
+========================  ============  ============
+clock-to-output           5.60          5.60
+flop setup                0.32          0.32
+uncertainty               0.20          0.20
+left for skew and wire    0.61          0.35
+========================  ============  ============
 
 Each read therefore goes straight into a flop beside the macro, and each SRAM
 clock pin must arrive no later than the clock of its read flops at every

@@ -1,0 +1,494 @@
+#!/usr/bin/env python3
+"""Write the testbench cases under tests/cases from the reference model."""
+
+import argparse
+import shutil
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import numpy as np
+
+import positions
+import rsmp_model as model
+from rsmp_model import EDGE_MASK, LAST, ONE, TILE
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+COMMAND = "python3 model/gen_cases.py"
+DEFAULT_SIZE = 0x0870_0F00
+PASS2_RUNS = 1
+PASS1_RUNS = 2
+
+
+# Sources
+
+def random_source(rng, height, width):
+    components = rng.integers(0, 4096, size=(height, width, 4), dtype=np.int64)
+    return (components[..., 0] | (components[..., 1] << 12)
+            | (components[..., 2] << 24) | (components[..., 3] << 36))
+
+
+def ramp_source(height, width):
+    rows, columns = np.mgrid[0:height, 0:width].astype(np.int64)
+    luma = (columns * 29 + rows * 7) % 4096
+    blue = (columns * 3 + rows * 41 + 1000) % 4096
+    red = (4095 - columns * 11 - rows * 5) % 4096
+    key = np.where((rows + columns) % 16 < 8, 4095, 256)
+    return luma | (blue << 12) | (red << 24) | (key << 36)
+
+
+def source_width(row_edges):
+    return max(positions.samples_needed(edges) for edges in row_edges)
+
+
+def random_samples(rng, count):
+    return [int(value) for value in random_source(rng, 1, count)[0]]
+
+
+# Frames
+
+class Frame:
+    def __init__(self, source, row_edges, column_edges, pass1_fault=None, pass2_fault=None):
+        self.source = source
+        self.row_edges = row_edges
+        self.column_edges = column_edges
+        self.pass1_fault = pass1_fault
+        self.pass2_fault = pass2_fault
+
+
+def uniform_frame(rng, width, height, horizontal, vertical, outputs_high, pattern="random"):
+    """A frame with one mapping for every row and one for every column."""
+    row = positions.uniform_edges(width, *horizontal)
+    column = positions.uniform_edges(outputs_high, *vertical)
+    row_edges = [row] * height
+    source_columns = positions.samples_needed(row)
+    if pattern == "ramp":
+        source = ramp_source(height, source_columns)
+    else:
+        source = random_source(rng, height, source_columns)
+    return Frame(source, row_edges, [column] * width)
+
+
+# Cases
+
+class Case:
+    def __init__(self, name, summary, lanes, enabled, width, height, frames,
+                 flags=PASS1_RUNS | PASS2_RUNS):
+        self.name = name
+        self.summary = summary
+        self.lanes = lanes
+        self.enabled = enabled
+        self.width = width
+        self.height = height
+        self.frames = frames
+        self.flags = flags
+
+
+def case_workload():
+    rng = np.random.default_rng(101)
+    width, height = 128, 256
+    half = Fraction(1, 2)
+    frame_a = uniform_frame(rng, width, height, (1, half), (1, half), height - 1)
+    frame_b = uniform_frame(rng, width, height, (1, 0), (12, 0), height // 12)
+    summary = (
+        "Sustained workload for throughput and power activity on a 128 x 256 "
+        "intermediate frame (4 x 8 tiles). Frame A is 1:1 with a half-sample "
+        "phase in both directions (255 output rows), so each pass-1 run sends "
+        "33 samples for 32 outputs. Frame B is 1:1 with aligned edges "
+        "horizontally (START runs, 32 samples a run) and squeezes 12:1 "
+        "vertically (21 output rows).")
+    return Case("workload", summary, 4, 0xF, width, height, [frame_a, frame_b])
+
+
+def case_magnify():
+    rng = np.random.default_rng(102)
+    width, height = 64, 64
+    third = Fraction(1, 3)
+    half = Fraction(1, 2)
+    frame_a = uniform_frame(rng, width, height, (third, half), (2, half), 31)
+    frame_b = uniform_frame(rng, width, height, (2, half), (third, half), 190, "ramp")
+    summary = (
+        "Magnification and compression on a 64 x 64 intermediate frame. Frame A "
+        "magnifies 1:3 from phase 0.5 horizontally and compresses 2:1 from phase "
+        "0.5 vertically (31 output rows). Frame B swaps the two (190 output rows) "
+        "on a ramp pattern, so pass 2 emits and holds on most cycles.")
+    return Case("magnify", summary, 4, 0xF, width, height, [frame_a, frame_b])
+
+
+def case_extreme():
+    rng = np.random.default_rng(103)
+    width, height = 33, 96
+    heavy = Fraction(159, 10)
+    light = Fraction(137, 100)
+
+    row_edges = []
+    for row in range(height):
+        if row < TILE:
+            edges = positions.uniform_edges(width, heavy, Fraction(3, 10))
+        else:
+            edges = positions.uniform_edges(width, light, Fraction(7, 10))
+        row_edges.append(edges)
+
+    # One output of width 4095 over exactly 4095 samples: the second tile
+    # column holds one output a row, so this run has one START word.
+    wide = positions.uniform_edges(TILE, heavy, Fraction(1, 5))
+    wide.append(wide[-1] + 4095 * ONE)
+    row_edges[5] = wide
+
+    tiny = list(row_edges[10])
+    tiny[8] = tiny[7] + 1
+    row_edges[10] = tiny
+
+    boundary = list(row_edges[41])
+    boundary[5] = ((boundary[4] >> 12) + 1) << 12
+    row_edges[41] = boundary
+
+    sliver = list(row_edges[42])
+    sliver[6] = (sliver[6] >> 12) << 12
+    sliver[5] = sliver[6] - 1
+    row_edges[42] = sliver
+
+    column_edges = []
+    for column in range(width):
+        if column % 2:
+            edges = positions.uniform_edges(6, heavy, Fraction(1, 10))
+        else:
+            edges = positions.uniform_edges(69, light, Fraction(1, 5))
+        column_edges.append(edges)
+    column_edges[3] = [ONE // 4, 20 * ONE, 70 * ONE + ONE // 2, 90 * ONE, 96 * ONE]
+    column_edges[5] = [0, 96 * ONE]
+    tiny_column = list(column_edges[7])
+    tiny_column[3] = tiny_column[2] + 1
+    column_edges[7] = tiny_column
+    column_edges[9] = [ONE // 2, 32 * ONE - 1, 32 * ONE, 40 * ONE, 64 * ONE,
+                       64 * ONE + 1, 80 * ONE, 96 * ONE]
+
+    source = random_source(rng, height, source_width(row_edges))
+    frame = Frame(source, row_edges, column_edges)
+    summary = (
+        "Extreme widths on a 33 x 96 intermediate frame. Tile row 0 compresses "
+        "15.9:1 and the rest 1.37:1, so nearly every cycle carries a remainder. "
+        "Row 5 ends with one output of width 4095 over a 4095-sample run, rows 10 "
+        "and 42 hold outputs of width 1/4096, row 41 an integer edge. In pass 2 "
+        "odd columns compress 15.9:1 and even ones 1.37:1, column 3 has an output "
+        "over rows 20 to 70.5 (three tiles), column 5 one output over all 96 rows, "
+        "columns 7 and 9 outputs of width 1/4096, column 9 one just above a tile "
+        "boundary. Column 32 is alone in its tile column, on lane 0, so lanes 1 "
+        "to 3 end their pass-2 frame in tile column 0.")
+    return Case("extreme", summary, 4, 0xF, width, height, [frame])
+
+
+def case_tall():
+    rng = np.random.default_rng(104)
+    width, height = 32, 2160
+    frame = uniform_frame(rng, width, height, (1, 0), (Fraction(16, 9), 0), 1215)
+    summary = (
+        "A 32 x 2160 intermediate frame: one tile column of 68 tile rows. Pass 1 "
+        "is 1:1 with aligned edges, pass 2 compresses 2160 rows to 1215 (16:9).")
+    return Case("tall", summary, 4, 0xF, width, height, [frame])
+
+
+def find_run(runs, row, tile_column):
+    for run in runs:
+        if run.row == row and run.tile_column == tile_column:
+            return run
+    raise KeyError((row, tile_column))
+
+
+def case_errors():
+    rng = np.random.default_rng(105)
+    width, height = 64, 64
+    frame = uniform_frame(rng, width, height, (Fraction(3, 2), Fraction(1, 4)),
+                          (Fraction(5, 4), Fraction(1, 2)), 50)
+    fault_rng = np.random.default_rng(205)
+
+    def pass1_fault(runs):
+        # Lane 0: right edge 10 equals edge 9.
+        run = find_run(runs, 4, 0)
+        run.words[11][0] = run.words[10][0]
+
+        # Lane 1: tlast on sample 19, edges go on to about 48.
+        run = find_run(runs, 5, 0)
+        run.samples = run.samples[:20]
+
+        # Lane 2: LAST at 4095.5, so the run needs a 4096th sample.
+        run = find_run(runs, 6, 1)
+        run.words[-1][0] = 4095 * ONE + ONE // 2
+        run.samples = run.samples + random_samples(fault_rng, 4096 - len(run.samples))
+
+        # Lane 3: a 33rd output, dropped at the tile buffer.
+        run = find_run(runs, 7, 0)
+        run.words[-1][1] &= ~LAST
+        run.words.append([run.words[-1][0] + ONE, LAST])
+        run.samples = run.samples + random_samples(fault_rng, 1)
+
+    def pass2_fault(segments):
+        # Column 9 (lane 1): an edge of tile row 1 in the tile row 0 segment.
+        segments[9][0][5][0] = 40 * ONE
+
+        # Column 14 (lane 2): no LAST, still open after the last tile row.
+        last_segment = [segment for segment in segments[14] if segment][-1]
+        last_segment[-1][1] &= ~LAST
+
+    frame.pass1_fault = pass1_fault
+    frame.pass2_fault = pass2_fault
+    summary = (
+        "Run errors on a 64 x 64 intermediate frame at 1.5:1 and 1.25:1. Pass 1: "
+        "row 4 (lane 0) has a right edge equal to the one before, row 5 (lane 1) "
+        "ends its samples at 20 while its edges go on, row 6 in tile column 1 "
+        "(lane 2) puts LAST at 4095.5 over 4096 samples, and row 7 (lane 3) has "
+        "33 outputs. Each failing run ends with one zero output and leaves zeros "
+        "in the rest of its row, and the 33rd output is dropped. ERROR must show "
+        "pass-1 run errors on lanes 0 to 3. Pass 2: column 9 (lane 1) gets an edge "
+        "at 40.0 as the sixth word of its tile row 0 segment, so it emits four "
+        "outputs, a zero output with tlast and nothing more. Column 14 (lane 2) "
+        "has no LAST and is closed by a zero output after its last segment. ERROR "
+        "must show pass-2 run errors on lanes 1 and 2. For the frame-store order "
+        "error, which the testbench makes itself by changing one fs_rd address "
+        "in a replay of fsrd.hex: ERROR bit 16 must be set, vout must keep the "
+        "same number of entries with the same tuser and tlast, and values of "
+        "outputs whose rows touch the broken tile are unspecified.")
+    return Case("errors", summary, 4, 0xF, width, height, [frame])
+
+
+def case_lanes_en3():
+    rng = np.random.default_rng(106)
+    frame = uniform_frame(rng, 64, 64, (Fraction(3, 4), Fraction(1, 10)),
+                          (Fraction(6, 5), Fraction(3, 10)), 53)
+    summary = (
+        "LANE_EN 0x3 at four lanes on a 64 x 64 intermediate frame: two lanes, "
+        "so the frame store sends each tile column twice, once for each group "
+        "of 16 columns. Horizontal 0.75:1 from phase 0.1, vertical 1.2:1 from "
+        "phase 0.3. Lanes 2 and 3 stay idle.")
+    return Case("lanes_en3", summary, 4, 0x3, 64, 64, [frame])
+
+
+def case_lanes_en1():
+    rng = np.random.default_rng(107)
+    frame = uniform_frame(rng, 48, 48, (Fraction(11, 10), 0),
+                          (Fraction(9, 10), Fraction(1, 2)), 52)
+    summary = (
+        "LANE_EN 0x1 at four lanes on a 48 x 48 intermediate frame, with partial "
+        "tiles on the right and at the bottom. One lane holds 8 columns, so the "
+        "frame store sends each tile column four times. Horizontal 1.1:1 with "
+        "aligned left edges, vertical 0.9:1 from phase 0.5.")
+    return Case("lanes_en1", summary, 4, 0x1, 48, 48, [frame])
+
+
+def basic_case(name, lanes, seed):
+    rng = np.random.default_rng(seed)
+    frames = [
+        uniform_frame(rng, 40, 40, (Fraction(5, 4), Fraction(1, 2)),
+                      (Fraction(4, 5), Fraction(1, 4)), 49),
+        uniform_frame(rng, 40, 40, (1, 0), (Fraction(3, 2), 0), 26, "ramp"),
+    ]
+    summary = (
+        f"Small case for a build with LANES = {lanes}, all lanes enabled, on a "
+        "40 x 40 intermediate frame. Frame A is 1.25:1 from phase 0.5 "
+        "horizontally and 0.8:1 from phase 0.25 vertically, frame B 1:1 "
+        "aligned and 1.5:1.")
+    return Case(name, summary, lanes, (1 << lanes) - 1, 40, 40, frames)
+
+
+def case_bypass():
+    summary = (
+        "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
+        "of four 40-sample lines, and vout must equal vin lane by lane, tuser "
+        "and tlast included.")
+    return Case("bypass", summary, 4, 0xF, 0, 0, [], flags=0)
+
+
+CASES = {
+    "workload": case_workload,
+    "magnify": case_magnify,
+    "extreme": case_extreme,
+    "tall": case_tall,
+    "errors": case_errors,
+    "lanes_en3": case_lanes_en3,
+    "lanes_en1": case_lanes_en1,
+    "bypass": case_bypass,
+    "lanes2_basic": lambda: basic_case("lanes2_basic", 2, 108),
+    "lanes3_basic": lambda: basic_case("lanes3_basic", 3, 109),
+}
+
+
+# Running a case through the model
+
+def enabled_count(mask):
+    return bin(mask).count("1")
+
+
+def engine_steps(words, sample_count):
+    """Engine cycles of a run or segment: one a sample plus one a hold."""
+    holds = 0
+    for word, following in zip(words, words[1:]):
+        if word & (model.FIRST | model.LAST | model.SEGEND | model.EMPTY):
+            continue
+        edge = word & EDGE_MASK
+        if (following & EDGE_MASK) <= -(-edge // ONE) * ONE:
+            holds += 1
+    return sample_count + holds
+
+
+class Result:
+    def __init__(self, lanes):
+        self.video_in = [[] for _ in range(lanes)]
+        self.pass1_words = [[] for _ in range(lanes)]
+        self.pass2_words = [[] for _ in range(lanes)]
+        self.video_out = [[] for _ in range(lanes)]
+        self.writes = []
+        self.reads = []
+        self.pass1_errors = set()
+        self.pass2_errors = set()
+        self.cycles = []
+
+
+def run_frame(case, frame, result):
+    lanes = case.lanes
+    enabled = enabled_count(case.enabled)
+    width, height = case.width, case.height
+
+    runs = positions.pass1_runs(frame.source, frame.row_edges, width, height, enabled)
+    if frame.pass1_fault:
+        frame.pass1_fault(runs)
+    video, words = positions.flatten_pass1(runs, lanes)
+    lane_runs = [model.pass1_lane(video[lane], words[lane]) for lane in range(enabled)]
+    tiles, errors = model.pass1_tiles(lane_runs, width, height, enabled)
+    result.pass1_errors |= errors
+    writes = []
+    for (tile_row, tile_column), tile in tiles:
+        writes.extend(model.tile_to_words(tile_row, tile_column, tile))
+    reads = model.read_words(tiles, width, height, enabled, lanes)
+
+    tile_rows = model.tile_counts(width, height)[1]
+    segments = [positions.pass2_segments(edges, tile_rows) for edges in frame.column_edges]
+    if frame.pass2_fault:
+        frame.pass2_fault(segments)
+    lane_words = positions.pass2_streams(segments, width, height, enabled, lanes)
+    video_out, errors = model.pass2_frame(reads, lane_words, width, height, enabled, lanes)
+    result.pass2_errors |= errors
+
+    for lane in range(lanes):
+        result.video_in[lane].extend(video[lane])
+        result.pass1_words[lane].extend(words[lane])
+        result.pass2_words[lane].extend(lane_words[lane])
+        result.video_out[lane].extend(video_out[lane])
+    result.writes.extend(writes)
+    result.reads.extend(reads)
+
+    pass1_steps = [0] * lanes
+    for run in runs:
+        flat = [(edge & EDGE_MASK) | flags for edge, flags in run.words]
+        pass1_steps[run.lane] += engine_steps(flat, len(run.samples))
+    pass2_steps = []
+    for lane in range(lanes):
+        stream = lane_words[lane]
+        segment_count = sum(1 for word in stream if word & (model.SEGEND | model.EMPTY))
+        pass2_steps.append(engine_steps(stream, TILE * segment_count))
+    result.cycles.append((max(pass1_steps), len(writes),
+                          max(pass2_steps), len(reads)))
+
+
+def bypass_streams(lanes):
+    rng = np.random.default_rng(110)
+    video = [[] for _ in range(lanes)]
+    for _ in range(2):
+        for lane in range(lanes):
+            lines = random_source(rng, 4, 40)
+            for line_index, line in enumerate(lines):
+                for index, data in enumerate(line):
+                    tuser = line_index == 0 and index == 0
+                    tlast = index == len(line) - 1
+                    video[lane].append((tuser, tlast, int(data)))
+    return video
+
+
+# Files
+
+def write_hex(path, entries, digits):
+    lines = [f"{len(entries):08x}"]
+    lines.extend(f"{value:0{digits}x}" for value in entries)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def video_entry(tuser, tlast, data):
+    return (int(tuser) << 49) | (int(tlast) << 48) | data
+
+
+def store_entry(last, address, data):
+    return (int(last) << 214) | (address << 192) | data
+
+
+def write_case(case, result, folder):
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    if case.flags:
+        size = (case.height << 16) | case.width
+    else:
+        size = DEFAULT_SIZE
+    meta = [case.enabled, size, size, len(case.frames) or 2, case.flags, case.lanes]
+    write_hex(folder / "meta.hex", meta, 8)
+
+    for lane in range(case.lanes):
+        write_hex(folder / f"vin_{lane}.hex",
+                  [video_entry(*entry) for entry in result.video_in[lane]], 13)
+        write_hex(folder / f"vout_{lane}.hex",
+                  [video_entry(*entry) for entry in result.video_out[lane]], 13)
+        if case.flags & PASS1_RUNS:
+            write_hex(folder / f"pos1_{lane}.hex", result.pass1_words[lane], 8)
+        if case.flags & PASS2_RUNS:
+            write_hex(folder / f"pos2_{lane}.hex", result.pass2_words[lane], 8)
+    if case.flags & PASS1_RUNS:
+        write_hex(folder / "fswr.hex", [store_entry(*word) for word in result.writes], 54)
+    if case.flags & PASS2_RUNS:
+        write_hex(folder / "fsrd.hex", [store_entry(*word) for word in result.reads], 54)
+
+    readme = f"{case.summary} Made by `{COMMAND}`, which rewrites every case identically.\n"
+    (folder / "README").write_text(readme)
+
+
+def estimate(result):
+    """Cycles at one sample or hold a lane a cycle, passes one after the other."""
+    if not result.cycles:
+        return max(len(entries) for entries in result.video_in)
+    total = 0
+    for pass1, writes, pass2, reads in result.cycles:
+        total += max(pass1, writes) + max(pass2, reads)
+    return total
+
+
+def build(name):
+    case = CASES[name]()
+    result = Result(case.lanes)
+    if case.flags:
+        for frame in case.frames:
+            run_frame(case, frame, result)
+    else:
+        result.video_in = bypass_streams(case.lanes)
+        result.video_out = model.bypass(result.video_in)
+    return case, result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(CASES)
+    for name in names:
+        case, result = build(name)
+        write_case(case, result, arguments.out / name)
+        outputs = sum(len(entries) for entries in result.video_out)
+        errors = ""
+        if result.pass1_errors or result.pass2_errors:
+            errors = (f"  pass-1 errors {sorted(result.pass1_errors)}"
+                      f"  pass-2 errors {sorted(result.pass2_errors)}")
+        print(f"{name:14s} lanes {case.lanes} enable 0x{case.enabled:x}  "
+              f"outputs {outputs:6d}  cycles about {estimate(result):6d}{errors}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

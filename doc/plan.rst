@@ -116,34 +116,43 @@ Division", section 3.1).
 Output
 ~~~~~~
 
-Each component's output is
+Each component's output is formed from a 24-bit window of the sum. Because
+``S <= 4095 W``, the product ``S * 2^n`` stays below ``4095 * 2^24``, so
 
-``y = min(4095, (S * R + 2^(39-n)) >> (40-n))``
+``T = (S << n) >> 12``
 
-that is, the 54-bit product ``S * R`` shifted right by ``40 - n`` bits with the
-half-LSB added first (round half up) and clamped to 12 bits.
+fits in 24 bits. It keeps the sum's top significant bits and drops at most
+its low ``12 - n`` bits. The output is then
+
+``y = min(4095, (T * R + 2^27) >> 28)``
+
+that is, the 42-bit product ``T * R`` with the half-LSB added (round half up),
+shifted right by 28 bits and clamped to 12 bits. A 24x18 multiplier takes
+about two thirds of the cells of a 36x18 one, and the normalizer has four of
+them in each lane.
 
 Bound against the exact average
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Let ``a = S / W`` be the exact area average. Because ``R`` is rounded down,
-``2^40 / M - 1 < R <= 2^40 / M``, and so
+``2^40 / M - 1 < R <= 2^40 / M``. The window drops less than one unit of
+``T``, which is worth at most ``R / 2^28 <= 2^-11`` of an output step. So
 
-``a - a * 2^-16 < S * R * 2^n / 2^40 <= a``.
+``a - a * 2^-16 - 2^-11 < T * R / 2^28 <= a``.
 
-With ``a <= 4095`` the product lies at most 0.0625 below ``a``, and after
-rounding
+With ``a <= 4095`` the scaled product lies at most 0.0630 below ``a``, and
+after rounding
 
-``a - 0.5625 < y <= a + 0.5``.
+``a - 0.563 < y <= a + 0.5``.
 
 The clamp never acts on a well-formed run. Two examples show what the
 definition settles. The interval ``[1/4096, 3 + 1/4096)`` over the samples
-1000, 4000, 4001, 3047 has the exact average 3000.49992, which the output
-rounds to 3000. A reciprocal rounded up (87382 in place of 87381) would give
-3001, so the rounding of ``R`` must be fixed for the model and the RTL to
-agree on such cases. The model's test
-holds the bound over random widths from 1/4096 to 4095 and random sample
-values.
+1000, 4000, 4001, 3047 has ``S = 36870143`` and ``W = 12288``, so ``n = 10``,
+``R = 87381``, ``T = 9217535``, and the output is 3000 against the exact
+average of 3000.49992. A reciprocal rounded up (87382) would give 3001, so
+the rounding of ``R`` must be fixed for the model and the RTL to agree on such
+cases. The model's test holds the bound over random widths from 1/4096 to 4095
+and random sample values.
 
 Lane operation
 --------------

@@ -59,7 +59,8 @@ def reciprocal(width):
 
 def normalize(total, width):
     recip, shift = reciprocal(width)
-    value = (total * recip + (1 << (39 - shift))) >> (40 - shift)
+    window = (total << shift) >> 12
+    value = (window * recip + (1 << 27)) >> 28
     return min(COMPONENT_MAX, value)
 
 

@@ -74,8 +74,8 @@ def test_bound_against_exact_average():
         sums = model.interval_sums(samples, left, right)
         values = model.unpack_sample(model.output_value(samples, left, right))
         for total, value in zip(sums, values):
-            # a - 0.5625 < y <= a + 0.5 with a = total / width
-            assert 16 * total - 9 * width < 16 * value * width
+            # a - 0.563 < y <= a + 0.5 with a = total / width
+            assert 1000 * total - 563 * width < 1000 * value * width
             assert 2 * value * width <= 2 * total + width
 
 
@@ -108,7 +108,9 @@ def test_specification_examples():
     recip = model.reciprocal(width)[0]
     assert (recip, shift) == (87381, 10)
     rounded_up = recip + 1
-    assert (total * rounded_up + (1 << (39 - shift))) >> (40 - shift) == 3001
+    window = (total << shift) >> 12
+    assert window == 9217535
+    assert (window * rounded_up + (1 << 27)) >> 28 == 3001
 
 
 def test_identity_at_one_to_one():

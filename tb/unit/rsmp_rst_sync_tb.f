@@ -1,0 +1,2 @@
+rtl/rsmp_rst_sync.sv
+tb/unit/rsmp_rst_sync_tb.sv

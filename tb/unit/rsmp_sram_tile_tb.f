@@ -1,0 +1,2 @@
+rtl/rsmp_sram_tile.sv
+tb/unit/rsmp_sram_tile_tb.sv

@@ -1,0 +1,586 @@
+// RSMP two-pass area-accumulating resampler, top level
+
+module rsmp
+  import rsmp_pkg::*;
+(
+  // video in
+  input  logic [LANES-1:0]    vin_tvalid,
+  output logic [LANES-1:0]    vin_tready,
+  input  logic [48*LANES-1:0] vin_tdata,
+  input  logic [LANES-1:0]    vin_tlast,
+  input  logic [LANES-1:0]    vin_tuser,
+
+  // positions
+  input  logic [LANES-1:0]    pos1_valid,
+  output logic [LANES-1:0]    pos1_ready,
+  input  logic [32*LANES-1:0] pos1_data,
+  output logic                pos1_restart,
+  input  logic [LANES-1:0]    pos2_valid,
+  output logic [LANES-1:0]    pos2_ready,
+  input  logic [32*LANES-1:0] pos2_data,
+  output logic                pos2_restart,
+
+  // frame store
+  output logic                fs_wr_valid,
+  input  logic                fs_wr_ready,
+  output logic [191:0]        fs_wr_data,
+  output logic [21:0]         fs_wr_addr,
+  output logic                fs_wr_last,
+  input  logic                fs_rd_valid,
+  output logic                fs_rd_ready,
+  input  logic [191:0]        fs_rd_data,
+  input  logic [21:0]         fs_rd_addr,
+  input  logic                fs_rd_last,
+
+  // video out
+  output logic [LANES-1:0]    vout_tvalid,
+  input  logic [LANES-1:0]    vout_tready,
+  output logic [48*LANES-1:0] vout_tdata,
+  output logic [LANES-1:0]    vout_tlast,
+  output logic [LANES-1:0]    vout_tuser,
+
+  // registers
+  input  logic                apb_psel,
+  input  logic                apb_penable,
+  input  logic                apb_pwrite,
+  input  logic [11:0]         apb_paddr,
+  input  logic [31:0]         apb_pwdata,
+  output logic [31:0]         apb_prdata,
+  output logic                apb_pready,
+  output logic                apb_pslverr,
+  output logic                irq,
+
+  // clocks, resets, test
+  input  logic                vclk,
+  input  logic                vrst_n,
+  input  logic                pclk,
+  input  logic                prst_n,
+  input  logic                test_mode,
+  input  logic                scan_en,
+  input  logic [15:0]         scan_in,
+  output logic [15:0]         scan_out
+);
+
+  // Chains are stitched after placement
+  assign scan_out = '0;
+
+  // Resets
+  logic vrst_sync_n;
+  logic prst_sync_n;
+  logic run_q;
+  logic run_rst_n;
+
+  rsmp_rst_sync u_vrst_sync (
+    .clk       (vclk),
+    .rst_n_in  (vrst_n),
+    .test_mode (test_mode),
+    .rst_n_out (vrst_sync_n)
+  );
+
+  rsmp_rst_sync u_prst_sync (
+    .clk       (pclk),
+    .rst_n_in  (prst_n),
+    .test_mode (test_mode),
+    .rst_n_out (prst_sync_n)
+  );
+
+  // We hold the lanes, tile buffers and their ports in reset outside
+  // resampling mode, which also empties the position FIFOs at every restart.
+  // In test mode the reset port alone controls them.
+  assign run_rst_n = vrst_sync_n && (run_q || test_mode);
+
+  // Registers and the configuration handshake
+  localparam int CFG_W = 2 + LANES + 56;
+  localparam int STAT_W = 5 + 17 + 16;
+
+  logic             cfg_enable;
+  logic             cfg_bypass;
+  logic [LANES-1:0] cfg_lane_en;
+  logic [27:0]      cfg_p1_size;
+  logic [27:0]      cfg_p2_size;
+  logic [16:0]      p_error_clear;
+  logic [4:0]       p_status;
+  logic [16:0]      p_error;
+  logic [15:0]      p_frames;
+
+  logic             v_enable;
+  logic             v_bypass;
+  logic [LANES-1:0] v_lane_en;
+  logic [27:0]      v_p1_size;
+  logic [27:0]      v_p2_size;
+  logic [16:0]      v_error_clear;
+  logic             v_cfg_valid;
+  logic [4:0]       v_status;
+  logic [16:0]      v_error;
+  logic [15:0]      v_frames;
+
+  rsmp_apb u_apb (
+    .clk          (pclk),
+    .rst_n        (prst_sync_n),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .irq          (irq),
+    .cfg_enable   (cfg_enable),
+    .cfg_bypass   (cfg_bypass),
+    .cfg_lane_en  (cfg_lane_en),
+    .cfg_p1_size  (cfg_p1_size),
+    .cfg_p2_size  (cfg_p2_size),
+    .error_clear  (p_error_clear),
+    .stat_status  (p_status),
+    .stat_error   (p_error),
+    .stat_frames  (p_frames)
+  );
+
+  rsmp_cfg_cdc #(
+    .CFG_W  (CFG_W),
+    .STAT_W (STAT_W)
+  ) u_cfg_cdc (
+    .pclk          (pclk),
+    .prst_n        (prst_sync_n),
+    .p_cfg         ({cfg_p2_size, cfg_p1_size, cfg_lane_en, cfg_bypass, cfg_enable}),
+    .p_error_clear (p_error_clear),
+    .p_stat_q      ({p_frames, p_error, p_status}),
+    .vclk          (vclk),
+    .vrst_n        (vrst_sync_n),
+    .v_cfg_q       ({v_p2_size, v_p1_size, v_lane_en, v_bypass, v_enable}),
+    .v_error_clear (v_error_clear),
+    .v_cfg_valid   (v_cfg_valid),
+    .v_stat        ({v_frames, v_error, v_status})
+  );
+
+  // Sequencer
+  logic [1:0]       mode_q;
+  logic [LANES-1:0] lane_mask_q;
+  logic [2:0]       lanes_on_q;
+  logic             restart1_q;
+  logic             restart2_q;
+  logic [LANES-1:0] vin_head_valid;
+  logic [LANES-1:0] vin_head_ready;
+  logic [LANES-1:0] vin_head_last;
+  logic [LANES-1:0] vin_head_user;
+  logic [47:0]      vin_head_data [LANES];
+  logic [LANES-1:0] lane1_smp_valid;
+  logic [LANES-1:0] lane1_smp_taken;
+  logic [LANES-1:0] bypass_valid;
+  logic [LANES-1:0] vout_in_ready;
+  logic [LANES-1:0] vout_empty;
+  logic [11:0]      p1_width;
+  logic [11:0]      p1_height;
+  logic             p1_start;
+  logic [LANES-1:0] lane1_done;
+  logic [LANES-1:0] lane1_error;
+  logic [LANES-1:0] lane2_done;
+  logic [LANES-1:0] lane2_error;
+  logic             wr_idle;
+  logic             wr_frame_sent;
+  logic [LANES-1:0] wr_error;
+  logic             rd_idle;
+  logic             rd_frame_start;
+  logic             rd_order_error;
+  logic             rd_hold;
+
+  rsmp_seq u_seq (
+    .clk            (vclk),
+    .rst_n          (vrst_sync_n),
+    .run_rst_n      (run_rst_n),
+    .test_en        (scan_en),
+    .cfg_valid      (v_cfg_valid),
+    .cfg_enable     (v_enable),
+    .cfg_bypass     (v_bypass),
+    .cfg_lane_en    (v_lane_en),
+    .cfg_p1_size    (v_p1_size),
+    .error_clear    (v_error_clear),
+    .mode_q         (mode_q),
+    .lane_mask_q    (lane_mask_q),
+    .lanes_on_q     (lanes_on_q),
+    .run_q          (run_q),
+    .pos1_restart_q (restart1_q),
+    .pos2_restart_q (restart2_q),
+    .vin_valid      (vin_head_valid),
+    .vin_user       (vin_head_user),
+    .vin_ready      (vin_head_ready),
+    .lane_smp_valid (lane1_smp_valid),
+    .lane_smp_ready (lane1_smp_taken),
+    .bypass_valid   (bypass_valid),
+    .vout_in_ready  (vout_in_ready),
+    .vout_empty     (vout_empty),
+    .p1_width_q     (p1_width),
+    .p1_height_q    (p1_height),
+    .p1_start_q     (p1_start),
+    .lane1_done     (lane1_done),
+    .lane1_error    (lane1_error),
+    .wr_idle        (wr_idle),
+    .wr_frame_sent  (wr_frame_sent),
+    .wr_error       (wr_error),
+    .lane2_done     (lane2_done),
+    .lane2_error    (lane2_error),
+    .rd_idle        (rd_idle),
+    .rd_frame_start (rd_frame_start),
+    .rd_order_error (rd_order_error),
+    .rd_hold        (rd_hold),
+    .stat_status    (v_status),
+    .stat_error     (v_error),
+    .stat_frames    (v_frames)
+  );
+
+  assign pos1_restart = restart1_q;
+  assign pos2_restart = restart2_q;
+
+  // Video in and pass-1 lanes
+  logic [LANES-1:0]    lane1_out_valid;
+  logic [LANES-1:0]    lane1_out_ready;
+  logic [LANES*48-1:0] lane1_out_data;
+  logic [LANES-1:0]    lane1_out_last;
+  logic [LANES-1:0]    lane1_wake;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_vin
+    logic [49:0] head;
+
+    rsmp_in_slice #(
+      .WIDTH (50)
+    ) u_slice (
+      .clk       (vclk),
+      .rst_n     (vrst_sync_n),
+      .allow     ((mode_q == MODE_BYPASS) || ((mode_q == MODE_RESAMPLE) && lane_mask_q[j])),
+      .in_valid  (vin_tvalid[j]),
+      .in_ready  (vin_tready[j]),
+      .in_data   ({vin_tuser[j], vin_tlast[j], vin_tdata[48*j +: 48]}),
+      .out_valid (vin_head_valid[j]),
+      .out_ready (vin_head_ready[j]),
+      .out_data  (head)
+    );
+
+    assign {vin_head_user[j], vin_head_last[j], vin_head_data[j]} = head;
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_pos1
+    logic        valid;
+    logic        ready;
+    logic [31:0] data;
+
+    rsmp_in_slice #(
+      .WIDTH (32)
+    ) u_slice (
+      .clk       (vclk),
+      .rst_n     (run_rst_n),
+      .allow     (run_q && !restart1_q && lane_mask_q[j]),
+      .in_valid  (pos1_valid[j]),
+      .in_ready  (pos1_ready[j]),
+      .in_data   (pos1_data[32*j +: 32]),
+      .out_valid (valid),
+      .out_ready (ready),
+      .out_data  (data)
+    );
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane1
+    logic cg_en_q;
+    logic lane_clk;
+    logic smp_ready;
+    logic pos_ready;
+    logic out_valid;
+    logic wake;
+    logic idle;
+    logic err_run;
+    logic frame_done;
+
+    // Root gate enable, a cycle ahead of the lane's work
+    always_ff @(posedge vclk or negedge run_rst_n) begin
+      if (!run_rst_n) begin
+        cg_en_q <= 1'b0;
+      end else begin
+        cg_en_q <= wake;
+      end
+    end
+
+    rsmp_clkgate u_cg (
+      .clk     (vclk),
+      .en      (cg_en_q),
+      .test_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    rsmp_lane #(
+      .PASS (1),
+      .LANE (j)
+    ) u_lane (
+      .clk           (lane_clk),
+      .rst_n         (run_rst_n),
+      .lanes_on      (lanes_on_q),
+      .frame_w       (p1_width),
+      .frame_h       (p1_height),
+      .smp_valid     (lane1_smp_valid[j]),
+      .smp_ready     (smp_ready),
+      .smp_data      ({144'd0, vin_head_data[j]}),
+      .smp_last      (vin_head_last[j]),
+      .smp_user      (vin_head_user[j]),
+      .smp_ctx       (4'd0),
+      .smp_trow      (7'd0),
+      .smp_trow_last (1'b0),
+      .pos_valid     (g_pos1[j].valid),
+      .pos_ready     (pos_ready),
+      .pos_data      (g_pos1[j].data),
+      .out_valid     (out_valid),
+      .out_ready     (lane1_out_ready[j]),
+      .out_data      (lane1_out_data[48*j +: 48]),
+      .out_last      (lane1_out_last[j]),
+      .out_user      (),
+      .wake          (wake),
+      .idle          (idle),
+      .err_run       (err_run),
+      .frame_done    (frame_done)
+    );
+
+    // Transfers and the lane's pulses count only in cycles that end in a
+    // lane clock edge
+    assign lane1_smp_taken[j] = smp_ready && cg_en_q;
+    assign g_pos1[j].ready = pos_ready && cg_en_q;
+    assign lane1_out_valid[j] = out_valid && cg_en_q;
+    assign lane1_wake[j] = wake;
+    assign lane1_done[j] = frame_done && cg_en_q;
+    assign lane1_error[j] = err_run && cg_en_q;
+  end
+
+  // Pass-1 tile buffer and the frame-store write port
+  logic         fswr_valid;
+  logic         fswr_ready;
+  logic [191:0] fswr_data;
+  logic [21:0]  fswr_addr;
+  logic         fswr_last;
+
+  rsmp_tbuf_wr u_tbuf_wr (
+    .clk          (vclk),
+    .rst_n        (run_rst_n),
+    .test_en      (scan_en),
+    .lane_mask    (lane_mask_q),
+    .lanes_on     (lanes_on_q),
+    .frame_width  (p1_width),
+    .frame_height (p1_height),
+    .frame_start  (p1_start),
+    .lane_valid   (lane1_out_valid),
+    .lane_ready   (lane1_out_ready),
+    .lane_data    (lane1_out_data),
+    .lane_last    (lane1_out_last),
+    .lane_wake    (lane1_wake),
+    .fs_valid     (fswr_valid),
+    .fs_data      (fswr_data),
+    .fs_addr      (fswr_addr),
+    .fs_last      (fswr_last),
+    .fs_accept    (fs_wr_valid && fs_wr_ready),
+    .idle         (wr_idle),
+    .frame_sent   (wr_frame_sent),
+    .count_error  (wr_error)
+  );
+
+  // The tile buffer counts its own credits, so the slice never overflows
+  rsmp_out_slice #(
+    .WIDTH (215),
+    .DEPTH (4)
+  ) u_fswr_slice (
+    .clk       (vclk),
+    .rst_n     (run_rst_n),
+    .in_valid  (fswr_valid),
+    .in_ready  (fswr_ready),
+    .in_data   ({fswr_last, fswr_addr, fswr_data}),
+    .out_valid (fs_wr_valid),
+    .out_ready (fs_wr_ready),
+    .out_data  ({fs_wr_last, fs_wr_addr, fs_wr_data})
+  );
+
+  always_ff @(posedge vclk) begin
+    if (fswr_valid) begin
+      assert (fswr_ready)
+      else $error("frame-store write slice overrun");
+    end
+  end
+
+  // Frame-store read port and the pass-2 tile buffer
+  logic         fsrd_valid;
+  logic         fsrd_ready;
+  logic [191:0] fsrd_data;
+  logic [21:0]  fsrd_addr;
+  logic         fsrd_last;
+
+  rsmp_in_slice #(
+    .WIDTH (215)
+  ) u_fsrd_slice (
+    .clk       (vclk),
+    .rst_n     (run_rst_n),
+    .allow     (run_q && !restart2_q),
+    .in_valid  (fs_rd_valid),
+    .in_ready  (fs_rd_ready),
+    .in_data   ({fs_rd_last, fs_rd_addr, fs_rd_data}),
+    .out_valid (fsrd_valid),
+    .out_ready (fsrd_ready),
+    .out_data  ({fsrd_last, fsrd_addr, fsrd_data})
+  );
+
+  logic [LANES-1:0]     lane2_smp_valid;
+  logic [LANES-1:0]     lane2_smp_taken;
+  logic [LANES*192-1:0] lane2_smp_data;
+  logic [LANES-1:0]     lane2_smp_last;
+  logic [LANES-1:0]     lane2_smp_user;
+  logic [LANES*4-1:0]   lane2_smp_ctx;
+  logic [LANES*7-1:0]   lane2_smp_trow;
+  logic [LANES-1:0]     lane2_smp_trow_last;
+  logic [11:0]          p2_width;
+  logic [11:0]          p2_height;
+
+  rsmp_tbuf_rd u_tbuf_rd (
+    .clk            (vclk),
+    .rst_n          (run_rst_n),
+    .test_en        (scan_en),
+    .lane_mask      (lane_mask_q),
+    .lanes_on       (lanes_on_q),
+    .cfg_size       (v_p2_size),
+    .hold_start     (rd_hold),
+    .fs_valid       (fsrd_valid),
+    .fs_ready       (fsrd_ready),
+    .fs_data        (fsrd_data),
+    .fs_addr        (fsrd_addr),
+    .fs_wake        (fsrd_valid || (fs_rd_valid && fs_rd_ready)),
+    .lane_valid     (lane2_smp_valid),
+    .lane_ready     (lane2_smp_taken),
+    .lane_data      (lane2_smp_data),
+    .lane_last      (lane2_smp_last),
+    .lane_user      (lane2_smp_user),
+    .lane_ctx       (lane2_smp_ctx),
+    .lane_trow      (lane2_smp_trow),
+    .lane_trow_last (lane2_smp_trow_last),
+    .frame_width_q  (p2_width),
+    .frame_height_q (p2_height),
+    .idle           (rd_idle),
+    .frame_start    (rd_frame_start),
+    .order_error    (rd_order_error)
+  );
+
+  // Pass-2 lanes and video out
+  for (genvar j = 0; j < LANES; j++) begin : g_pos2
+    logic        valid;
+    logic        ready;
+    logic [31:0] data;
+
+    rsmp_in_slice #(
+      .WIDTH (32)
+    ) u_slice (
+      .clk       (vclk),
+      .rst_n     (run_rst_n),
+      .allow     (run_q && !restart2_q && lane_mask_q[j]),
+      .in_valid  (pos2_valid[j]),
+      .in_ready  (pos2_ready[j]),
+      .in_data   (pos2_data[32*j +: 32]),
+      .out_valid (valid),
+      .out_ready (ready),
+      .out_data  (data)
+    );
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane2
+    logic        cg_en_q;
+    logic        lane_clk;
+    logic        smp_ready;
+    logic        pos_ready;
+    logic        out_valid;
+    logic [47:0] out_data;
+    logic        out_last;
+    logic        out_user;
+    logic        wake;
+    logic        idle;
+    logic        err_run;
+    logic        frame_done;
+
+    always_ff @(posedge vclk or negedge run_rst_n) begin
+      if (!run_rst_n) begin
+        cg_en_q <= 1'b0;
+      end else begin
+        cg_en_q <= wake;
+      end
+    end
+
+    rsmp_clkgate u_cg (
+      .clk     (vclk),
+      .en      (cg_en_q),
+      .test_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    rsmp_lane #(
+      .PASS (2),
+      .LANE (j)
+    ) u_lane (
+      .clk           (lane_clk),
+      .rst_n         (run_rst_n),
+      .lanes_on      (lanes_on_q),
+      .frame_w       (p2_width),
+      .frame_h       (p2_height),
+      .smp_valid     (lane2_smp_valid[j]),
+      .smp_ready     (smp_ready),
+      .smp_data      (lane2_smp_data[192*j +: 192]),
+      .smp_last      (lane2_smp_last[j]),
+      .smp_user      (lane2_smp_user[j]),
+      .smp_ctx       (lane2_smp_ctx[4*j +: 4]),
+      .smp_trow      (lane2_smp_trow[7*j +: 7]),
+      .smp_trow_last (lane2_smp_trow_last[j]),
+      .pos_valid     (g_pos2[j].valid),
+      .pos_ready     (pos_ready),
+      .pos_data      (g_pos2[j].data),
+      .out_valid     (out_valid),
+      .out_ready     (g_vout[j].in_ready),
+      .out_data      (out_data),
+      .out_last      (out_last),
+      .out_user      (out_user),
+      .wake          (wake),
+      .idle          (idle),
+      .err_run       (err_run),
+      .frame_done    (frame_done)
+    );
+
+    assign lane2_smp_taken[j] = smp_ready && cg_en_q;
+    assign g_pos2[j].ready = pos_ready && cg_en_q;
+    assign lane2_done[j] = frame_done && cg_en_q;
+    assign lane2_error[j] = err_run && cg_en_q;
+  end
+
+  // Video out: bypass takes video in through its slice and this one
+  for (genvar j = 0; j < LANES; j++) begin : g_vout
+    logic        in_valid;
+    logic        in_ready;
+    logic [49:0] in_data;
+    logic [49:0] out_data;
+
+    always_comb begin
+      if (mode_q == MODE_BYPASS) begin
+        in_valid = bypass_valid[j];
+        in_data = {vin_head_user[j], vin_head_last[j], vin_head_data[j]};
+      end else begin
+        in_valid = (mode_q == MODE_RESAMPLE) && g_lane2[j].out_valid && g_lane2[j].cg_en_q;
+        in_data = {g_lane2[j].out_user, g_lane2[j].out_last, g_lane2[j].out_data};
+      end
+    end
+
+    rsmp_out_slice #(
+      .WIDTH (50),
+      .DEPTH (2)
+    ) u_slice (
+      .clk       (vclk),
+      .rst_n     (vrst_sync_n),
+      .in_valid  (in_valid),
+      .in_ready  (in_ready),
+      .in_data   (in_data),
+      .out_valid (vout_tvalid[j]),
+      .out_ready (vout_tready[j]),
+      .out_data  (out_data)
+    );
+
+    assign {vout_tuser[j], vout_tlast[j], vout_tdata[48*j +: 48]} = out_data;
+    assign vout_in_ready[j] = in_ready;
+    assign vout_empty[j] = !vout_tvalid[j];
+  end
+
+endmodule

@@ -1,0 +1,500 @@
+// Pass-2 tile buffer: each frame-store word is written across the four banks
+// of the filling half at its word index, and a round-robin reader hands one
+// word a cycle to a lane with room, each lane taking its columns in context
+// order. The fill side checks every address against the expected sequence
+// (tile column, group, tile row, word) and on a mismatch takes the tile as
+// complete and drops words up to word 0 of the next tile. The halves swap in
+// the cycle of the last write or the last read, whichever is later.
+
+module rsmp_tbuf_rd
+  import rsmp_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_en,
+
+  input  logic [LANES-1:0]     lane_mask,
+  input  logic [2:0]           lanes_on,
+  input  logic [27:0]          cfg_size,
+  input  logic                 hold_start,
+
+  // frame-store read words from the port slice
+  input  logic                 fs_valid,
+  output logic                 fs_ready,
+  input  logic [191:0]         fs_data,
+  input  logic [21:0]          fs_addr,
+  input  logic                 fs_wake,
+
+  // words to the lanes, lane_ready already qualified by the lane clock enable
+  output logic [LANES-1:0]     lane_valid,
+  input  logic [LANES-1:0]     lane_ready,
+  output logic [LANES*192-1:0] lane_data,
+  output logic [LANES-1:0]     lane_last,
+  output logic [LANES-1:0]     lane_user,
+  output logic [LANES*4-1:0]   lane_ctx,
+  output logic [LANES*7-1:0]   lane_trow,
+  output logic [LANES-1:0]     lane_trow_last,
+
+  output logic [11:0]          frame_width_q,
+  output logic [11:0]          frame_height_q,
+  output logic                 idle,
+  output logic                 frame_start,
+  output logic                 order_error
+);
+
+  localparam int TAG_W = 4 + 7 + 1 + 1 + 1;
+
+  typedef enum logic [1:0] {
+    SEEK_START,
+    FILL,
+    SEEK_NEXT
+  } fill_mode_t;
+
+  typedef struct packed {
+    logic [6:0] row;
+    logic [6:0] col;
+    logic [1:0] group;
+    logic       row_last;
+    logic       last;
+  } tile_t;
+
+  // Group geometry: G = LANES / L groups of L * C columns
+  logic [5:0] group_width;
+  logic [1:0] group_last;
+
+  always_comb begin
+    group_width = 6'(32'(lanes_on) * CONTEXTS);
+    group_last = '0;
+    if (lanes_on == 3'd1) begin
+      group_last = 2'(LANES - 1);
+    end else if ((LANES == 4) && (lanes_on == 3'd2)) begin
+      group_last = 2'd1;
+    end
+  end
+
+  // Fill side
+  fill_mode_t  fill_mode_q;
+  logic        restarted_q;
+  logic        fill_half_q;
+  logic        fill_full_q;
+  logic [7:0]  fill_word_q;
+  tile_t       fill_tile_q;
+  tile_t       next_tile;
+  logic [11:0] fill_width_q;
+  logic [11:0] fill_height_q;
+  logic [6:0]  rows_last;
+  logic [6:0]  cols_last;
+
+  assign rows_last = 7'((fill_height_q - 12'd1) >> 5);
+  assign cols_last = 7'((fill_width_q - 12'd1) >> 5);
+
+  always_comb begin
+    next_tile = fill_tile_q;
+    if (!fill_tile_q.row_last) begin
+      next_tile.row = fill_tile_q.row + 7'd1;
+    end else begin
+      next_tile.row = '0;
+      if (fill_tile_q.group != group_last) begin
+        next_tile.group = fill_tile_q.group + 2'd1;
+      end else begin
+        next_tile.group = '0;
+        next_tile.col = fill_tile_q.col + 7'd1;
+      end
+    end
+    next_tile.row_last = next_tile.row == rows_last;
+    next_tile.last = next_tile.row_last && (next_tile.group == group_last) && (next_tile.col == cols_last);
+  end
+
+  // Address check
+  tile_t      expect_tile;
+  logic [7:0] expect_word;
+  logic       match;
+  logic       start_match;
+  logic       accept;
+  logic       drop;
+  logic       mismatch;
+  logic       completing;
+  logic       write_word;
+
+  assign expect_tile = fill_full_q ? next_tile : fill_tile_q;
+  assign expect_word = (fill_mode_q == FILL) ? fill_word_q : 8'd0;
+  assign match = fs_addr == {expect_tile.row, expect_tile.col, expect_word};
+  assign start_match = fs_addr == 22'd0;
+
+  always_comb begin
+    accept = 1'b0;
+    drop = 1'b0;
+    mismatch = 1'b0;
+    if (fs_valid) begin
+      case (fill_mode_q)
+        SEEK_START: begin
+          accept = start_match && !fill_full_q && !hold_start;
+          drop = !start_match;
+          mismatch = !start_match && !restarted_q;
+        end
+        FILL: begin
+          accept = match && !fill_full_q;
+          mismatch = !match && !fill_full_q;
+        end
+        default: begin
+          accept = match && !fill_full_q;
+          drop = !match;
+        end
+      endcase
+    end
+  end
+
+  assign fs_ready = accept || drop;
+  assign write_word = accept;
+  assign frame_start = accept && (fill_mode_q == SEEK_START);
+  assign order_error = mismatch;
+  assign completing = (accept && (fill_mode_q == FILL) && (fill_word_q == 8'd255)) || (mismatch && (fill_mode_q == FILL));
+
+  // Swap
+  logic drain_active_q;
+  logic drain_free;
+  logic swap;
+  logic fill_complete;
+
+  assign fill_complete = fill_full_q || completing;
+  assign swap = fill_complete && drain_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_mode_q <= SEEK_START;
+      restarted_q <= 1'b1;
+      fill_half_q <= 1'b0;
+      fill_full_q <= 1'b0;
+      fill_word_q <= '0;
+      fill_tile_q <= '0;
+      fill_width_q <= '0;
+      fill_height_q <= '0;
+    end else begin
+      if (frame_start) begin
+        restarted_q <= 1'b0;
+        fill_width_q <= cfg_size[11:0];
+        fill_height_q <= cfg_size[27:16];
+        fill_tile_q.row <= '0;
+        fill_tile_q.col <= '0;
+        fill_tile_q.group <= '0;
+        fill_tile_q.row_last <= (cfg_size[27:16] <= 12'd32);
+        fill_tile_q.last <= (cfg_size[27:16] <= 12'd32) && (cfg_size[11:0] <= 12'd32) && (group_last == 2'd0);
+        fill_mode_q <= FILL;
+        fill_word_q <= 8'd1;
+      end else if (accept) begin
+        fill_mode_q <= FILL;
+        fill_word_q <= fill_word_q + 8'd1;
+      end
+
+      if (completing) begin
+        fill_full_q <= 1'b1;
+        if (fill_tile_q.last) begin
+          fill_mode_q <= SEEK_START;
+        end else if (mismatch) begin
+          fill_mode_q <= SEEK_NEXT;
+        end
+      end
+
+      if (swap) begin
+        fill_full_q <= 1'b0;
+        fill_half_q <= !fill_half_q;
+        fill_word_q <= '0;
+        fill_tile_q <= next_tile;
+      end
+    end
+  end
+
+  // Reader
+  logic        drain_half_q;
+  tile_t       drain_tile_q;
+  logic        drain_first_q;
+  logic [5:0]  drain_limit_q;
+  logic [5:0]  limit;
+  logic [5:0]  group_base;
+  logic [11:0] cols_left;
+
+  logic [5:0]  column_q [LANES];
+  logic [3:0]  context_q [LANES];
+  logic [2:0]  quad_q [LANES];
+  logic [LANES-1:0] done_q;
+  logic [LANES-1:0] done_next;
+  logic [1:0]  credit_q [LANES];
+  logic [LANES-1:0] candidate;
+  logic [LANES-1:0] pick;
+  logic [LANES-1:0] rr_q;
+  logic        read_start;
+  logic [7:0]  read_addr;
+  logic [TAG_W-1:0] read_tag;
+  logic [LANES-1:0] lane_take;
+
+  // Columns of the group that lie inside the frame
+  always_comb begin
+    group_base = 6'(32'(fill_tile_q.group) * 32'(group_width));
+    cols_left = fill_width_q - {fill_tile_q.col, 5'd0};
+    limit = 6'd32;
+    if ((7'(group_base) + 7'(group_width)) < 7'(limit)) begin
+      limit = group_base + group_width;
+    end
+    if (cols_left < 12'(limit)) begin
+      limit = cols_left[5:0];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_cand
+    assign candidate[lane] = drain_active_q && !done_q[lane] && (credit_q[lane] != 2'd0);
+  end
+
+  // Round robin: the first candidate after the last lane served
+  always_comb begin
+    pick = '0;
+    for (int step = 1; step <= LANES; step++) begin
+      for (int last = 0; last < LANES; last++) begin
+        if (rr_q[last] && candidate[(last + step) % LANES] && (pick == '0)) begin
+          pick[(last + step) % LANES] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign read_start = |pick;
+
+  always_comb begin
+    read_addr = '0;
+    read_tag = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pick[lane]) begin
+        read_addr = {column_q[lane][4:0], quad_q[lane]};
+        read_tag = {context_q[lane], drain_tile_q.row, drain_tile_q.row_last, quad_q[lane] == 3'd7,
+                    drain_first_q && (context_q[lane] == 4'd0) && (quad_q[lane] == 3'd0)};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      done_next[lane] = done_q[lane];
+      if (pick[lane] && (quad_q[lane] == 3'd7)) begin
+        done_next[lane] = (column_q[lane] + 6'(lanes_on)) >= drain_limit_q;
+      end
+    end
+  end
+
+  assign drain_free = !drain_active_q || (&done_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_active_q <= 1'b0;
+      drain_half_q <= 1'b0;
+      drain_tile_q <= '0;
+      drain_first_q <= 1'b0;
+      drain_limit_q <= '0;
+      rr_q <= 1;
+      done_q <= '1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        column_q[lane] <= '0;
+        context_q[lane] <= '0;
+        quad_q[lane] <= '0;
+      end
+    end else begin
+      done_q <= done_next;
+      if (read_start) begin
+        rr_q <= pick;
+      end
+      if (drain_active_q && (&done_next)) begin
+        drain_active_q <= 1'b0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pick[lane]) begin
+          quad_q[lane] <= quad_q[lane] + 3'd1;
+          if (quad_q[lane] == 3'd7) begin
+            column_q[lane] <= column_q[lane] + 6'(lanes_on);
+            context_q[lane] <= context_q[lane] + 4'd1;
+          end
+        end
+      end
+      if (swap) begin
+        drain_active_q <= 1'b1;
+        drain_half_q <= fill_half_q;
+        drain_tile_q <= fill_tile_q;
+        drain_limit_q <= limit;
+        drain_first_q <= (fill_tile_q.row == 7'd0) && (fill_tile_q.col == 7'd0) && (fill_tile_q.group == 2'd0);
+        for (int lane = 0; lane < LANES; lane++) begin
+          column_q[lane] <= group_base + 6'(lane);
+          context_q[lane] <= '0;
+          quad_q[lane] <= '0;
+          done_q[lane] <= !lane_mask[lane] || ((group_base + 6'(lane)) >= limit);
+        end
+      end
+    end
+  end
+
+  // The lanes take the sizes at word 0 of tile (0, 0). Until the first frame
+  // after a restart they see the configured sizes, because their front ends
+  // walk the position stream, which can arrive ahead of the tile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_width_q <= '0;
+      frame_height_q <= '0;
+    end else if (frame_start || restarted_q) begin
+      frame_width_q <= cfg_size[11:0];
+      frame_height_q <= cfg_size[27:16];
+    end
+  end
+
+  // Read pipeline: address, SRAM access, capture flop beside the macro
+  logic             read1_valid_q;
+  logic             read1_half_q;
+  logic [LANES-1:0] read1_lane_q;
+  logic [TAG_W-1:0] read1_tag_q;
+  logic             read2_valid_q;
+  logic             read2_half_q;
+  logic [LANES-1:0] read2_lane_q;
+  logic [TAG_W-1:0] read2_tag_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_valid_q <= 1'b0;
+      read1_half_q <= 1'b0;
+      read1_lane_q <= '0;
+      read1_tag_q <= '0;
+      read2_valid_q <= 1'b0;
+      read2_half_q <= 1'b0;
+      read2_lane_q <= '0;
+      read2_tag_q <= '0;
+    end else begin
+      read1_valid_q <= read_start;
+      read1_half_q <= drain_half_q;
+      read1_lane_q <= pick;
+      read1_tag_q <= read_tag;
+      read2_valid_q <= read1_valid_q;
+      read2_half_q <= read1_half_q;
+      read2_lane_q <= read1_lane_q;
+      read2_tag_q <= read1_tag_q;
+    end
+  end
+
+  // Credits: two words per lane, in flight or waiting in its buffer. A lane
+  // takes a word every fourth cycle, so two cover the read latency.
+  logic [LANES-1:0] credit_left;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
+    logic [1:0] credit_next;
+
+    assign credit_next = credit_q[lane] - 2'(pick[lane]) + 2'(lane_take[lane]);
+    assign credit_left[lane] = credit_next != 2'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit_q[lane] <= 2'd2;
+      end else begin
+        credit_q[lane] <= credit_next;
+      end
+    end
+  end
+
+  // Banks
+  logic [1:0]   half_wake;
+  logic [47:0]  captured [2][4];
+  logic [191:0] read_word;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_wake[half] = 1'b0;
+      if (((swap ? !fill_half_q : fill_half_q) == 1'(half)) && !(fill_complete && !swap) && fs_wake) begin
+        half_wake[half] = 1'b1;
+      end
+      if (((swap ? fill_half_q : drain_half_q) == 1'(half)) && (swap || (drain_active_q && (|(~done_next & credit_left))))) begin
+        half_wake[half] = 1'b1;
+      end
+      if (read_start && (drain_half_q == 1'(half))) begin
+        half_wake[half] = 1'b1;
+      end
+    end
+  end
+
+  logic [1:0] half_clk;
+  logic [1:0] writing;
+  logic [1:0] reading;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic cg_en_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cg_en_q <= 1'b0;
+      end else begin
+        cg_en_q <= half_wake[half];
+      end
+    end
+
+    rsmp_clkgate u_cg (
+      .clk     (clk),
+      .en      (cg_en_q),
+      .test_en (test_en),
+      .gclk    (half_clk[half])
+    );
+
+    assign writing[half] = write_word && (fill_half_q == 1'(half));
+    assign reading[half] = read_start && (drain_half_q == 1'(half));
+  end
+
+  // Bank b holds rows 4q + b mod 4 of half b div 4
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    localparam int HALF = bank / 4;
+    localparam int ROW = bank % 4;
+
+    logic [47:0] rd_data;
+    logic [47:0] rd_data_q;
+
+    rsmp_sram_tile u_bank (
+      .clk     (half_clk[HALF]),
+      .en      (writing[HALF] || reading[HALF]),
+      .wr      (writing[HALF]),
+      .addr    (writing[HALF] ? expect_word : read_addr),
+      .wr_data (fs_data[48*ROW +: 48]),
+      .rd_data (rd_data)
+    );
+
+    always_ff @(posedge half_clk[HALF]) begin
+      rd_data_q <= rd_data;
+    end
+
+    assign captured[HALF][ROW] = rd_data_q;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_word[48*bank +: 48] = captured[read2_half_q][bank];
+    end
+  end
+
+  // Lane buffers
+  logic [LANES-1:0] buffer_empty;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_buffer
+    logic [192+TAG_W-1:0] head;
+    logic                 unused_ready;
+
+    rsmp_out_slice #(
+      .WIDTH (192 + TAG_W),
+      .DEPTH (2)
+    ) u_buffer (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (read2_valid_q && read2_lane_q[lane]),
+      .in_ready  (unused_ready),
+      .in_data   ({read2_tag_q, read_word}),
+      .out_valid (lane_valid[lane]),
+      .out_ready (lane_ready[lane]),
+      .out_data  (head)
+    );
+
+    assign lane_take[lane] = lane_valid[lane] && lane_ready[lane];
+    assign lane_data[192*lane +: 192] = head[191:0];
+    assign {lane_ctx[4*lane +: 4], lane_trow[7*lane +: 7], lane_trow_last[lane], lane_last[lane], lane_user[lane]} = head[192 +: TAG_W];
+    assign buffer_empty[lane] = credit_q[lane] == 2'd2;
+  end
+
+  assign idle = (fill_mode_q == SEEK_START) && !fill_full_q && !drain_active_q && (&buffer_empty);
+
+endmodule

@@ -197,3 +197,39 @@ Second review
      - START: the run's first right edge with its left edge at 0.0, with no
        FIRST word
      - bench ``workload`` (``FIGURE sustained_msps``)
+
+Engine accumulation
+-------------------
+
+The first synthesis gave about 265,000 cells against the plan's 105,000, with
+eight 12x13 products in each lane's engine (closing and remainder coverage for
+four components). The change to one product per component, by way of the
+accumulator ``A`` in the specification's Engine section, was reviewed in the
+same way before it was built. The reviewers worked 14 cases by hand and 20,000
+random runs through a cycle model and found the sums exact in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - a run whose first output is narrower than a sample and which later
+       takes a sample whole loses the extra start cycle for real: 33 to 34
+       cycles for a 32-output run
+     - minor
+     - stated in the specification as the one exception to one sample or one
+       output a cycle; the uniform zooms of the workload do not meet it,
+       since the engine hides the cycle behind the FIRST word
+     - lane bench (extra cycle counted); bench ``workload``
+       (``FIGURE sustained_msps``)
+   * - 25
+     - a sign bit on ``A`` is not needed, since every emitted sum lies in
+       ``[0, 2^36)``
+     - minor
+     - ``A`` is 36 bits and wraps
+     - lane bench (every output bit for bit against an exact reference)

@@ -204,6 +204,30 @@ cannot choose between the two. Without it a 1:3 magnification from phase 0.5
 would put 0.8333 of a sample into a 1/3-wide output, and holding on every
 straddle would cost a cycle per straddle at 2:1.
 
+The engine needs one product per component a cycle. For each component it
+keeps an accumulator ``A``: the open output's sum up to the left boundary of
+the current sample, less the part of the current sample that lies before the
+open output's left edge. With ``s`` the current sample and ``ef`` the closing
+edge's place inside it (1 to 4096), ``m = s * ef`` and
+
+=======================  ==================  ================================
+action                   emitted sum         next ``A``
+=======================  ==================  ================================
+take whole               none                ``A + (s << 12)``
+split                    ``A + m``           ``(s << 12) - m``
+emit and hold            ``A + m``           ``-m``
+=======================  ==================  ================================
+
+``A`` is 36 bits and wraps, since every emitted sum lies between 0 and
+``2^36``. A run starts from ``A = 0`` (START, or a left edge on a sample
+boundary), or, for a left edge with fraction ``lf``, from
+``(s << 12) - s * lf`` when the first right edge lies in a later sample. When
+the left edge and the first right edge fall in the same sample, the engine
+spends one cycle setting ``A = -s * lf`` before it closes the output. This is
+the one exception to one sample or one output a cycle, and it costs at most
+one cycle a run. In pass 2 the context stores ``A``, which at a segment end
+equals the open sum, because a segment ends on a sample boundary.
+
 Normalizer
 ~~~~~~~~~~
 
@@ -369,7 +393,10 @@ change the sequencer stops taking frames at video in (each lane holds
 their frames, switches, and raises ready again. A change therefore costs up to
 two frames. The frame sizes are separate: each pass takes its own size
 register at its own frame start, so a zoom can change sizes frame by frame
-while the two passes work on different frames.
+while the two passes work on different frames. A pass's frame start is the
+cycle in which every enabled lane of the pass has finished the previous
+frame (its EOF run), or the end of a restart. A lane that finishes early
+holds the next frame's position words until then.
 
 Position sources restart on request. ``pos1_restart`` and ``pos2_restart`` are
 high from reset and while the block enters resampling mode. While a restart is

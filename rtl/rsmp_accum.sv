@@ -1,15 +1,15 @@
 // Accumulate-and-emit engine of one lane. Each cycle it compares the head
 // entry's right edge with the head sample and takes the sample whole, splits it
-// between the closing output and the next one, or emits and holds it. The
-// coverages are registered, multiplied by the sample in the next stage and
-// added into the open sums with clear-on-emit in the third, so only the
-// decision and the 36-bit add are loops. Pass 2 keeps the open sums and the run
-// state for each column context.
+// between the closing output and the next one, or emits and holds it. Each
+// component keeps A, the open output's sum up to the left edge of the current
+// sample less the part of that sample before the output's left edge, so every
+// step needs one product: the emitted sum is A + s k and the new A is A + s 4096,
+// s 4096 - s k or -s k. Pass 2 keeps A and the run state for each column context.
 module rsmp_accum
   import rsmp_pkg::*;
 #(
   parameter int PASS = 1,
-  parameter int ENTRY_DEPTH = 9,
+  parameter int ENTRY_DEPTH = 8,
   parameter int OUT_DEPTH = 8
 ) (
   input  logic clk,
@@ -65,87 +65,80 @@ module rsmp_accum
   localparam int CTX_W = (CTX > 1) ? $clog2(CTX) : 1;
   localparam int SQ_DEPTH = (PASS == 1) ? 2 : 8;
   localparam int CREDIT_W = $clog2(OUT_DEPTH + 1);
+  localparam int PRODUCT_W = 24;
 
-  // Entry queue layout, pass-2 fields on top
+  // Entry queue layout, pass-2 fields on top. The edge fraction is kept in 12
+  // bits, with 0 standing for a whole sample (4096).
   localparam int E_ES = 0;
   localparam int E_EF = 12;
-  localparam int E_TAG = 25;
-  localparam int E_LAST = 26;
-  localparam int E_EOF = 27;
-  localparam int E_OPEN = 28;
-  localparam int E_ERR = 29;
-  localparam int E_LS = 30;
-  localparam int E_LF = 42;
-  localparam int E_SEGEND = 54;
-  localparam int E_NOEDGE = 55;
-  localparam int E_CTX = 56;
-  localparam int E_W = (PASS == 1) ? 54 : 56 + CTX_W;
+  localparam int E_TAG = 24;
+  localparam int E_LAST = 25;
+  localparam int E_EOF = 26;
+  localparam int E_OPEN = 27;
+  localparam int E_ERR = 28;
+  localparam int E_LS = 29;
+  localparam int E_LF = 41;
+  localparam int E_SEGEND = 53;
+  localparam int E_NOEDGE = 54;
+  localparam int E_CTX = 55;
+  localparam int E_W = (PASS == 1) ? 53 : 55 + CTX_W;
   localparam int R_W = RECIP_W + SHIFT_W;
-
-  // Sample queue layout: pass 1 keeps vin_tlast, pass 2 the segment position
-  localparam int S_LAST = 48;
-  localparam int S_CTX = 48;
-  localparam int S_IDX = S_CTX + CTX_W;
-  localparam int S_TROW = S_IDX + 5;
-  localparam int S_TROW_LAST = S_TROW + 7;
-  localparam int S_W = (PASS == 1) ? 49 : S_TROW_LAST + 1;
 
   // ---------------------------------------------------------------------------
   // Entry queue
 
   logic [E_W-1:0] eq [ENTRY_DEPTH];
-  logic [ENTRY_DEPTH-1:0] eq_valid;
   logic [E_W-1:0] ent_word;
   logic pop_h;
 
   assign ent_word = E_W'({ent_ctx[CTX_W-1:0], ent_noedge, ent_segend, ent_lf, ent_ls, ent_err, ent_open, ent_eof,
-                          ent_last, ent_tag, ent_ef, ent_es});
+                          ent_last, ent_tag, ent_ef[11:0], ent_es});
 
   // An entry is written when the front end issues it, and its reciprocal
-  // joins it from the divider in order a fixed time later. Both queues shift
-  // towards slot 0 on a pop, so the head is always a flop and a pop is a
-  // two-way select per slot.
-  logic [R_W-1:0] rq [ENTRY_DEPTH];
-  logic [ENTRY_DEPTH-1:0] rq_valid;
-  logic [ENTRY_DEPTH-1:0] eq_kept;
-  logic [ENTRY_DEPTH-1:0] eq_fill;
-  logic [ENTRY_DEPTH-1:0] rq_kept;
-  logic [ENTRY_DEPTH-1:0] rq_fill;
+  // joins it from the divider in order a fixed time later. Both share one
+  // read pointer, so the slots never move.
+  localparam int PTR_W = (ENTRY_DEPTH > 1) ? $clog2(ENTRY_DEPTH) : 1;
+  localparam int COUNT_W = $clog2(ENTRY_DEPTH + 1);
 
-  always_comb begin
-    for (int k = 0; k < ENTRY_DEPTH; k++) begin
-      logic below;
-      eq_kept[k] = pop_h ? ((k + 1 < ENTRY_DEPTH) ? eq_valid[(k + 1) % ENTRY_DEPTH] : 1'b0) : eq_valid[k];
-      below = pop_h ? eq_valid[k] : eq_valid[(k + ENTRY_DEPTH - 1) % ENTRY_DEPTH];
-      eq_fill[k] = ent_valid & !eq_kept[k] & ((k == 0) | below);
-      rq_kept[k] = pop_h ? ((k + 1 < ENTRY_DEPTH) ? rq_valid[(k + 1) % ENTRY_DEPTH] : 1'b0) : rq_valid[k];
-      below = pop_h ? rq_valid[k] : rq_valid[(k + ENTRY_DEPTH - 1) % ENTRY_DEPTH];
-      rq_fill[k] = rcp_valid & !rq_kept[k] & ((k == 0) | below);
-    end
-  end
+  logic [R_W-1:0] rq [ENTRY_DEPTH];
+  logic [PTR_W-1:0] eq_write;
+  logic [PTR_W-1:0] rq_write;
+  logic [PTR_W-1:0] eq_read;
+  logic [COUNT_W-1:0] eq_count;
+  logic [COUNT_W-1:0] rq_count;
+
+  function automatic logic [PTR_W-1:0] advance(logic [PTR_W-1:0] pointer);
+    return (32'(pointer) == ENTRY_DEPTH - 1) ? '0 : pointer + PTR_W'(1);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      eq_valid <= '0;
-      rq_valid <= '0;
+      eq_write <= '0;
+      rq_write <= '0;
+      eq_read <= '0;
+      eq_count <= '0;
+      rq_count <= '0;
     end else begin
-      eq_valid <= eq_kept | eq_fill;
-      rq_valid <= rq_kept | rq_fill;
+      if (ent_valid) begin
+        eq_write <= advance(eq_write);
+      end
+      if (rcp_valid) begin
+        rq_write <= advance(rq_write);
+      end
+      if (pop_h) begin
+        eq_read <= advance(eq_read);
+      end
+      eq_count <= eq_count + COUNT_W'(ent_valid) - COUNT_W'(pop_h);
+      rq_count <= rq_count + COUNT_W'(rcp_valid) - COUNT_W'(pop_h);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < ENTRY_DEPTH; k++) begin
-      if (eq_fill[k]) begin
-        eq[k] <= ent_word;
-      end else if (pop_h && k + 1 < ENTRY_DEPTH) begin
-        eq[k] <= eq[(k + 1) % ENTRY_DEPTH];
-      end
-      if (rq_fill[k]) begin
-        rq[k] <= {rcp_shift, rcp_recip};
-      end else if (pop_h && k + 1 < ENTRY_DEPTH) begin
-        rq[k] <= rq[(k + 1) % ENTRY_DEPTH];
-      end
+    if (ent_valid) begin
+      eq[eq_write] <= ent_word;
+    end
+    if (rcp_valid) begin
+      rq[rq_write] <= {rcp_shift, rcp_recip};
     end
   end
 
@@ -167,42 +160,48 @@ module rsmp_accum
   logic [RECIP_W-1:0] h_recip;
   logic [SHIFT_W-1:0] h_shift;
 
-  assign h_valid = rq_valid[0];
-  assign h_es = eq[0][E_ES +: 12];
-  assign h_ef = eq[0][E_EF +: 13];
-  assign h_tag = eq[0][E_TAG];
-  assign h_last = eq[0][E_LAST];
-  assign h_eof = eq[0][E_EOF];
-  assign h_open = eq[0][E_OPEN];
-  assign h_err = eq[0][E_ERR];
-  assign h_ls = eq[0][E_LS +: 12];
-  assign h_lf = eq[0][E_LF +: 12];
-  assign h_recip = rq[0][RECIP_W-1:0];
-  assign h_shift = rq[0][RECIP_W +: SHIFT_W];
+  logic [E_W-1:0] h_entry;
+  logic [R_W-1:0] h_rcp;
+
+  assign h_entry = eq[eq_read];
+  assign h_rcp = rq[eq_read];
+  assign h_valid = (rq_count != '0);
+  assign h_es = h_entry[E_ES +: 12];
+  assign h_ef = {h_entry[E_EF +: 12] == 12'd0, h_entry[E_EF +: 12]};
+  assign h_tag = h_entry[E_TAG];
+  assign h_last = h_entry[E_LAST];
+  assign h_eof = h_entry[E_EOF];
+  assign h_open = h_entry[E_OPEN];
+  assign h_err = h_entry[E_ERR];
+  assign h_ls = h_entry[E_LS +: 12];
+  assign h_lf = h_entry[E_LF +: 12];
+  assign h_recip = h_rcp[RECIP_W-1:0];
+  assign h_shift = h_rcp[RECIP_W +: SHIFT_W];
 
   // ---------------------------------------------------------------------------
   // Sample queue
 
-  logic [S_W-1:0] sq [SQ_DEPTH];
   logic [3:0] sq_count;
   logic pop_s;
   logic push_s;
-  logic [S_W-1:0] push_word [4];
   logic [2:0] push_count;
-  logic synced;
-  logic [2:0] word_index;
+
+  logic s_valid;
+  logic [47:0] s_data;
+  logic s_last;
+  logic [CTX_W-1:0] s_ctx;
+  logic [4:0] s_idx;
+  logic [6:0] s_trow;
+  logic s_trow_last;
+  logic s_seglast;
 
   if (PASS == 1) begin : g_in1
+    logic [48:0] sq [2];
+    logic synced;
+
     // After reset, samples are dropped up to the first one of a frame.
     assign push_s = smp_valid & smp_ready & (synced | smp_user);
     assign push_count = 3'd1;
-
-    always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        push_word[k] = '0;
-      end
-      push_word[0] = {smp_last, smp_data[47:0]};
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -212,25 +211,95 @@ module rsmp_accum
       end
     end
 
-    assign word_index = '0;
-  end else begin : g_in2
-    assign push_s = smp_valid & smp_ready;
-    assign push_count = 3'd4;
-    assign synced = 1'b1;
-
-    always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        push_word[k] = S_W'({smp_trow_last, smp_trow, word_index, 2'(k), smp_ctx[CTX_W-1:0], smp_data[48*k +: 48]});
+    always_ff @(posedge clk) begin
+      if (push_s && sq_count - 4'(pop_s) == 4'd0) begin
+        sq[0] <= {smp_last, smp_data[47:0]};
+      end else if (pop_s) begin
+        sq[0] <= sq[1];
+      end
+      if (push_s) begin
+        sq[1] <= {smp_last, smp_data[47:0]};
       end
     end
+
+    assign s_data = sq[0][47:0];
+    assign s_last = sq[0][48];
+    assign s_ctx = '0;
+    assign s_idx = '0;
+    assign s_trow = '0;
+    assign s_trow_last = 1'b0;
+    assign h_segend = 1'b0;
+    assign h_noedge = 1'b0;
+    assign h_ctx = '0;
+  end else begin : g_in2
+    // Two words of four samples, with the segment position kept once a word.
+    // The head sample is picked from word 0 by its place in the word.
+    logic [191:0] wq_data [2];
+    logic [CTX_W-1:0] wq_ctx [2];
+    logic [2:0] wq_index [2];
+    logic [6:0] wq_trow [2];
+    logic wq_trow_last [2];
+    logic [1:0] wq_valid;
+    logic [1:0] place;
+    logic [2:0] word_index;
+    logic head_done;
+    logic [1:0] kept;
+    logic to_second;
+
+    assign push_s = smp_valid & smp_ready;
+    assign push_count = 3'd4;
+    assign head_done = pop_s & (place == 2'd3);
+    assign kept = head_done ? {1'b0, wq_valid[1]} : wq_valid;
+    assign to_second = kept[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         word_index <= '0;
-      end else if (push_s) begin
-        word_index <= smp_last ? 3'd0 : word_index + 3'd1;
+        wq_valid <= '0;
+        place <= '0;
+      end else begin
+        if (push_s) begin
+          word_index <= smp_last ? 3'd0 : word_index + 3'd1;
+        end
+        wq_valid <= kept | {push_s & to_second, push_s & !to_second};
+        if (pop_s) begin
+          place <= place + 2'd1;
+        end
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (push_s && !to_second) begin
+        wq_data[0] <= smp_data;
+        wq_ctx[0] <= smp_ctx[CTX_W-1:0];
+        wq_index[0] <= word_index;
+        wq_trow[0] <= smp_trow;
+        wq_trow_last[0] <= smp_trow_last;
+      end else if (head_done) begin
+        wq_data[0] <= wq_data[1];
+        wq_ctx[0] <= wq_ctx[1];
+        wq_index[0] <= wq_index[1];
+        wq_trow[0] <= wq_trow[1];
+        wq_trow_last[0] <= wq_trow_last[1];
+      end
+      if (push_s && to_second) begin
+        wq_data[1] <= smp_data;
+        wq_ctx[1] <= smp_ctx[CTX_W-1:0];
+        wq_index[1] <= word_index;
+        wq_trow[1] <= smp_trow;
+        wq_trow_last[1] <= smp_trow_last;
+      end
+    end
+
+    assign s_data = wq_data[0][48*place +: 48];
+    assign s_last = 1'b0;
+    assign s_ctx = wq_ctx[0];
+    assign s_idx = {wq_index[0], place};
+    assign s_trow = wq_trow[0];
+    assign s_trow_last = wq_trow_last[0];
+    assign h_segend = h_entry[E_SEGEND];
+    assign h_noedge = h_entry[E_NOEDGE];
+    assign h_ctx = h_entry[E_CTX +: CTX_W];
   end
 
   // Ready from a flop, low during reset
@@ -250,54 +319,7 @@ module rsmp_accum
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SQ_DEPTH; k++) begin
-      logic [3:0] base;
-      logic [3:0] slot;
-      base = sq_count - 4'(pop_s);
-      slot = 4'(k) - base;
-      if (push_s && 4'(k) >= base && slot < 4'(push_count)) begin
-        sq[k] <= push_word[slot[1:0]];
-      end else if (pop_s && k + 1 < SQ_DEPTH) begin
-        sq[k] <= sq[(k + 1) % SQ_DEPTH];
-      end
-    end
-  end
-
-  logic s_valid;
-  logic [47:0] s_data;
-  logic s_last;
-  logic [CTX_W-1:0] s_ctx;
-  logic [4:0] s_idx;
-  logic [6:0] s_trow;
-  logic s_trow_last;
-  logic s_seglast;
-
   assign s_valid = (sq_count != 4'd0);
-  assign s_data = sq[0][47:0];
-  if (PASS == 1) begin : g_head1
-    assign s_last = sq[0][S_LAST];
-    assign s_ctx = '0;
-    assign s_idx = '0;
-    assign s_trow = '0;
-    assign s_trow_last = 1'b0;
-    assign h_segend = 1'b0;
-    assign h_noedge = 1'b0;
-    assign h_ctx = '0;
-  end else begin : g_head2
-    logic [S_W-1:0] head;
-    logic [E_W-1:0] entry;
-    assign head = sq[0];
-    assign entry = eq[0];
-    assign s_last = 1'b0;
-    assign s_ctx = head[S_CTX +: CTX_W];
-    assign s_idx = head[S_IDX +: 5];
-    assign s_trow = head[S_TROW +: 7];
-    assign s_trow_last = head[S_TROW_LAST];
-    assign h_segend = entry[E_SEGEND];
-    assign h_noedge = entry[E_NOEDGE];
-    assign h_ctx = entry[E_CTX +: CTX_W];
-  end
   assign s_seglast = (s_idx == 5'd31);
 
   // ---------------------------------------------------------------------------
@@ -322,16 +344,17 @@ module rsmp_accum
   // ---------------------------------------------------------------------------
   // Decision
 
+  // A run whose left edge has a fraction and whose first right edge lies in
+  // the same sample takes one extra cycle (prime), in which A becomes -s lf
+  // and the sample stays. The close then follows as usual.
   logic take;
-  logic [12:0] cov_close;
-  logic [12:0] cov_rem;
+  logic prime;
+  logic start;
   logic emit_last;
   logic emit_eof;
   logic [CTX_W-1:0] work_ctx;
   logic fail;
 
-  logic [12:0] f;
-  logic [12:0] f_next;
   logic frame_first;
   logic zpend;
   logic zpend_next;
@@ -340,12 +363,7 @@ module rsmp_accum
   logic [CTX_W-1:0] zpend_ctx;
   logic [CTX_W-1:0] zpend_ctx_next;
 
-  logic [12:0] f_eff;
   logic fin;
-  logic [12:0] cov_whole;
-  logic [12:0] cov_part;
-  logic [12:0] cov_rest;
-
   logic pass_idle;
 
   if (PASS == 1) begin : g_dec1
@@ -356,29 +374,24 @@ module rsmp_accum
     logic sdrop;
     logic sdrop_next;
 
-    assign f_eff = opened ? f : {1'b0, h_lf};
     assign fin = (h_es == index);
-    assign cov_whole = 13'd4096 - f_eff;
-    assign cov_part = h_ef - f_eff;
-    assign cov_rest = 13'd4096 - h_ef;
     assign work_ctx = '0;
 
     always_comb begin
       pop_h = 1'b0;
       pop_s = 1'b0;
       take = 1'b0;
+      prime = 1'b0;
+      start = 1'b0;
       emit = 1'b0;
       zemit = 1'b0;
       marker = 1'b0;
       emit_last = 1'b0;
       emit_eof = 1'b0;
-      cov_close = cov_whole;
-      cov_rem = '0;
       fail = 1'b0;
       index_next = index;
       opened_next = opened;
       sdrop_next = sdrop;
-      f_next = f;
       zpend_next = zpend;
       zpend_eof_next = zpend_eof;
       zpend_ctx_next = '0;
@@ -435,7 +448,6 @@ module rsmp_accum
           // before the left edge
           pop_s = 1'b1;
           index_next = index + 12'd1;
-          f_next = '0;
           if (s_last) begin
             zpend_next = 1'b1;
             zpend_eof_next = h_eof;
@@ -443,12 +455,15 @@ module rsmp_accum
             index_next = '0;
             fail = 1'b1;
           end
+        end else if (!opened && h_lf != 12'd0 && fin) begin
+          prime = 1'b1;
+          opened_next = 1'b1;
         end else if (!fin) begin
           // take whole
           take = 1'b1;
+          start = !opened;
           pop_s = 1'b1;
           index_next = index + 12'd1;
-          f_next = '0;
           opened_next = 1'b1;
           if (s_last) begin
             zpend_next = 1'b1;
@@ -460,17 +475,15 @@ module rsmp_accum
           end
         end else if (credit_ok) begin
           emit = 1'b1;
+          start = !opened;
           emit_last = h_last;
           emit_eof = h_eof;
-          cov_close = cov_part;
           pop_h = 1'b1;
           opened_next = !h_last;
           if (h_tag) begin
             // split
             pop_s = 1'b1;
-            f_next = '0;
             index_next = index + 12'd1;
-            cov_rem = h_last ? 13'd0 : cov_rest;
             if (h_last && s_last) begin
               index_next = '0;
             end else if (h_last) begin
@@ -482,9 +495,6 @@ module rsmp_accum
               index_next = '0;
               fail = 1'b1;
             end
-          end else begin
-            // emit and hold
-            f_next = h_ef;
           end
         end
       end
@@ -536,11 +546,7 @@ module rsmp_accum
     assign entry_only = h_valid & !seg_done & !is_empty & (h_err | (!h_open & (h_failed | !h_opened)));
 
     assign opening = h_open & !s_opened;
-    assign f_eff = opening ? {1'b0, h_lf} : f;
     assign fin = !h_noedge & (h_es == index);
-    assign cov_whole = 13'd4096 - f_eff;
-    assign cov_part = h_ef - f_eff;
-    assign cov_rest = 13'd4096 - h_ef;
 
     always_comb begin
       logic open_after;
@@ -548,20 +554,19 @@ module rsmp_accum
       pop_h = 1'b0;
       pop_s = 1'b0;
       take = 1'b0;
+      prime = 1'b0;
+      start = 1'b0;
       emit = 1'b0;
       zemit = 1'b0;
       marker = 1'b0;
       emit_last = 1'b0;
       emit_eof = 1'b0;
-      cov_close = cov_whole;
-      cov_rem = '0;
       fail = 1'b0;
       work_ctx = sc;
       opened_next = opened;
       failed_next = failed;
       seg_done_next = seg_done;
       flush_next = flush;
-      f_next = f;
       zpend_next = zpend;
       zpend_eof_next = zpend_eof;
       zpend_ctx_next = zpend_ctx;
@@ -617,16 +622,13 @@ module rsmp_accum
           pop_h = 1'b1;
         end
         pop_s = 1'b1;
-        f_next = '0;
         take = s_opened & !s_failed;
-        cov_close = 13'd4096 - f;
         seg_done_next = !s_seglast;
         open_after = s_opened & !s_failed;
       end else if (h_valid && s_valid) begin
         if (opening && index != h_ls) begin
           // before the left edge
           pop_s = 1'b1;
-          f_next = '0;
           if (s_seglast) begin
             zpend_next = 1'b1;
             zpend_eof_next = 1'b0;
@@ -636,11 +638,15 @@ module rsmp_accum
             zero_done = 1'b1;
             fail = 1'b1;
           end
+        end else if (opening && h_lf != 12'd0 && fin) begin
+          prime = 1'b1;
+          opened_next[sc] = 1'b1;
+          failed_next[sc] = 1'b0;
         end else if (!fin) begin
           // take whole
           take = 1'b1;
+          start = opening;
           pop_s = 1'b1;
-          f_next = '0;
           opened_next[sc] = 1'b1;
           failed_next[sc] = 1'b0;
           open_after = 1'b1;
@@ -661,17 +667,15 @@ module rsmp_accum
           end
         end else if (credit_ok) begin
           emit = 1'b1;
+          start = opening;
           emit_last = h_last;
           emit_eof = h_eof;
-          cov_close = cov_part;
           pop_h = 1'b1;
           opened_next[sc] = !h_last;
           failed_next[sc] = 1'b0;
           open_after = !h_last;
           if (h_tag) begin
             pop_s = 1'b1;
-            f_next = '0;
-            cov_rem = h_last ? 13'd0 : cov_rest;
             if (!s_seglast) begin
               seg_done_next = h_segend;
             end else if (!h_segend) begin
@@ -688,8 +692,6 @@ module rsmp_accum
                 fail = 1'b1;
               end
             end
-          end else begin
-            f_next = h_ef;
           end
         end
       end
@@ -727,13 +729,11 @@ module rsmp_accum
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      f <= '0;
       zpend <= 1'b0;
       zpend_eof <= 1'b0;
       zpend_ctx <= '0;
       frame_first <= 1'b1;
     end else begin
-      f <= f_next;
       zpend <= zpend_next;
       zpend_eof <= zpend_eof_next;
       zpend_ctx <= zpend_ctx_next;
@@ -746,14 +746,45 @@ module rsmp_accum
   end
 
   // ---------------------------------------------------------------------------
-  // Coverage register
+  // Decision register
+
+  // A step either adds s 4096 (k = 4096) or loads base - s k, with base s 4096
+  // or zero. A run that opens on a left edge with a fraction loads with
+  // k = lf. One that opens at a sample boundary loads s 4096 (k = 0), or emits
+  // s k alone, so A never needs clearing.
+  logic step;
+  logic step_add;
+  logic step_load;
+  logic step_fresh;
+  logic step_hold;
+  logic [12:0] step_k;
+
+  assign step = take | prime | emit | zemit | marker;
+  assign step_add = take & !start;
+  assign step_load = (take & start) | prime | emit;
+  assign step_fresh = start & (h_lf == 12'd0);
+  assign step_hold = prime | (emit & !h_tag);
+
+  always_comb begin
+    step_k = 13'd4096;
+    if (prime || (start && h_lf != 12'd0)) begin
+      step_k = {1'b0, h_lf};
+    end else if (emit) begin
+      step_k = h_ef;
+    end else if (take && start) begin
+      step_k = 13'd0;
+    end
+  end
 
   logic d_valid;
-  logic [3:0] d_emit;
+  logic d_emit;
   logic d_zero;
   logic d_marker;
-  logic [12:0] d_cov_close;
-  logic [12:0] d_cov_rem;
+  logic d_add;
+  logic d_load;
+  logic d_fresh;
+  logic d_hold;
+  logic [12:0] d_k;
   logic [47:0] d_sample;
   logic [CTX_W-1:0] d_ctx;
   logic [RECIP_W-1:0] d_recip;
@@ -765,41 +796,47 @@ module rsmp_accum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
-      d_emit <= '0;
+      d_emit <= 1'b0;
+      d_add <= 1'b0;
+      d_load <= 1'b0;
       d_zero <= 1'b0;
       d_marker <= 1'b0;
     end else begin
-      d_valid <= take | emit | zemit | marker;
-      d_emit <= {4{emit | zemit | marker}};
+      d_valid <= step;
+      d_emit <= emit | zemit | marker;
+      d_add <= step_add;
+      d_load <= step_load;
       d_zero <= zemit | marker;
       d_marker <= marker;
     end
   end
 
+  // Data stages carry no enable, since only a valid step reads them
   always_ff @(posedge clk) begin
-    if (take || emit || zemit || marker) begin
-      d_cov_close <= (take || emit) ? cov_close : 13'd0;
-      d_cov_rem <= cov_rem;
-      d_sample <= s_data;
-      d_ctx <= work_ctx;
-      d_recip <= h_recip;
-      d_shift <= h_shift;
-      d_last <= emit_last;
-      d_user <= frame_first & (emit | zemit);
-      d_eof <= emit_eof;
-    end
+    d_fresh <= step_fresh;
+    d_hold <= step_hold;
+    d_k <= step_k;
+    d_sample <= s_data;
+    d_ctx <= work_ctx;
+    d_recip <= h_recip;
+    d_shift <= h_shift;
+    d_last <= emit_last;
+    d_user <= frame_first & (emit | zemit);
+    d_eof <= emit_eof;
   end
 
   // ---------------------------------------------------------------------------
   // Products
 
   logic m_valid;
-  logic [3:0] m_emit;
+  logic m_emit;
   logic m_zero;
   logic m_marker;
-  logic [24:0] m_close [4];
-  logic [24:0] m_rem [4];
-  logic [CTX_W-1:0] m_ctx;
+  logic m_add;
+  logic m_load;
+  logic m_fresh;
+  logic [PRODUCT_W-1:0] m_product [4];
+  logic [11:0] m_base [4];
   logic [RECIP_W-1:0] m_recip;
   logic [SHIFT_W-1:0] m_shift;
   logic m_last;
@@ -809,69 +846,97 @@ module rsmp_accum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
-      m_emit <= '0;
+      m_emit <= 1'b0;
+      m_add <= 1'b0;
+      m_load <= 1'b0;
       m_zero <= 1'b0;
       m_marker <= 1'b0;
     end else begin
       m_valid <= d_valid;
-      m_emit <= d_valid ? d_emit : 4'd0;
+      m_emit <= d_valid & d_emit;
+      m_add <= d_valid & d_add;
+      m_load <= d_valid & d_load;
       m_zero <= d_zero;
       m_marker <= d_marker;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        m_close[k] <= d_sample[12*k +: 12] * d_cov_close;
-        m_rem[k] <= d_sample[12*k +: 12] * d_cov_rem;
-      end
-      m_ctx <= d_ctx;
-      m_recip <= d_recip;
-      m_shift <= d_shift;
-      m_last <= d_last;
-      m_user <= d_user;
-      m_eof <= d_eof;
+    for (int k = 0; k < 4; k++) begin
+      m_product[k] <= PRODUCT_W'(d_sample[12*k +: 12] * d_k);
+      m_base[k] <= d_hold ? 12'd0 : d_sample[12*k +: 12];
     end
+    m_fresh <= d_fresh;
+    m_recip <= d_recip;
+    m_shift <= d_shift;
+    m_last <= d_last;
+    m_user <= d_user;
+    m_eof <= d_eof;
   end
 
   // ---------------------------------------------------------------------------
   // Open sums
 
-  logic [SUM_W-1:0] acc [CTX][4];
-  logic [SUM_W-1:0] acc_close [4];
+  // A wraps modulo 2^36. Every emitted sum A + s k is exact and below 2^36,
+  // so A needs no sign bit.
+  logic [SUM_W-1:0] acc [4];
+  logic [SUM_W-1:0] acc_sum [4];
+  logic [SUM_W-1:0] acc_rest [4];
+  logic [SUM_W-1:0] acc_next [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [SUM_W-1:0] open_sum;
-      open_sum = acc[0][k];
-      for (int c = 1; c < CTX; c++) begin
-        if (m_ctx == CTX_W'(c)) begin
-          open_sum = acc[c][k];
-        end
-      end
-      acc_close[k] = open_sum + SUM_W'(m_close[k]);
+      acc_sum[k] = acc[k] + SUM_W'(m_product[k]);
+      acc_rest[k] = SUM_W'({m_base[k], 12'd0}) - SUM_W'(m_product[k]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CTX; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          acc[c][k] <= '0;
-        end
+  if (PASS == 1) begin : g_sum1
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        acc_next[k] = m_add ? acc_sum[k] : m_load ? acc_rest[k] : acc[k];
       end
-    end else if (m_valid && !m_marker) begin
-      for (int c = 0; c < CTX; c++) begin
-        if (CTX == 1 || m_ctx == CTX_W'(c)) begin
-          for (int k = 0; k < 4; k++) begin
-            if (m_emit[k]) begin
-              acc[c][k] <= m_zero ? '0 : SUM_W'(m_rem[k]);
-            end else begin
-              acc[c][k] <= acc_close[k];
-            end
-          end
-        end
+    end
+
+    always_ff @(posedge clk) begin
+      acc <= acc_next;
+    end
+  end else begin : g_sum2
+    // The working copy in acc is the only one that the loop touches. A step
+    // for another column swaps contexts one cycle ahead, while it is in the
+    // product stage: the step now in the add stage finishes into the array
+    // and the new column's A is read from it.
+    logic [4*SUM_W-1:0] saved [CTX];
+    logic [CTX_W-1:0] acc_ctx;
+    logic swap;
+    logic [4*SUM_W-1:0] loaded;
+
+    assign swap = d_valid & (d_add | d_load) & (d_ctx != acc_ctx);
+    assign loaded = saved[d_ctx];
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        acc_next[k] = m_add ? acc_sum[k] : m_load ? acc_rest[k] : acc[k];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_ctx <= '0;
+      end else if (swap) begin
+        acc_ctx <= d_ctx;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (swap) begin
+        saved[acc_ctx] <= {acc_next[3], acc_next[2], acc_next[1], acc_next[0]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++) begin
+        acc[k] <= swap ? loaded[SUM_W*k +: SUM_W] : acc_next[k];
       end
     end
   end
@@ -880,22 +945,26 @@ module rsmp_accum
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= m_valid & m_emit[0];
+      sum_valid <= m_emit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (m_valid && m_emit[0]) begin
-      for (int k = 0; k < 4; k++) begin
-        sum_data[SUM_W*k +: SUM_W] <= m_zero ? '0 : acc_close[k];
+    for (int k = 0; k < 4; k++) begin
+      if (m_zero) begin
+        sum_data[SUM_W*k +: SUM_W] <= '0;
+      end else if (m_fresh) begin
+        sum_data[SUM_W*k +: SUM_W] <= SUM_W'(m_product[k]);
+      end else begin
+        sum_data[SUM_W*k +: SUM_W] <= acc_sum[k];
       end
-      sum_recip <= m_recip;
-      sum_shift <= m_shift;
-      sum_last <= m_last;
-      sum_user <= m_user;
-      sum_eof <= m_eof;
-      sum_marker <= m_marker;
     end
+    sum_recip <= m_recip;
+    sum_shift <= m_shift;
+    sum_last <= m_last;
+    sum_user <= m_user;
+    sum_eof <= m_eof;
+    sum_marker <= m_marker;
   end
 
   // ---------------------------------------------------------------------------
@@ -903,9 +972,9 @@ module rsmp_accum
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(ent_valid && eq_valid[ENTRY_DEPTH-1] && !pop_h))
+      assert (!(ent_valid && 32'(eq_count) == ENTRY_DEPTH && !pop_h))
         else $error("entry queue overflow");
-      assert (!(rcp_valid && (rq_valid & ~eq_valid) != '0))
+      assert (rq_count <= eq_count)
         else $error("reciprocal without its entry");
       assert (!(pop_h && pop_s && h_ctx != s_ctx))
         else $error("entry and sample of different columns");
@@ -927,12 +996,12 @@ module rsmp_accum
     if (!rst_n) begin
       moved <= 1'b0;
     end else begin
-      moved <= pop_h | pop_s | emit | zemit | marker;
+      moved <= pop_h | pop_s | prime | emit | zemit | marker;
     end
   end
 
   assign moving = moved | d_valid | m_valid | sum_valid | (smp_ready != (sq_count <= 4'(SQ_DEPTH) - 4'(push_count)));
-  assign busy = (eq_valid != '0) || (rq_valid != '0) || (sq_count != 4'd0) || !pass_idle || zpend || d_valid || m_valid || sum_valid;
+  assign busy = (eq_count != '0) || (rq_count != '0) || (sq_count != 4'd0) || !pass_idle || zpend || d_valid || m_valid || sum_valid;
   assign err_pulse = fail;
 
 endmodule

@@ -153,12 +153,7 @@ module rsmp_front
   logic absorb;
 
   always_comb begin
-    prev_edge = prev[0];
-    for (int c = 1; c < CTX; c++) begin
-      if (column == CTX_W'(c)) begin
-        prev_edge = prev[c];
-      end
-    end
+    prev_edge = prev[column];
     if (w_start) begin
       prev_edge = '0;
     end
@@ -233,11 +228,7 @@ module rsmp_front
         prev[c] <= '0;
       end
     end else if (w_used && !w_empty) begin
-      for (int c = 0; c < CTX; c++) begin
-        if (CTX == 1 || column == CTX_W'(c)) begin
-          prev[c] <= w_edge;
-        end
-      end
+      prev[column] <= w_edge;
     end
   end
 

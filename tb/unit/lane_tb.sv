@@ -290,6 +290,8 @@ module lane_tb #(
   int seen_hold2 = 0;
   int seen_left_only2 = 0;
   int seen_empty2 = 0;
+  int seen_prime1 = 0;
+  int seen_prime2 = 0;
 
   always @(posedge clk) begin
     if (gate1 && u_lane1.u_accum.emit && u_lane1.u_accum.pop_s) seen_split1++;
@@ -299,6 +301,8 @@ module lane_tb #(
     if (gate2 && u_lane2.u_accum.emit && !u_lane2.u_accum.pop_s) seen_hold2++;
     if (gate2 && u_lane2.u_accum.pop_h && u_lane2.u_accum.h_noedge && u_lane2.u_accum.h_open) seen_left_only2++;
     if (gate2 && u_lane2.u_accum.pop_h && u_lane2.u_accum.h_noedge && !u_lane2.u_accum.h_open) seen_empty2++;
+    if (gate1 && u_lane1.u_accum.prime) seen_prime1++;
+    if (gate2 && u_lane2.u_accum.prime) seen_prime2++;
   end
 
   // No control output is unknown once out of reset
@@ -336,13 +340,25 @@ module lane_tb #(
   int rate_outputs = 0;
   int rate_idle = 0;
 
+  // Engine cycles with a sample and an entry waiting that neither take a
+  // sample nor emit an output
+  logic stall_check = 1'b0;
+  int stall_cycles = 0;
+
+  always @(posedge clk) begin
+    if (stall_check && gate1 && u_lane1.u_accum.s_valid && u_lane1.u_accum.h_valid && !u_lane1.u_accum.pop_s
+        && !u_lane1.u_accum.emit) begin
+      stall_cycles++;
+    end
+  end
+
   always @(posedge clk) begin
     if (rate_check) begin
       rate_cycles++;
       if (s1_valid && s1_ready && gate1) rate_samples++;
       if (o1_valid && o1_ready && gate1) rate_outputs++;
       if (!u_lane1.u_accum.pop_s && !u_lane1.u_accum.emit) rate_idle++;
-      if (u_lane1.u_accum.s_valid && u_lane1.u_accum.h_valid && !u_lane1.u_accum.pop_s && !u_lane1.u_accum.emit) begin
+      if (u_lane1.u_accum.s_valid && u_lane1.u_accum.h_valid && !u_lane1.u_accum.pop_s && !u_lane1.u_accum.emit && !u_lane1.u_accum.prime) begin
         $error("pass 1: engine neither took a sample nor emitted an output at %0t", $time);
         errors++;
         give_up();
@@ -352,7 +368,7 @@ module lane_tb #(
       rate_cycles2++;
       if (u_lane2.u_accum.pop_s) rate_samples2++;
       if (!u_lane2.u_accum.pop_s && !u_lane2.u_accum.emit) rate_idle2++;
-      if (u_lane2.u_accum.s_valid && u_lane2.u_accum.h_valid && !u_lane2.u_accum.pop_s && !u_lane2.u_accum.emit) begin
+      if (u_lane2.u_accum.s_valid && u_lane2.u_accum.h_valid && !u_lane2.u_accum.pop_s && !u_lane2.u_accum.emit && !u_lane2.u_accum.prime) begin
         $error("pass 2: engine neither took a sample nor emitted an output at %0t", $time);
         errors++;
         give_up();
@@ -532,6 +548,53 @@ module lane_tb #(
         err1_want++;
       end
     endcase
+  endtask
+
+  // A pass-1 run with given edges, random samples
+  task automatic p1_fixed(int n, int unsigned left, bit use_start, int unsigned edges[$]);
+    logic [47:0] smp[$];
+    smp.delete();
+    for (int i = 0; i < n; i++) begin
+      smp.push_back(rand_sample());
+      s1_q.push_back('{data: 192'(smp[i]), last: (i == n - 1), user: 1'b0, default: '0});
+    end
+    if (!use_start) w1_q.push_back(32'(left) | (32'd1 << POS_FIRST));
+    foreach (edges[k]) begin
+      logic [31:0] word;
+      word = 32'(edges[k]);
+      word[POS_START] = use_start && (k == 0);
+      word[POS_LAST] = (k == edges.size() - 1);
+      w1_q.push_back(word);
+      p1_expect(ref_out(smp, (k == 0) ? left : edges[k - 1], edges[k]), k == edges.size() - 1, 1'b0);
+    end
+  endtask
+
+  // Runs of 8 samples from a left edge in sample 0 to 2, first right edge
+  // in the same sample or the next, then steps of 1.5 to 2 samples. Returns
+  // the number of runs whose left edge has a fraction and whose first right
+  // edge lies in the same sample.
+  task automatic p1_left_edges(int runs, int kind, output int same);
+    same = 0;
+    for (int r = 0; r < runs; r++) begin
+      int unsigned edges[$];
+      int unsigned left;
+      int unsigned e;
+      int unsigned lf;
+      lf = (kind == 1) ? 0 : $urandom_range(UNIT - 2, 1);
+      left = $urandom_range(2) * UNIT + lf;
+      if (kind == 2) begin
+        e = (left / UNIT + 1) * UNIT + $urandom_range(UNIT - 1, 1);
+      end else begin
+        e = left + $urandom_range(UNIT - lf, 1);
+        if (lf != 0) same++;
+      end
+      edges.delete();
+      while (e <= 8 * UNIT) begin
+        edges.push_back(e);
+        e += $urandom_range(2 * UNIT, UNIT + UNIT / 2);
+      end
+      p1_fixed(8, left, 1'b0, edges);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -803,6 +866,34 @@ module lane_tb #(
     wait_drained(200000);
     $display("pass 1 with errors: %0d outputs, %0d run errors", out1_count, err1_seen);
 
+    // A narrow first output followed by a whole-sample take, from a left edge
+    // with a fraction, from a left edge at 1.0 and from START
+    valid_pct = 100;
+    ready_pct = 100;
+    p1_fixed(5, 1024, 1'b0, '{2048, 3 * UNIT, 5 * UNIT});
+    p1_fixed(5, UNIT, 1'b0, '{UNIT + 100, 3 * UNIT + 7, 5 * UNIT});
+    p1_fixed(5, 0, 1'b1, '{1, 2 * UNIT, 4 * UNIT + 1, 4 * UNIT + 2});
+    p1_fixed(5, 4095, 1'b0, '{UNIT, 2 * UNIT + 4095, 3 * UNIT, 3 * UNIT + 1});
+    wait_drained(20000);
+
+    // A left edge with a fraction and the first right edge in the same
+    // sample cost exactly one cycle each. Other left edges cost none.
+    for (int kind = 0; kind < 3; kind++) begin
+      int same;
+      stall_cycles = 0;
+      stall_check = 1'b1;
+      p1_left_edges(16, kind, same);
+      wait_drained(20000);
+      stall_check = 1'b0;
+      $display("pass 1 left edges, kind %0d: %0d runs with one extra cycle expected, %0d stall cycles", kind, same,
+               stall_cycles);
+      if (stall_cycles != same) begin
+        $error("pass 1: %0d stall cycles for %0d runs that need one", stall_cycles, same);
+        errors++;
+      end
+    end
+    $display("pass 1 directed runs: %0d outputs", out1_count);
+
     // pass 1 sustained rate, 1:1 aligned, 4:1 and 1:8
     valid_pct = 100;
     ready_pct = 100;
@@ -921,9 +1012,10 @@ module lane_tb #(
       $error("frame ends: pass 1 %0d of %0d, pass 2 %0d of %0d", done1_seen, done1_want, done2_seen, done2_want);
       errors++;
     end
-    $display("pass 1 engine: %0d splits, %0d holds, %0d samples dropped", seen_split1, seen_hold1, seen_skip1);
-    $display("pass 2 engine: %0d splits, %0d holds, %0d left edges alone, %0d empty segments", seen_split2, seen_hold2,
-             seen_left_only2, seen_empty2);
+    $display("pass 1 engine: %0d splits, %0d holds, %0d samples dropped, %0d left edges primed", seen_split1, seen_hold1,
+             seen_skip1, seen_prime1);
+    $display("pass 2 engine: %0d splits, %0d holds, %0d left edges alone, %0d empty segments, %0d left edges primed",
+             seen_split2, seen_hold2, seen_left_only2, seen_empty2, seen_prime2);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

@@ -1,0 +1,1 @@
+tb/rsmp_tb.sv

@@ -1,0 +1,1903 @@
+// RSMP top-level testbench
+`timescale 1ns/1ps
+
+module rsmp_tb;
+  import rsmp_pkg::*;
+
+  localparam int L = LANES;
+  localparam int LANE_DEPTH = 1 << 17;
+  localparam int FS_DEPTH = 1 << 17;
+  localparam int TIME_DEPTH = 1 << 19;
+  localparam logic [31:0] LANE_MASK = (32'd1 << L) - 1;
+  localparam logic [31:0] ERROR_MASK = LANE_MASK | (LANE_MASK << 8) | 32'h0001_0000;
+
+  // Register offsets
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_LANE_EN = 12'h008;
+  localparam logic [11:0] A_P1_SIZE = 12'h00C;
+  localparam logic [11:0] A_P2_SIZE = 12'h010;
+  localparam logic [11:0] A_STATUS = 12'h014;
+  localparam logic [11:0] A_ERROR = 12'h018;
+  localparam logic [11:0] A_FRAMES = 12'h01C;
+  localparam logic [11:0] A_IRQ_MASK = 12'h020;
+
+  localparam logic [31:0] SIZE_RESET = 32'h0870_0F00;
+  localparam logic [31:0] STATUS_OFF = 32'h0;
+  localparam logic [31:0] STATUS_BYPASS = 32'h4;
+  localparam logic [31:0] STATUS_RESAMPLE = 32'h8;
+
+  // Pipeline allowance of the throughput check, in vclk cycles
+  localparam int FILL_ALLOWANCE = 40;
+  localparam int TILE_ALLOWANCE = 4;
+
+  // Clocks
+  real vclk_period = 6.734;
+  logic vclk = 1'b0;
+  logic pclk = 1'b0;
+  logic vrst_n = 1'b0;
+  logic prst_n = 1'b0;
+
+  // Ports
+  logic [L-1:0] vin_tvalid;
+  logic [L-1:0] vin_tready;
+  logic [48*L-1:0] vin_tdata;
+  logic [L-1:0] vin_tlast;
+  logic [L-1:0] vin_tuser;
+  logic [L-1:0] pos1_valid;
+  logic [L-1:0] pos1_ready;
+  logic [32*L-1:0] pos1_data;
+  logic pos1_restart;
+  logic [L-1:0] pos2_valid;
+  logic [L-1:0] pos2_ready;
+  logic [32*L-1:0] pos2_data;
+  logic pos2_restart;
+  logic fs_wr_valid;
+  logic fs_wr_ready;
+  logic [191:0] fs_wr_data;
+  logic [21:0] fs_wr_addr;
+  logic fs_wr_last;
+  logic fs_rd_valid;
+  logic fs_rd_ready;
+  logic [191:0] fs_rd_data;
+  logic [21:0] fs_rd_addr;
+  logic fs_rd_last;
+  logic [L-1:0] vout_tvalid;
+  logic [L-1:0] vout_tready;
+  logic [48*L-1:0] vout_tdata;
+  logic [L-1:0] vout_tlast;
+  logic [L-1:0] vout_tuser;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  rsmp dut (
+    .vclk(vclk),
+    .vrst_n(vrst_n),
+    .pclk(pclk),
+    .prst_n(prst_n),
+    .vin_tvalid(vin_tvalid),
+    .vin_tready(vin_tready),
+    .vin_tdata(vin_tdata),
+    .vin_tlast(vin_tlast),
+    .vin_tuser(vin_tuser),
+    .pos1_valid(pos1_valid),
+    .pos1_ready(pos1_ready),
+    .pos1_data(pos1_data),
+    .pos1_restart(pos1_restart),
+    .pos2_valid(pos2_valid),
+    .pos2_ready(pos2_ready),
+    .pos2_data(pos2_data),
+    .pos2_restart(pos2_restart),
+    .fs_wr_valid(fs_wr_valid),
+    .fs_wr_ready(fs_wr_ready),
+    .fs_wr_data(fs_wr_data),
+    .fs_wr_addr(fs_wr_addr),
+    .fs_wr_last(fs_wr_last),
+    .fs_rd_valid(fs_rd_valid),
+    .fs_rd_ready(fs_rd_ready),
+    .fs_rd_data(fs_rd_data),
+    .fs_rd_addr(fs_rd_addr),
+    .fs_rd_last(fs_rd_last),
+    .vout_tvalid(vout_tvalid),
+    .vout_tready(vout_tready),
+    .vout_tdata(vout_tdata),
+    .vout_tlast(vout_tlast),
+    .vout_tuser(vout_tuser),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+
+  logic [L-1:0] vin_tready_s;
+  logic [L-1:0] pos1_ready_s;
+  logic [L-1:0] pos2_ready_s;
+  logic pos1_restart_s;
+  logic pos2_restart_s;
+  logic fs_wr_valid_s;
+  logic [191:0] fs_wr_data_s;
+  logic [21:0] fs_wr_addr_s;
+  logic fs_wr_last_s;
+  logic fs_rd_ready_s;
+  logic [L-1:0] vout_tvalid_s;
+  logic [48*L-1:0] vout_tdata_s;
+  logic [L-1:0] vout_tlast_s;
+  logic [L-1:0] vout_tuser_s;
+  logic [31:0] apb_prdata_s;
+  logic apb_pready_s;
+  logic apb_pslverr_s;
+  logic irq_s;
+
+  always @(vclk_sample) begin
+    vin_tready_s = vin_tready;
+    pos1_ready_s = pos1_ready;
+    pos2_ready_s = pos2_ready;
+    pos1_restart_s = pos1_restart;
+    pos2_restart_s = pos2_restart;
+    fs_wr_valid_s = fs_wr_valid;
+    fs_wr_data_s = fs_wr_data;
+    fs_wr_addr_s = fs_wr_addr;
+    fs_wr_last_s = fs_wr_last;
+    fs_rd_ready_s = fs_rd_ready;
+    vout_tvalid_s = vout_tvalid;
+    vout_tdata_s = vout_tdata;
+    vout_tlast_s = vout_tlast;
+    vout_tuser_s = vout_tuser;
+  end
+
+  always @(pclk_sample) begin
+    apb_prdata_s = apb_prdata;
+    apb_pready_s = apb_pready;
+    apb_pslverr_s = apb_pslverr;
+    irq_s = irq;
+  end
+
+  // Run bookkeeping
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint pcycle = 0;
+  real first_edge_ns = 0.0;
+  longint cycle_limit = 64'd4_000_000;
+  longint last_progress = 0;
+  bit stall_expected = 1'b0;
+
+  function automatic real cycle_ns(longint c);
+    return first_edge_ns + real'(c) * vclk_period;
+  endfunction
+
+  bit stop_now = 1'b0;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL t=%0.3f ns cycle=%0d: %s", $realtime, cycle, message);
+    errors++;
+  endtask
+
+  task automatic abort(string message);
+    $display("BENCH FAIL t=%0.3f ns cycle=%0d: %s", $realtime, cycle, message);
+    errors++;
+    stop_now = 1'b1;
+  endtask
+
+  always @(errors) begin
+    if (errors == 1) $display("streams at the first failure: %s", progress());
+    if (errors >= 20) begin
+      $display("BENCH FAIL too many errors, stopping");
+      stop_now = 1'b1;
+    end
+  end
+
+  always @(posedge stop_now) $fatal(1, "bench stopped after %0d errors", errors);
+
+  function automatic int unsigned seed_from_args(int unsigned salt);
+    int unsigned value;
+    value = 1;
+    void'($value$plusargs("seed=%d", value));
+    return (value * 32'h85EB_CA6B) ^ salt;
+  endfunction
+
+  function automatic bit roll(inout int unsigned state, input int percent);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return (state % 100) < percent;
+  endfunction
+
+  function automatic logic [47:0] random48(inout int unsigned state);
+    logic [47:0] value;
+    void'(roll(state, 0));
+    value[31:0] = state;
+    void'(roll(state, 0));
+    value[47:32] = state[15:0];
+    return value;
+  endfunction
+
+  // Outputs are sampled just before the rising edge and inputs change 1 ns after it, so gated
+  // clocks inside the block never race the bench
+  localparam real DRIVE_NS = 1.0;
+  localparam real APB_DRIVE_NS = 2.0;
+  localparam real SAMPLE_NS = 0.05;
+  event vclk_sample;
+  event pclk_sample;
+
+  // Clock generation
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) vclk_period = period;
+    #(vclk_period / 2.0);
+    first_edge_ns = $realtime;
+    forever begin
+      vclk = 1'b1;
+      #(vclk_period / 2.0);
+      vclk = 1'b0;
+      #(vclk_period / 2.0 - SAMPLE_NS);
+      -> vclk_sample;
+      #(SAMPLE_NS);
+    end
+  end
+
+  // pclk is the nominal 20 ns with an offset, so the two edges slide past each other
+  initial begin
+    #3.17;
+    forever begin
+      pclk = 1'b1;
+      #10.0;
+      pclk = 1'b0;
+      #(10.0 - SAMPLE_NS);
+      -> pclk_sample;
+      #(SAMPLE_NS);
+    end
+  end
+
+  always @(posedge vclk) cycle <= cycle + 1;
+  always @(posedge pclk) pcycle <= pcycle + 1;
+
+  always @(posedge vclk) begin
+    if (cycle > cycle_limit) abort($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+  end
+
+  // ------------------------------------------------------------------
+  // Stream memories
+
+  logic [49:0] vin_mem [L][LANE_DEPTH];
+  logic [31:0] pos1_mem [L][LANE_DEPTH];
+  logic [31:0] pos2_mem [L][LANE_DEPTH];
+  logic [49:0] vout_mem [L][LANE_DEPTH];
+  logic [214:0] fswr_mem [FS_DEPTH];
+  logic [214:0] fsrd_mem [FS_DEPTH];
+  int vin_n [L];
+  int vin_ptr [L];
+  int pos1_n [L];
+  int pos1_ptr [L];
+  int pos2_n [L];
+  int pos2_ptr [L];
+  int vout_n [L];
+  int vout_ptr [L];
+  int fswr_n = 0;
+  int fswr_ptr = 0;
+  int fsrd_n = 0;
+  int fsrd_ptr = 0;
+
+  logic [49:0] load50 [LANE_DEPTH + 1];
+  logic [31:0] load32 [LANE_DEPTH + 1];
+  logic [214:0] load215 [FS_DEPTH + 1];
+  logic [31:0] meta_mem [8];
+
+  // Source and sink controls
+  bit vin_go = 1'b0;
+  bit pos_go = 1'b0;
+  bit fs_go = 1'b0;
+  bit pos_wait_restart = 1'b1;
+  bit source_hold = 1'b0;
+  bit sink_hold = 1'b0;
+  int gap_percent = 0;
+  int stall_percent = 0;
+  int pos_pause = 0;
+  bit checks_on = 1'b0;
+
+  // The frame store answers frame k of pass 2 only after frame k of pass 1 was written
+  bit fs_gated = 1'b0;
+  int rd_base = 0;
+  int rd_per_frame = 1;
+  int wr_base = 0;
+  int wr_per_frame = 1;
+  int fsrd_bad_index = -1;
+  int vout_lax_low [L];
+  int vout_lax_high [L];
+
+  // Bypass latency check
+  bit latency_check = 1'b0;
+  int bypass_vin_base [L];
+  int bypass_vout_base [L];
+  longint vin_cycle [L][LANE_DEPTH];
+
+  // Transfer times for the throughput figures
+  longint vin_times [TIME_DEPTH];
+  int vin_time_count = 0;
+  longint fsrd_times [FS_DEPTH];
+
+  // Per-frame transfer windows of the current case
+  longint vin_first_f [L][8];
+  longint vin_last_f [L][8];
+  longint vout_first_f [L][8];
+  longint vout_last_f [L][8];
+  int vin_frames_seen [L];
+  int vout_frames_seen [L];
+  int vin_frame0_end [L];
+  int vout_frame0_end [L];
+  int case_vin_base [L];
+  int case_pos1_base [L];
+  int case_pos2_base [L];
+  int case_vout_base [L];
+
+  // Current case
+  string case_name;
+  int case_lane_en;
+  int case_p1;
+  int case_p2;
+  int case_frames;
+  int case_flags;
+
+  // Register shadows
+  logic [31:0] shadow_ctrl = 32'h2;
+  logic [31:0] shadow_lane_en = LANE_MASK;
+  logic [31:0] shadow_p1 = SIZE_RESET;
+  logic [31:0] shadow_p2 = SIZE_RESET;
+  logic [31:0] shadow_mask = 32'h0;
+  bit mask_settled = 1'b1;
+
+  // ------------------------------------------------------------------
+  // Video in sources
+
+  logic vin_valid_q [L];
+  logic [49:0] vin_word_q [L];
+
+  for (genvar j = 0; j < L; j++) begin : g_vin
+    int unsigned rng;
+    bit fire;
+
+    assign vin_tvalid[j] = vin_valid_q[j];
+    assign vin_tuser[j] = vin_word_q[j][49];
+    assign vin_tlast[j] = vin_word_q[j][48];
+    assign vin_tdata[48*j +: 48] = vin_word_q[j][47:0];
+
+    initial begin
+      vin_valid_q[j] = 1'b0;
+      vin_word_q[j] = '0;
+      rng = seed_from_args(32'h9E37_79B9 ^ (32'd7919 * (j + 1)));
+    end
+
+    always @(posedge vclk) begin
+      fire = vin_valid_q[j] && vin_tready_s[j];
+      if (fire) begin
+        vin_cycle[j][vin_ptr[j]] = cycle;
+        vin_ptr[j]++;
+        last_progress = cycle;
+        if (vin_word_q[j][49] && vin_frames_seen[j] < 8) begin
+          vin_first_f[j][vin_frames_seen[j]] = cycle;
+          vin_frames_seen[j]++;
+        end
+        if (vin_frames_seen[j] > 0) vin_last_f[j][vin_frames_seen[j] - 1] = cycle;
+        if (vin_time_count < TIME_DEPTH) begin
+          vin_times[vin_time_count] = cycle;
+          vin_time_count++;
+        end
+      end
+      if (!vin_valid_q[j] || fire) begin
+        if (vin_go && !source_hold && vin_ptr[j] < vin_n[j] && !roll(rng, gap_percent)) begin
+          vin_valid_q[j] <= #(DRIVE_NS) 1'b1;
+          vin_word_q[j] <= #(DRIVE_NS) vin_mem[j][vin_ptr[j]];
+        end else begin
+          vin_valid_q[j] <= #(DRIVE_NS) 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Position sources
+
+  logic pos1_valid_q [L];
+  logic [31:0] pos1_word_q [L];
+  logic pos2_valid_q [L];
+  logic [31:0] pos2_word_q [L];
+
+  for (genvar j = 0; j < L; j++) begin : g_pos
+    int unsigned rng;
+    int pause1;
+    int pause2;
+    bit fire1;
+    bit fire2;
+
+    assign pos1_valid[j] = pos1_valid_q[j];
+    assign pos1_data[32*j +: 32] = pos1_word_q[j];
+    assign pos2_valid[j] = pos2_valid_q[j];
+    assign pos2_data[32*j +: 32] = pos2_word_q[j];
+
+    initial begin
+      pos1_valid_q[j] = 1'b0;
+      pos1_word_q[j] = '0;
+      pos2_valid_q[j] = 1'b0;
+      pos2_word_q[j] = '0;
+      pause1 = 0;
+      pause2 = 0;
+      rng = seed_from_args(32'h7F4A_7C15 ^ (32'd104729 * (j + 1)));
+    end
+
+    // A source whose restart is high holds its words back
+    always @(posedge vclk) begin
+      fire1 = pos1_valid_q[j] && pos1_ready_s[j];
+      if (fire1) begin
+        pos1_ptr[j]++;
+        last_progress = cycle;
+        pause1 = pos_pause;
+      end else if (pause1 > 0 && !pos1_valid_q[j]) begin
+        pause1--;
+      end
+      if (!pos1_valid_q[j] || fire1) begin
+        if (pos_go && !source_hold && pause1 == 0 && !(pos_wait_restart && pos1_restart_s)
+            && pos1_ptr[j] < pos1_n[j] && !roll(rng, gap_percent)) begin
+          pos1_valid_q[j] <= #(DRIVE_NS) 1'b1;
+          pos1_word_q[j] <= #(DRIVE_NS) pos1_mem[j][pos1_ptr[j]];
+        end else begin
+          pos1_valid_q[j] <= #(DRIVE_NS) 1'b0;
+        end
+      end
+
+      fire2 = pos2_valid_q[j] && pos2_ready_s[j];
+      if (fire2) begin
+        pos2_ptr[j]++;
+        last_progress = cycle;
+        pause2 = pos_pause;
+      end else if (pause2 > 0 && !pos2_valid_q[j]) begin
+        pause2--;
+      end
+      if (!pos2_valid_q[j] || fire2) begin
+        if (pos_go && !source_hold && pause2 == 0 && !(pos_wait_restart && pos2_restart_s)
+            && pos2_ptr[j] < pos2_n[j] && !roll(rng, gap_percent)) begin
+          pos2_valid_q[j] <= #(DRIVE_NS) 1'b1;
+          pos2_word_q[j] <= #(DRIVE_NS) pos2_mem[j][pos2_ptr[j]];
+        end else begin
+          pos2_valid_q[j] <= #(DRIVE_NS) 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Frame store: write sink and read source
+
+  logic fs_rd_valid_q = 1'b0;
+  logic [214:0] fs_rd_word_q = '0;
+  logic fs_wr_ready_q = 1'b0;
+  logic fs_wr_hold = 1'b0;
+  logic [214:0] fs_wr_held = '0;
+  int unsigned fs_rng = 32'h2545_F491;
+
+  assign fs_rd_valid = fs_rd_valid_q;
+  assign fs_rd_last = fs_rd_word_q[214];
+  assign fs_rd_addr = fs_rd_word_q[213:192];
+  assign fs_rd_data = fs_rd_word_q[191:0];
+  assign fs_wr_ready = fs_wr_ready_q;
+
+  function automatic bit fs_rd_allowed(int index);
+    int frame;
+    if (!fs_gated) return 1'b1;
+    frame = (index - rd_base) / rd_per_frame;
+    return (fswr_ptr - wr_base) >= (frame + 1) * wr_per_frame;
+  endfunction
+
+  always @(posedge vclk) begin : fs_rd_source
+    bit fire;
+    logic [214:0] word;
+    fire = fs_rd_valid_q && fs_rd_ready_s;
+    if (fire) begin
+      fsrd_times[fsrd_ptr] = cycle;
+      fsrd_ptr++;
+      last_progress = cycle;
+    end
+    if (!fs_rd_valid_q || fire) begin
+      if (fs_go && !source_hold && fsrd_ptr < fsrd_n && fs_rd_allowed(fsrd_ptr)
+          && !roll(fs_rng, gap_percent)) begin
+        word = fsrd_mem[fsrd_ptr];
+        if (fsrd_ptr == fsrd_bad_index) word[213:192] = word[213:192] ^ 22'h000011;
+        fs_rd_valid_q <= #(DRIVE_NS) 1'b1;
+        fs_rd_word_q <= #(DRIVE_NS) word;
+      end else begin
+        fs_rd_valid_q <= #(DRIVE_NS) 1'b0;
+      end
+    end
+  end
+
+  always @(posedge vclk) begin : fs_wr_sink
+    logic [214:0] word;
+    word = {fs_wr_last_s, fs_wr_addr_s, fs_wr_data_s};
+    if (checks_on && vrst_n) begin
+      if ($isunknown(fs_wr_valid_s)) fail("fs_wr_valid unknown");
+      if (fs_wr_hold && (fs_wr_valid_s !== 1'b1 || word !== fs_wr_held))
+        fail("fs_wr dropped or changed a word that was not taken");
+      if (fs_wr_valid_s && fs_wr_ready_q) begin
+        if (fswr_ptr >= fswr_n) begin
+          fail($sformatf("fs_wr word %0d not expected: addr %06h last %0d", fswr_ptr, fs_wr_addr_s, fs_wr_last_s));
+        end else if (word !== fswr_mem[fswr_ptr]) begin
+          fail($sformatf("fs_wr word %0d: seen addr %06h last %0d data %048h, expected addr %06h last %0d data %048h",
+                         fswr_ptr, fs_wr_addr_s, fs_wr_last_s, fs_wr_data_s, fswr_mem[fswr_ptr][213:192],
+                         fswr_mem[fswr_ptr][214], fswr_mem[fswr_ptr][191:0]));
+        end
+        fswr_ptr++;
+        last_progress = cycle;
+      end
+      fs_wr_hold = fs_wr_valid_s && !fs_wr_ready_q;
+      fs_wr_held = word;
+    end else begin
+      fs_wr_hold = 1'b0;
+    end
+    fs_wr_ready_q <= #(DRIVE_NS) !sink_hold && !roll(fs_rng, stall_percent);
+  end
+
+  // ------------------------------------------------------------------
+  // Video out sinks
+
+  logic vout_ready_q [L];
+
+  for (genvar j = 0; j < L; j++) begin : g_vout
+    int unsigned rng;
+    logic hold;
+    logic [49:0] held;
+    logic [49:0] word;
+    logic [49:0] expected;
+    bit lax;
+    longint latency;
+
+    assign vout_tready[j] = vout_ready_q[j];
+
+    initial begin
+      vout_ready_q[j] = 1'b0;
+      hold = 1'b0;
+      rng = seed_from_args(32'hB5AD_4ECE ^ (32'd15485863 * (j + 1)));
+    end
+
+    always @(posedge vclk) begin
+      word = {vout_tuser_s[j], vout_tlast_s[j], vout_tdata_s[48*j +: 48]};
+      if (checks_on && vrst_n) begin
+        if ($isunknown(vout_tvalid_s[j])) fail($sformatf("vout_tvalid[%0d] unknown", j));
+        if (hold && (vout_tvalid_s[j] !== 1'b1 || word !== held))
+          fail($sformatf("vout lane %0d dropped or changed an output that was not taken", j));
+        if (vout_tvalid_s[j] && vout_ready_q[j]) begin
+          if (vout_ptr[j] >= vout_n[j]) begin
+            fail($sformatf("vout lane %0d output %0d not expected: user %0d last %0d data %012h",
+                           j, vout_ptr[j], word[49], word[48], word[47:0]));
+          end else begin
+            expected = vout_mem[j][vout_ptr[j]];
+            lax = vout_ptr[j] >= vout_lax_low[j] && vout_ptr[j] < vout_lax_high[j];
+            if (lax ? (word[49:48] !== expected[49:48]) : (word !== expected))
+              fail($sformatf("vout lane %0d output %0d: seen user %0d last %0d data %012h, expected user %0d last %0d data %012h",
+                             j, vout_ptr[j], word[49], word[48], word[47:0], expected[49], expected[48], expected[47:0]));
+            if (latency_check && vout_ptr[j] >= bypass_vout_base[j]) begin
+              latency = cycle - vin_cycle[j][vout_ptr[j] - bypass_vout_base[j] + bypass_vin_base[j]];
+              if (latency != 2)
+                fail($sformatf("bypass lane %0d output %0d left %0d cycles after its input, expected 2",
+                               j, vout_ptr[j], latency));
+            end
+          end
+          vout_ptr[j]++;
+          last_progress = cycle;
+          if (word[49] && vout_frames_seen[j] < 8) begin
+            vout_first_f[j][vout_frames_seen[j]] = cycle;
+            vout_frames_seen[j]++;
+          end
+          if (vout_frames_seen[j] > 0) vout_last_f[j][vout_frames_seen[j] - 1] = cycle;
+        end
+        hold = vout_tvalid_s[j] && !vout_ready_q[j];
+        held = word;
+      end else begin
+        hold = 1'b0;
+      end
+      vout_ready_q[j] <= #(DRIVE_NS) !sink_hold && !roll(rng, stall_percent);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reset and restart checks
+
+  int vrst_low_edges = 0;
+  int vrst_high_edges = 0;
+  bit restart_must_stay_low = 1'b0;
+  bit restart_seen_high = 1'b0;
+
+  always @(posedge vclk) begin : vclk_reset_checks
+    if (!vrst_n) begin
+      vrst_low_edges++;
+      vrst_high_edges = 0;
+    end else begin
+      vrst_high_edges++;
+      vrst_low_edges = 0;
+    end
+
+    // Asynchronous assertion has acted by the second edge of a reset
+    if ((!vrst_n && vrst_low_edges >= 2) || (vrst_n && vrst_high_edges <= 2 && cycle > 2)) begin
+      if (vin_tready_s !== '0 || pos1_ready_s !== '0 || pos2_ready_s !== '0 || fs_rd_ready_s !== 1'b0)
+        fail($sformatf("ready high in or right after vclk reset: vin %b pos1 %b pos2 %b fs_rd %b",
+                       vin_tready_s, pos1_ready_s, pos2_ready_s, fs_rd_ready_s));
+      if (vout_tvalid_s !== '0 || fs_wr_valid_s !== 1'b0)
+        fail($sformatf("valid high in or right after vclk reset: vout %b fs_wr %b", vout_tvalid_s, fs_wr_valid_s));
+      if (pos1_restart_s !== 1'b1 || pos2_restart_s !== 1'b1)
+        fail($sformatf("restart low in or right after vclk reset: pos1 %b pos2 %b", pos1_restart_s, pos2_restart_s));
+    end
+
+    if (checks_on && vrst_n) begin
+      if ($isunknown({vin_tready_s, pos1_ready_s, pos2_ready_s, fs_rd_ready_s, pos1_restart_s, pos2_restart_s}))
+        fail("ready or restart unknown");
+      if (pos1_restart_s && pos1_ready_s !== '0) fail("pos1_ready high while pos1_restart is high");
+      if (pos2_restart_s && pos2_ready_s !== '0) fail("pos2_ready high while pos2_restart is high");
+      if (restart_must_stay_low && (pos1_restart_s || pos2_restart_s))
+        fail($sformatf("restart rose in mid-frame: pos1 %b pos2 %b", pos1_restart_s, pos2_restart_s));
+      if (pos1_restart_s || pos2_restart_s) restart_seen_high = 1'b1;
+    end
+  end
+
+  // Progress watchdog
+  always @(posedge vclk) begin
+    if (!work_done() && !stall_expected && vrst_n && cycle - last_progress > 40000)
+      abort("no transfer on any port for 40000 cycles with work outstanding");
+  end
+
+  int prst_low_edges = 0;
+  int prst_high_edges = 0;
+
+  always @(posedge pclk) begin : pclk_reset_checks
+    if (!prst_n) begin
+      prst_low_edges++;
+      prst_high_edges = 0;
+    end else begin
+      prst_high_edges++;
+      prst_low_edges = 0;
+    end
+    if ((!prst_n && prst_low_edges >= 2) || (prst_n && prst_high_edges == 1 && pcycle > 2)) begin
+      if (apb_pready_s !== 1'b0) fail("apb_pready high in or right after pclk reset");
+    end
+    if (prst_n && prst_high_edges > 4 && $isunknown({apb_pready_s, irq_s}))
+      fail("apb_pready or irq unknown");
+  end
+
+  // irq is the OR of ERROR and IRQ_MASK, so it stays low while the mask is clear
+  always @(posedge pclk) begin
+    if (checks_on && prst_n && prst_high_edges > 4 && shadow_mask == 0 && mask_settled && irq_s !== 1'b0)
+      fail("irq high while IRQ_MASK is zero");
+  end
+
+  // ------------------------------------------------------------------
+  // APB master
+
+  bit apb_lock = 1'b0;
+
+  // One process runs the bus and the tasks below hand it their accesses, which keeps the
+  // compiled bench small
+  bit apb_request = 1'b0;
+  bit request_write;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [31:0] response_rdata;
+  logic response_error;
+
+  initial begin : apb_master
+    int waits;
+    forever begin
+      wait (apb_request);
+      @(posedge pclk);
+      apb_psel <= #(APB_DRIVE_NS) 1'b1;
+      apb_penable <= #(APB_DRIVE_NS) 1'b0;
+      apb_pwrite <= #(APB_DRIVE_NS) request_write;
+      apb_paddr <= #(APB_DRIVE_NS) request_addr;
+      apb_pwdata <= #(APB_DRIVE_NS) request_wdata;
+      @(posedge pclk);
+      apb_penable <= #(APB_DRIVE_NS) 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready_s === 1'b1) break;
+        waits++;
+        if (waits > 2000) abort($sformatf("APB access to %03h never completed", request_addr));
+      end
+      response_rdata = apb_prdata_s;
+      response_error = apb_pslverr_s;
+      apb_psel <= #(APB_DRIVE_NS) 1'b0;
+      apb_penable <= #(APB_DRIVE_NS) 1'b0;
+      apb_pwrite <= #(APB_DRIVE_NS) 1'b0;
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    while (apb_lock) @(posedge pclk);
+    apb_lock = 1'b1;
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    rdata = response_rdata;
+    error = response_error;
+    apb_lock = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit refused = 1'b0);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(1'b1, addr, data, rdata, error);
+    if (error !== refused)
+      fail($sformatf("APB write %08h to %03h: pslverr %b, expected %b", data, addr, error, refused));
+    if (!refused) begin
+      case (addr)
+        A_CTRL: shadow_ctrl = data & 32'h3;
+        A_LANE_EN: shadow_lane_en = data;
+        A_P1_SIZE: shadow_p1 = data & 32'h0FFF_0FFF;
+        A_P2_SIZE: shadow_p2 = data & 32'h0FFF_0FFF;
+        A_IRQ_MASK: shadow_mask = data & ERROR_MASK;
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data, input bit refused = 1'b0);
+    logic error;
+    apb_access(1'b0, addr, 32'h0, data, error);
+    if (error !== refused)
+      fail($sformatf("APB read of %03h: pslverr %b, expected %b", addr, error, refused));
+    if (!refused && $isunknown(data)) fail($sformatf("APB read of %03h returned unknown bits %08h", addr, data));
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("APB read of %03h: %08h, expected %08h (mask %08h)", addr, data, expected, mask));
+  endtask
+
+  // STATUS, ERROR and FRAMES are copies a few handshakes old, so they are polled
+  task automatic apb_wait_for_body(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, int limit_ns,
+                              string what);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    forever begin
+      apb_read(addr, data);
+      if ((data & mask) === (expected & mask)) break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: %03h reads %08h, expected %08h (mask %08h) within %0d ns",
+                       what, addr, data, expected, mask, limit_ns));
+        break;
+      end
+    end
+  endtask
+
+  // A change is known to be seen once STATUS shows it pending or done; only then may the next frame start
+  task automatic apb_wait_change(logic [31:0] mode, bit must_pend);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    forever begin
+      apb_read(A_STATUS, data);
+      if (must_pend && data[3:2] == mode[3:2] && !data[4])
+        fail($sformatf("STATUS %08h: the change to mode %0d took effect with no pending state seen", data, mode[3:2]));
+      if (data[4] || data[3:2] == mode[3:2]) break;
+      if ($realtime - start > 20000) begin
+        fail($sformatf("mode change to %0d never showed in STATUS (%08h)", mode[3:2], data));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_registers_body();
+    apb_expect(A_ID, 32'h5253_4D00 + L);
+    apb_expect(A_CTRL, shadow_ctrl);
+    apb_expect(A_LANE_EN, shadow_lane_en);
+    apb_expect(A_P1_SIZE, shadow_p1);
+    apb_expect(A_P2_SIZE, shadow_p2);
+    apb_expect(A_IRQ_MASK, shadow_mask);
+  endtask
+
+  // Background register traffic
+  bit apb_live = 1'b0;
+  int apb_live_count = 0;
+  bit status_watch = 1'b0;
+  bit status_watch_busy = 1'b0;
+  logic [31:0] status_seen = '0;
+
+  initial begin
+    logic [31:0] data;
+    forever begin
+      wait (status_watch);
+      status_watch_busy = 1'b1;
+      while (status_watch) begin
+        apb_read(A_STATUS, data);
+        status_seen |= data;
+      end
+      status_watch_busy = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (apb_live);
+      while (apb_live) begin
+        check_registers_body();
+        apb_live_count++;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Case loading
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic read_meta(string name);
+    string path;
+    path = {"tests/cases/", name, "/meta.hex"};
+    if (!file_exists(path)) abort($sformatf("case %s has no meta.hex", name));
+    $readmemh(path, meta_mem);
+    case_name = name;
+    case_lane_en = int'(meta_mem[1]);
+    case_p1 = int'(meta_mem[2]);
+    case_p2 = int'(meta_mem[3]);
+    case_frames = int'(meta_mem[4]);
+    case_flags = int'(meta_mem[5]);
+    if (int'(meta_mem[6]) != L)
+      abort($sformatf("case %s was made for %0d lanes, the design has %0d", name, meta_mem[6], L));
+    $display("case %s: LANE_EN %0h P1_SIZE %08h P2_SIZE %08h frames %0d flags %0d",
+             name, case_lane_en, case_p1, case_p2, case_frames, case_flags);
+  endtask
+
+  // Appends frames [0, frames) of a case behind whatever the streams already hold
+  task automatic append_case_body(string name, int frames = -1);
+    string dir;
+    string path;
+    int count;
+    int frame;
+    int taken;
+    read_meta(name);
+    if (frames < 0 || frames > case_frames) frames = case_frames;
+    dir = {"tests/cases/", name, "/"};
+
+    for (int j = 0; j < L; j++) begin
+      case_vin_base[j] = vin_n[j];
+      case_pos1_base[j] = pos1_n[j];
+      case_pos2_base[j] = pos2_n[j];
+      case_vout_base[j] = vout_n[j];
+      path = $sformatf("%svin_%0d.hex", dir, j);
+      if ((case_flags[1] || case_flags == 0) && file_exists(path)) begin
+        $readmemh(path, load50);
+        count = int'(load50[0]);
+        frame = 0;
+        for (int i = 1; i <= count; i++) begin
+          if (load50[i][49]) frame++;
+          if (frame > frames) break;
+          vin_mem[j][vin_n[j]] = load50[i];
+          vin_n[j]++;
+        end
+      end
+
+      path = $sformatf("%spos1_%0d.hex", dir, j);
+      if (case_flags[1] && file_exists(path)) begin
+        $readmemh(path, load32);
+        count = int'(load32[0]);
+        frame = 0;
+        for (int i = 1; i <= count && frame < frames; i++) begin
+          pos1_mem[j][pos1_n[j]] = load32[i];
+          pos1_n[j]++;
+          if (load32[i][POS_EOF]) frame++;
+        end
+      end
+
+      path = $sformatf("%spos2_%0d.hex", dir, j);
+      if (case_flags[0] && file_exists(path)) begin
+        $readmemh(path, load32);
+        count = int'(load32[0]);
+        frame = 0;
+        for (int i = 1; i <= count && frame < frames; i++) begin
+          pos2_mem[j][pos2_n[j]] = load32[i];
+          pos2_n[j]++;
+          if (load32[i][POS_EOF]) frame++;
+        end
+      end
+
+      path = $sformatf("%svout_%0d.hex", dir, j);
+      if ((case_flags[0] || case_flags == 0) && file_exists(path)) begin
+        $readmemh(path, load50);
+        count = int'(load50[0]);
+        frame = 0;
+        for (int i = 1; i <= count; i++) begin
+          if (load50[i][49]) frame++;
+          if (frame > frames) break;
+          vout_mem[j][vout_n[j]] = load50[i];
+          vout_n[j]++;
+        end
+      end
+    end
+
+    wr_base = fswr_n;
+    rd_base = fsrd_n;
+    fs_gated = case_flags[1] && case_flags[0];
+    path = {dir, "fswr.hex"};
+    if (case_flags[1]) begin
+      if (!file_exists(path)) abort($sformatf("case %s has no fswr.hex", name));
+      $readmemh(path, load215);
+      count = int'(load215[0]);
+      wr_per_frame = count / case_frames;
+      taken = wr_per_frame * frames;
+      for (int i = 1; i <= taken; i++) begin
+        fswr_mem[fswr_n] = load215[i];
+        fswr_n++;
+      end
+    end
+    path = {dir, "fsrd.hex"};
+    if (case_flags[0]) begin
+      if (!file_exists(path)) abort($sformatf("case %s has no fsrd.hex", name));
+      $readmemh(path, load215);
+      count = int'(load215[0]);
+      rd_per_frame = count / case_frames;
+      taken = rd_per_frame * frames;
+      for (int i = 1; i <= taken; i++) begin
+        fsrd_mem[fsrd_n] = load215[i];
+        fsrd_n++;
+      end
+    end
+  endtask
+
+  // Random bypass frames: the same samples are expected on video out
+  task automatic append_bypass(int frames, int lines, int samples, int unsigned salt);
+    int unsigned state;
+    logic [49:0] word;
+    for (int j = 0; j < L; j++) begin
+      state = seed * 32'h0101_0101 + salt * 32'd977 + j * 32'd131 + 32'd1;
+      bypass_vin_base[j] = vin_n[j];
+      bypass_vout_base[j] = vout_n[j];
+      for (int f = 0; f < frames; f++)
+        for (int y = 0; y < lines; y++)
+          for (int x = 0; x < samples; x++) begin
+            word = {(y == 0 && x == 0), (x == samples - 1), random48(state)};
+            vin_mem[j][vin_n[j]] = word;
+            vin_n[j]++;
+            vout_mem[j][vout_n[j]] = word;
+            vout_n[j]++;
+          end
+    end
+  endtask
+
+  function automatic bit work_done();
+    if (fswr_ptr != fswr_n || fsrd_ptr != fsrd_n) return 1'b0;
+    for (int j = 0; j < L; j++) begin
+      if (vin_ptr[j] != vin_n[j] || pos1_ptr[j] != pos1_n[j] || pos2_ptr[j] != pos2_n[j]) return 1'b0;
+      if (vout_ptr[j] != vout_n[j]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string progress();
+    string text;
+    text = $sformatf("fs_wr %0d/%0d fs_rd %0d/%0d", fswr_ptr, fswr_n, fsrd_ptr, fsrd_n);
+    for (int j = 0; j < L; j++)
+      text = {text, $sformatf(" | lane %0d vin %0d/%0d pos1 %0d/%0d pos2 %0d/%0d vout %0d/%0d", j,
+                              vin_ptr[j], vin_n[j], pos1_ptr[j], pos1_n[j], pos2_ptr[j], pos2_n[j],
+                              vout_ptr[j], vout_n[j])};
+    return text;
+  endfunction
+
+  task automatic wait_done_body(longint limit, string what);
+    longint start;
+    start = cycle;
+    forever begin
+      @(negedge vclk);
+      if (work_done()) break;
+      if (cycle - start > limit) abort($sformatf("%s not finished after %0d cycles: %s", what, limit, progress()));
+    end
+    repeat (64) @(negedge vclk);
+    $display("%s done at cycle %0d (%0d cycles)", what, cycle, cycle - start);
+  endtask
+
+  // Drops everything the streams hold, as the sources do when the block is reset
+  task automatic clear_streams();
+    for (int j = 0; j < L; j++) begin
+      vin_n[j] = 0;
+      vin_ptr[j] = 0;
+      pos1_n[j] = 0;
+      pos1_ptr[j] = 0;
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      vin_valid_q[j] = 1'b0;
+      pos1_valid_q[j] = 1'b0;
+      pos2_valid_q[j] = 1'b0;
+      vout_lax_low[j] = 0;
+      vout_lax_high[j] = 0;
+    end
+    fswr_n = 0;
+    fswr_ptr = 0;
+    fsrd_n = 0;
+    fsrd_ptr = 0;
+    fs_rd_valid_q = 1'b0;
+    fsrd_bad_index = -1;
+    fs_gated = 1'b0;
+  endtask
+
+  task automatic clear_statistics();
+    vin_time_count = 0;
+    for (int j = 0; j < L; j++) begin
+      vin_frames_seen[j] = 0;
+      vout_frames_seen[j] = 0;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sequences
+
+  task automatic reset_both();
+    vrst_n = 1'b0;
+    prst_n = 1'b0;
+    checks_on = 1'b0;
+    repeat (6) @(posedge pclk);
+    #1.3;
+    prst_n = 1'b1;
+    repeat (3) @(posedge vclk);
+    #2.1;
+    vrst_n = 1'b1;
+    checks_on = 1'b1;
+    @(negedge vclk);
+  endtask
+
+  // Writes the case's configuration, enters resampling and waits for the restarts to fall
+  task automatic enter_resampling_body(int lane_en, int p1, int p2);
+    if (shadow_lane_en != lane_en) apb_write(A_LANE_EN, lane_en);
+    if (shadow_p1 != p1) apb_write(A_P1_SIZE, p1);
+    if (shadow_p2 != p2) apb_write(A_P2_SIZE, p2);
+    apb_write(A_CTRL, 32'h1);
+    #1500;
+    apb_wait_for_body(A_STATUS, STATUS_RESAMPLE, 32'h1C, 200000, "entering resampling");
+    wait_restart_low();
+  endtask
+
+  task automatic wait_restart_low();
+    longint start;
+    start = cycle;
+    while (pos1_restart_s !== 1'b0 || pos2_restart_s !== 1'b0) begin
+      @(negedge vclk);
+      if (cycle - start > 100000) abort("restart outputs never fell");
+    end
+  endtask
+
+  task automatic expect_idle_body(logic [31:0] status, logic [31:0] frames_before, int pass1_frames,
+                             int pass2_frames, logic [31:0] error_value = 32'h0);
+    logic [31:0] frames_expected;
+    frames_expected[7:0] = frames_before[7:0] + 8'(pass1_frames);
+    frames_expected[15:8] = frames_before[15:8] + 8'(pass2_frames);
+    frames_expected[31:16] = 16'h0;
+    apb_wait_for_body(A_FRAMES, frames_expected, 32'hFFFF_FFFF, 20000, "frame count");
+    apb_wait_for_body(A_STATUS, status, 32'hFFFF_FFFF, 20000, "idle status");
+    apb_wait_for_body(A_ERROR, error_value, 32'hFFFF_FFFF, 20000, "error bits");
+  endtask
+
+  task automatic start_sources();
+    @(negedge vclk);
+    restart_must_stay_low = 1'b0;
+    vin_go = 1'b1;
+    pos_go = 1'b1;
+    fs_go = 1'b1;
+  endtask
+
+  // Plays one whole case from a clean resampling start and checks every output
+  task automatic play_case_body(string name, int frames = -1, longint limit = 2_000_000);
+    logic [31:0] frames_before;
+    read_meta(name);
+    enter_resampling_body(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    clear_statistics();
+    append_case_body(name, frames);
+    if (frames < 0 || frames > case_frames) frames = case_frames;
+    start_sources();
+    restart_must_stay_low = 1'b1;
+    status_seen = '0;
+    status_watch = 1'b1;
+    wait_done_body(limit, name);
+    status_watch = 1'b0;
+    wait (!status_watch_busy);
+    restart_must_stay_low = 1'b0;
+
+    // While a case streams STATUS shows both passes busy at some point and never another mode
+    $display("STATUS bits seen while %s streamed: %08h", name, status_seen);
+    if (status_seen[1:0] != 2'(case_flags))
+      fail($sformatf("busy bits seen while %s streamed: %02b, expected %02b", name, status_seen[1:0], 2'(case_flags)));
+    if ((status_seen & 32'hFFFF_FFFC) != STATUS_RESAMPLE)
+      fail($sformatf("STATUS while %s streamed: bits %08h seen", name, status_seen));
+    expect_idle_body(STATUS_RESAMPLE, frames_before, case_flags[1] ? frames : 0, case_flags[0] ? frames : 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Throughput figures
+
+  // Both passes stream from pass 2's first read to the earlier of the two ends
+  task automatic report_sustained();
+    longint start;
+    longint stop;
+    longint p1_end;
+    longint p2_end;
+    int vin_in_window;
+    int rd_in_window;
+    real pass1_msps;
+    real pass2_msps;
+    real slower;
+    p1_end = vin_times[vin_time_count - 1];
+    p2_end = fsrd_times[fsrd_n - 1];
+    start = fsrd_times[0];
+    stop = p1_end < p2_end ? p1_end : p2_end;
+    if (stop - start < 1000) begin
+      fail($sformatf("the passes overlap for %0d cycles only, too few to measure", stop - start));
+      return;
+    end
+    vin_in_window = 0;
+    rd_in_window = 0;
+    for (int i = 0; i < vin_time_count; i++)
+      if (vin_times[i] >= start && vin_times[i] < stop) vin_in_window++;
+    for (int i = 0; i < fsrd_n; i++)
+      if (fsrd_times[i] >= start && fsrd_times[i] < stop) rd_in_window++;
+    pass1_msps = real'(vin_in_window) * 1000.0 / (real'(stop - start) * vclk_period);
+    pass2_msps = 4.0 * real'(rd_in_window) * 1000.0 / (real'(stop - start) * vclk_period);
+    slower = pass1_msps < pass2_msps ? pass1_msps : pass2_msps;
+    $display("steady window: cycles %0d to %0d", start, stop);
+    $display("pass 1: %0d vin transfers, %.1f Msample/s", vin_in_window, pass1_msps);
+    $display("pass 2: %0d fs_rd transfers, %.1f Msample/s", rd_in_window, pass2_msps);
+    $display("FIGURE sustained_msps %.1f", slower);
+    $display("FIGURE full_from_ns %.1f", cycle_ns(start));
+    $display("FIGURE full_to_ns %.1f", cycle_ns(stop));
+    if (slower < 588.0 * 6.734 / vclk_period)
+      fail($sformatf("sustained rate %.1f Msample/s is under 99%% of one sample per lane per cycle", slower));
+  endtask
+
+  // Cycles a lane needs: one for each sample or each closing edge of a run or segment, whichever is more
+  task automatic check_lane_rate();
+    int need [8];
+    int runs [8];
+    int samples;
+    int outputs;
+    int frame;
+    int run_samples [$];
+    int run_outputs [$];
+    int run_frame [$];
+    int tiles;
+    int bound;
+    longint seen;
+    logic [31:0] word;
+    tiles = ((case_p1[11:0] + 31) / 32) * ((case_p1[27:16] + 31) / 32);
+    for (int j = 0; j < L; j++) begin
+      if (!case_lane_en[j]) continue;
+
+      // Pass 1: runs end at vin_tlast and at LAST
+      run_samples.delete();
+      run_outputs.delete();
+      run_frame.delete();
+      samples = 0;
+      frame = -1;
+      for (int i = case_vin_base[j]; i < vin_n[j]; i++) begin
+        if (vin_mem[j][i][49]) frame++;
+        samples++;
+        if (vin_mem[j][i][48]) begin
+          run_samples.push_back(samples);
+          run_frame.push_back(frame);
+          samples = 0;
+        end
+      end
+      outputs = 0;
+      for (int i = case_pos1_base[j]; i < pos1_n[j]; i++) begin
+        if (!pos1_mem[j][i][POS_FIRST]) outputs++;
+        if (pos1_mem[j][i][POS_LAST]) begin
+          run_outputs.push_back(outputs);
+          outputs = 0;
+        end
+      end
+      for (int f = 0; f < 8; f++) begin
+        need[f] = 0;
+        runs[f] = 0;
+      end
+      for (int r = 0; r < run_samples.size() && r < run_outputs.size(); r++) begin
+        if (run_frame[r] < 0 || run_frame[r] >= 8) continue;
+        need[run_frame[r]] += run_samples[r] > run_outputs[r] ? run_samples[r] : run_outputs[r];
+        runs[run_frame[r]]++;
+      end
+      for (int f = 0; f < vin_frames_seen[j] && f < 8; f++) begin
+        bound = need[f] + FILL_ALLOWANCE + TILE_ALLOWANCE * tiles;
+        seen = vin_last_f[j][f] - vin_first_f[j][f] + 1;
+        $display("lane %0d pass 1 frame %0d: %0d runs need %0d cycles, took %0d (bound %0d)",
+                 j, f, runs[f], need[f], seen, bound);
+        if (seen > bound)
+          fail($sformatf("pass-1 lane %0d took %0d cycles for frame %0d, bound %0d", j, seen, f, bound));
+      end
+
+      // Pass 2: a segment of 32 samples ends at SEGEND or EMPTY
+      for (int f = 0; f < 8; f++) begin
+        need[f] = 0;
+        runs[f] = 0;
+      end
+      outputs = 0;
+      frame = 0;
+      for (int i = case_pos2_base[j]; i < pos2_n[j] && frame < 8; i++) begin
+        word = pos2_mem[j][i];
+        if (!word[POS_FIRST] && !word[POS_EMPTY]) outputs++;
+        if (word[POS_SEGEND] || word[POS_EMPTY]) begin
+          need[frame] += outputs > 32 ? outputs : 32;
+          runs[frame]++;
+          outputs = 0;
+        end
+        if (word[POS_EOF]) frame++;
+      end
+      for (int f = 0; f < vout_frames_seen[j] && f < 8; f++) begin
+        bound = need[f] + FILL_ALLOWANCE + TILE_ALLOWANCE * tiles * (L / count_ones(case_lane_en));
+        seen = vout_last_f[j][f] - vout_first_f[j][f] + 1;
+        $display("lane %0d pass 2 frame %0d: %0d segments need %0d cycles, took %0d (bound %0d)",
+                 j, f, runs[f], need[f], seen, bound);
+        if (seen > bound)
+          fail($sformatf("pass-2 lane %0d took %0d cycles for frame %0d, bound %0d", j, seen, f, bound));
+      end
+    end
+  endtask
+
+  function automatic int count_ones(int value);
+    int count;
+    count = 0;
+    for (int b = 0; b < 32; b++) count += value[b];
+    return count;
+  endfunction
+
+  // Index one past frame 0 on each lane of the current case
+  task automatic mark_frame0();
+    for (int j = 0; j < L; j++) begin
+      vin_frame0_end[j] = vin_n[j];
+      vout_frame0_end[j] = vout_n[j];
+      for (int i = case_vin_base[j] + 1; i < vin_n[j]; i++)
+        if (vin_mem[j][i][49]) begin
+          vin_frame0_end[j] = i;
+          break;
+        end
+      for (int i = case_vout_base[j] + 1; i < vout_n[j]; i++)
+        if (vout_mem[j][i][49]) begin
+          vout_frame0_end[j] = i;
+          break;
+        end
+    end
+  endtask
+
+  // Run sequences hand their long steps to one process, so each step is compiled once
+  typedef enum {
+    COMMAND_NONE,
+    COMMAND_PLAY,
+    COMMAND_APPEND,
+    COMMAND_ENTER,
+    COMMAND_IDLE,
+    COMMAND_WAIT_DONE,
+    COMMAND_REGISTERS,
+    COMMAND_WAIT_FOR
+  } command_t;
+
+  command_t command = COMMAND_NONE;
+  string command_name;
+  logic [31:0] command_word [5];
+  longint command_long;
+
+  initial begin : command_server
+    forever begin
+      wait (command != COMMAND_NONE);
+      case (command)
+        COMMAND_PLAY: play_case_body(command_name, int'(command_word[0]), command_long);
+        COMMAND_APPEND: append_case_body(command_name, int'(command_word[0]));
+        COMMAND_ENTER: enter_resampling_body(command_word[0], command_word[1], command_word[2]);
+        COMMAND_IDLE: expect_idle_body(command_word[0], command_word[1], command_word[2], command_word[3],
+                                       command_word[4]);
+        COMMAND_WAIT_DONE: wait_done_body(command_long, command_name);
+        COMMAND_REGISTERS: check_registers_body();
+        COMMAND_WAIT_FOR: apb_wait_for_body(command_word[0][11:0], command_word[1], command_word[2],
+                                            int'(command_word[3]), command_name);
+        default: ;
+      endcase
+      command = COMMAND_NONE;
+    end
+  end
+
+  task automatic run_command(command_t which);
+    command = which;
+    wait (command == COMMAND_NONE);
+  endtask
+
+  task automatic play_case(string name, int frames = -1, longint limit = 2_000_000);
+    command_name = name;
+    command_word[0] = frames;
+    command_long = limit;
+    run_command(COMMAND_PLAY);
+  endtask
+
+  task automatic append_case(string name, int frames = -1);
+    command_name = name;
+    command_word[0] = frames;
+    run_command(COMMAND_APPEND);
+  endtask
+
+  task automatic enter_resampling(int lane_en, int p1, int p2);
+    command_word[0] = lane_en;
+    command_word[1] = p1;
+    command_word[2] = p2;
+    run_command(COMMAND_ENTER);
+  endtask
+
+  task automatic expect_idle(logic [31:0] status, logic [31:0] frames_before, int pass1_frames,
+                             int pass2_frames, logic [31:0] error_value = 32'h0);
+    command_word[0] = status;
+    command_word[1] = frames_before;
+    command_word[2] = pass1_frames;
+    command_word[3] = pass2_frames;
+    command_word[4] = error_value;
+    run_command(COMMAND_IDLE);
+  endtask
+
+  task automatic wait_done(longint limit, string what);
+    command_long = limit;
+    command_name = what;
+    run_command(COMMAND_WAIT_DONE);
+  endtask
+
+  task automatic check_registers();
+    run_command(COMMAND_REGISTERS);
+  endtask
+
+  task automatic apb_wait_for(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, int limit_ns,
+                              string what);
+    command_word[0] = addr;
+    command_word[1] = expected;
+    command_word[2] = mask;
+    command_word[3] = limit_ns;
+    command_name = what;
+    run_command(COMMAND_WAIT_FOR);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    play_case("workload", -1, 3_000_000);
+    report_sustained();
+  endtask
+
+  task automatic run_magnify();
+    logic [31:0] frames_before;
+    read_meta("magnify");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    clear_statistics();
+    append_case("magnify");
+    start_sources();
+    restart_must_stay_low = 1'b1;
+    wait_done(2_000_000, "magnify at full rate");
+    restart_must_stay_low = 1'b0;
+    check_lane_rate();
+    expect_idle(STATUS_RESAMPLE, frames_before, case_frames, case_frames);
+    run_random_case("magnify");
+  endtask
+
+  task automatic run_random_case(string name);
+    gap_percent = 15;
+    stall_percent = 20;
+    play_case(name);
+    gap_percent = 0;
+    stall_percent = 0;
+  endtask
+
+  // Sizes written after each pass has started its frame must wait for the next frame
+  task automatic run_tall();
+    fork
+      begin
+        wait (vin_ptr[0] > 0);
+        apb_write(A_P1_SIZE, 32'h0010_0010);
+        wait (fsrd_ptr > 0);
+        apb_write(A_P2_SIZE, 32'h0010_0010);
+      end
+    join_none
+    run_random_case("tall");
+  endtask
+
+  task automatic run_errors();
+    gap_percent = 10;
+    stall_percent = 15;
+    play_case_errors("errors", 32'h0000_060F);
+    fs_order_error("magnify");
+    gap_percent = 0;
+    stall_percent = 0;
+  endtask
+
+  task automatic play_case_errors(string name, logic [31:0] expected);
+    logic [31:0] frames_before;
+    logic [31:0] error_value;
+    read_meta(name);
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case(name);
+    start_sources();
+    wait_done(2_000_000, name);
+    expect_idle(STATUS_RESAMPLE, frames_before, case_frames, case_frames, expected);
+    check_irq(expected);
+
+    // Clear the lowest bit alone, then the rest
+    error_value = expected & ~(expected - 1);
+    apb_write(A_ERROR, error_value);
+    apb_wait_for(A_ERROR, expected & ~error_value, 32'hFFFF_FFFF, 20000, "ERROR after clearing one bit");
+    apb_write(A_ERROR, expected);
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "ERROR after write-1-to-clear");
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after error case");
+  endtask
+
+  // irq follows ERROR through IRQ_MASK, one bit at a time
+  task automatic check_irq(logic [31:0] error_value);
+    for (int b = 0; b < 17; b++) begin
+      if (!ERROR_MASK[b]) continue;
+      mask_settled = 1'b0;
+      apb_write(A_IRQ_MASK, 32'd1 << b);
+      repeat (4) @(posedge pclk);
+      if (irq_s !== error_value[b])
+        fail($sformatf("irq %b with ERROR %08h and IRQ_MASK bit %0d", irq_s, error_value, b));
+      apb_write(A_IRQ_MASK, 32'h0);
+      repeat (4) @(posedge pclk);
+      mask_settled = 1'b1;
+      if (irq_s !== 1'b0) fail("irq high after IRQ_MASK cleared");
+    end
+  endtask
+
+  task automatic fs_order_error(string name);
+    logic [31:0] frames_before;
+    int tile_words;
+    read_meta(name);
+    if (case_frames < 2) begin
+      fail($sformatf("case %s has one frame, the order error needs two", name));
+      return;
+    end
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case(name);
+    mark_frame0();
+    fsrd_bad_index = rd_base + 100;
+    for (int j = 0; j < L; j++) begin
+      vout_lax_low[j] = case_vout_base[j];
+      vout_lax_high[j] = vout_frame0_end[j];
+    end
+    start_sources();
+    wait_done(3_000_000, {name, " with an fs_rd word out of order"});
+    fsrd_bad_index = -1;
+    expect_idle(STATUS_RESAMPLE, frames_before, case_frames, case_frames, 32'h0001_0000);
+    mask_settled = 1'b0;
+    apb_write(A_IRQ_MASK, 32'h0001_0000);
+    repeat (4) @(posedge pclk);
+    if (irq_s !== 1'b1) fail("irq low with the order error set and unmasked");
+    apb_write(A_ERROR, 32'h0001_0000);
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "order error after write-1-to-clear");
+    repeat (4) @(posedge pclk);
+    if (irq_s !== 1'b0) fail("irq high after ERROR cleared");
+    apb_write(A_IRQ_MASK, 32'h0);
+    mask_settled = 1'b1;
+    for (int j = 0; j < L; j++) vout_lax_high[j] = 0;
+  endtask
+
+  task automatic run_lanes();
+    gap_percent = 10;
+    stall_percent = 15;
+    play_case("lanes_en3");
+    play_case("lanes_en1");
+    gap_percent = 0;
+    stall_percent = 0;
+  endtask
+
+  task automatic run_modes();
+    logic [31:0] frames_before;
+
+    // Bypass, first with no backpressure and the latency checked
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after reset");
+    @(negedge vclk);
+    for (int j = 0; j < L; j++) begin
+      bypass_vin_base[j] = vin_n[j];
+      bypass_vout_base[j] = vout_n[j];
+    end
+    append_case("bypass");
+    latency_check = 1'b1;
+    vin_go = 1'b1;
+    wait_done(20000, "bypass without backpressure");
+    latency_check = 1'b0;
+    gap_percent = 20;
+    stall_percent = 25;
+    @(negedge vclk);
+    append_bypass(2, 3, 40, 2);
+    wait_done(40000, "bypass with backpressure");
+
+    // Into resampling in mid-frame: the frame is finished in bypass, the case's first sample waits
+    read_meta("magnify");
+    apb_write(A_LANE_EN, case_lane_en);
+    apb_write(A_P1_SIZE, case_p1);
+    apb_write(A_P2_SIZE, case_p2);
+    @(negedge vclk);
+    append_bypass(1, 4, 60, 3);
+    restart_seen_high = 1'b0;
+    wait (vin_ptr[0] > bypass_vin_base[0] + 50);
+    apb_write(A_CTRL, 32'h0);
+    apb_write(A_CTRL, 32'h1);
+    apb_wait_change(STATUS_RESAMPLE, 1'b1);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case("magnify");
+    fs_go = 1'b1;
+    pos_go = 1'b1;
+    #1500;
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'h1C, 200000, "resampling after bypass");
+    wait_done(2_000_000, "magnify after bypass");
+    if (!restart_seen_high) fail("restart did not rise while entering resampling");
+    expect_idle(STATUS_RESAMPLE, frames_before, case_frames, case_frames);
+
+    // Back to bypass while pass 2 works on frame 0: the frame finishes, then bypass video flows
+    @(negedge vclk);
+    append_case("magnify", 1);
+    wait (fsrd_ptr > rd_base + rd_per_frame / 4);
+    apb_write(A_CTRL, 32'h2);
+    apb_wait_change(STATUS_BYPASS, 1'b1);
+    @(negedge vclk);
+    append_bypass(2, 3, 40, 4);
+    wait_done(2_000_000, "magnify frame 0, then bypass");
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after resampling");
+
+    // Off: nothing moves, then BYPASS wins over ENABLE
+    apb_write(A_CTRL, 32'h0);
+    #1500;
+    apb_wait_for(A_STATUS, STATUS_OFF, 32'hFFFF_FFFF, 20000, "off");
+    @(negedge vclk);
+    append_bypass(1, 2, 20, 5);
+    stall_expected = 1'b1;
+    begin
+      longint start;
+      start = cycle;
+      while (cycle - start < 300) begin
+        @(negedge vclk);
+        if (vin_ptr[0] != bypass_vin_base[0] || vout_ptr[0] != bypass_vout_base[0])
+          fail("a port transferred in off mode");
+        if (vin_tready_s !== '0 || pos1_ready_s !== '0 || pos2_ready_s !== '0 || fs_rd_ready_s !== 1'b0)
+          fail("a ready is high in off mode");
+      end
+    end
+    stall_expected = 1'b0;
+    apb_write(A_CTRL, 32'h3);
+    wait_done(40000, "bypass with ENABLE and BYPASS");
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass wins");
+    gap_percent = 0;
+    stall_percent = 0;
+
+    // Resampling again after all that
+    play_case("magnify");
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    string name;
+    name = "magnify";
+
+    // vrst_n alone in mid-traffic
+    read_meta(name);
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case(name);
+    start_sources();
+    wait (fswr_ptr > fswr_n / 2);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    clear_streams();
+    vin_go = 1'b0;
+    pos_go = 1'b0;
+    fs_go = 1'b0;
+    apb_expect(A_ID, 32'h5253_4D00 + L);
+    repeat (20) @(negedge vclk);
+    check_registers();
+
+    // First cycle after release: every source offers its frame's first word
+    append_case(name);
+    fs_gated = 1'b0;
+    pos_wait_restart = 1'b0;
+    vin_go = 1'b1;
+    pos_go = 1'b1;
+    fs_go = 1'b1;
+    @(posedge vclk);
+    #0.9;
+    vrst_n = 1'b1;
+    wait_done(2_000_000, "case after vclk reset");
+    pos_wait_restart = 1'b1;
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after vclk reset");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after vclk reset");
+
+    // prst_n alone in mid-traffic: frame 0 finishes in resampling, then the default bypass takes over
+    @(negedge vclk);
+    append_case(name, 1);
+    apb_write(A_IRQ_MASK, 32'h1);
+    wait (fsrd_ptr > rd_base + rd_per_frame / 3);
+    #3.3;
+    prst_n = 1'b0;
+    shadow_ctrl = 32'h2;
+    shadow_lane_en = LANE_MASK;
+    shadow_p1 = SIZE_RESET;
+    shadow_p2 = SIZE_RESET;
+    shadow_mask = 32'h0;
+    repeat (5) @(posedge pclk);
+    #2.2;
+    prst_n = 1'b1;
+    apb_expect(A_ID, 32'h5253_4D00 + L);
+    check_registers();
+    wait_done(2_000_000, "frame 0 across a pclk reset");
+    #1500;
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after pclk reset");
+    @(negedge vclk);
+    append_bypass(1, 2, 30, 7);
+    wait_done(20000, "bypass after pclk reset");
+
+    // A write in the first pclk cycle after the reset ends
+    prst_n = 1'b0;
+    shadow_mask = 32'h0;
+    repeat (3) @(posedge pclk);
+    #4.0;
+    prst_n = 1'b1;
+    apb_write(A_IRQ_MASK, 32'h0001_0000);
+    apb_expect(A_IRQ_MASK, 32'h0001_0000);
+    apb_write(A_IRQ_MASK, 32'h0);
+    check_registers();
+
+    // vrst_n again with bypass video offered in the first cycle
+    @(negedge vclk);
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    clear_streams();
+    repeat (5) @(negedge vclk);
+    append_bypass(1, 2, 30, 8);
+    @(posedge vclk);
+    #1.1;
+    vrst_n = 1'b1;
+    wait_done(20000, "bypass after vclk reset");
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+
+    // Reset values
+    apb_expect(A_ID, 32'h5253_4D00 + L);
+    apb_expect(A_CTRL, 32'h2);
+    apb_expect(A_LANE_EN, LANE_MASK);
+    apb_expect(A_P1_SIZE, SIZE_RESET);
+    apb_expect(A_P2_SIZE, SIZE_RESET);
+    apb_expect(A_ERROR, 32'h0);
+    apb_expect(A_FRAMES, 32'h0);
+    apb_expect(A_IRQ_MASK, 32'h0);
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "status after reset");
+
+    // Every writable field, reserved bits reading as zero
+    apb_write(A_IRQ_MASK, 32'hFFFF_FFFF);
+    apb_expect(A_IRQ_MASK, ERROR_MASK);
+    apb_write(A_IRQ_MASK, 32'h0000_0000);
+    apb_expect(A_IRQ_MASK, 32'h0);
+    apb_write(A_P1_SIZE, 32'hFFFF_FFFF);
+    apb_expect(A_P1_SIZE, 32'h0FFF_0FFF);
+    apb_write(A_P2_SIZE, 32'h0001_0001);
+    apb_expect(A_P2_SIZE, 32'h0001_0001);
+    apb_write(A_P1_SIZE, 32'h0A5A_05A5);
+    apb_write(A_P2_SIZE, 32'h05A5_0A5A);
+    check_registers();
+
+    // Refused values leave the register as it was
+    apb_write(A_P1_SIZE, 32'h0000_0020, 1'b1);
+    apb_write(A_P1_SIZE, 32'h0020_0000, 1'b1);
+    apb_write(A_P2_SIZE, 32'h0000_0000, 1'b1);
+    apb_write(A_P2_SIZE, 32'hF000_F000, 1'b1);
+    for (int v = 0; v < 16; v++) begin
+      bit legal;
+      legal = 1'b0;
+      for (int lanes = 1; lanes <= L; lanes++)
+        if (L % lanes == 0 && v == (1 << lanes) - 1) legal = 1'b1;
+      apb_write(A_LANE_EN, v, !legal);
+      apb_expect(A_LANE_EN, shadow_lane_en);
+    end
+    apb_write(A_LANE_EN, 32'h0000_0100 | LANE_MASK, 1'b1);
+    apb_write(A_LANE_EN, LANE_MASK);
+    check_registers();
+
+    // Read-only registers, an unknown and a misaligned address
+    apb_write(A_ID, 32'h0, 1'b1);
+    apb_write(A_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(A_FRAMES, 32'hFFFF_FFFF, 1'b1);
+    apb_read(12'h024, data, 1'b1);
+    apb_write(12'h024, 32'h1, 1'b1);
+    apb_read(12'hFFC, data, 1'b1);
+    apb_read(12'h005, data, 1'b1);
+    apb_write(12'h006, 32'h0, 1'b1);
+    apb_write(12'h00D, 32'h0001_0001, 1'b1);
+    apb_write(12'h007, 32'h1, 1'b1);
+    check_registers();
+    apb_expect(A_CTRL, 32'h2);
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "still bypass");
+
+    // ERROR is write-1-to-clear: with nothing set, writing ones changes nothing
+    apb_write(A_ERROR, 32'hFFFF_FFFF);
+    apb_expect(A_ERROR, 32'h0);
+    check_irq(32'h0);
+
+    // CTRL fields
+    apb_write(A_CTRL, 32'hFFFF_FFFC);
+    apb_expect(A_CTRL, 32'h0);
+    #1500;
+    apb_wait_for(A_STATUS, STATUS_OFF, 32'hFFFF_FFFF, 20000, "off");
+    apb_write(A_CTRL, 32'h2);
+    #1500;
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass");
+
+    // A pclk reset returns every register to its reset value
+    apb_write(A_LANE_EN, 32'h1);
+    apb_write(A_P1_SIZE, 32'h0123_0456);
+    apb_write(A_P2_SIZE, 32'h0789_0ABC);
+    apb_write(A_IRQ_MASK, ERROR_MASK);
+    apb_write(A_CTRL, 32'h0);
+    check_registers();
+    #1500;
+    apb_wait_for(A_STATUS, STATUS_OFF, 32'hFFFF_FFFF, 20000, "off before the pclk reset");
+    @(posedge pclk);
+    #5.5;
+    prst_n = 1'b0;
+    repeat (4) @(posedge pclk);
+    #7.0;
+    prst_n = 1'b1;
+    shadow_ctrl = 32'h2;
+    shadow_lane_en = LANE_MASK;
+    shadow_p1 = SIZE_RESET;
+    shadow_p2 = SIZE_RESET;
+    shadow_mask = 32'h0;
+    check_registers();
+    #1500;
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after the pclk reset");
+
+    // Position words one at a time with long gaps
+    pos_pause = 16;
+    play_case("lanes_en3");
+    pos_pause = 0;
+    check_registers();
+  endtask
+
+  // The window opens once no port has moved for 64 cycles, and no port may move inside it
+  task automatic idle_window(string which);
+    realtime from_ns;
+    longint from_cycle;
+    while (cycle - last_progress < 64) @(negedge vclk);
+    from_ns = $realtime;
+    from_cycle = cycle;
+    #2200;
+    $display("FIGURE idle_%s_from_ns %.1f", which, from_ns);
+    $display("FIGURE idle_%s_to_ns %.1f", which, $realtime);
+    if (last_progress >= from_cycle)
+      fail($sformatf("a port transferred at cycle %0d inside the %s idle window", last_progress, which));
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] frames_before;
+    string name;
+    name = "workload";
+    read_meta(name);
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case(name);
+    start_sources();
+
+    // Stalled at the inputs while both passes work
+    wait (fsrd_ptr > 0);
+    @(negedge vclk);
+    source_hold = 1'b1;
+    stall_expected = 1'b1;
+    apb_live = 1'b1;
+    idle_window("in");
+    @(negedge vclk);
+    source_hold = 1'b0;
+
+    // Stalled at the outputs
+    wait (fsrd_ptr > fsrd_n * 3 / 8);
+    @(negedge vclk);
+    sink_hold = 1'b1;
+    idle_window("out");
+    @(negedge vclk);
+    sink_hold = 1'b0;
+    apb_live = 1'b0;
+    stall_expected = 1'b0;
+    wait_done(3_000_000, "workload after the stalls");
+    if (apb_live_count < 10) fail("register traffic did not run during the stalls");
+    expect_idle(STATUS_RESAMPLE, frames_before, case_frames, case_frames);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    int unsigned value;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", value)) seed = value;
+    for (int j = 0; j < L; j++) begin
+      vin_n[j] = 0;
+      vin_ptr[j] = 0;
+      pos1_n[j] = 0;
+      pos1_ptr[j] = 0;
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      vout_lax_low[j] = 0;
+      vout_lax_high[j] = 0;
+      vin_frames_seen[j] = 0;
+      vout_frames_seen[j] = 0;
+      vin_frame0_end[j] = 0;
+      vout_frame0_end[j] = 0;
+    end
+    fs_rng = seed_from_args(32'h2545_F491);
+    $display("run %s seed %0d vclk %.4f ns lanes %0d", test_name, seed, vclk_period, L);
+
+    reset_both();
+    apb_expect(A_ID, 32'h5253_4D00 + L);
+
+    case (test_name)
+      "workload": run_workload();
+      "magnify": run_magnify();
+      "extreme": run_random_case("extreme");
+      "tall": run_tall();
+      "errors": run_errors();
+      "lanes": run_lanes();
+      "modes": run_modes();
+      "resets": run_resets();
+      "apb": run_apb();
+      "idle": run_idle();
+      default: abort($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_registers();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

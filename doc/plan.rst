@@ -306,7 +306,8 @@ The frame store sends tiles in this order: for each tile column ``c`` from 0,
 for each group ``g`` from 0, for each tile row ``t`` from 0, the 256 words of
 tile ``(t, c)`` in word order, with ``fs_rd_last`` on word 255 and
 ``fs_rd_addr`` as on the write port. A word whose address is not the one
-expected sets the frame-store order error, and the block drops words up to the
+expected, or whose ``fs_rd_last`` does not match its word index, sets the
+frame-store order error, and the block drops words up to the
 next word 0 whose tile is the one after the broken tile. The broken tile is
 then taken as complete, and places that it did not receive hold unspecified
 values. The number and flags of the outputs do not change.
@@ -389,8 +390,10 @@ with their clocks gated. In off mode no port transfers.
 
 BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. On a
 change the sequencer stops taking frames at video in (each lane holds
-``vin_tready`` low on its next ``vin_tuser`` sample), lets both passes finish
-their frames, switches, and raises ready again. A change therefore costs up to
+``vin_tready`` low on its next ``vin_tuser`` sample), lets pass 1 finish its
+frame and pass 2 finish every frame that pass 1 has written, switches, and
+raises ready again. Leaving bypass, the two bypass register stages empty
+before the switch, so no bypass sample is lost. A change therefore costs up to
 two frames. The frame sizes are separate: each pass takes its own size
 register at its own frame start, so a zoom can change sizes frame by frame
 while the two passes work on different frames. A pass's frame start is the

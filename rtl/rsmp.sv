@@ -110,6 +110,7 @@ module rsmp
   logic [27:0]      v_p2_size;
   logic [16:0]      v_error_clear;
   logic             v_cfg_valid;
+  logic             v_cfg_fresh;
   logic [4:0]       v_status;
   logic [16:0]      v_error;
   logic [15:0]      v_frames;
@@ -151,6 +152,7 @@ module rsmp
     .v_cfg_q       ({v_p2_size, v_p1_size, v_lane_en, v_bypass, v_enable}),
     .v_error_clear (v_error_clear),
     .v_cfg_valid   (v_cfg_valid),
+    .v_cfg_fresh   (v_cfg_fresh),
     .v_stat        ({v_frames, v_error, v_status})
   );
 
@@ -167,11 +169,13 @@ module rsmp
   logic [47:0]      vin_head_data [LANES];
   logic [LANES-1:0] lane1_smp_valid;
   logic [LANES-1:0] lane1_smp_taken;
+  logic [LANES-1:0] vin_close;
   logic [LANES-1:0] bypass_valid;
   logic [LANES-1:0] vout_in_ready;
   logic [LANES-1:0] vout_empty;
   logic [11:0]      p1_width;
   logic [11:0]      p1_height;
+  logic             p1_epoch;
   logic             p1_start;
   logic [LANES-1:0] lane1_done;
   logic [LANES-1:0] lane1_error;
@@ -184,6 +188,9 @@ module rsmp
   logic             rd_frame_start;
   logic             rd_order_error;
   logic             rd_hold;
+  logic [11:0]      p2_width;
+  logic [11:0]      p2_height;
+  logic             p2_epoch;
 
   rsmp_seq u_seq (
     .clk            (vclk),
@@ -191,10 +198,12 @@ module rsmp
     .run_rst_n      (run_rst_n),
     .test_en        (scan_en),
     .cfg_valid      (v_cfg_valid),
+    .cfg_fresh      (v_cfg_fresh),
     .cfg_enable     (v_enable),
     .cfg_bypass     (v_bypass),
     .cfg_lane_en    (v_lane_en),
     .cfg_p1_size    (v_p1_size),
+    .cfg_p2_size    (v_p2_size),
     .error_clear    (v_error_clear),
     .mode_q         (mode_q),
     .lane_mask_q    (lane_mask_q),
@@ -205,13 +214,17 @@ module rsmp
     .vin_valid      (vin_head_valid),
     .vin_user       (vin_head_user),
     .vin_ready      (vin_head_ready),
+    .vin_port_ready (vin_tready),
+    .vin_port_taken (vin_tvalid & vin_tready),
+    .vin_close      (vin_close),
     .lane_smp_valid (lane1_smp_valid),
     .lane_smp_ready (lane1_smp_taken),
     .bypass_valid   (bypass_valid),
     .vout_in_ready  (vout_in_ready),
     .vout_empty     (vout_empty),
-    .p1_width_q     (p1_width),
-    .p1_height_q    (p1_height),
+    .p1_width       (p1_width),
+    .p1_height      (p1_height),
+    .p1_epoch_q     (p1_epoch),
     .p1_start_q     (p1_start),
     .lane1_done     (lane1_done),
     .lane1_error    (lane1_error),
@@ -224,6 +237,9 @@ module rsmp
     .rd_frame_start (rd_frame_start),
     .rd_order_error (rd_order_error),
     .rd_hold        (rd_hold),
+    .p2_width_q     (p2_width),
+    .p2_height_q    (p2_height),
+    .p2_epoch_q     (p2_epoch),
     .stat_status    (v_status),
     .stat_error     (v_error),
     .stat_frames    (v_frames)
@@ -247,7 +263,7 @@ module rsmp
     ) u_slice (
       .clk       (vclk),
       .rst_n     (vrst_sync_n),
-      .allow     ((mode_q == MODE_BYPASS) || ((mode_q == MODE_RESAMPLE) && lane_mask_q[j])),
+      .allow     (((mode_q == MODE_BYPASS) && !vin_close[j]) || ((mode_q == MODE_RESAMPLE) && lane_mask_q[j])),
       .in_valid  (vin_tvalid[j]),
       .in_ready  (vin_tready[j]),
       .in_data   ({vin_tuser[j], vin_tlast[j], vin_tdata[48*j +: 48]}),
@@ -290,12 +306,15 @@ module rsmp
     logic err_run;
     logic frame_done;
 
-    // Root gate enable, a cycle ahead of the lane's work
-    always_ff @(posedge vclk or negedge run_rst_n) begin
-      if (!run_rst_n) begin
-        cg_en_q <= 1'b0;
+    // Root gate enable, a cycle ahead of the lane's work. The gate is held
+    // open during a vclk reset, so the lane's flops also see that reset at
+    // clock edges and not only at an edge of run_rst_n, which a power-up
+    // state with run_rst_n already low never gives.
+    always_ff @(posedge vclk or negedge vrst_sync_n) begin
+      if (!vrst_sync_n) begin
+        cg_en_q <= 1'b1;
       end else begin
-        cg_en_q <= wake;
+        cg_en_q <= wake && run_rst_n;
       end
     end
 
@@ -315,6 +334,7 @@ module rsmp
       .lanes_on      (lanes_on_q),
       .frame_w       (p1_width),
       .frame_h       (p1_height),
+      .frame_epoch   (p1_epoch),
       .smp_valid     (lane1_smp_valid[j]),
       .smp_ready     (smp_ready),
       .smp_data      ({144'd0, vin_head_data[j]}),
@@ -393,12 +413,20 @@ module rsmp
     .out_data  ({fs_wr_last, fs_wr_addr, fs_wr_data})
   );
 
-  always_ff @(posedge vclk) begin
-    if (fswr_valid) begin
-      assert (fswr_ready)
-      else $error("frame-store write slice overrun");
+`ifndef SYNTHESIS
+  // Checks start once a reset has reached this clock, since the power-up
+  // state ahead of it is arbitrary.
+  bit checks_on = 1'b0;
+
+  always @(posedge vclk or negedge run_rst_n) begin
+    if (!run_rst_n) begin
+      checks_on <= 1'b1;
     end
   end
+
+  a_fswr_slice_room: assert property (@(posedge vclk) disable iff (!run_rst_n || !checks_on) fswr_valid |-> fswr_ready)
+    else $error("frame-store write slice overrun");
+`endif
 
   // Frame-store read port and the pass-2 tile buffer
   logic         fsrd_valid;
@@ -429,8 +457,6 @@ module rsmp
   logic [LANES*4-1:0]   lane2_smp_ctx;
   logic [LANES*7-1:0]   lane2_smp_trow;
   logic [LANES-1:0]     lane2_smp_trow_last;
-  logic [11:0]          p2_width;
-  logic [11:0]          p2_height;
 
   rsmp_tbuf_rd u_tbuf_rd (
     .clk            (vclk),
@@ -438,12 +464,15 @@ module rsmp
     .test_en        (scan_en),
     .lane_mask      (lane_mask_q),
     .lanes_on       (lanes_on_q),
-    .cfg_size       (v_p2_size),
+    .frame_width    (p2_width),
+    .frame_height   (p2_height),
+    .frame_epoch    (p2_epoch),
     .hold_start     (rd_hold),
     .fs_valid       (fsrd_valid),
     .fs_ready       (fsrd_ready),
     .fs_data        (fsrd_data),
     .fs_addr        (fsrd_addr),
+    .fs_last        (fsrd_last),
     .fs_wake        (fsrd_valid || (fs_rd_valid && fs_rd_ready)),
     .lane_valid     (lane2_smp_valid),
     .lane_ready     (lane2_smp_taken),
@@ -453,8 +482,6 @@ module rsmp
     .lane_ctx       (lane2_smp_ctx),
     .lane_trow      (lane2_smp_trow),
     .lane_trow_last (lane2_smp_trow_last),
-    .frame_width_q  (p2_width),
-    .frame_height_q (p2_height),
     .idle           (rd_idle),
     .frame_start    (rd_frame_start),
     .order_error    (rd_order_error)
@@ -495,11 +522,11 @@ module rsmp
     logic        err_run;
     logic        frame_done;
 
-    always_ff @(posedge vclk or negedge run_rst_n) begin
-      if (!run_rst_n) begin
-        cg_en_q <= 1'b0;
+    always_ff @(posedge vclk or negedge vrst_sync_n) begin
+      if (!vrst_sync_n) begin
+        cg_en_q <= 1'b1;
       end else begin
-        cg_en_q <= wake;
+        cg_en_q <= wake && run_rst_n;
       end
     end
 
@@ -519,6 +546,7 @@ module rsmp
       .lanes_on      (lanes_on_q),
       .frame_w       (p2_width),
       .frame_h       (p2_height),
+      .frame_epoch   (p2_epoch),
       .smp_valid     (lane2_smp_valid[j]),
       .smp_ready     (smp_ready),
       .smp_data      (lane2_smp_data[192*j +: 192]),

@@ -350,6 +350,7 @@ module rsmp_accum
   logic take;
   logic prime;
   logic start;
+  logic lead;
   logic emit_last;
   logic emit_eof;
   logic [CTX_W-1:0] work_ctx;
@@ -389,6 +390,7 @@ module rsmp_accum
       emit_last = 1'b0;
       emit_eof = 1'b0;
       fail = 1'b0;
+      lead = 1'b0;
       index_next = index;
       opened_next = opened;
       sdrop_next = sdrop;
@@ -520,6 +522,8 @@ module rsmp_accum
     logic [FLAGS-1:0] opened_next;
     logic [FLAGS-1:0] failed;
     logic [FLAGS-1:0] failed_next;
+    logic [FLAGS-1:0] fresh;
+    logic [FLAGS-1:0] fresh_next;
     logic seg_done;
     logic seg_done_next;
     logic flush;
@@ -531,6 +535,8 @@ module rsmp_accum
     logic h_failed;
     logic s_opened;
     logic s_failed;
+    logic s_fresh;
+    logic carried;
     logic entry_only;
     logic is_empty;
     logic opening;
@@ -545,7 +551,12 @@ module rsmp_accum
     assign is_empty = h_noedge & !h_open;
     assign entry_only = h_valid & !seg_done & !is_empty & (h_err | (!h_open & (h_failed | !h_opened)));
 
-    assign opening = h_open & !s_opened;
+    // A column takes its samples from row 0 until its first word arrives,
+    // because a START run has its left edge at 0.0 and its START word can come
+    // after EMPTY segments. A left edge at 0.0 then finds A already summed.
+    assign s_fresh = fresh[sc];
+    assign carried = s_fresh & (h_ls == 12'd0) & (h_lf == 12'd0) & (index != 12'd0);
+    assign opening = h_open & !s_opened & !carried;
     assign fin = !h_noedge & (h_es == index);
 
     always_comb begin
@@ -562,9 +573,11 @@ module rsmp_accum
       emit_last = 1'b0;
       emit_eof = 1'b0;
       fail = 1'b0;
+      lead = 1'b0;
       work_ctx = sc;
       opened_next = opened;
       failed_next = failed;
+      fresh_next = fresh;
       seg_done_next = seg_done;
       flush_next = flush;
       zpend_next = zpend;
@@ -609,6 +622,7 @@ module rsmp_accum
         end else if (!h_eof || credit_ok) begin
           // words of a failed or closed column
           pop_h = 1'b1;
+          fresh_next[hc] = 1'b0;
           marker = h_eof;
           emit_eof = h_eof;
           seg_done_next = h_segend;
@@ -622,7 +636,8 @@ module rsmp_accum
           pop_h = 1'b1;
         end
         pop_s = 1'b1;
-        take = s_opened & !s_failed;
+        take = (s_opened & !s_failed) | s_fresh;
+        lead = s_fresh & (index == 12'd0);
         seg_done_next = !s_seglast;
         open_after = s_opened & !s_failed;
       end else if (h_valid && s_valid) begin
@@ -696,6 +711,8 @@ module rsmp_accum
         end
       end
 
+      fresh_next = fresh_next & ~(opened_next | failed_next);
+
       // A column still in a run at the end of its last tile row fails, and
       // every context is cleared for the next group of columns.
       if (pop_s && s_seglast && s_trow_last) begin
@@ -707,6 +724,7 @@ module rsmp_accum
         end
         opened_next[sc] = 1'b0;
         failed_next[sc] = 1'b0;
+        fresh_next[sc] = 1'b1;
       end
     end
 
@@ -714,11 +732,13 @@ module rsmp_accum
       if (!rst_n) begin
         opened <= '0;
         failed <= '0;
+        fresh <= '1;
         seg_done <= 1'b0;
         flush <= 1'b0;
       end else begin
         opened <= opened_next;
         failed <= failed_next;
+        fresh <= fresh_next;
         seg_done <= seg_done_next;
         flush <= flush_next;
       end
@@ -760,8 +780,8 @@ module rsmp_accum
   logic [12:0] step_k;
 
   assign step = take | prime | emit | zemit | marker;
-  assign step_add = take & !start;
-  assign step_load = (take & start) | prime | emit;
+  assign step_add = take & !start & !lead;
+  assign step_load = (take & start) | lead | prime | emit;
   assign step_fresh = start & (h_lf == 12'd0);
   assign step_hold = prime | (emit & !h_tag);
 
@@ -771,7 +791,7 @@ module rsmp_accum
       step_k = {1'b0, h_lf};
     end else if (emit) begin
       step_k = h_ef;
-    end else if (take && start) begin
+    end else if (lead || (take && start)) begin
       step_k = 13'd0;
     end
   end
@@ -970,18 +990,28 @@ module rsmp_accum
   // ---------------------------------------------------------------------------
   // Checks
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(ent_valid && 32'(eq_count) == ENTRY_DEPTH && !pop_h))
-        else $error("entry queue overflow");
-      assert (rq_count <= eq_count)
-        else $error("reciprocal without its entry");
-      assert (!(pop_h && pop_s && h_ctx != s_ctx))
-        else $error("entry and sample of different columns");
-      assert (!(push_s && sq_count > 4'(SQ_DEPTH) - 4'(push_count)))
-        else $error("sample queue overflow");
+`ifndef SYNTHESIS
+  // Checks start once a reset has reached this clock, since the power-up
+  // state ahead of it is arbitrary.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
     end
   end
+
+  a_entry_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      !(ent_valid && 32'(eq_count) == ENTRY_DEPTH && !pop_h))
+    else $error("entry queue overflow");
+  a_recip_order: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) rq_count <= eq_count)
+    else $error("reciprocal without its entry");
+  a_same_column: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pop_h && pop_s && h_ctx != s_ctx))
+    else $error("entry and sample of different columns");
+  a_sample_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      !(push_s && sq_count > 4'(SQ_DEPTH) - 4'(push_count)))
+    else $error("sample queue overflow");
+`endif
 
   // ---------------------------------------------------------------------------
   // Status

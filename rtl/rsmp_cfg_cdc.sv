@@ -15,6 +15,7 @@ module rsmp_cfg_cdc #(
   output logic [CFG_W-1:0]  v_cfg_q,
   output logic [16:0]       v_error_clear,
   output logic              v_cfg_valid,
+  output logic              v_cfg_fresh,
   input  logic [STAT_W-1:0] v_stat
 );
 
@@ -73,10 +74,13 @@ module rsmp_cfg_cdc #(
       v_cfg_q <= '0;
       v_error_clear <= '0;
       v_cfg_valid <= 1'b0;
+      v_cfg_fresh <= 1'b0;
       v_stat_q <= '0;
     end else begin
       v_error_clear <= '0;
+      v_cfg_fresh <= 1'b0;
       if (v_req_seen && !v_ack) begin
+        v_cfg_fresh <= 1'b1;
         v_ack <= 1'b1;
         v_cfg_q <= p_cfg_q[CFG_W-1:0];
         v_error_clear <= p_cfg_q[CFG_W+16:CFG_W];

@@ -15,6 +15,7 @@ module rsmp_front
   input  logic [2:0] lanes_on,
   input  logic [11:0] frame_w,
   input  logic [11:0] frame_h,
+  input  logic frame_epoch,
 
   // position words from the FIFO
   input  logic word_valid,
@@ -61,8 +62,22 @@ module rsmp_front
   logic [12:0] w_ef;
   logic w_used;
   logic seek;
+  logic epoch_q;
+  logic park;
 
   assign word_ready = !w_valid | w_used;
+
+  // After its EOF word the lane parks the next frame's words until the pass
+  // starts that frame, which also brings the frame's sizes.
+  assign park = epoch_q != frame_epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_q <= 1'b0;
+    end else if (w_used && w_eof) begin
+      epoch_q <= !epoch_q;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +133,7 @@ module rsmp_front
     end
   end
 
-  assign w_used = w_valid & (!h1_valid | issue) & !seek;
+  assign w_used = w_valid & (!h1_valid | issue) & !seek & !park;
 
   assign ent_valid = issue;
   assign ent_width = h1_width;
@@ -160,7 +175,7 @@ module rsmp_front
   end
 
   assign opening = w_start | left_pending;
-  assign bad_segment = (PASS == 2) & ((w_es[11:5] != tile_row) | (w_start & (tile_row != 7'd0)));
+  assign bad_segment = (PASS == 2) & (w_es[11:5] != tile_row);
   assign absorb = w_first & !w_segend;
   assign segment_end = w_used & (w_segend | w_empty);
 
@@ -311,7 +326,7 @@ module rsmp_front
     end
   end
 
-  assign moving = w_used | issue | (word_valid & word_ready) | seek;
+  assign moving = w_used | issue | (word_valid & word_ready) | seek | (w_valid & park);
   assign busy = w_valid | h1_valid | left_pending | (credits != CREDIT_W'(ENTRY_DEPTH));
 
 endmodule

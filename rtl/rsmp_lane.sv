@@ -13,6 +13,7 @@ module rsmp_lane
   input  logic [2:0] lanes_on,
   input  logic [11:0] frame_w,
   input  logic [11:0] frame_h,
+  input  logic frame_epoch,
 
   input  logic smp_valid,
   output logic smp_ready,
@@ -99,6 +100,7 @@ module rsmp_lane
     .lanes_on(lanes_on),
     .frame_w(frame_w),
     .frame_h(frame_h),
+    .frame_epoch(frame_epoch),
     .word_valid(word_valid),
     .word_ready(word_ready),
     .word_data(word_data),
@@ -289,12 +291,20 @@ module rsmp_lane
     end
   end
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(n_valid && oq_valid[OUT_DEPTH-1] && !out_pop))
-        else $error("output queue overflow");
+`ifndef SYNTHESIS
+  // Checks start once a reset has reached this clock, since the power-up
+  // state ahead of it is arbitrary.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
     end
   end
+
+  a_out_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(n_valid && oq_valid[OUT_DEPTH-1] && !out_pop))
+    else $error("output queue overflow");
+`endif
 
   // ---------------------------------------------------------------------------
   // Clock enable request and status

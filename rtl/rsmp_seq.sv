@@ -14,10 +14,12 @@ module rsmp_seq
 
   // configuration snapshot
   input  logic             cfg_valid,
+  input  logic             cfg_fresh,
   input  logic             cfg_enable,
   input  logic             cfg_bypass,
   input  logic [LANES-1:0] cfg_lane_en,
   input  logic [27:0]      cfg_p1_size,
+  input  logic [27:0]      cfg_p2_size,
   input  logic [16:0]      error_clear,
 
   // mode in force
@@ -32,6 +34,9 @@ module rsmp_seq
   input  logic [LANES-1:0] vin_valid,
   input  logic [LANES-1:0] vin_user,
   output logic [LANES-1:0] vin_ready,
+  input  logic [LANES-1:0] vin_port_ready,
+  input  logic [LANES-1:0] vin_port_taken,
+  output logic [LANES-1:0] vin_close,
   output logic [LANES-1:0] lane_smp_valid,
   input  logic [LANES-1:0] lane_smp_ready,
   output logic [LANES-1:0] bypass_valid,
@@ -39,8 +44,9 @@ module rsmp_seq
   input  logic [LANES-1:0] vout_empty,
 
   // pass 1
-  output logic [11:0]      p1_width_q,
-  output logic [11:0]      p1_height_q,
+  output logic [11:0]      p1_width,
+  output logic [11:0]      p1_height,
+  output logic             p1_epoch_q,
   output logic             p1_start_q,
   input  logic [LANES-1:0] lane1_done,
   input  logic [LANES-1:0] lane1_error,
@@ -55,6 +61,9 @@ module rsmp_seq
   input  logic             rd_frame_start,
   input  logic             rd_order_error,
   output logic             rd_hold,
+  output logic [11:0]      p2_width_q,
+  output logic [11:0]      p2_height_q,
+  output logic             p2_epoch_q,
 
   // status
   output logic [4:0]       stat_status,
@@ -74,6 +83,7 @@ module rsmp_seq
   logic             p1_open_q;
   logic             p2_open;
   logic             p2_frame_done;
+  logic [2:0]       p2_owed_q;
   logic [LANES-1:0] drop_q;
   logic [LANES-1:0] frame_start;
   logic [LANES-1:0] hold;
@@ -106,11 +116,49 @@ module rsmp_seq
 
   // Frame boundary reached in the mode in force
   assign p1_busy = p1_open_q || (|lane_ahead) || !wr_idle;
-  assign p2_busy = p2_open || !rd_idle;
+  assign p2_busy = p2_open || !rd_idle || ((p2_owed_q != 3'd0) && !p2_owed_q[2]);
+
+  // A bypass lane is between frames when it holds its next vin_tuser sample,
+  // or when its input has been idle for 31 cycles, so that a short gap in a
+  // frame does not end it. An idle lane is closed (vin_tready low) while a
+  // change waits, and counts only once its ready is low, so no sample can
+  // enter the bypass stages after the switch.
+  localparam int IDLE_W = 5;
+
+  logic [IDLE_W-1:0] idle_q [LANES];
+  logic [LANES-1:0]  lane_idle;
+  logic [LANES-1:0]  lane_between;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        idle_q[lane] <= '1;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mode_q != MODE_BYPASS) begin
+          idle_q[lane] <= '1;
+        end else begin
+          if (vin_valid[lane] || vin_port_taken[lane]) begin
+            idle_q[lane] <= '0;
+          end else if (idle_q[lane] != '1) begin
+            idle_q[lane] <= idle_q[lane] + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_idle
+    assign lane_idle[lane] = !vin_valid[lane] && (idle_q[lane] == '1);
+  end
+
+  assign vin_close = (pending_q && (mode_q == MODE_BYPASS)) ? lane_idle : '0;
+  assign lane_between = (vin_valid & vin_user) | (lane_idle & ~vin_port_ready);
 
   always_comb begin
     case (mode_q)
-      MODE_BYPASS: quiet = &(vout_empty & (~vin_valid | vin_user));
+      MODE_BYPASS: quiet = &(vout_empty & lane_between);
       MODE_RESAMPLE: quiet = !p1_busy && !p2_busy && (&vout_empty);
       default: quiet = 1'b1;
     endcase
@@ -125,6 +173,26 @@ module rsmp_seq
     end
   end
 
+  // Entering resampling, the restart lasts until two more configuration
+  // snapshots have arrived, so that registers written together with the one
+  // that caused the change are in force when the first frames start.
+  logic [1:0] settle_q;
+  logic       settled;
+  logic       restart_end;
+
+  assign settled = settle_q == 2'd2;
+  assign restart_end = pos1_restart_q && run_q && settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else if (!run_q) begin
+      settle_q <= '0;
+    end else if (cfg_fresh && !settled) begin
+      settle_q <= settle_q + 2'd1;
+    end
+  end
+
   // Mode in force
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,14 +203,15 @@ module rsmp_seq
       pending_q <= 1'b0;
       pos1_restart_q <= 1'b1;
       pos2_restart_q <= 1'b1;
-      cg_en_q <= 1'b0;
+      // open during reset, so that the frame logic takes its reset
+      cg_en_q <= 1'b1;
     end else begin
       pending_q <= pending;
       mode_q <= mode_next;
       run_q <= mode_next == MODE_RESAMPLE;
       cg_en_q <= mode_next == MODE_RESAMPLE;
-      pos1_restart_q <= !run_q;
-      pos2_restart_q <= !run_q;
+      pos1_restart_q <= !(run_q && settled);
+      pos2_restart_q <= !(run_q && settled);
       if (change) begin
         lane_mask_q <= cfg_lane_en;
         lanes_on_q <= lanes_wanted;
@@ -165,7 +234,7 @@ module rsmp_seq
         vin_ready = ~hold & vout_in_ready;
       end
       MODE_RESAMPLE: begin
-        lane_smp_valid = vin_valid & lane_mask_q & ~hold & (~drop_q | vin_user);
+        lane_smp_valid = vin_valid & lane_mask_q & ~hold & (~drop_q | vin_user) & {LANES{!pos1_restart_q}};
         vin_ready = (lane_smp_valid & lane_smp_ready) | (vin_valid & drop_q & ~vin_user);
       end
       default: ;
@@ -212,29 +281,47 @@ module rsmp_seq
     end
   end
 
-  // Pass-1 frame: opens at the first run, sizes taken then
+  // Pass-1 frame: open from its first run until every enabled lane is done.
+  // The next frame starts, and takes its sizes, when every enabled lane has
+  // finished, or at the end of a restart. The tile buffer can set up the new
+  // frame's first tile in that same cycle, so it is given the size being
+  // taken.
   logic [LANES-1:0] p1_done_q;
   logic [LANES-1:0] p1_done_next;
+  logic             p1_close;
+  logic             p1_take;
+  logic [11:0]      p1_width_q;
+  logic [11:0]      p1_height_q;
 
   assign p1_done_next = p1_done_q | lane1_done;
+  assign p1_close = p1_open_q && ((p1_done_next & lane_mask_q) == lane_mask_q);
+  assign p1_take = restart_end || p1_close;
+  assign p1_width = p1_take ? cfg_p1_size[11:0] : p1_width_q;
+  assign p1_height = p1_take ? cfg_p1_size[27:16] : p1_height_q;
 
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
       p1_open_q <= 1'b0;
       p1_done_q <= '0;
+      p1_epoch_q <= 1'b0;
       p1_width_q <= '0;
       p1_height_q <= '0;
       p1_start_q <= 1'b0;
     end else begin
       p1_start_q <= p1_start;
+      if (p1_take) begin
+        p1_width_q <= cfg_p1_size[11:0];
+        p1_height_q <= cfg_p1_size[27:16];
+      end
+      if (p1_close) begin
+        p1_epoch_q <= !p1_epoch_q;
+      end
       if (p1_start) begin
         p1_open_q <= 1'b1;
         p1_done_q <= '0;
-        p1_width_q <= cfg_p1_size[11:0];
-        p1_height_q <= cfg_p1_size[27:16];
       end else if (p1_open_q) begin
         p1_done_q <= p1_done_next;
-        if ((p1_done_next & lane_mask_q) == lane_mask_q) begin
+        if (p1_close) begin
           p1_open_q <= 1'b0;
         end
       end
@@ -250,7 +337,37 @@ module rsmp_seq
   assign p2_done_next = p2_done_q | lane2_done;
   assign p2_frame_done = (p2_frames_q != 2'd0) && ((p2_done_next & lane_mask_q) == lane_mask_q);
   assign p2_open = p2_frames_q != 2'd0;
-  assign rd_hold = pending_q;
+  // While a change waits, pass 2 still starts every frame that pass 1 has
+  // written, and no other. The count is signed, because pass 2 may start a
+  // frame that was in the frame store before pass 1 wrote it.
+  assign rd_hold = pending_q && ((p2_owed_q == 3'd0) || p2_owed_q[2]);
+
+  always_ff @(posedge frame_clk or negedge run_rst_n) begin
+    if (!run_rst_n) begin
+      p2_owed_q <= '0;
+    end else if (wr_frame_sent && !rd_frame_start && (p2_owed_q != 3'd3)) begin
+      p2_owed_q <= p2_owed_q + 3'd1;
+    end else if (rd_frame_start && !wr_frame_sent && (p2_owed_q != 3'd4)) begin
+      p2_owed_q <= p2_owed_q - 3'd1;
+    end
+  end
+
+  // Pass-2 frame start: every enabled lane done, or the end of a restart
+  always_ff @(posedge frame_clk or negedge run_rst_n) begin
+    if (!run_rst_n) begin
+      p2_epoch_q <= 1'b0;
+      p2_width_q <= '0;
+      p2_height_q <= '0;
+    end else begin
+      if (restart_end || p2_frame_done) begin
+        p2_width_q <= cfg_p2_size[11:0];
+        p2_height_q <= cfg_p2_size[27:16];
+      end
+      if (p2_frame_done) begin
+        p2_epoch_q <= !p2_epoch_q;
+      end
+    end
+  end
 
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin

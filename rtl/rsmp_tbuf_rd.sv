@@ -15,7 +15,9 @@ module rsmp_tbuf_rd
 
   input  logic [LANES-1:0]     lane_mask,
   input  logic [2:0]           lanes_on,
-  input  logic [27:0]          cfg_size,
+  input  logic [11:0]          frame_width,
+  input  logic [11:0]          frame_height,
+  input  logic                 frame_epoch,
   input  logic                 hold_start,
 
   // frame-store read words from the port slice
@@ -23,6 +25,7 @@ module rsmp_tbuf_rd
   output logic                 fs_ready,
   input  logic [191:0]         fs_data,
   input  logic [21:0]          fs_addr,
+  input  logic                 fs_last,
   input  logic                 fs_wake,
 
   // words to the lanes, lane_ready already qualified by the lane clock enable
@@ -35,8 +38,6 @@ module rsmp_tbuf_rd
   output logic [LANES*7-1:0]   lane_trow,
   output logic [LANES-1:0]     lane_trow_last,
 
-  output logic [11:0]          frame_width_q,
-  output logic [11:0]          frame_height_q,
   output logic                 idle,
   output logic                 frame_start,
   output logic                 order_error
@@ -79,18 +80,31 @@ module rsmp_tbuf_rd
   logic        fill_full_q;
   logic [7:0]  fill_word_q;
   tile_t       fill_tile_q;
+  tile_t       fill_now;
   tile_t       next_tile;
-  logic [11:0] fill_width_q;
-  logic [11:0] fill_height_q;
+  logic        fill_epoch_q;
+  logic        fill_first;
   logic [6:0]  rows_last;
   logic [6:0]  cols_last;
 
-  assign rows_last = 7'((fill_height_q - 12'd1) >> 5);
-  assign cols_last = 7'((fill_width_q - 12'd1) >> 5);
+  // The sizes are those of the frame that pass 2 has started. The first tile
+  // of the next frame can fill before that, so the flags that depend on the
+  // sizes are formed here, and that tile is not swapped in until the frame
+  // has started (frame_epoch).
+  assign rows_last = 7'((frame_height - 12'd1) >> 5);
+  assign cols_last = 7'((frame_width - 12'd1) >> 5);
 
   always_comb begin
-    next_tile = fill_tile_q;
-    if (!fill_tile_q.row_last) begin
+    fill_now = fill_tile_q;
+    fill_now.row_last = fill_tile_q.row == rows_last;
+    fill_now.last = fill_now.row_last && (fill_tile_q.group == group_last) && (fill_tile_q.col == cols_last);
+  end
+
+  assign fill_first = (fill_tile_q.row == 7'd0) && (fill_tile_q.col == 7'd0) && (fill_tile_q.group == 2'd0);
+
+  always_comb begin
+    next_tile = fill_now;
+    if (!fill_now.row_last) begin
       next_tile.row = fill_tile_q.row + 7'd1;
     end else begin
       next_tile.row = '0;
@@ -118,8 +132,9 @@ module rsmp_tbuf_rd
 
   assign expect_tile = fill_full_q ? next_tile : fill_tile_q;
   assign expect_word = (fill_mode_q == FILL) ? fill_word_q : 8'd0;
-  assign match = fs_addr == {expect_tile.row, expect_tile.col, expect_word};
-  assign start_match = fs_addr == 22'd0;
+  // fs_last must sit on word 255 alone
+  assign match = (fs_addr == {expect_tile.row, expect_tile.col, expect_word}) && (fs_last == (expect_word == 8'd255));
+  assign start_match = (fs_addr == 22'd0) && !fs_last;
 
   always_comb begin
     accept = 1'b0;
@@ -138,7 +153,7 @@ module rsmp_tbuf_rd
         end
         default: begin
           accept = match && !fill_full_q;
-          drop = !match;
+          drop = !match && !fill_full_q;
         end
       endcase
     end
@@ -157,28 +172,22 @@ module rsmp_tbuf_rd
   logic fill_complete;
 
   assign fill_complete = fill_full_q || completing;
-  assign swap = fill_complete && drain_free;
+  assign swap = fill_complete && drain_free && (!fill_first || (fill_epoch_q == frame_epoch));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_mode_q <= SEEK_START;
       restarted_q <= 1'b1;
+      fill_epoch_q <= 1'b0;
       fill_half_q <= 1'b0;
       fill_full_q <= 1'b0;
       fill_word_q <= '0;
       fill_tile_q <= '0;
-      fill_width_q <= '0;
-      fill_height_q <= '0;
     end else begin
       if (frame_start) begin
         restarted_q <= 1'b0;
-        fill_width_q <= cfg_size[11:0];
-        fill_height_q <= cfg_size[27:16];
-        fill_tile_q.row <= '0;
-        fill_tile_q.col <= '0;
-        fill_tile_q.group <= '0;
-        fill_tile_q.row_last <= (cfg_size[27:16] <= 12'd32);
-        fill_tile_q.last <= (cfg_size[27:16] <= 12'd32) && (cfg_size[11:0] <= 12'd32) && (group_last == 2'd0);
+        fill_epoch_q <= restarted_q ? 1'b0 : !fill_epoch_q;
+        fill_tile_q <= '0;
         fill_mode_q <= FILL;
         fill_word_q <= 8'd1;
       end else if (accept) begin
@@ -188,9 +197,7 @@ module rsmp_tbuf_rd
 
       if (completing) begin
         fill_full_q <= 1'b1;
-        if (fill_tile_q.last) begin
-          fill_mode_q <= SEEK_START;
-        end else if (mismatch) begin
+        if (mismatch) begin
           fill_mode_q <= SEEK_NEXT;
         end
       end
@@ -200,6 +207,9 @@ module rsmp_tbuf_rd
         fill_half_q <= !fill_half_q;
         fill_word_q <= '0;
         fill_tile_q <= next_tile;
+        if (fill_now.last) begin
+          fill_mode_q <= SEEK_START;
+        end
       end
     end
   end
@@ -230,7 +240,7 @@ module rsmp_tbuf_rd
   // Columns of the group that lie inside the frame
   always_comb begin
     group_base = 6'(32'(fill_tile_q.group) * 32'(group_width));
-    cols_left = fill_width_q - {fill_tile_q.col, 5'd0};
+    cols_left = frame_width - {fill_tile_q.col, 5'd0};
     limit = 6'd32;
     if ((7'(group_base) + 7'(group_width)) < 7'(limit)) begin
       limit = group_base + group_width;
@@ -315,9 +325,9 @@ module rsmp_tbuf_rd
       if (swap) begin
         drain_active_q <= 1'b1;
         drain_half_q <= fill_half_q;
-        drain_tile_q <= fill_tile_q;
+        drain_tile_q <= fill_now;
         drain_limit_q <= limit;
-        drain_first_q <= (fill_tile_q.row == 7'd0) && (fill_tile_q.col == 7'd0) && (fill_tile_q.group == 2'd0);
+        drain_first_q <= fill_first;
         for (int lane = 0; lane < LANES; lane++) begin
           column_q[lane] <= group_base + 6'(lane);
           context_q[lane] <= '0;
@@ -325,19 +335,6 @@ module rsmp_tbuf_rd
           done_q[lane] <= !lane_mask[lane] || ((group_base + 6'(lane)) >= limit);
         end
       end
-    end
-  end
-
-  // The lanes take the sizes at word 0 of tile (0, 0). Until the first frame
-  // after a restart they see the configured sizes, because their front ends
-  // walk the position stream, which can arrive ahead of the tile.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_width_q <= '0;
-      frame_height_q <= '0;
-    end else if (frame_start || restarted_q) begin
-      frame_width_q <= cfg_size[11:0];
-      frame_height_q <= cfg_size[27:16];
     end
   end
 

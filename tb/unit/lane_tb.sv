@@ -41,9 +41,24 @@ module lane_tb #(
   logic gclk1;
   logic gclk2;
 
+  // Gates open during reset, as at the top level
   always @(posedge clk) begin
-    enable1 <= wake1;
-    enable2 <= wake2;
+    enable1 <= wake1 || !rst_n;
+    enable2 <= wake2 || !rst_n;
+  end
+
+  // Each lane is alone in its pass, so its own frame end starts the next frame
+  logic epoch1 = 1'b0;
+  logic epoch2 = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch1 <= 1'b0;
+      epoch2 <= 1'b0;
+    end else begin
+      if (enable1 && done1) epoch1 <= !epoch1;
+      if (enable2 && done2) epoch2 <= !epoch2;
+    end
   end
 
   always @(*) begin
@@ -112,6 +127,7 @@ module lane_tb #(
     .lanes_on(3'd1),
     .frame_w(12'd32),
     .frame_h(12'd32),
+    .frame_epoch(epoch1),
     .smp_valid(s1_valid),
     .smp_ready(s1_ready),
     .smp_data(s1_cur.data),
@@ -143,6 +159,7 @@ module lane_tb #(
     .lanes_on(p2_lanes_on),
     .frame_w(p2_frame_w),
     .frame_h(p2_frame_h),
+    .frame_epoch(epoch2),
     .smp_valid(s2_valid),
     .smp_ready(s2_ready),
     .smp_data(s2_cur.data),

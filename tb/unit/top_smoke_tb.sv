@@ -381,10 +381,14 @@ module top_smoke_tb;
       fail("irq without an error");
     end
 
-    // Resampling: the restart outputs fall once the mode is in force
+    // Resampling: the restart outputs fall once the configuration has settled
     apb_write(ADDR_CTRL, 32'h1, 1'b0);
     apb_read(ADDR_CTRL, 32'h1, 1'b0);
     wait_mode(MODE_RESAMPLE);
+    for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+      if (pos1_restart === 1'b0 && pos2_restart === 1'b0) break;
+      @(posedge vclk);
+    end
     repeat (4) @(posedge vclk);
     if (pos1_restart !== 1'b0 || pos2_restart !== 1'b0) begin
       fail("restart outputs high in resampling");

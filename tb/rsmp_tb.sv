@@ -1217,9 +1217,12 @@ module rsmp_tb;
           samples = 0;
         end
       end
+      // The front end takes one position word a cycle, FIRST words included,
+      // and the engine spends a cycle on a FIRST whose first right edge shares
+      // its sample, so a run needs a cycle for every word.
       outputs = 0;
       for (int i = case_pos1_base[j]; i < pos1_n[j]; i++) begin
-        if (!pos1_mem[j][i][POS_FIRST]) outputs++;
+        outputs++;
         if (pos1_mem[j][i][POS_LAST]) begin
           run_outputs.push_back(outputs);
           outputs = 0;
@@ -1252,7 +1255,7 @@ module rsmp_tb;
       frame = 0;
       for (int i = case_pos2_base[j]; i < pos2_n[j] && frame < 8; i++) begin
         word = pos2_mem[j][i];
-        if (!word[POS_FIRST] && !word[POS_EMPTY]) outputs++;
+        if (!word[POS_EMPTY]) outputs++;
         if (word[POS_SEGEND] || word[POS_EMPTY]) begin
           need[frame] += outputs > 32 ? outputs : 32;
           runs[frame]++;

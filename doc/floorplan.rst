@@ -1,0 +1,243 @@
+RSMP floorplan
+==============
+
+The block is a rectangle of 1.6:1 with its long side east-west. Pass 1 lives
+in the west half and pass 2 in the east half, each as a mirror of the other.
+The tile-buffer SRAMs form a band along the north edge, the position-FIFO
+SRAMs a band along the south edge, and the lanes fill the space between them,
+one vertical strip per lane. The sequencer, the registers and the clock root
+sit in a narrow column down the middle. Data enters on the west edge, goes to
+the frame store on the north edge, comes back on the north edge and leaves on
+the east edge, so no bus crosses the block more than once.
+
+The scripts find every SRAM by its master and then by its instance name, and
+compute every position from the die size and the settings in
+``flow/settings.tcl``. Nothing is placed by a list of coordinates.
+
+.. code-block:: text
+
+      north:  fs_wr (west half)                        fs_rd (east half)
+     +-----------------------------------------------------------------------+
+     | wr h0 b0 MX   wr h1 b0 MX    |        |    rd h1 b0 MX   rd h0 b0 MX  |
+     | wr h0 b1 R0   wr h1 b1 R0    |        |    rd h1 b1 R0   rd h0 b1 R0  |
+     |        pair channel          |  seq   |        pair channel          |
+     | wr h0 b2 MX   wr h1 b2 MX    |  apb   |    rd h1 b2 MX   rd h0 b2 MX  |
+     | wr h0 b3 R0   wr h1 b3 R0    |        |    rd h1 b3 R0   rd h0 b3 R0  |
+     |------------------------------|        |------------------------------|
+     | lane  | lane  | lane  | lane |        | lane  | lane  | lane  | lane  |
+     | 1.0   | 1.1   | 1.2   | 1.3  |        | 2.3   | 2.2   | 2.1   | 2.0   |
+     |------------------------------| clock  |------------------------------|
+     | fifo 1.0 MX   fifo 1.2 MX    |  root  |    fifo 2.2 MX   fifo 2.0 MX  |
+     | fifo 1.1 R0   fifo 1.3 R0    |        |    fifo 2.3 R0   fifo 2.1 R0  |
+     +-----------------------------------------------------------------------+
+      south:            apb, irq, clocks, resets, test
+
+   west: vin, pos1, pos2                                          east: vout
+
+SRAMs
+-----
+
+=======================================  =====  ===============  ==========
+SRAM                                     count  size (um)        area (um2)
+=======================================  =====  ===============  ==========
+RM_IHPSG13_1P_256x48_c2_bm_bist (bank)   16     596.48 x 118.78  70,851
+RM_IHPSG13_2P_256x32_c2_bm_bist (FIFO)   8      702.83 x 136.97  96,267
+total                                    24                      1,903,747
+=======================================  =====  ===============  ==========
+
+Every signal pin of both SRAMs lies on the south edge of the macro on Metal2,
+so an SRAM in R0 faces south and one in MX faces north. Only
+these two orientations are used. The origins are on the placement grid of
+0.48 um by 0.42 um, which is also on the manufacturing grid of 0.005 um.
+
+The banks stand in two back-to-back row pairs. From the north edge, row 0 is
+in MX and faces the north channel, row 1 in R0 and row 2 in MX face each other
+across the pair channel, and row 3 in R0 faces the lanes. A bank's row is its
+index within its half, which is the lane that writes it when four lanes are
+enabled, and its column is its half, with half 0 on the outside. So lane j's
+48-bit output bus runs north to row j of both columns. The two backs of a pair
+are 4 um apart. Their halos overlap there, so no cell can sit between them.
+
+The FIFOs stand in one back-to-back pair per column. The upper row is in MX
+and faces the lanes, the lower row is in R0 and faces the south channel, where
+its write and prefetch registers sit. Lane j of a pass has its FIFO in column
+j div 2, upper row for even j, counted from the outer edge.
+
+Channels and gaps
+~~~~~~~~~~~~~~~~~
+
+Each channel must hold the interface registers of the SRAMs that face it. A
+bank needs about 108 flops (48 read data, 48 write data, 8 address and a few
+controls) of 63.5 um2 after the scan swap, and about as much again in muxes,
+so roughly 14,000 um2. The pair channel holds two banks of each column, and
+at 62% over the 596 um of a column that takes 76 um of rows, plus two halos of
+20 um, which gives 120 um (the architecture asks for at least 80). The north channel
+holds one bank per column and a share of the 216 flops of the frame-store
+write slice, about 24,000 um2, which takes 65 um of rows plus one halo. We
+give it 100 um (at least 60) so that the slice and its pins have room.
+
+The gaps between bank columns carry the write buses of rows 0 to 2 and the
+read buses of rows 1 to 3 north to the frame-store slice, about 450 wires in
+each half. A gap of 160 um offers 333 vertical tracks on each of Metal2 and
+Metal4, so these buses take about two thirds of it, and the 100 um gap at the
+outer edge takes the rest of the outer column's wires.
+
+===============  ===========  ====================================================
+space            size (um)    holds
+===============  ===========  ====================================================
+core margin      10           nothing (die edge to rows)
+north channel    100          row 0 bank registers, ``fs_wr`` and ``fs_rd`` slices
+bank back gap    4            nothing
+pair channel     120          row 1 and row 2 bank registers
+outer edge gap   100          row 0 to 2 buses of the outer column
+bank column gap  160          buses of both columns
+FIFO outer gap   40           FIFO write data from the west pins
+FIFO column gap  60           lower-row FIFO buses to the lanes
+south channel    60           lower-row FIFO registers, south pins
+middle column    100 or more  sequencer, APB, clock root
+halo             20           nothing, round every SRAM
+===============  ===========  ====================================================
+
+Size
+----
+
+The die is sized from the trial synthesis, so the outline follows the RTL
+until it is frozen. We take the cell area of the netlist, grow each flop from
+49.0 to 63.5 um2 for the scan swap, and add 15% for the clock tree and
+repair. The free area is the core less the union of all SRAMs grown by their
+halos, and the die is made large enough that the grown cell area fills 62% of
+it.
+
+The halo-grown SRAM blocks do not overlap, so the area they keep out is fixed
+by the arrangement:
+
+==========================  ==============================  ===============
+block                       size (um)                       area (um2)
+==========================  ==============================  ===============
+bank row pair, with halos   636.48 x 281.56 (8 of them)     1,433,654
+FIFO row pair, with halos   742.83 x 317.94 (4 of them)     944,702
+kept out                                                    2,378,356
+==========================  ==============================  ===============
+
+The arrangement also sets the smallest die. Across the FIFO band each half
+needs 40 + 2 x 702.83 + 60 = 1505.66 um, so with the middle column and the
+margins the die is at least 3131.5 um wide, and 1957.2 um high at 1.6:1. That
+die has a core of 6.03 mm2 and a free area of 3.65 mm2, which holds 2.26 mm2
+of grown cell area at 62%. The 2.2 mm2 that the architecture estimates
+(Nowcasta-RSMP architecture, Floorplan) therefore fits the smallest
+die, about 3.13 x 1.96 mm (6.13 mm2). The limit of 7 mm2 (3346 x 2091 um)
+holds at most 2.80 mm2 of grown cell area.
+
+For example, a netlist of 1.80 mm2 of cells with 25,000 flops grows to
+(1.80 + 25,000 x 14.5e-6) x 1.15 = 2.49 mm2, which at 62% needs a free area of
+4.01 mm2 and a core of 6.39 mm2, so a die of about 3223 x 2015 um. The sizes of
+each build are written to ``reports/floorplan.txt`` in the floorplan stage's
+folder, and those of each run that decided something stand in the runs table.
+
+Lanes
+-----
+
+Each lane has a region, a vertical strip between the FIFO band and the bank
+band, each with its halo and the 40 um channel of the SRAM row that faces the
+lanes. Lane 0 of each pass is at the outer edge, so pass-1 lane j sits above
+its FIFO and below bank row j's column pair. At the smallest die a strip is
+376 um wide and 776 um high.
+
+Each SRAM also has a region, 40 um deep along its pin edge just outside its
+halo, for its own interface cells: every cell on a net with a signal pin of
+exactly one SRAM, unless it belongs to a lane. This is the channel of the
+SRAM, and it keeps the read flops beside the macro, which the read budget at
+6.4646 ns needs (run 004).
+
+All these regions act as fences, and cells that join no group, such as the buffers
+of the reset and scan-enable trees, are kept out of them. With the strips
+filling the lane band, such a tree would run from strip to strip through the
+gaps (run 001 lost 30 ns that way). So the regions shape only the first,
+wire-length placement, and the timing-driven placement goes on from there
+without them. The lanes stay compact, because that placement moves cells only
+as far as timing asks.
+
+Synthesis names most gates by number, so a lane's cells are found in two
+steps. Every named cell carries its module in its name
+(``g_lane1[2].u_lane...`` for a lane, ``u_tbuf_rd...`` for the pass-2 tile
+buffer). Each numbered gate then takes the module of its neighbours when every
+neighbour that has a module agrees, and this repeats until nothing changes. A
+gate between two modules joins none, and cells named at the top, such as the
+clock gates that synthesis adds, take no side. Only the lanes become regions.
+The FIFO's own cells (``u_posfifo``) stay free to sit by their SRAM. Each cell
+keeps its module as a property of the database, so that the timing reports can
+file the gates of a failing path under their modules.
+
+Pins
+----
+
+==================================================  =============  =========
+ports                                               side           layer
+==================================================  =============  =========
+``vin_*``, ``pos1_*``, ``pos2_*``                   west           Metal3
+``fs_wr_*``                                         north, west    Metal4
+``fs_rd_*``                                         north, east    Metal4
+``vout_*``                                          east           Metal3
+``apb_*``, ``irq``, clocks, resets, ``test_mode``,  south, middle  Metal4
+``scan_*``                                          1000 um
+==================================================  =============  =========
+
+At four lanes the west edge carries 482 pins, which need about 405 um at two
+tracks (0.84 um) apiece, so the placer can keep them beside the lanes. The
+pins are placed a first time at the floorplan and again after a first
+wire-length placement, within the same sides.
+
+Power grid
+----------
+
+==========  ==========  ==========  ===========  =========================
+layer       direction   width (um)  pitch (um)   purpose
+==========  ==========  ==========  ===========  =========================
+Metal1      horizontal  0.44        row          cell rails
+Metal5      horizontal  2.0         30           over the SRAMs only
+TopMetal1   vertical    2.2         75.6         core grid
+TopMetal2   horizontal  2.2         75.6         block supply pins
+==========  ==========  ==========  ===========  =========================
+
+The stock grid does not reach an SRAM. Its supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) are upright Metal4 stripes over the full height of
+the macro, so a macro grid lays Metal5 stripes across them, with vias to the
+Metal4 pins below and to TopMetal1 above. ``VDD!`` and ``VDDARRAY!`` both join
+``VDD``. The TopMetal2 straps run to the die edge, where the chip's grid
+joins them, and are the block's supply pins. Signals stay on Metal1 to Metal5,
+with Metal5 shared with the SRAM stripes.
+
+Clocks
+------
+
+``vclk`` and ``pclk`` enter on the south edge near the middle, so the clock
+root lies at the foot of the middle column, at about the same distance from
+both halves. The root gates sit one level below the root: one for each lane
+of each pass (8), one for each half of each tile buffer (4, which also clock
+that half's banks) and one for the sequencer's frame logic. Each lane's gate
+is placed at the foot of its strip and each tile-half gate in the gap beside
+its column. The trees themselves are built after placement.
+
+Checks
+------
+
+``make check-floorplan`` reads the placed DEF with the LEFs and the settings
+in ``flow/settings.tcl`` and fails on any of these:
+
+=====================  ===============================================================
+target                 rule
+=====================  ===============================================================
+outline                aspect 1.6 +- 0.02, long side east-west, die under 7 mm2
+utilisation            cell area over the free area within 0.62 +- 0.03 once the tree
+                       is built, and from 0.509 (0.62 / 1.15 - 0.03) to 0.65 before it
+halos                  no standard cell within 20 um of an SRAM
+SRAMs                  placed in R0 or MX, on the 0.005 um grid
+pins                   every port on its side (and half, for the frame store), on
+                       Metal3 or Metal4
+layers                 signal wiring on Metal1 to Metal5, and the settings agree
+=====================  ===============================================================
+
+``make check-floorplan-test`` feeds the check four broken inputs made from the
+placed DEF and the settings (a video-in pin moved to the east edge, an SRAM
+turned to R90, a halo setting of 10 um, signals allowed on TopMetal1) and
+passes only if each of them is refused.

@@ -1,0 +1,29 @@
+# Pins by side: video in and positions west, frame store north, video out east,
+# registers, clocks and test south near the middle
+
+proc ports {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return $names
+}
+
+set die [[ord::get_db_block] getDieArea]
+set die_right [expr {[$die xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set die_middle [expr {$die_right / 2}]
+
+set_io_pin_constraint -pin_names [ports {vin_* pos1_* pos2_*}] -region left:*
+set_io_pin_constraint -pin_names [ports {fs_wr_*}] -region top:0-[expr {$die_middle - 20}]
+set_io_pin_constraint -pin_names [ports {fs_rd_*}] -region top:[expr {$die_middle + 20}]-$die_right
+set_io_pin_constraint -pin_names [ports {vout_*}] -region right:*
+set_io_pin_constraint -pin_names [ports {apb_* irq vclk vrst_n pclk prst_n test_mode scan_*}] \
+    -region bottom:[expr {$die_middle - 500}]-[expr {$die_middle + 500}]
+set_routing_layers -signal $signal_layers
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20

@@ -1,0 +1,25 @@
+# Scan flop swap, ahead of the power grid and placement
+
+# The scan twin has two pins more, which the database refuses to swap in
+# place, so each flop is made again under its own name with its nets.
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_swap $master_name]} continue
+    set twin [[ord::get_db] findMaster [dict get $scan_swap $master_name]]
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set nets [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets { [$flop findITerm $pin] connect $net }
+    [$flop findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "scan_swap: $swapped flops now scan flops, SCE on scan_en, SCD open until stitching"

@@ -1,0 +1,29 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and TNS
+are setup figures at the slow corner (1.08 V, 125 C) with 5% derates and
+0.2 ns of uncertainty, at a vclk period of 6.734 ns, with ideal clocks after
+placement. Hold is the worst hold slack at the same corner. Overflow is the
+global placement's final overflow, and the DRC count is that of the placement
+check until the layout is routed. Area gives the die and the placed cell
+area.
+
+===  ==========  ==========================  =========  ========  ========  =========  ========  ===  =================================================
+run  date        commit                      stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)
+===  ==========  ==========================  =========  ========  ========  =========  ========  ===  =================================================
+001  2026-12-20  c7d507d, RTL uncommitted    placement  -2.612    -956.2    -0.644     0.100     0    die 14.00, cells 6.46
+002  2026-12-20  b06c937, lanes uncommitted  placement  -0.950    -58.1     -0.613     0.099     0    die 12.18, cells 5.42
+003  2026-12-20  b06c937 and b53fc48         synthesis  n/a       n/a       n/a        n/a       n/a  cells 2.23, 3.05, 3.80 at 2, 3, 4 lanes (b53fc48)
+004  2026-12-20  f87e158                     placement  -0.491    -5.4      -0.621     0.099     0    die 11.08, cells 4.79
+005  2026-12-20  b53fc48                     placement  -0.682    -59.4     -0.629     0.100     0    die 10.52, cells 4.47
+===  ==========  ==========================  =========  ========  ========  =========  ========  ===  =================================================
+
+Records
+-------
+
+- 001: the first RTL, the scan swap, lane fences and the reset tree
+- 002: the committed top level, and lane membership by module
+- 003: cell counts at two, three and four lanes
+- 004: interface cells held in the SRAM channels
+- 005: the RTL at b53fc48, ports buffered, and the reset that follows ``run_q``

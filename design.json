@@ -45,7 +45,8 @@
       "+test=modes +seed=5",
       "+test=resets",
       "+test=apb",
-      "+test=idle"
+      "+test=idle",
+      "+test=faults +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

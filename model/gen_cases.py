@@ -290,6 +290,105 @@ def basic_case(name, lanes, seed):
     return Case(name, summary, lanes, (1 << lanes) - 1, 40, 40, frames)
 
 
+def random_edges(rng, left, stop, narrow, wide):
+    """A left edge and random widths from narrow to wide, up to stop (2^-12 units)."""
+    edges = [left]
+    while True:
+        width = int(rng.integers(narrow, wide + 1))
+        if edges[-1] + width > stop:
+            return edges
+        edges.append(edges[-1] + width)
+
+
+def skip_samples(run, count, samples):
+    """Move a pass-1 run's edges right by count samples sent ahead of them."""
+    for word in run.words:
+        word[0] += count * ONE
+    if not run.words[0][1] & model.FIRST:
+        run.words[0][1] &= ~model.START
+        run.words.insert(0, [count * ONE, model.FIRST])
+    run.samples = samples + run.samples
+
+
+def case_faults():
+    rng = np.random.default_rng(111)
+    width, height = 64, 64
+    span = height * ONE
+
+    row_edges = []
+    for _ in range(height):
+        left = int(rng.integers(0, ONE))
+        widths = rng.integers(ONE // 2, 2 * ONE, size=width)
+        row_edges.append([left] + [left + int(total) for total in np.cumsum(widths)])
+
+    column_edges = []
+    for column in range(width):
+        left = int(rng.integers(0, ONE))
+        if column < 4:
+            left = [5 * ONE + ONE // 4, 7 * ONE + ONE // 2, 12 * ONE, 20 * ONE + 3 * ONE // 4][column]
+        if 4 <= column < 8:
+            left = [30 * ONE + ONE // 2, 31 * ONE, 31 * ONE + 3 * ONE // 4, 31 * ONE + ONE // 4][column - 4]
+            edges = [left] + random_edges(rng, 33 * ONE + column * 100, span, ONE // 4, 5 * ONE // 2)
+        elif 8 <= column < 12:
+            edges = random_edges(rng, 2 * ONE, span, ONE // 4, 5 * ONE // 2)
+        elif column >= 32 and column % 4 == 3:
+            edges = random_edges(rng, left, 32 * ONE, ONE // 4, 5 * ONE // 2)
+            edges = edges[:-1] + random_edges(rng, edges[-1], span, ONE // 4, ONE // 3)
+        else:
+            edges = random_edges(rng, left, span, ONE // 4, 5 * ONE // 2)
+        column_edges.append(edges)
+
+    source = random_source(rng, height, source_width(row_edges))
+    frame = Frame(source, row_edges, column_edges)
+    fault_rng = np.random.default_rng(211)
+
+    def pass1_fault(runs):
+        for lane in range(4):
+            # Rows 4 to 7: samples ahead of the left edge, taken and dropped.
+            skip_samples(find_run(runs, 4 + lane, 0), 2 + lane, random_samples(fault_rng, 2 + lane))
+
+            # Rows 8 to 11: tlast comes before the left edge.
+            run = find_run(runs, 8 + lane, 0)
+            skip_samples(run, 3, random_samples(fault_rng, 3))
+            run.samples = run.samples[:2]
+
+            # Rows 12 to 15: an edge below the one before.
+            run = find_run(runs, 12 + lane, 0)
+            run.words[6][0] = run.words[5][0] - ONE // 3
+
+    def pass2_fault(segments):
+        for lane in range(4):
+            # Columns 8 to 11: a FIRST word of tile row 1 in the tile row 0 segment.
+            segments[8 + lane][0][0][0] = 40 * ONE + 1000 * lane
+
+            # Columns 12 to 15: an edge below the one before, under 32.
+            segments[12 + lane][0][4][0] = segments[12 + lane][0][3][0] - ONE // 5
+
+            # Columns 16 to 19: an edge of tile row 1 in the tile row 0 segment.
+            segments[16 + lane][0][5][0] = 40 * ONE
+
+            # Columns 20 to 23: no LAST.
+            last_segment = [segment for segment in segments[20 + lane] if segment][-1]
+            last_segment[-1][1] &= ~LAST
+
+    frame.pass1_fault = pass1_fault
+    frame.pass2_fault = pass2_fault
+    summary = (
+        "Faults and odd left edges on every lane, on a 64 x 64 intermediate frame "
+        "with random widths (1/2 to 2 samples in pass 1, 1/4 to 5/2 in pass 2). "
+        "Pass 1: rows 4 to 7 send 2 to 5 samples ahead of the left edge, which are "
+        "dropped, rows 8 to 11 end their samples before the left edge, and rows 12 "
+        "to 15 have an edge below the one before (run errors on lanes 0 to 3). "
+        "Pass 2: columns 0 to 3 open in mid-segment, columns 4 to 7 have a left "
+        "edge alone in the tile row 0 segment, columns 8 to 11 get a FIRST word at "
+        "40 or more in the tile row 0 segment, columns 12 to 15 an edge below the "
+        "one before, columns 16 to 19 an edge at 40.0 in the tile row 0 segment, "
+        "and columns 20 to 23 have no LAST (run errors on lanes 0 to 3). Lane 3 "
+        "magnifies 1:3 in tile (1, 1), so it ends the frame well after the others. "
+        "ERROR must read 0x0F0F.")
+    return Case("faults", summary, 4, 0xF, width, height, [frame])
+
+
 def case_bypass():
     summary = (
         "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
@@ -309,6 +408,7 @@ CASES = {
     "bypass": case_bypass,
     "lanes2_basic": lambda: basic_case("lanes2_basic", 2, 108),
     "lanes3_basic": lambda: basic_case("lanes3_basic", 3, 109),
+    "faults": case_faults,
 }
 
 

@@ -359,6 +359,7 @@ module rsmp_tb;
   int case_p2;
   int case_frames;
   int case_flags;
+  logic [31:0] case_error = '0;
 
   // Register shadows
   logic [31:0] shadow_ctrl = 32'h2;
@@ -840,6 +841,33 @@ module rsmp_tb;
     end
   end
 
+  // A pass-2 frame is done once every lane has finished its EOF run, so when FRAMES
+  // shows it, no more than the port slice of each lane may still hold its outputs
+  localparam int SLICE_SLACK = 4;
+  bit frames_watch = 1'b0;
+  bit frames_watch_busy = 1'b0;
+  logic [31:0] frames_base = '0;
+
+  initial begin
+    logic [31:0] data;
+    forever begin
+      wait (frames_watch);
+      frames_watch_busy = 1'b1;
+      while (frames_watch) begin
+        apb_read(A_FRAMES, data);
+        if (data[15:8] != frames_base[15:8]) begin
+          for (int j = 0; j < L; j++)
+            if (vout_ptr[j] + SLICE_SLACK < vout_frame0_end[j])
+              fail($sformatf("FRAMES %08h counts pass-2 frame 0 done, but lane %0d has sent %0d of its %0d outputs",
+                             data, j, vout_ptr[j] - case_vout_base[j], vout_frame0_end[j] - case_vout_base[j]));
+          break;
+        end
+      end
+      frames_watch_busy = 1'b0;
+      wait (!frames_watch);
+    end
+  end
+
   initial begin
     forever begin
       wait (apb_live);
@@ -1125,13 +1153,17 @@ module rsmp_tb;
     clear_statistics();
     append_case_body(name, frames);
     if (frames < 0 || frames > case_frames) frames = case_frames;
+    mark_frame0();
+    frames_base = frames_before;
     start_sources();
     restart_must_stay_low = 1'b1;
     status_seen = '0;
     status_watch = 1'b1;
+    frames_watch = case_flags[0];
     wait_done_body(limit, name);
     status_watch = 1'b0;
-    wait (!status_watch_busy);
+    frames_watch = 1'b0;
+    wait (!status_watch_busy && !frames_watch_busy);
     restart_must_stay_low = 1'b0;
 
     // While a case streams STATUS shows both passes busy at some point and never another mode
@@ -1140,7 +1172,8 @@ module rsmp_tb;
       fail($sformatf("busy bits seen while %s streamed: %02b, expected %02b", name, status_seen[1:0], 2'(case_flags)));
     if ((status_seen & 32'hFFFF_FFFC) != STATUS_RESAMPLE)
       fail($sformatf("STATUS while %s streamed: bits %08h seen", name, status_seen));
-    expect_idle_body(STATUS_RESAMPLE, frames_before, case_flags[1] ? frames : 0, case_flags[0] ? frames : 0);
+    expect_idle_body(STATUS_RESAMPLE, frames_before, case_flags[1] ? frames : 0, case_flags[0] ? frames : 0,
+                     case_error);
   endtask
 
   // ------------------------------------------------------------------
@@ -1801,6 +1834,55 @@ module rsmp_tb;
     check_registers();
   endtask
 
+  // Faults on every lane, then a vclk reset while every pass-1 lane streams at full rate
+  task automatic run_faults();
+    gap_percent = 10;
+    case_error = 32'h0000_0F0F;
+    play_case("faults");
+    case_error = 32'h0;
+    gap_percent = 0;
+    check_irq(32'h0000_0F0F);
+    apb_write(A_ERROR, 32'h0000_0F0F);
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "ERROR after write-1-to-clear");
+
+    read_meta("magnify");
+    @(negedge vclk);
+    append_case("magnify", 1);
+    start_sources();
+    wait (vin_ptr[L-1] > case_vin_base[L-1] + 150);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    clear_streams();
+    vin_go = 1'b0;
+    pos_go = 1'b0;
+    fs_go = 1'b0;
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+    play_case("magnify", 1);
+  endtask
+
+  // Any case folder, in full, with ERROR expected as +error gives it
+  task automatic run_case();
+    string name;
+    int unsigned value;
+    if (!$value$plusargs("case=%s", name)) abort("+test=case needs +case=NAME");
+    if ($value$plusargs("error=%h", value)) case_error = value;
+    read_meta(name);
+    if (case_flags == 0) begin
+      apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after reset");
+      @(negedge vclk);
+      append_case(name);
+      vin_go = 1'b1;
+      wait_done(1_000_000, name);
+    end else begin
+      play_case(name, -1, 3_000_000);
+    end
+    case_error = 32'h0;
+  endtask
+
   // The window opens once no port has moved for 64 cycles, and no port may move inside it
   task automatic idle_window(string which);
     realtime from_ns;
@@ -1890,6 +1972,8 @@ module rsmp_tb;
       "resets": run_resets();
       "apb": run_apb();
       "idle": run_idle();
+      "faults": run_faults();
+      "case": run_case();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
 

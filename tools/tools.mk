@@ -23,3 +23,23 @@ SIM_RUN = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 EQUIV_RUN = $(EQCHECK) --config $(1)
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+
+# Kit models that simulation needs beside the RTL: SRAMs with their cores and
+# the clock-gate cell
+KIT_REF = $(PDK_IHP)/libs.ref
+KIT_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v +define+FUNCTIONAL
+
+# $(1): file list or files, $(2): top, $(3): seed, $(4): log; passes on the word $(5) alone
+SIM_CHECK = $(POPPY) sim $(1) $(KIT_MODELS) --top $(2) --seed $(3) > $(4) 2>&1; \
+	status=$$?; tail -3 $(4); [ $$status -eq 0 ] && grep -q '$(5)' $(4)
+
+# Netlist simulation without timing
+SIM_NETLIST_FLAGS = -nospecify
+
+# $(1): netlist, $(2): hints folder, $(3): work folder
+EQUIV_CHECK = RSMP_LANES=$(LANES) PDK_IHP=$(PDK_IHP) tools/equiv.sh $(1) $(2) $(3) $(RTL)

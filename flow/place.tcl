@@ -35,4 +35,5 @@ check_placement -verbose
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
+write_verilog $results/3_place.v
 report_design_area

@@ -20,6 +20,12 @@ foreach inst [$block getInsts] {
     set flop [odb::dbInst_create $block $twin $name]
     dict for {pin net} $nets { [$flop findITerm $pin] connect $net }
     [$flop findITerm SCE] connect $scan_enable
+
+    # Until the chains are stitched each flop shifts its own output, so no
+    # scan input is left open and the netlist stays comparable with the RTL
+    if {[dict exists $nets Q]} {
+        [$flop findITerm SCD] connect [dict get $nets Q]
+    }
     incr swapped
 }
-puts "scan_swap: $swapped flops now scan flops, SCE on scan_en, SCD open until stitching"
+puts "scan_swap: $swapped flops now scan flops, SCE on scan_en, SCD on the flop's own Q until stitching"

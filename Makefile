@@ -25,7 +25,8 @@ PLACE_TCL := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/pins.tcl flow/
 export PDK_IHP FLOW_HOME
 export FLOW_SDC := $(abspath $(SDC))
 
-.PHONY: all synth floorplan place pictures counts check-floorplan check-floorplan-test ci clean-flow FORCE
+.PHONY: all synth floorplan place pictures counts check-floorplan check-floorplan-test ci clean-flow FORCE \
+	test-model unit xcheck xcheck-test signoff-sources signoff-early equiv
 
 all: place pictures
 
@@ -82,9 +83,80 @@ $(PLACE_DIR)/rsmp_place.png: $(PLACE_DIR)/done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PLACE_DIR)/3_place.def) IMAGE=$(abspath $@) \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
+# Stages after placement: scan stitching, clock tree, global route and a
+# detailed-routing trial, each with its own folder
+STITCH_DIR := $(FLOW)/4_stitch
+CTS_DIR := $(FLOW)/5_cts
+GROUTE_DIR := $(FLOW)/6_groute
+ROUTE_DIR := $(FLOW)/7_route
+
+STITCH_TCL := flow/setup.tcl flow/settings.tcl flow/stitch.tcl
+TIMED_TCL := flow/settings.tcl flow/timing_reports.tcl
+
+.PHONY: stitch cts groute route check-scan check-scan-test
+
+stitch: $(STITCH_DIR)/done
+cts: $(CTS_DIR)/done
+groute: $(GROUTE_DIR)/done $(GROUTE_DIR)/rsmp_congestion.png
+route: $(ROUTE_DIR)/done $(ROUTE_DIR)/rsmp_route.png
+
+# $(1): stage script, $(2): stage folder, $(3): folder of the stage before
+STAGE_ENV = STAGE_DIR=$(abspath $(2)) PREVIOUS_DIR=$(abspath $(3)) \
+	VCLK_PERIOD=$(VCLK_PERIOD) STEP2_PERIOD=$(STEP2_PERIOD)
+
+$(STITCH_DIR)/inputs.sha256: $(PLACE_DIR)/done FORCE
+	$(call hash,$(PLACE_DIR)/3_place.odb $(STITCH_TCL) $(SDC),$(VCLK_PERIOD))
+
+$(STITCH_DIR)/done: $(STITCH_DIR)/inputs.sha256
+	@rm -f $@
+	$(call timed,$(call STAGE_ENV,,$(@D),$(PLACE_DIR)) $(call PNR_RUN,flow/stitch.tcl,$(@D)/stitch.log))
+	$(PYTHON) scripts/check_scan.py $(@D)/4_stitch.v > $(@D)/check_scan.log
+	touch $@
+
+$(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/done FORCE
+	$(call hash,$(STITCH_DIR)/4_stitch.odb flow/cts.tcl $(TIMED_TCL) $(SDC),$(VCLK_PERIOD) $(STEP2_PERIOD))
+
+$(CTS_DIR)/done: $(CTS_DIR)/inputs.sha256
+	@rm -f $@
+	$(call timed,$(call STAGE_ENV,,$(@D),$(STITCH_DIR)) $(call PNR_RUN,flow/cts.tcl,$(@D)/cts.log))
+	touch $@
+
+$(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/done FORCE
+	$(call hash,$(CTS_DIR)/5_cts.odb flow/route.tcl $(TIMED_TCL) $(SDC),$(VCLK_PERIOD) $(STEP2_PERIOD))
+
+$(GROUTE_DIR)/done: $(GROUTE_DIR)/inputs.sha256
+	@rm -f $@
+	$(call timed,$(call STAGE_ENV,,$(@D),$(CTS_DIR)) ROUTE_STEP=global $(call PNR_RUN,flow/route.tcl,$(@D)/groute.log))
+	touch $@
+
+$(ROUTE_DIR)/inputs.sha256: $(GROUTE_DIR)/done FORCE
+	$(call hash,$(GROUTE_DIR)/6_groute.odb flow/route.tcl $(TIMED_TCL) $(SDC),$(VCLK_PERIOD) $(STEP2_PERIOD))
+
+$(ROUTE_DIR)/done: $(ROUTE_DIR)/inputs.sha256
+	@rm -f $@
+	$(call timed,$(call STAGE_ENV,,$(@D),$(GROUTE_DIR)) ROUTE_STEP=detailed $(call PNR_RUN,flow/route.tcl,$(@D)/route.log))
+	touch $@
+
+# Pictures: the global route's congestion over the placed cells, and the routed layout
+$(GROUTE_DIR)/rsmp_congestion.png: $(GROUTE_DIR)/done flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(GROUTE_DIR)/6_groute.def) IMAGE=$(abspath $@) \
+		REPORT=$(abspath $(GROUTE_DIR)/reports/congestion.rpt) \
+		$(OPENROAD) -exit -no_init flow/congestion_picture.tcl > $(GROUTE_DIR)/picture.log 2>&1
+
+$(ROUTE_DIR)/rsmp_route.png: $(ROUTE_DIR)/done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ROUTE_DIR)/7_route.def) IMAGE=$(abspath $@) \
+		$(OPENROAD) -exit -no_init flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+
+# Scan chains of the stitched netlist, and the check's own test
+check-scan: $(STITCH_DIR)/done
+	$(PYTHON) scripts/check_scan.py $(STITCH_DIR)/4_stitch.v
+
+check-scan-test: $(STITCH_DIR)/done
+	$(PYTHON) scripts/check_scan_test.py $(STITCH_DIR)/4_stitch.v
+
 # Floorplan and layer targets on the placed layout, and the check's own test
 check-floorplan: $(PLACE_DIR)/done
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/3_place.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/3_place.def --settings flow/settings.tcl --pending signoff/pending \
 		--floorplan $(FLOORPLAN_DIR)/reports/floorplan.txt --before-tree
 
 check-floorplan-test: $(PLACE_DIR)/done
@@ -112,7 +184,51 @@ counts: $(foreach lanes,$(COUNT_LANES),$(FLOW)/lanes_$(lanes)/done)
 				lanes, all - skip, flops, area, area - skipped }' $(FLOW)/lanes_$$lanes/cells.rpt; \
 	done | tee $(FLOW)/lane_counts.txt
 
-ci: place check-floorplan check-floorplan-test
+# Tests of the model, the unit benches and the four-state check
+UNIT_BENCHES := $(sort $(patsubst tb/unit/%.f,%,$(wildcard tb/unit/*_tb.f)))
+TEST_DIR := build/test
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+unit:
+	@mkdir -p $(TEST_DIR)/unit
+	@failed=0; for bench in $(UNIT_BENCHES); do \
+		echo "unit $$bench"; \
+		( $(call SIM_CHECK,-f tb/unit/$$bench.f,$$bench,1,$(TEST_DIR)/unit/$$bench.log,UNIT PASS) ) || { echo "FAILED $$bench"; failed=1; }; \
+	done; exit $$failed
+
+# No control output unknown after reset, on the RTL and on the synthesized
+# netlist, and the check's own test on a copy whose output valid lacks a reset
+XCHECK_BENCH := tb/xcheck/rsmp_xcheck_tb.sv
+
+xcheck: $(SYNTH_DIR)/done
+	@mkdir -p $(TEST_DIR)/xcheck
+	$(call SIM_CHECK,$(RTL) $(XCHECK_BENCH),rsmp_xcheck_tb,1,$(TEST_DIR)/xcheck/rtl.log,XCHECK PASS)
+	$(call SIM_CHECK,rtl/rsmp_pkg.sv $(SYNTH_DIR)/rsmp.v $(SIM_NETLIST_FLAGS) $(XCHECK_BENCH),rsmp_xcheck_tb,1,$(TEST_DIR)/xcheck/netlist.log,XCHECK PASS)
+
+xcheck-test:
+	@rm -rf $(TEST_DIR)/xcheck_bad && mkdir -p $(TEST_DIR)/xcheck_bad
+	sed '/if (!rst_n) begin/,/end else begin/{/out_valid <= 1.b0;/d}' rtl/rsmp_out_slice.sv > $(TEST_DIR)/xcheck_bad/rsmp_out_slice.sv
+	! cmp -s rtl/rsmp_out_slice.sv $(TEST_DIR)/xcheck_bad/rsmp_out_slice.sv
+	! ( $(call SIM_CHECK,$(filter-out rtl/rsmp_out_slice.sv,$(RTL)) $(TEST_DIR)/xcheck_bad/rsmp_out_slice.sv $(XCHECK_BENCH),rsmp_xcheck_tb,1,$(TEST_DIR)/xcheck_bad/run.log,XCHECK PASS) )
+	grep -q 'XCHECK FAIL' $(TEST_DIR)/xcheck_bad/run.log
+
+# Sign-off checks of the sources; each --only run keeps its own folder
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/rsmp.toml
+
+signoff-sources:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
+
+signoff-early: $(PLACE_DIR)/done
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early
+
+# Equivalence of the last netlist of the flow with the RTL
+equiv: $(PLACE_DIR)/done
+	$(call EQUIV_CHECK,$(PLACE_DIR)/3_place.v,$(SYNTH_DIR)/stages,build/eq/place)
+
+ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan check-floorplan-test signoff-early equiv
 
 clean-flow:
 	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place

@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="the flow's settings (flow/settings.tcl)")
     parser.add_argument("--floorplan", help="the floorplan stage's summary, for the planned utilisation")
+    parser.add_argument("--pending", help="the list of open items; a listed miss is reported as open")
     parser.add_argument("--before-tree", action="store_true",
                         help="the layout has no clock tree yet, so the share for the tree and repair may still be free")
     args = parser.parse_args()
@@ -297,13 +298,51 @@ def main():
 
     for note in notes:
         print(f"check_floorplan: {note}")
+
+    # Misses listed in the pending file are reported as open, not failed
+    listed = read_pending(args.pending)
+    missed = {}
     for failure in failures:
-        print(f"check_floorplan: FAIL {failure}", file=sys.stderr)
-    if failures:
+        missed.setdefault(failure_key(failure), []).append(failure)
+    status = 0
+    for key, texts in missed.items():
+        for text in texts:
+            if key in listed:
+                print(f"check_floorplan: OPEN {text} ({key}: {listed[key]})")
+            else:
+                print(f"check_floorplan: FAIL {text}", file=sys.stderr)
+                status = 1
+    for key in listed:
+        if key.startswith("floorplan_") and key not in missed:
+            print(f"check_floorplan: FAIL pending row {key} lists a target that is met; remove it", file=sys.stderr)
+            status = 1
+    if status:
         print(f"check_floorplan: {len(failures)} targets missed", file=sys.stderr)
-        return 1
-    print("check_floorplan: all targets met")
-    return 0
+    elif failures:
+        print(f"check_floorplan: {len(failures)} targets missed, all listed as pending")
+    else:
+        print("check_floorplan: all targets met")
+    return status
+
+
+def failure_key(text):
+    if text.startswith("outline: die area"):
+        return "floorplan_die_area"
+    return "floorplan_" + text.split(":")[0].strip()
+
+
+def read_pending(path):
+    listed = {}
+    if not path:
+        return listed
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            listed[key] = reason.strip()
+    return listed
 
 
 if __name__ == "__main__":

@@ -86,7 +86,11 @@ module rsmp
 
   // We hold the lanes, tile buffers and their ports in reset outside
   // resampling mode, which also empties the position FIFOs at every restart.
-  // In test mode the reset port alone controls them.
+  // In test mode the reset port alone controls them. Each of these units
+  // releases run_rst_n through its own synchroniser placed beside it, so the
+  // release is a short local path. It comes two cycles after run_q rises, and
+  // the restart outputs fall later than that, because settling takes two
+  // configuration handshakes and each of those passes two synchroniser flops.
   assign run_rst_n = vrst_sync_n && (run_q || test_mode);
 
   // Registers and the configuration handshake
@@ -276,15 +280,23 @@ module rsmp
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_pos1
+    logic        slice_rst_n;
     logic        valid;
     logic        ready;
     logic [31:0] data;
+
+    rsmp_rst_sync u_rst_sync (
+      .clk       (vclk),
+      .rst_n_in  (run_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (slice_rst_n)
+    );
 
     rsmp_in_slice #(
       .WIDTH (32)
     ) u_slice (
       .clk       (vclk),
-      .rst_n     (run_rst_n),
+      .rst_n     (slice_rst_n),
       .allow     (run_q && !restart1_q && lane_mask_q[j]),
       .in_valid  (pos1_valid[j]),
       .in_ready  (pos1_ready[j]),
@@ -296,6 +308,7 @@ module rsmp
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane1
+    logic lane_rst_n;
     logic cg_en_q;
     logic lane_clk;
     logic smp_ready;
@@ -306,15 +319,22 @@ module rsmp
     logic err_run;
     logic frame_done;
 
+    rsmp_rst_sync u_rst_sync (
+      .clk       (vclk),
+      .rst_n_in  (run_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (lane_rst_n)
+    );
+
     // Root gate enable, a cycle ahead of the lane's work. The gate is held
     // open during a vclk reset, so the lane's flops also see that reset at
-    // clock edges and not only at an edge of run_rst_n, which a power-up
-    // state with run_rst_n already low never gives.
+    // clock edges and not only at an edge of lane_rst_n, which a power-up
+    // state with lane_rst_n already low never gives.
     always_ff @(posedge vclk or negedge vrst_sync_n) begin
       if (!vrst_sync_n) begin
         cg_en_q <= 1'b1;
       end else begin
-        cg_en_q <= wake && run_rst_n;
+        cg_en_q <= wake && lane_rst_n;
       end
     end
 
@@ -330,7 +350,7 @@ module rsmp
       .LANE (j)
     ) u_lane (
       .clk           (lane_clk),
-      .rst_n         (run_rst_n),
+      .rst_n         (lane_rst_n),
       .lanes_on      (lanes_on_q),
       .frame_w       (p1_width),
       .frame_h       (p1_height),
@@ -373,10 +393,19 @@ module rsmp
   logic [191:0] fswr_data;
   logic [21:0]  fswr_addr;
   logic         fswr_last;
+  logic         wr_rst_n;
+  logic         fswr_rst_n;
+
+  rsmp_rst_sync u_wr_rst_sync (
+    .clk       (vclk),
+    .rst_n_in  (run_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (wr_rst_n)
+  );
 
   rsmp_tbuf_wr u_tbuf_wr (
     .clk          (vclk),
-    .rst_n        (run_rst_n),
+    .rst_n        (wr_rst_n),
     .test_en      (scan_en),
     .lane_mask    (lane_mask_q),
     .lanes_on     (lanes_on_q),
@@ -398,13 +427,20 @@ module rsmp
     .count_error  (wr_error)
   );
 
+  rsmp_rst_sync u_fswr_rst_sync (
+    .clk       (vclk),
+    .rst_n_in  (run_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (fswr_rst_n)
+  );
+
   // The tile buffer counts its own credits, so the slice never overflows
   rsmp_out_slice #(
     .WIDTH (215),
     .DEPTH (4)
   ) u_fswr_slice (
     .clk       (vclk),
-    .rst_n     (run_rst_n),
+    .rst_n     (fswr_rst_n),
     .in_valid  (fswr_valid),
     .in_ready  (fswr_ready),
     .in_data   ({fswr_last, fswr_addr, fswr_data}),
@@ -413,20 +449,19 @@ module rsmp
     .out_data  ({fs_wr_last, fs_wr_addr, fs_wr_data})
   );
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has reached this clock, since the power-up
-  // state ahead of it is arbitrary.
-  bit checks_on = 1'b0;
+  // The checks wait for a flag that is clear at power-up and set by the first
+  // reset, so they skip the arbitrary state ahead of that reset. The flag feeds
+  // only the checks, and synthesis drops it.
+  logic checks_on = 1'b0;
 
-  always @(posedge vclk or negedge run_rst_n) begin
-    if (!run_rst_n) begin
+  always_ff @(posedge vclk or negedge fswr_rst_n) begin
+    if (!fswr_rst_n) begin
       checks_on <= 1'b1;
     end
   end
 
-  a_fswr_slice_room: assert property (@(posedge vclk) disable iff (!run_rst_n || !checks_on) fswr_valid |-> fswr_ready)
+  a_fswr_slice_room: assert property (@(posedge vclk) disable iff (!wr_rst_n || !fswr_rst_n || !checks_on) fswr_valid |-> fswr_ready)
     else $error("frame-store write slice overrun");
-`endif
 
   // Frame-store read port and the pass-2 tile buffer
   logic         fsrd_valid;
@@ -434,12 +469,21 @@ module rsmp
   logic [191:0] fsrd_data;
   logic [21:0]  fsrd_addr;
   logic         fsrd_last;
+  logic         fsrd_rst_n;
+  logic         rd_rst_n;
+
+  rsmp_rst_sync u_fsrd_rst_sync (
+    .clk       (vclk),
+    .rst_n_in  (run_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (fsrd_rst_n)
+  );
 
   rsmp_in_slice #(
     .WIDTH (215)
   ) u_fsrd_slice (
     .clk       (vclk),
-    .rst_n     (run_rst_n),
+    .rst_n     (fsrd_rst_n),
     .allow     (run_q && !restart2_q),
     .in_valid  (fs_rd_valid),
     .in_ready  (fs_rd_ready),
@@ -458,9 +502,16 @@ module rsmp
   logic [LANES*7-1:0]   lane2_smp_trow;
   logic [LANES-1:0]     lane2_smp_trow_last;
 
+  rsmp_rst_sync u_rd_rst_sync (
+    .clk       (vclk),
+    .rst_n_in  (run_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rd_rst_n)
+  );
+
   rsmp_tbuf_rd u_tbuf_rd (
     .clk            (vclk),
-    .rst_n          (run_rst_n),
+    .rst_n          (rd_rst_n),
     .test_en        (scan_en),
     .lane_mask      (lane_mask_q),
     .lanes_on       (lanes_on_q),
@@ -473,7 +524,6 @@ module rsmp
     .fs_data        (fsrd_data),
     .fs_addr        (fsrd_addr),
     .fs_last        (fsrd_last),
-    .fs_wake        (fsrd_valid || (fs_rd_valid && fs_rd_ready)),
     .lane_valid     (lane2_smp_valid),
     .lane_ready     (lane2_smp_taken),
     .lane_data      (lane2_smp_data),
@@ -489,15 +539,23 @@ module rsmp
 
   // Pass-2 lanes and video out
   for (genvar j = 0; j < LANES; j++) begin : g_pos2
+    logic        slice_rst_n;
     logic        valid;
     logic        ready;
     logic [31:0] data;
+
+    rsmp_rst_sync u_rst_sync (
+      .clk       (vclk),
+      .rst_n_in  (run_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (slice_rst_n)
+    );
 
     rsmp_in_slice #(
       .WIDTH (32)
     ) u_slice (
       .clk       (vclk),
-      .rst_n     (run_rst_n),
+      .rst_n     (slice_rst_n),
       .allow     (run_q && !restart2_q && lane_mask_q[j]),
       .in_valid  (pos2_valid[j]),
       .in_ready  (pos2_ready[j]),
@@ -509,6 +567,7 @@ module rsmp
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane2
+    logic        lane_rst_n;
     logic        cg_en_q;
     logic        lane_clk;
     logic        smp_ready;
@@ -522,11 +581,18 @@ module rsmp
     logic        err_run;
     logic        frame_done;
 
+    rsmp_rst_sync u_rst_sync (
+      .clk       (vclk),
+      .rst_n_in  (run_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (lane_rst_n)
+    );
+
     always_ff @(posedge vclk or negedge vrst_sync_n) begin
       if (!vrst_sync_n) begin
         cg_en_q <= 1'b1;
       end else begin
-        cg_en_q <= wake && run_rst_n;
+        cg_en_q <= wake && lane_rst_n;
       end
     end
 
@@ -542,7 +608,7 @@ module rsmp
       .LANE (j)
     ) u_lane (
       .clk           (lane_clk),
-      .rst_n         (run_rst_n),
+      .rst_n         (lane_rst_n),
       .lanes_on      (lanes_on_q),
       .frame_w       (p2_width),
       .frame_h       (p2_height),

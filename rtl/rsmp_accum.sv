@@ -990,12 +990,12 @@ module rsmp_accum
   // ---------------------------------------------------------------------------
   // Checks
 
-`ifndef SYNTHESIS
-  // Checks start once a reset has reached this clock, since the power-up
-  // state ahead of it is arbitrary.
-  bit checks_on = 1'b0;
+  // The checks wait for a flag that is clear at power-up and set by the first
+  // reset, so they skip the arbitrary state ahead of that reset. The flag feeds
+  // only the checks, and synthesis drops it.
+  logic checks_on = 1'b0;
 
-  always @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_on <= 1'b1;
     end
@@ -1011,7 +1011,6 @@ module rsmp_accum
   a_sample_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(push_s && sq_count > 4'(SQ_DEPTH) - 4'(push_count)))
     else $error("sample queue overflow");
-`endif
 
   // ---------------------------------------------------------------------------
   // Status

@@ -47,10 +47,13 @@ module rsmp_out_slice #(
     end
   end
 
-  // Entries shift towards the head on a pop
+  // Entries shift towards the head on a pop. Both next values are formed
+  // from flops and in_data, and out_ready only selects between them, because
+  // it arrives late from the port.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             load_input;
     logic [WIDTH-1:0] follower;
+    logic [WIDTH-1:0] stay_value;
+    logic [WIDTH-1:0] shift_value;
 
     if (i == DEPTH - 1) begin : g_tail
       assign follower = '0;
@@ -58,15 +61,14 @@ module rsmp_out_slice #(
       assign follower = entry_q[i+1];
     end
 
-    assign load_input = push && (pop ? (count_q == COUNT_W'(i + 1)) : (count_q == COUNT_W'(i)));
+    assign stay_value = (push && (count_q == COUNT_W'(i))) ? in_data : entry_q[i];
+    assign shift_value = (push && (count_q == COUNT_W'(i + 1))) ? in_data : follower;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_q[i] <= '0;
-      end else if (load_input) begin
-        entry_q[i] <= in_data;
-      end else if (pop) begin
-        entry_q[i] <= follower;
+      end else begin
+        entry_q[i] <= pop ? shift_value : stay_value;
       end
     end
   end

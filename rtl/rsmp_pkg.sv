@@ -37,7 +37,7 @@ package rsmp_pkg;
   localparam logic [1:0] MODE_BYPASS = 2'd1;
   localparam logic [1:0] MODE_RESAMPLE = 2'd2;
 
-  localparam int SRT_LATENCY = 6;
+  localparam int SRT_LATENCY = 7;
   localparam int NORM_LATENCY = 3;
 
 endpackage

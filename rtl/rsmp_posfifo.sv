@@ -144,22 +144,21 @@ module rsmp_posfifo (
     end
   end
 
-  // The SRAM leaves a read of the address being written undefined. The write
-  // pointer only meets the read pointer when the SRAM is empty or full, and
-  // then one of the two accesses is held off.
-`ifndef SYNTHESIS
-  // Checks start once a reset has reached this clock, since the power-up
-  // state ahead of it is arbitrary.
-  bit checks_on = 1'b0;
+  // The checks wait for a flag that is clear at power-up and set by the first
+  // reset, so they skip the arbitrary state ahead of that reset. The flag feeds
+  // only the checks, and synthesis drops it.
+  logic checks_on = 1'b0;
 
-  always @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_on <= 1'b1;
     end
   end
 
+  // The SRAM leaves a read of the address being written undefined. The write
+  // pointer only meets the read pointer when the SRAM is empty or full, and
+  // then one of the two accesses is held off.
   a_no_read_at_write_address: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && sram_read && (write_addr == read_addr)))
     else $error("position FIFO reads SRAM address %0d in the cycle it is written", read_addr);
-`endif
 
 endmodule

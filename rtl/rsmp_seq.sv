@@ -177,19 +177,31 @@ module rsmp_seq
   // snapshots have arrived, so that registers written together with the one
   // that caused the change are in force when the first frames start.
   logic [1:0] settle_q;
+  logic [1:0] settle_next;
   logic       settled;
-  logic       restart_end;
+  logic       restart_end_q;
 
   assign settled = settle_q == 2'd2;
-  assign restart_end = pos1_restart_q && run_q && settled;
 
+  always_comb begin
+    settle_next = settle_q;
+    if (!run_q) begin
+      settle_next = '0;
+    end else if (cfg_fresh && !settled) begin
+      settle_next = settle_q + 2'd1;
+    end
+  end
+
+  // The restart ends in the first cycle that is settled with the restart
+  // still high. That cycle is flagged a cycle ahead, because it selects the
+  // sizes that the tile buffers take across the die.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_q <= '0;
-    end else if (!run_q) begin
-      settle_q <= '0;
-    end else if (cfg_fresh && !settled) begin
-      settle_q <= settle_q + 2'd1;
+      restart_end_q <= 1'b0;
+    end else begin
+      settle_q <= settle_next;
+      restart_end_q <= run_q && !settled && (settle_next == 2'd2) && (mode_next == MODE_RESAMPLE);
     end
   end
 
@@ -295,7 +307,7 @@ module rsmp_seq
 
   assign p1_done_next = p1_done_q | lane1_done;
   assign p1_close = p1_open_q && ((p1_done_next & lane_mask_q) == lane_mask_q);
-  assign p1_take = restart_end || p1_close;
+  assign p1_take = restart_end_q || p1_close;
   assign p1_width = p1_take ? cfg_p1_size[11:0] : p1_width_q;
   assign p1_height = p1_take ? cfg_p1_size[27:16] : p1_height_q;
 
@@ -359,7 +371,7 @@ module rsmp_seq
       p2_width_q <= '0;
       p2_height_q <= '0;
     end else begin
-      if (restart_end || p2_frame_done) begin
+      if (restart_end_q || p2_frame_done) begin
         p2_width_q <= cfg_p2_size[11:0];
         p2_height_q <= cfg_p2_size[27:16];
       end

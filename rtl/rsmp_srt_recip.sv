@@ -1,9 +1,10 @@
 // Reciprocal of an output interval's width, R = floor(2^40 / M) with M = W << n.
 // We normalise W and then divide 0.25 by M / 2^24 in nine radix-4 SRT iterations,
-// each taking a digit from -2..2, two a stage early on and one a stage later. The
-// remainder is kept in plain binary, so its top bits pick the digit directly and its
-// sign is known at the end. The last stage turns the signed digits into binary and
-// takes one off where the final remainder is negative.
+// each taking a digit from -2..2. The remainder is kept in plain binary, so its top
+// bits pick the digit directly and its sign is known at the end. Stages are cut at
+// half iterations, between a digit's selection and the remainder update that uses
+// it, and the last stage turns the signed digits into binary and takes one off
+// where the final remainder is negative.
 
 module rsmp_srt_recip #(
   parameter int PAYLOAD_W = 1
@@ -19,25 +20,17 @@ module rsmp_srt_recip #(
   output logic [PAYLOAD_W-1:0] out_payload
 );
 
-  // Digits a stage. The first stage also normalises and the last one converts,
-  // so they carry fewer.
-  localparam int STAGES = 6;
+  // Each iteration is two half steps, digit selection (even) and remainder
+  // update (odd). A stage ends after half step STEP_END[k], so the first stage
+  // also normalises and the last one finishes the ninth update and converts.
+  localparam int STAGES = 7;
   localparam int DIGITS = 9;
-  localparam int STEPS [STAGES] = '{2, 2, 2, 1, 1, 1};
+  localparam int STEP_END [STAGES] = '{2, 5, 8, 11, 14, 17, 18};
 
   // The remainder stays within 2/3 of the divisor, so a sign and 24 fraction bits
   // hold it. 4r and the update need two more integer bits.
   localparam int REM_W = 25;
   localparam int WORK_W = 27;
-
-  function automatic int digits_after(input int stage);
-    int total;
-    total = 0;
-    for (int s = 0; s <= stage; s++) begin
-      total += STEPS[s];
-    end
-    return total;
-  endfunction
 
   // Quotient digit selection. The estimate is the top seven bits of 4r (three
   // integer and four fraction bits, so the limits are in sixteenths) and the row
@@ -74,17 +67,16 @@ module rsmp_srt_recip #(
     return -3'sd2;
   endfunction
 
-  // One iteration, r' = 4r - q d
-  function automatic logic [REM_W+2:0] srt_step(input logic [REM_W-1:0] remainder, input logic [22:0] fraction);
+  // Remainder update, r' = 4r - q d
+  function automatic logic [REM_W-1:0] srt_update(input logic [REM_W-1:0] remainder, input logic signed [2:0] digit,
+                                                  input logic [22:0] fraction);
     logic [WORK_W-1:0] scaled;
     logic [WORK_W-1:0] divisor;
     logic [WORK_W-1:0] multiple;
-    logic signed [2:0] digit;
     logic [WORK_W-1:0] result;
     logic              subtract;
     scaled = {remainder, 2'b00};
     divisor = WORK_W'({1'b1, fraction});
-    digit = select_digit(scaled[WORK_W-1 -: 7], fraction[22:20]);
     subtract = (digit > 3'sd0);
     case (digit)
       3'sd2, -3'sd2: multiple = divisor << 1;
@@ -92,7 +84,7 @@ module rsmp_srt_recip #(
       default: multiple = '0;
     endcase
     result = scaled + (multiple ^ {WORK_W{subtract}}) + WORK_W'(subtract);
-    return {digit, result[REM_W-1:0]};
+    return result[REM_W-1:0];
   endfunction
 
   // Normalise
@@ -116,16 +108,19 @@ module rsmp_srt_recip #(
     norm_fraction = norm_shift[0] ? {shift_2[21:0], 1'b0} : shift_2[22:0];
   end
 
-  // Iteration stages. The dividend 0.25 is the first remainder. Digits are kept as
-  // three-bit two's complement, the first in the top field.
+  // Iteration stages. The dividend 0.25 is the first remainder, so the first
+  // digit depends on the divisor alone. Digits are kept as three-bit two's
+  // complement, the first in the top field.
   for (genvar k = 0; k < STAGES; k++) begin : g_stage
-    localparam int DONE = digits_after(k);
+    localparam int FIRST_STEP = (k == 0) ? 0 : STEP_END[(k == 0) ? 0 : k - 1];
+    localparam int DONE = STEP_END[k] / 2;
 
     logic                 valid_in;
     logic [PAYLOAD_W-1:0] payload_in;
     logic [4:0]           shift_in;
     logic [22:0]          fraction_in;
     logic [REM_W-1:0]     remainder_in;
+    logic [2:0]           digit_in;
     logic [3*DIGITS-1:0]  digits_in;
 
     if (k == 0) begin : g_first
@@ -134,6 +129,7 @@ module rsmp_srt_recip #(
       assign shift_in = norm_shift;
       assign fraction_in = norm_fraction;
       assign remainder_in = REM_W'(1) << 22;
+      assign digit_in = '0;
       assign digits_in = '0;
     end else begin : g_next
       assign valid_in = g_stage[k-1].g_hold.valid;
@@ -141,20 +137,25 @@ module rsmp_srt_recip #(
       assign shift_in = g_stage[k-1].g_hold.shift;
       assign fraction_in = g_stage[k-1].g_hold.fraction;
       assign remainder_in = g_stage[k-1].g_hold.remainder;
+      assign digit_in = g_stage[k-1].g_hold.digit;
       assign digits_in = (3*DIGITS)'(g_stage[k-1].g_hold.digits);
     end
 
     logic [REM_W-1:0]    next_remainder;
+    logic [2:0]          next_digit;
     logic [3*DIGITS-1:0] next_digits;
 
     always_comb begin
-      logic [REM_W+2:0] result;
       next_remainder = remainder_in;
+      next_digit = digit_in;
       next_digits = digits_in;
-      for (int step = 0; step < STEPS[k]; step++) begin
-        result = srt_step(next_remainder, fraction_in);
-        next_remainder = result[REM_W-1:0];
-        next_digits = {next_digits[3*DIGITS-4:0], result[REM_W+2:REM_W]};
+      for (int step = FIRST_STEP; step < STEP_END[k]; step++) begin
+        if (step % 2 == 0) begin
+          next_digit = select_digit(next_remainder[REM_W-1 -: 7], fraction_in[22:20]);
+        end else begin
+          next_remainder = srt_update(next_remainder, next_digit, fraction_in);
+          next_digits = {next_digits[3*DIGITS-4:0], next_digit};
+        end
       end
     end
 
@@ -164,6 +165,7 @@ module rsmp_srt_recip #(
       logic [4:0]           shift;
       logic [22:0]          fraction;
       logic [REM_W-1:0]     remainder;
+      logic [2:0]           digit;
       logic [3*DONE-1:0]    digits;
 
       always_ff @(posedge clk or negedge rst_n) begin
@@ -182,12 +184,24 @@ module rsmp_srt_recip #(
         remainder <= next_remainder;
         digits <= next_digits[3*DONE-1:0];
       end
+
+      // A digit is held only where the stage ends between its selection and
+      // its update
+      if (STEP_END[k] % 2 == 1) begin : g_pending
+        always_ff @(posedge clk) begin
+          digit <= next_digit;
+        end
+      end else begin : g_applied
+        assign digit = '0;
+      end
     end else begin : g_result
       // Conversion. Each digit goes to one of two words by its sign, and
-      // R = positive - negative - (r < 0).
+      // R = positive - negative - (r < 0). Both differences are formed while
+      // the last update runs, and its sign only selects.
       logic [17:0] positive;
       logic [17:0] negative;
-      logic        settled;
+      logic [17:0] quotient;
+      logic [17:0] quotient_less;
 
       always_comb begin
         for (int i = 0; i < DIGITS; i++) begin
@@ -198,7 +212,8 @@ module rsmp_srt_recip #(
         end
       end
 
-      assign settled = ~next_remainder[REM_W-1];
+      assign quotient = positive - negative;
+      assign quotient_less = positive + ~negative;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -212,7 +227,7 @@ module rsmp_srt_recip #(
 
       always_ff @(posedge clk) begin
         out_shift <= shift_in;
-        out_recip <= positive + ~negative + 18'(settled);
+        out_recip <= next_remainder[REM_W-1] ? quotient_less : quotient;
       end
     end
   end

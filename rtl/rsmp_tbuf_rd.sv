@@ -26,7 +26,6 @@ module rsmp_tbuf_rd
   input  logic [191:0]         fs_data,
   input  logic [21:0]          fs_addr,
   input  logic                 fs_last,
-  input  logic                 fs_wake,
 
   // words to the lanes, lane_ready already qualified by the lane clock enable
   output logic [LANES-1:0]     lane_valid,
@@ -338,7 +337,8 @@ module rsmp_tbuf_rd
     end
   end
 
-  // Read pipeline: address, SRAM access, capture flop beside the macro
+  // Read pipeline: bank request flops, SRAM access, capture flop beside the
+  // macro, lane buffer
   logic             read1_valid_q;
   logic             read1_half_q;
   logic [LANES-1:0] read1_lane_q;
@@ -347,6 +347,10 @@ module rsmp_tbuf_rd
   logic             read2_half_q;
   logic [LANES-1:0] read2_lane_q;
   logic [TAG_W-1:0] read2_tag_q;
+  logic             read3_valid_q;
+  logic             read3_half_q;
+  logic [LANES-1:0] read3_lane_q;
+  logic [TAG_W-1:0] read3_tag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -358,6 +362,10 @@ module rsmp_tbuf_rd
       read2_half_q <= 1'b0;
       read2_lane_q <= '0;
       read2_tag_q <= '0;
+      read3_valid_q <= 1'b0;
+      read3_half_q <= 1'b0;
+      read3_lane_q <= '0;
+      read3_tag_q <= '0;
     end else begin
       read1_valid_q <= read_start;
       read1_half_q <= drain_half_q;
@@ -367,11 +375,17 @@ module rsmp_tbuf_rd
       read2_half_q <= read1_half_q;
       read2_lane_q <= read1_lane_q;
       read2_tag_q <= read1_tag_q;
+      read3_valid_q <= read2_valid_q;
+      read3_half_q <= read2_half_q;
+      read3_lane_q <= read2_lane_q;
+      read3_tag_q <= read2_tag_q;
     end
   end
 
   // Credits: two words per lane, in flight or waiting in its buffer. A lane
-  // takes a word every fourth cycle, so two cover the read latency.
+  // takes a word every fourth cycle, and a credit that it returns comes back
+  // as a word within seven cycles (three of round robin, three of reading and
+  // one to take it), so two credits keep it busy.
   logic [LANES-1:0] credit_left;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
@@ -389,32 +403,39 @@ module rsmp_tbuf_rd
     end
   end
 
-  // Banks
+  // Banks. Every SRAM input comes from a flop, so the access follows the
+  // pick or the accepted word by one cycle, and so do the half clocks.
+  logic [1:0]   writing;
+  logic [1:0]   reading;
+  logic [1:0]   bank_en_q;
+  logic [1:0]   bank_wr_q;
+  logic [7:0]   bank_addr_q [2];
+  logic [191:0] bank_data_q;
   logic [1:0]   half_wake;
+  logic [1:0]   half_clk;
   logic [47:0]  captured [2][4];
   logic [191:0] read_word;
 
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      half_wake[half] = 1'b0;
-      if (((swap ? !fill_half_q : fill_half_q) == 1'(half)) && !(fill_complete && !swap) && fs_wake) begin
-        half_wake[half] = 1'b1;
-      end
-      if (((swap ? fill_half_q : drain_half_q) == 1'(half)) && (swap || (drain_active_q && (|(~done_next & credit_left))))) begin
-        half_wake[half] = 1'b1;
-      end
-      if (read_start && (drain_half_q == 1'(half))) begin
-        half_wake[half] = 1'b1;
-      end
-    end
-  end
-
-  logic [1:0] half_clk;
-  logic [1:0] writing;
-  logic [1:0] reading;
-
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic cg_en_q;
+
+    assign writing[half] = write_word && (fill_half_q == 1'(half));
+    assign reading[half] = read_start && (drain_half_q == 1'(half));
+    assign half_wake[half] = writing[half] || reading[half] || (read1_valid_q && (read1_half_q == 1'(half)));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_en_q[half] <= 1'b0;
+        bank_wr_q[half] <= 1'b0;
+        bank_addr_q[half] <= '0;
+      end else begin
+        bank_en_q[half] <= writing[half] || reading[half];
+        bank_wr_q[half] <= writing[half];
+        if (writing[half] || reading[half]) begin
+          bank_addr_q[half] <= writing[half] ? expect_word : read_addr;
+        end
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -430,9 +451,12 @@ module rsmp_tbuf_rd
       .test_en (test_en),
       .gclk    (half_clk[half])
     );
+  end
 
-    assign writing[half] = write_word && (fill_half_q == 1'(half));
-    assign reading[half] = read_start && (drain_half_q == 1'(half));
+  always_ff @(posedge clk) begin
+    if (write_word) begin
+      bank_data_q <= fs_data;
+    end
   end
 
   // Bank b holds rows 4q + b mod 4 of half b div 4
@@ -445,10 +469,10 @@ module rsmp_tbuf_rd
 
     rsmp_sram_tile u_bank (
       .clk     (half_clk[HALF]),
-      .en      (writing[HALF] || reading[HALF]),
-      .wr      (writing[HALF]),
-      .addr    (writing[HALF] ? expect_word : read_addr),
-      .wr_data (fs_data[48*ROW +: 48]),
+      .en      (bank_en_q[HALF]),
+      .wr      (bank_wr_q[HALF]),
+      .addr    (bank_addr_q[HALF]),
+      .wr_data (bank_data_q[48*ROW +: 48]),
       .rd_data (rd_data)
     );
 
@@ -461,7 +485,7 @@ module rsmp_tbuf_rd
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      read_word[48*bank +: 48] = captured[read2_half_q][bank];
+      read_word[48*bank +: 48] = captured[read3_half_q][bank];
     end
   end
 
@@ -478,9 +502,9 @@ module rsmp_tbuf_rd
     ) u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_valid  (read2_valid_q && read2_lane_q[lane]),
+      .in_valid  (read3_valid_q && read3_lane_q[lane]),
       .in_ready  (unused_ready),
-      .in_data   ({read2_tag_q, read_word}),
+      .in_data   ({read3_tag_q, read_word}),
       .out_valid (lane_valid[lane]),
       .out_ready (lane_ready[lane]),
       .out_data  (head)

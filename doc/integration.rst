@@ -37,7 +37,7 @@ to the latency that the timing views give, not to the pin. ``vrst_n`` and
 through their own synchronisers. A reset of one domain alone is allowed; the
 specification (:doc:`plan`) gives its effect.
 
-In scan test, ``test_mode`` bypasses both reset synchronisers, ``scan_en``
+In scan test, ``test_mode`` bypasses every reset synchroniser, ``scan_en``
 selects shift on all 16 chains and opens every clock gate's test enable, and
 both clocks run at 25 MHz.
 

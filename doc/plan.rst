@@ -441,7 +441,11 @@ is always taken whole. Each crossing is bounded by a maximum delay of 6.0 ns
 that ignores clock latency, with its hold check removed.
 
 Each reset is asserted asynchronously and released through its own two-flop
-synchroniser. In test mode the synchronisers are bypassed so that the reset
+synchroniser. Outside resampling mode the sequencer also holds the lanes, the
+tile buffers and their port slices in reset. That hold reaches each unit
+through a synchroniser of the unit's own, placed with it, so that every
+release is a short path from a flop beside the unit rather than one net
+across the die. In test mode the synchronisers are bypassed so that the reset
 ports control every flop.
 
 Budgets

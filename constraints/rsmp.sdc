@@ -130,11 +130,10 @@ set_false_path -hold -from [get_ports {vrst_n prst_n}]
 # Test controls, in the flow's own mode only. Sign-off holds both by case
 # analysis, where these bounds would match no path.
 if {$mode eq "flow"} {
-    # test_mode is static during a test and switches the reset synchroniser
-    # bypass, so its tree needs a bound and no clocked budget.
-    set_max_delay 6.0 -ignore_clock_latency -from [get_ports test_mode]
-    # A static test control has no hold requirement.
-    set_false_path -hold -from [get_ports test_mode]
+    # test_mode only bypasses the 22 reset synchronisers and is static for a
+    # whole test, so the flow times functional resets with it at 0 and leaves
+    # the bypass to the shift mode's own check.
+    set_case_analysis 0 [get_ports test_mode]
 
     # scan_en reaches flops of both clocks and settles in the dead cycles
     # between shift and capture, so it too gets a bound on its tree.

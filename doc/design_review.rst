@@ -121,7 +121,7 @@ First review
      - a late ``vin_tlast`` wraps the 24-bit edge
      - minor
      - a run's 4096th sample is an error with a defined output
-     - bench ``errors``; model error tests
+     - bench ``errors`` and ``faults``; model error tests
    * - 16
      - a FIFO holding one entry can read the address written in the same
        cycle
@@ -174,14 +174,17 @@ Second review
      - serious
      - per-row output counts: places not written read as zero, outputs past
        the expected count are dropped and flagged
-     - bench ``errors`` (early ``vin_tlast``); model error tests
+     - bench ``errors`` (early ``vin_tlast``) and ``faults`` (samples ending
+       before the left edge, on every lane); model error tests
    * - 21
      - a pass-2 error drops to the next FIRST, losing the healthy columns'
        words and the segment alignment
      - serious
      - only the faulty column's context fails; its words are consumed segment
        by segment until it gets a new FIRST or START
-     - bench ``errors`` (edge outside its segment)
+     - bench ``errors`` (edge outside its segment) and ``faults`` (FIRST and
+       right edges outside their segments, falling edges and a column with no
+       LAST, on every pass-2 lane)
    * - 22
      - an edge on a sample or tile boundary has no defined owner: at 1:1 over
        1440 rows the LAST edge falls in a tile row that does not exist

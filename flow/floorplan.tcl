@@ -206,6 +206,9 @@ foreach inst [$block getInsts] {
     set name [plain_name $inst]
     if {[regexp {^g_lane(1|2)\[(\d+)\]\.u_lane\.(.*)$} $name -> pass lane rest]} {
         dict set label $inst [expr {[string match "u_posfifo.*" $rest] ? "fifo${pass}_$lane" : "lane${pass}_$lane"}]
+    } elseif {[regexp {^g_lane(1|2)\[(\d+)\]\.u_rst_sync\.} $name -> pass lane]} {
+        # The lane's reset release sits with the lane it resets
+        dict set label $inst "lane${pass}_$lane"
     } elseif {[regexp {^_\d+_$} $name]} {
         lappend open_cells $inst
     } elseif {[regexp {^([^.]+)\.} $name -> module]} {

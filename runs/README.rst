@@ -17,6 +17,7 @@ run  date        commit                      stage      WNS (ns)  TNS (ns)  hold
 003  2026-12-20  b06c937 and b53fc48         synthesis  n/a       n/a       n/a        n/a       n/a  cells 2.23, 3.05, 3.80 at 2, 3, 4 lanes (b53fc48)
 004  2026-12-20  f87e158                     placement  -0.491    -5.4      -0.621     0.099     0    die 11.08, cells 4.79
 005  2026-12-20  b53fc48                     placement  -0.682    -59.4     -0.629     0.100     0    die 10.52, cells 4.47
+006  2026-12-20  42bdaa8                     placement  -0.902    -43.4     -0.578     0.099     0    die 10.62, cells 4.55
 ===  ==========  ==========================  =========  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -27,3 +28,4 @@ Records
 - 003: cell counts at two, three and four lanes
 - 004: interface cells held in the SRAM channels
 - 005: the RTL at b53fc48, ports buffered, and the reset that follows ``run_q``
+- 006: local reset release, registered bank pins, divider cut at half iterations

@@ -100,8 +100,8 @@ cts: $(CTS_DIR)/done
 groute: $(GROUTE_DIR)/done $(GROUTE_DIR)/rsmp_congestion.png
 route: $(ROUTE_DIR)/done $(ROUTE_DIR)/rsmp_route.png
 
-# $(1): stage script, $(2): stage folder, $(3): folder of the stage before
-STAGE_ENV = STAGE_DIR=$(abspath $(2)) PREVIOUS_DIR=$(abspath $(3)) \
+# $(1): stage folder, $(2): folder of the stage before
+STAGE_ENV = STAGE_DIR=$(abspath $(1)) PREVIOUS_DIR=$(abspath $(2)) \
 	VCLK_PERIOD=$(VCLK_PERIOD) STEP2_PERIOD=$(STEP2_PERIOD)
 
 $(STITCH_DIR)/inputs.sha256: $(PLACE_DIR)/done FORCE
@@ -109,7 +109,7 @@ $(STITCH_DIR)/inputs.sha256: $(PLACE_DIR)/done FORCE
 
 $(STITCH_DIR)/done: $(STITCH_DIR)/inputs.sha256
 	@rm -f $@
-	$(call timed,$(call STAGE_ENV,,$(@D),$(PLACE_DIR)) $(call PNR_RUN,flow/stitch.tcl,$(@D)/stitch.log))
+	$(call timed,$(call STAGE_ENV,$(@D),$(PLACE_DIR)) $(call PNR_RUN,flow/stitch.tcl,$(@D)/stitch.log))
 	$(PYTHON) scripts/check_scan.py $(@D)/4_stitch.v > $(@D)/check_scan.log
 	touch $@
 
@@ -118,7 +118,7 @@ $(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/done FORCE
 
 $(CTS_DIR)/done: $(CTS_DIR)/inputs.sha256
 	@rm -f $@
-	$(call timed,$(call STAGE_ENV,,$(@D),$(STITCH_DIR)) $(call PNR_RUN,flow/cts.tcl,$(@D)/cts.log))
+	$(call timed,$(call STAGE_ENV,$(@D),$(STITCH_DIR)) $(call PNR_RUN,flow/cts.tcl,$(@D)/cts.log))
 	touch $@
 
 $(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/done FORCE
@@ -126,7 +126,7 @@ $(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/done FORCE
 
 $(GROUTE_DIR)/done: $(GROUTE_DIR)/inputs.sha256
 	@rm -f $@
-	$(call timed,$(call STAGE_ENV,,$(@D),$(CTS_DIR)) ROUTE_STEP=global $(call PNR_RUN,flow/route.tcl,$(@D)/groute.log))
+	$(call timed,$(call STAGE_ENV,$(@D),$(CTS_DIR)) ROUTE_STEP=global $(call PNR_RUN,flow/route.tcl,$(@D)/groute.log))
 	touch $@
 
 $(ROUTE_DIR)/inputs.sha256: $(GROUTE_DIR)/done FORCE
@@ -134,7 +134,7 @@ $(ROUTE_DIR)/inputs.sha256: $(GROUTE_DIR)/done FORCE
 
 $(ROUTE_DIR)/done: $(ROUTE_DIR)/inputs.sha256
 	@rm -f $@
-	$(call timed,$(call STAGE_ENV,,$(@D),$(GROUTE_DIR)) ROUTE_STEP=detailed $(call PNR_RUN,flow/route.tcl,$(@D)/route.log))
+	$(call timed,$(call STAGE_ENV,$(@D),$(GROUTE_DIR)) ROUTE_STEP=detailed $(call PNR_RUN,flow/route.tcl,$(@D)/route.log))
 	touch $@
 
 # Pictures: the global route's congestion over the placed cells, and the routed layout
@@ -232,3 +232,9 @@ ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan che
 
 clean-flow:
 	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place
+
+# The README's picture, made from the placed layout by flow/picture.tcl
+doc/images/rsmp_place.png: $(PLACE_DIR)/done flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PLACE_DIR)/3_place.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 \
+		$(OPENROAD) -exit -no_init flow/picture.tcl > $(PLACE_DIR)/doc_picture.log 2>&1

@@ -8,7 +8,9 @@ read_lef $pdk/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_def $env(DEF)
 
 # Cells, SRAMs and lane regions, without the grid's straps
-save_image -width 1600 \
+set width 1600
+if {[info exists env(PICTURE_WIDTH)]} { set width $env(PICTURE_WIDTH) }
+save_image -width $width \
     -display_option {Layers/Metal5 false} \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Layers/TopMetal2 false} \

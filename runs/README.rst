@@ -4,21 +4,23 @@ Runs
 Each run that decided something has a record beside this table. WNS and TNS
 are setup figures at the slow corner (1.08 V, 125 C) with 5% derates and
 0.2 ns of uncertainty, at a vclk period of 6.734 ns, with ideal clocks after
-placement. Hold is the worst hold slack at the same corner. Overflow is the
-global placement's final overflow, and the DRC count is that of the placement
-check until the layout is routed. Area gives the die and the placed cell
-area.
+placement and the built tree after that. Hold is the worst hold slack at the
+same corner. Overflow is the global placement's final overflow, or after a
+global route the count of gcell edges over capacity, and the DRC count is
+that of the placement check until the layout is routed. Area gives the die
+and the placed cell area.
 
-===  ==========  ==========================  =========  ========  ========  =========  ========  ===  =================================================
-run  date        commit                      stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)
-===  ==========  ==========================  =========  ========  ========  =========  ========  ===  =================================================
-001  2026-12-20  c7d507d, RTL uncommitted    placement  -2.612    -956.2    -0.644     0.100     0    die 14.00, cells 6.46
-002  2026-12-20  b06c937, lanes uncommitted  placement  -0.950    -58.1     -0.613     0.099     0    die 12.18, cells 5.42
-003  2026-12-20  b06c937 and b53fc48         synthesis  n/a       n/a       n/a        n/a       n/a  cells 2.23, 3.05, 3.80 at 2, 3, 4 lanes (b53fc48)
-004  2026-12-20  f87e158                     placement  -0.491    -5.4      -0.621     0.099     0    die 11.08, cells 4.79
-005  2026-12-20  b53fc48                     placement  -0.682    -59.4     -0.629     0.100     0    die 10.52, cells 4.47
-006  2026-12-20  42bdaa8                     placement  -0.902    -43.4     -0.578     0.099     0    die 10.62, cells 4.55
-===  ==========  ==========================  =========  ========  ========  =========  ========  ===  =================================================
+===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
+run  date        commit                      stage         WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)
+===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
+001  2026-12-20  c7d507d, RTL uncommitted    placement     -2.612    -956.2    -0.644     0.100     0    die 14.00, cells 6.46
+002  2026-12-20  b06c937, lanes uncommitted  placement     -0.950    -58.1     -0.613     0.099     0    die 12.18, cells 5.42
+003  2026-12-20  b06c937 and b53fc48         synthesis     n/a       n/a       n/a        n/a       n/a  cells 2.23, 3.05, 3.80 at 2, 3, 4 lanes (b53fc48)
+004  2026-12-20  f87e158                     placement     -0.491    -5.4      -0.621     0.099     0    die 11.08, cells 4.79
+005  2026-12-20  b53fc48                     placement     -0.682    -59.4     -0.629     0.100     0    die 10.52, cells 4.47
+006  2026-12-20  42bdaa8                     placement     -0.902    -43.4     -0.578     0.099     0    die 10.62, cells 4.55
+007  2026-12-20  b53fc48, flow uncommitted   global route  +0.009    0.0       +0.122     5 edges   n/a  die 10.52, cells 4.68
+===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
 -------
@@ -29,3 +31,4 @@ Records
 - 004: interface cells held in the SRAM channels
 - 005: the RTL at b53fc48, ports buffered, and the reset that follows ``run_q``
 - 006: local reset release, registered bank pins, divider cut at half iterations
+- 007: scan stitching, clock trees and global route on run 005's placement

@@ -20,6 +20,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 005  2026-12-20  b53fc48                     placement     -0.682    -59.4     -0.629     0.100     0    die 10.52, cells 4.47
 006  2026-12-20  42bdaa8                     placement     -0.902    -43.4     -0.578     0.099     0    die 10.62, cells 4.55
 007  2026-12-20  b53fc48, flow uncommitted   global route  +0.009    0.0       +0.122     5 edges   n/a  die 10.52, cells 4.68
+008  2026-12-20  c308a62                     synthesis     n/a       n/a       n/a        n/a       n/a  cells 3.83 at four lanes, by unit
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -32,3 +33,4 @@ Records
 - 005: the RTL at b53fc48, ports buffered, and the reset that follows ``run_q``
 - 006: local reset release, registered bank pins, divider cut at half iterations
 - 007: scan stitching, clock trees and global route on run 005's placement
+- 008: cell area by unit, against the 7 mm2 die

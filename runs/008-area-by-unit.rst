@@ -1,4 +1,4 @@
-007: cell area by unit, against the 7 mm2 die
+008: cell area by unit, against the 7 mm2 die
 ===============================================
 
 Each unit of commit c308a62 synthesized alone at the slow corner and

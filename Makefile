@@ -114,7 +114,7 @@ $(STITCH_DIR)/done: $(STITCH_DIR)/inputs.sha256
 	touch $@
 
 $(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/done FORCE
-	$(call hash,$(STITCH_DIR)/4_stitch.odb flow/cts.tcl $(TIMED_TCL) $(SDC),$(VCLK_PERIOD) $(STEP2_PERIOD))
+	$(call hash,$(STITCH_DIR)/4_stitch.odb flow/cts.tcl tools/pnr_options.tcl $(TIMED_TCL) $(SDC),$(VCLK_PERIOD) $(STEP2_PERIOD))
 
 $(CTS_DIR)/done: $(CTS_DIR)/inputs.sha256
 	@rm -f $@
@@ -231,7 +231,7 @@ equiv: $(PLACE_DIR)/done
 ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan check-floorplan-test signoff-early equiv
 
 clean-flow:
-	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place
+	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place $(FLOW)/4_stitch $(FLOW)/5_cts $(FLOW)/6_groute $(FLOW)/7_route
 
 # The README's picture, made from the placed layout by flow/picture.tcl
 doc/images/rsmp_place.png: $(PLACE_DIR)/done flow/picture.tcl

@@ -218,6 +218,97 @@ that half's banks) and one for the sequencer's frame logic. Each lane's gate
 is placed at the foot of its strip and each tile-half gate in the gap beside
 its column. The trees themselves are built after placement.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are built after scan stitching (``flow/cts.tcl``). IHP's Liberty
+limits every net to a fanout of 8, clock nets included, so the tree builder
+gets a cluster size of 8 and a bound of 0.3 ns on skew. It gets no distance
+between buffers. At 150 um the vclk tree grew 57 levels deep, with 5.9 ns of
+latency (run 007), and without it the tree is 12 to 15 levels deep. ``pclk``
+gets its own tree of 7 levels for its 262 flops.
+
+Each root gate's enable flop (``cg_en_q``) is first placed beside its gate.
+Once the tree stands, its clock pin moves onto the net that clocks the gate,
+so the flop launches on the gate's own early edge and reaches the gate one
+cycle later with no skew between them. The logic in front of the flop pays
+for this with the gate's lead, about 1 ns at the slow corner.
+
+The tree builder balances an SRAM clock pin with the flops beside it, while
+a read needs the SRAM clocked no later than the flops that take its read data.
+Each SRAM clock pin (``A_CLK``, and ``B_CLK`` on the FIFOs) therefore moves up
+its branch by three buffers where it can, onto a net with room under the fanout
+limit and of the same polarity, since the tree also uses inverters. An early
+SRAM clock also helps hold at the SRAM inputs. Setup on the address and write
+data, which have about 5 ns to spare, pays for it.
+
+After the tree, the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the mean register clock arrival, and
+timing is repaired with 0.35 ns of setup margin and 0.1 ns of hold margin at
+both corners. The setup margin is what stepping 2 takes from every path
+(0.269 ns) plus some room for routing. The hold margin is what IHP's SRAM
+inputs needed at the fast corner.
+
+Every stage from the tree on writes these reports into its ``reports``
+folder:
+
+=======================  =================================================================
+report                   content
+=======================  =================================================================
+``summary_PERIOD.rpt``   setup at the slow corner, hold at the slow and fast corners
+``clock_arrival.rpt``    register clock arrival by clock and corner: earliest, latest,
+                         mean, 1% and 99% points
+``sram_clock.rpt``       each SRAM's clock arrival against the earliest and latest clock
+                         of its read flops, at both corners, with SRAMs that are late
+                         marked ``LATE``
+=======================  =================================================================
+
+Clock arrivals are taken midway between the early and late arrival, as
+sign-off takes them. The enable flops and the SRAM clocks are left out of the
+register spread, since they are early on purpose. The read flops of an SRAM
+are the flops whose D pin its read data reaches through buffers and
+inverters alone.
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin ``sg13g2_sdfrbpq_1`` after the
+floorplan, with its scan input on its own output until stitching. After
+placement, ``flow/stitch.tcl`` finds each flop's clock by following its clock
+pin back through clock gates and buffers to ``vclk`` or ``pclk``, and builds
+16 chains:
+
+=======  ===========  ==========================================================
+chain    clock        flops
+=======  ===========  ==========================================================
+0 to 14  ``vclk``     vertical bands of equal count, west to east, 2367 or 2368
+                      flops each at four lanes
+15       ``pclk``     the whole ``pclk`` domain, 262 flops
+=======  ===========  ==========================================================
+
+Within its band a chain runs up the first of eight strips of equal count,
+down the next and so on, so it starts and ends on the south side near the
+scan pins. The median distance between neighbours in a chain is 17 um. A
+chain may cross the clock-gate domains of its own clock, since every gate is
+open while ``scan_en`` is high, but no chain mixes ``vclk`` and ``pclk``. A
+synchroniser's first stage (``sync_q1``) never ends a chain: where it would,
+it swaps places with the flop before it.
+
+Each ``scan_in`` pin gets a buffer at the pin. The RTL drives ``scan_out`` low
+through a buffer from a tie cell, and the stitch moves that buffer's input
+onto the chain's last flop and removes the tie cell once nothing else uses
+it. ``scan_en`` already has a buffer tree from placement repair (7360 buffers,
+fanout 8 at most).
+
+``make check-scan`` traces the chains in the stitched netlist
+(``scripts/check_scan.py``) and fails unless there are exactly 16 chains from
+``scan_in[k]`` to ``scan_out[k]``, the vclk chains are within 10% of each
+other, chain 15 holds every ``pclk`` flop and no other, no chain ends on a
+``sync_q1`` and every scan flop lies in exactly one chain. ``make
+check-scan-test`` feeds it four broken netlists (a chain cut in the middle, a
+``pclk`` flop in a ``vclk`` chain, a chain that ends on a ``sync_q1``, and
+half of chain 1 moved onto chain 0) and passes only if each is refused.
+
 Checks
 ------
 

@@ -42,10 +42,11 @@ detailed_placement
 # sinks. Skew is bounded, or the tree builder spends it on data paths. No
 # distance between buffers is given: at 150 um the vclk tree grew 57 levels
 # deep with 5.9 ns of latency.
+source [file join [file dirname [info script]] .. tools pnr_options.tcl]
 clock_tree_synthesis \
     -sink_clustering_size 8 \
-    -max_skew 0.3 \
-    -apply_ndr none
+    -apply_ndr none \
+    {*}$::cts_tool_options
 
 # Early branches for the enable flops
 # The flop moves from its leaf onto the net that clocks its gate, so that the
@@ -62,10 +63,10 @@ dict for {unit parts} $root_gates {
 # SRAM clocks ahead of their read flops
 # The tree balances an SRAM clock pin with the flops beside it, but a read
 # needs the SRAM clocked no later than the flops that take its data. Each SRAM
-# clock pin moves up its branch, two buffers where it can, to a net with room
-# under the fanout limit and the leaf's own polarity, since the tree also uses
-# inverters. One buffer left two banks late at the fast corner, because
-# repair skews some read flops earlier.
+# clock pin moves up its branch, three buffers where it can, to a net with
+# room under the fanout limit and the leaf's own polarity, since the tree also
+# uses inverters. One or two buffers left two banks a few picoseconds late at
+# the fast corner, because repair skews some read flops earlier.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -82,9 +83,9 @@ foreach inst [$block getInsts] {
             incr levels
             if {!$inverted && [$net getITermCount] - 1 < 8} {
                 set chosen $net
-                if {$levels >= 2} break
+                if {$levels >= 3} break
             }
-            if {$levels >= 3} break
+            if {$levels >= 4} break
         }
         $iterm disconnect
         $iterm connect $chosen

@@ -19,7 +19,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 004  2026-12-20  f87e158                     placement     -0.491    -5.4      -0.621     0.099     0    die 11.08, cells 4.79
 005  2026-12-20  b53fc48                     placement     -0.682    -59.4     -0.629     0.100     0    die 10.52, cells 4.47
 006  2026-12-20  42bdaa8                     placement     -0.902    -43.4     -0.578     0.099     0    die 10.62, cells 4.55
-007  2026-12-20  b53fc48, flow uncommitted   global route  +0.009    0.0       +0.122     5 edges   n/a  die 10.52, cells 4.68
+007  2026-12-20  b53fc48, flow uncommitted   global route  -0.043    -0.043    +0.142     11 edges  n/a  die 10.52, cells 4.70
 008  2026-12-20  c308a62                     synthesis     n/a       n/a       n/a        n/a       n/a  cells 3.83 at four lanes, by unit
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 

@@ -345,6 +345,29 @@ module rsmp
       .gclk    (lane_clk)
     );
 
+    // The frame epoch and the error pulse are registered beside the lane on
+    // the free-running clock, because both cross the die to or from the
+    // sequencer. The lane starts a frame a cycle later, and its sticky error
+    // is set a cycle later.
+    logic epoch_q;
+    logic error_q;
+
+    always_ff @(posedge vclk or negedge lane_rst_n) begin
+      if (!lane_rst_n) begin
+        epoch_q <= 1'b0;
+      end else begin
+        epoch_q <= p1_epoch;
+      end
+    end
+
+    always_ff @(posedge vclk or negedge vrst_sync_n) begin
+      if (!vrst_sync_n) begin
+        error_q <= 1'b0;
+      end else begin
+        error_q <= err_run && cg_en_q;
+      end
+    end
+
     rsmp_lane #(
       .PASS (1),
       .LANE (j)
@@ -354,7 +377,7 @@ module rsmp
       .lanes_on      (lanes_on_q),
       .frame_w       (p1_width),
       .frame_h       (p1_height),
-      .frame_epoch   (p1_epoch),
+      .frame_epoch   (epoch_q),
       .smp_valid     (lane1_smp_valid[j]),
       .smp_ready     (smp_ready),
       .smp_data      ({144'd0, vin_head_data[j]}),
@@ -384,7 +407,7 @@ module rsmp
     assign lane1_out_valid[j] = out_valid && cg_en_q;
     assign lane1_wake[j] = wake;
     assign lane1_done[j] = frame_done && cg_en_q;
-    assign lane1_error[j] = err_run && cg_en_q;
+    assign lane1_error[j] = error_q;
   end
 
   // Pass-1 tile buffer and the frame-store write port
@@ -603,6 +626,25 @@ module rsmp
       .gclk    (lane_clk)
     );
 
+    logic epoch_q;
+    logic error_q;
+
+    always_ff @(posedge vclk or negedge lane_rst_n) begin
+      if (!lane_rst_n) begin
+        epoch_q <= 1'b0;
+      end else begin
+        epoch_q <= p2_epoch;
+      end
+    end
+
+    always_ff @(posedge vclk or negedge vrst_sync_n) begin
+      if (!vrst_sync_n) begin
+        error_q <= 1'b0;
+      end else begin
+        error_q <= err_run && cg_en_q;
+      end
+    end
+
     rsmp_lane #(
       .PASS (2),
       .LANE (j)
@@ -612,7 +654,7 @@ module rsmp
       .lanes_on      (lanes_on_q),
       .frame_w       (p2_width),
       .frame_h       (p2_height),
-      .frame_epoch   (p2_epoch),
+      .frame_epoch   (epoch_q),
       .smp_valid     (lane2_smp_valid[j]),
       .smp_ready     (smp_ready),
       .smp_data      (lane2_smp_data[192*j +: 192]),
@@ -638,7 +680,7 @@ module rsmp
     assign lane2_smp_taken[j] = smp_ready && cg_en_q;
     assign g_pos2[j].ready = pos_ready && cg_en_q;
     assign lane2_done[j] = frame_done && cg_en_q;
-    assign lane2_error[j] = err_run && cg_en_q;
+    assign lane2_error[j] = error_q;
   end
 
   // Video out: bypass takes video in through its slice and this one

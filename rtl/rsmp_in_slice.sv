@@ -42,15 +42,14 @@ module rsmp_in_slice #(
     end
   end
 
+  // The data registers ignore in_valid, which arrives late from the pin. A
+  // head loaded without a push is marked empty, and the skid register is free
+  // whenever in_ready is high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
     end else if (pop || !out_valid) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (push) begin
-        out_data <= in_data;
-      end
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end
 
@@ -64,7 +63,7 @@ module rsmp_in_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (push && (skid_valid ? pop : (out_valid && !pop))) begin
+    if (in_ready) begin
       skid_data <= in_data;
     end
   end

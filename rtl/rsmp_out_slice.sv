@@ -1,4 +1,10 @@
-// Output port register: a short FIFO whose head drives the pins
+// Output port register: a short queue behind a head register that drives the pins
+//
+// The port's ready arrives late, so it only chooses whether the head holds or
+// takes its follower, which is already selected from flops and in_data. Every
+// push writes the queue slot at the write pointer, which is free whenever
+// in_ready is high, and the queue never shifts, so out_ready reaches only the
+// head, the pointers and the counts.
 
 module rsmp_out_slice #(
   parameter int WIDTH = 1,
@@ -14,62 +20,94 @@ module rsmp_out_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
-  localparam int COUNT_W = (DEPTH < 2) ? 1 : ((DEPTH < 4) ? 2 : ((DEPTH < 8) ? 3 : 4));
+  localparam int ENTRIES = DEPTH - 1;
+  localparam int PTR_W = (ENTRIES < 2) ? 1 : $clog2(ENTRIES);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]   entry_q [DEPTH];
-  logic [COUNT_W-1:0] count_q;
-  logic [COUNT_W-1:0] count_next;
+  logic [WIDTH-1:0]   queue_q [ENTRIES];
+  logic [PTR_W-1:0]   write_ptr_q;
+  logic [PTR_W-1:0]   read_ptr_q;
+  logic [COUNT_W-1:0] queued_q;
+  logic               queue_valid;
   logic               push;
-  logic               pop;
+  logic               advance;
+  logic               take;
+  logic               enqueue;
+  // Kept as a net so that synthesis does not fold the port ready into the
+  // follower select
+  (* keep *) logic [WIDTH-1:0] follow_data;
+  logic               follow_valid;
+  logic [COUNT_W-1:0] queued_if_advance;
+  logic [COUNT_W-1:0] queued_if_hold;
+  logic               ready_if_advance;
+  logic               ready_if_hold;
 
   assign push = in_valid && in_ready;
-  assign pop = out_valid && out_ready;
-  assign out_data = entry_q[0];
+  assign queue_valid = queued_q != '0;
 
+  // Head is empty or being taken at the port
+  assign advance = out_ready || !out_valid;
+
+  assign take = advance && queue_valid;
+  assign enqueue = advance ? (push && queue_valid) : push;
+
+  // Without a follower the head keeps its data, so the pins never show
+  // in_data of a cycle without a push
   always_comb begin
-    count_next = count_q;
-    if (push && !pop) begin
-      count_next = count_q + 1'b1;
-    end else if (pop && !push) begin
-      count_next = count_q - 1'b1;
+    if (queue_valid) begin
+      follow_data = queue_q[read_ptr_q];
+    end else if (push) begin
+      follow_data = in_data;
+    end else begin
+      follow_data = out_data;
+    end
+  end
+
+  assign follow_valid = queue_valid || push;
+
+  // Queue length and room for both outcomes at the port
+  assign queued_if_advance = queue_valid ? (queued_q - COUNT_W'(!push)) : '0;
+  assign queued_if_hold = queued_q + COUNT_W'(push);
+  assign ready_if_advance = (COUNT_W'(follow_valid) + queued_if_advance) < COUNT_W'(DEPTH);
+  assign ready_if_hold = (queued_if_hold + 1'b1) < COUNT_W'(DEPTH);
+
+  // Head register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+    end else if (advance) begin
+      out_valid <= follow_valid;
+      out_data <= follow_data;
+    end
+  end
+
+  // Queue behind the head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        queue_q[entry] <= '0;
+      end
+    end else if (push) begin
+      queue_q[write_ptr_q] <= in_data;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q <= '0;
-      out_valid <= 1'b0;
+      write_ptr_q <= '0;
+      read_ptr_q <= '0;
+      queued_q <= '0;
       in_ready <= 1'b0;
     end else begin
-      count_q <= count_next;
-      out_valid <= count_next != '0;
-      in_ready <= count_next < COUNT_W'(DEPTH);
-    end
-  end
-
-  // Entries shift towards the head on a pop. Both next values are formed
-  // from flops and in_data, and out_ready only selects between them, because
-  // it arrives late from the port.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [WIDTH-1:0] follower;
-    logic [WIDTH-1:0] stay_value;
-    logic [WIDTH-1:0] shift_value;
-
-    if (i == DEPTH - 1) begin : g_tail
-      assign follower = '0;
-    end else begin : g_inner
-      assign follower = entry_q[i+1];
-    end
-
-    assign stay_value = (push && (count_q == COUNT_W'(i))) ? in_data : entry_q[i];
-    assign shift_value = (push && (count_q == COUNT_W'(i + 1))) ? in_data : follower;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_q[i] <= '0;
-      end else begin
-        entry_q[i] <= pop ? shift_value : stay_value;
+      if (enqueue) begin
+        write_ptr_q <= (write_ptr_q == PTR_W'(ENTRIES - 1)) ? '0 : write_ptr_q + 1'b1;
       end
+      if (take) begin
+        read_ptr_q <= (read_ptr_q == PTR_W'(ENTRIES - 1)) ? '0 : read_ptr_q + 1'b1;
+      end
+      queued_q <= advance ? queued_if_advance : queued_if_hold;
+      in_ready <= advance ? ready_if_advance : ready_if_hold;
     end
   end
 

@@ -156,10 +156,31 @@ module rsmp_seq
   assign vin_close = (pending_q && (mode_q == MODE_BYPASS)) ? lane_idle : '0;
   assign lane_between = (vin_valid & vin_user) | (lane_idle & ~vin_port_ready);
 
+  // The lane conditions come from the port slices at both edges of the die,
+  // so we register them before they combine, and the change waits a cycle
+  // longer. A lane found between frames with pending_q high stays so in the
+  // next cycle: its held sample cannot leave and its closed port takes nothing,
+  // so no push reaches its empty output slice either. A change clears the
+  // flags, which describe the mode that was in force. In resampling a lane's
+  // last output can enter video out in the cycle that ends its frame, so that
+  // cycle does not count as empty.
+  logic [LANES-1:0] between_q;
+  logic             vout_empty_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      between_q <= '0;
+      vout_empty_q <= 1'b0;
+    end else begin
+      between_q <= (pending_q && (mode_q == MODE_BYPASS) && !change) ? (lane_between & vout_empty) : '0;
+      vout_empty_q <= (&vout_empty) && !(|lane2_done);
+    end
+  end
+
   always_comb begin
     case (mode_q)
-      MODE_BYPASS: quiet = &(vout_empty & lane_between);
-      MODE_RESAMPLE: quiet = !p1_busy && !p2_busy && (&vout_empty);
+      MODE_BYPASS: quiet = &between_q;
+      MODE_RESAMPLE: quiet = !p1_busy && !p2_busy && vout_empty_q;
       default: quiet = 1'b1;
     endcase
   end
@@ -401,9 +422,21 @@ module rsmp_seq
   logic [7:0]  frames1_q;
   logic [7:0]  frames2_q;
 
+  // The tile buffer's count error comes from the lane outputs through its
+  // bank logic, so it is registered here first
+  logic [LANES-1:0] wr_error_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_error_q <= '0;
+    end else begin
+      wr_error_q <= wr_error;
+    end
+  end
+
   always_comb begin
     error_new = '0;
-    error_new[LANES-1:0] = lane1_error | wr_error;
+    error_new[LANES-1:0] = lane1_error | wr_error_q;
     error_new[LANES+7:8] = lane2_error;
     error_new[16] = rd_order_error;
   end

@@ -228,7 +228,8 @@ signoff-early: $(PLACE_DIR)/done
 equiv: $(PLACE_DIR)/done
 	$(call EQUIV_CHECK,$(PLACE_DIR)/3_place.v,$(SYNTH_DIR)/stages,build/eq/place)
 
-ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan check-floorplan-test signoff-early equiv
+ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan check-floorplan-test signoff-early equiv \
+	groute check-scan check-scan-test
 
 clean-flow:
 	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place $(FLOW)/4_stitch $(FLOW)/5_cts $(FLOW)/6_groute $(FLOW)/7_route

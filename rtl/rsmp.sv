@@ -193,7 +193,8 @@ module rsmp
   logic             rd_order_error;
   logic             rd_hold;
   logic [11:0]      p2_width;
-  logic [11:0]      p2_height;
+  logic [6:0]       p2_rows_last;
+  logic [6:0]       p2_cols_last;
   logic             p2_epoch;
 
   rsmp_seq u_seq (
@@ -242,7 +243,8 @@ module rsmp
     .rd_order_error (rd_order_error),
     .rd_hold        (rd_hold),
     .p2_width_q     (p2_width),
-    .p2_height_q    (p2_height),
+    .p2_rows_last_q (p2_rows_last),
+    .p2_cols_last_q (p2_cols_last),
     .p2_epoch_q     (p2_epoch),
     .stat_status    (v_status),
     .stat_error     (v_error),
@@ -375,8 +377,8 @@ module rsmp
       .clk           (lane_clk),
       .rst_n         (lane_rst_n),
       .lanes_on      (lanes_on_q),
-      .frame_w       (p1_width),
-      .frame_h       (p1_height),
+      .frame_w       (12'd0),
+      .frame_rows_last (7'd0),
       .frame_epoch   (epoch_q),
       .smp_valid     (lane1_smp_valid[j]),
       .smp_ready     (smp_ready),
@@ -480,6 +482,8 @@ module rsmp
   always_ff @(posedge vclk or negedge fswr_rst_n) begin
     if (!fswr_rst_n) begin
       checks_on <= 1'b1;
+    end else begin
+      checks_on <= checks_on;
     end
   end
 
@@ -539,7 +543,8 @@ module rsmp
     .lane_mask      (lane_mask_q),
     .lanes_on       (lanes_on_q),
     .frame_width    (p2_width),
-    .frame_height   (p2_height),
+    .frame_rows_last (p2_rows_last),
+    .frame_cols_last (p2_cols_last),
     .frame_epoch    (p2_epoch),
     .hold_start     (rd_hold),
     .fs_valid       (fsrd_valid),
@@ -626,14 +631,21 @@ module rsmp
       .gclk    (lane_clk)
     );
 
-    logic epoch_q;
-    logic error_q;
+    // The lane keeps its own copy of the frame width and last tile row
+    logic        epoch_q;
+    logic        error_q;
+    logic [11:0] width_q;
+    logic [6:0]  rows_last_q;
 
     always_ff @(posedge vclk or negedge lane_rst_n) begin
       if (!lane_rst_n) begin
         epoch_q <= 1'b0;
+        width_q <= '0;
+        rows_last_q <= '1;
       end else begin
         epoch_q <= p2_epoch;
+        width_q <= p2_width;
+        rows_last_q <= p2_rows_last;
       end
     end
 
@@ -652,8 +664,8 @@ module rsmp
       .clk           (lane_clk),
       .rst_n         (lane_rst_n),
       .lanes_on      (lanes_on_q),
-      .frame_w       (p2_width),
-      .frame_h       (p2_height),
+      .frame_w       (width_q),
+      .frame_rows_last (rows_last_q),
       .frame_epoch   (epoch_q),
       .smp_valid     (lane2_smp_valid[j]),
       .smp_ready     (smp_ready),

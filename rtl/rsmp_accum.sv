@@ -234,6 +234,10 @@ module rsmp_accum
   end else begin : g_in2
     // Two words of four samples, with the segment position kept once a word.
     // The head sample is picked from word 0 by its place in the word.
+    // The samples stay in the slot they were written to, and a head pointer
+    // names word 0, so their write enables depend on the push alone. Only the
+    // narrow position fields shift. The data select uses its own copy of the
+    // place, because the shared one is on the pop path.
     logic [191:0] wq_data [2];
     logic [CTX_W-1:0] wq_ctx [2];
     logic [2:0] wq_index [2];
@@ -241,6 +245,9 @@ module rsmp_accum
     logic wq_trow_last [2];
     logic [1:0] wq_valid;
     logic [1:0] place;
+    logic [1:0] data_place;
+    logic data_head;
+    logic data_tail;
     logic [2:0] word_index;
     logic head_done;
     logic [1:0] kept;
@@ -257,33 +264,44 @@ module rsmp_accum
         word_index <= '0;
         wq_valid <= '0;
         place <= '0;
+        data_place <= '0;
+        data_head <= 1'b0;
+        data_tail <= 1'b0;
       end else begin
         if (push_s) begin
           word_index <= smp_last ? 3'd0 : word_index + 3'd1;
+          data_tail <= !data_tail;
         end
         wq_valid <= kept | {push_s & to_second, push_s & !to_second};
         if (pop_s) begin
           place <= place + 2'd1;
+          data_place <= data_place + 2'd1;
+        end
+        if (head_done) begin
+          data_head <= !data_head;
         end
       end
     end
 
     always_ff @(posedge clk) begin
+      if (push_s) begin
+        wq_data[data_tail] <= smp_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (push_s && !to_second) begin
-        wq_data[0] <= smp_data;
         wq_ctx[0] <= smp_ctx[CTX_W-1:0];
         wq_index[0] <= word_index;
         wq_trow[0] <= smp_trow;
         wq_trow_last[0] <= smp_trow_last;
       end else if (head_done) begin
-        wq_data[0] <= wq_data[1];
         wq_ctx[0] <= wq_ctx[1];
         wq_index[0] <= wq_index[1];
         wq_trow[0] <= wq_trow[1];
         wq_trow_last[0] <= wq_trow_last[1];
       end
       if (push_s && to_second) begin
-        wq_data[1] <= smp_data;
         wq_ctx[1] <= smp_ctx[CTX_W-1:0];
         wq_index[1] <= word_index;
         wq_trow[1] <= smp_trow;
@@ -291,7 +309,7 @@ module rsmp_accum
       end
     end
 
-    assign s_data = wq_data[0][48*place +: 48];
+    assign s_data = wq_data[data_head][48*data_place +: 48];
     assign s_last = 1'b0;
     assign s_ctx = wq_ctx[0];
     assign s_idx = {wq_index[0], place};
@@ -998,6 +1016,8 @@ module rsmp_accum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_on <= 1'b1;
+    end else begin
+      checks_on <= checks_on;
     end
   end
 

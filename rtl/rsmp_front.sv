@@ -14,7 +14,7 @@ module rsmp_front
   input  logic rst_n,
   input  logic [2:0] lanes_on,
   input  logic [11:0] frame_w,
-  input  logic [11:0] frame_h,
+  input  logic [6:0] frame_rows_last,
   input  logic frame_epoch,
 
   // position words from the FIFO
@@ -268,7 +268,6 @@ module rsmp_front
     logic [7:0] col_next;
     logic more_columns;
     logic col_valid;
-    logic [6:0] row_last;
     logic last_group;
     logic last_tile_column;
 
@@ -278,7 +277,6 @@ module rsmp_front
     assign more_columns = (32'(context_index) + 1 < CONTEXTS) & (col_next < 8'd32) & (col_next < group_end)
                           & ((tile_x + 13'(col_next)) < {1'b0, frame_w});
     assign col_valid = (col < 8'd32) & (col < group_end) & ((tile_x + 13'(col)) < {1'b0, frame_w});
-    assign row_last = 7'((frame_h - 12'd1) >> 5);
     assign last_group = (group_end >= 8'd32);
     assign last_tile_column = ((tile_x + 13'd32) >= {1'b0, frame_w});
 
@@ -297,7 +295,7 @@ module rsmp_front
       end else if (segment_end && more_columns) begin
         context_index <= context_index + 4'd1;
         col <= col_next;
-      end else if (segment_end && row != row_last) begin
+      end else if (segment_end && row != frame_rows_last) begin
         context_index <= '0;
         row <= row + 7'd1;
         col <= group_base + 8'(LANE);

@@ -12,7 +12,7 @@ module rsmp_lane
   input  logic rst_n,
   input  logic [2:0] lanes_on,
   input  logic [11:0] frame_w,
-  input  logic [11:0] frame_h,
+  input  logic [6:0] frame_rows_last,
   input  logic frame_epoch,
 
   input  logic smp_valid,
@@ -99,7 +99,7 @@ module rsmp_lane
     .rst_n(rst_n),
     .lanes_on(lanes_on),
     .frame_w(frame_w),
-    .frame_h(frame_h),
+    .frame_rows_last(frame_rows_last),
     .frame_epoch(frame_epoch),
     .word_valid(word_valid),
     .word_ready(word_ready),
@@ -299,6 +299,8 @@ module rsmp_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_on <= 1'b1;
+    end else begin
+      checks_on <= checks_on;
     end
   end
 

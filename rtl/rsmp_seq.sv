@@ -62,7 +62,8 @@ module rsmp_seq
   input  logic             rd_order_error,
   output logic             rd_hold,
   output logic [11:0]      p2_width_q,
-  output logic [11:0]      p2_height_q,
+  output logic [6:0]       p2_rows_last_q,
+  output logic [6:0]       p2_cols_last_q,
   output logic             p2_epoch_q,
 
   // status
@@ -385,18 +386,30 @@ module rsmp_seq
     end
   end
 
-  // Pass-2 frame start: every enabled lane done, or the end of a restart
+  // Pass-2 frame start: every enabled lane done, or the end of a restart.
+  // The lanes and the tile buffer take the last tile row and column from
+  // registers here, and each keeps its own copy, so the new values need two
+  // cycles to reach them. The epoch is delayed by the same two cycles.
+  logic [11:0] p2_height_q;
+  logic [1:0]  p2_flip_q;
+
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
       p2_epoch_q <= 1'b0;
+      p2_flip_q <= '0;
       p2_width_q <= '0;
       p2_height_q <= '0;
+      p2_rows_last_q <= '1;
+      p2_cols_last_q <= '1;
     end else begin
       if (restart_end_q || p2_frame_done) begin
         p2_width_q <= cfg_p2_size[11:0];
         p2_height_q <= cfg_p2_size[27:16];
       end
-      if (p2_frame_done) begin
+      p2_rows_last_q <= 7'((p2_height_q - 12'd1) >> 5);
+      p2_cols_last_q <= 7'((p2_width_q - 12'd1) >> 5);
+      p2_flip_q <= {p2_flip_q[0], p2_frame_done};
+      if (p2_flip_q[1]) begin
         p2_epoch_q <= !p2_epoch_q;
       end
     end

@@ -16,7 +16,8 @@ module rsmp_tbuf_rd
   input  logic [LANES-1:0]     lane_mask,
   input  logic [2:0]           lanes_on,
   input  logic [11:0]          frame_width,
-  input  logic [11:0]          frame_height,
+  input  logic [6:0]           frame_rows_last,
+  input  logic [6:0]           frame_cols_last,
   input  logic                 frame_epoch,
   input  logic                 hold_start,
 
@@ -89,9 +90,22 @@ module rsmp_tbuf_rd
   // The sizes are those of the frame that pass 2 has started. The first tile
   // of the next frame can fill before that, so the flags that depend on the
   // sizes are formed here, and that tile is not swapped in until the frame
-  // has started (frame_epoch).
-  assign rows_last = 7'((frame_height - 12'd1) >> 5);
-  assign cols_last = 7'((frame_width - 12'd1) >> 5);
+  // has started (frame_epoch). The sizes come from the sequencer across the
+  // die, so we keep a copy here. The sequencer delays the epoch until the
+  // copy has been taken.
+  logic [11:0] width_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_q <= '0;
+      rows_last <= '1;
+      cols_last <= '1;
+    end else begin
+      width_q <= frame_width;
+      rows_last <= frame_rows_last;
+      cols_last <= frame_cols_last;
+    end
+  end
 
   always_comb begin
     fill_now = fill_tile_q;
@@ -239,7 +253,7 @@ module rsmp_tbuf_rd
   // Columns of the group that lie inside the frame
   always_comb begin
     group_base = 6'(32'(fill_tile_q.group) * 32'(group_width));
-    cols_left = frame_width - {fill_tile_q.col, 5'd0};
+    cols_left = width_q - {fill_tile_q.col, 5'd0};
     limit = 6'd32;
     if ((7'(group_base) + 7'(group_width)) < 7'(limit)) begin
       limit = group_base + group_width;

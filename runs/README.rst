@@ -22,6 +22,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 007  2026-12-20  b53fc48, flow uncommitted   global route  -0.043    -0.043    +0.142     11 edges  n/a  die 10.52, cells 4.70
 008  2026-12-20  c308a62                     synthesis     n/a       n/a       n/a        n/a       n/a  cells 3.83 at four lanes, by unit
 009  2026-12-20  52a336b                     global route  -0.183    -0.3      +0.090     7 edges   n/a  die 10.67, cells 4.75
+010  2026-12-20  838fbd2                     global route  -0.017    -0.0      +0.094     7 edges   n/a  die 10.70, cells 4.76
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -36,3 +37,4 @@ Records
 - 007: scan stitching, clock trees and global route on run 005's placement
 - 008: cell area by unit, against the 7 mm2 die
 - 009: output slices, registered gathers, and the flow to global route
+- 010: frame sizes registered beside their consumers

@@ -259,7 +259,6 @@ module rsmp
   logic [LANES-1:0]    lane1_out_ready;
   logic [LANES*48-1:0] lane1_out_data;
   logic [LANES-1:0]    lane1_out_last;
-  logic [LANES-1:0]    lane1_wake;
 
   for (genvar j = 0; j < LANES; j++) begin : g_vin
     logic [49:0] head;
@@ -407,7 +406,6 @@ module rsmp
     assign lane1_smp_taken[j] = smp_ready && cg_en_q;
     assign g_pos1[j].ready = pos_ready && cg_en_q;
     assign lane1_out_valid[j] = out_valid && cg_en_q;
-    assign lane1_wake[j] = wake;
     assign lane1_done[j] = frame_done && cg_en_q;
     assign lane1_error[j] = error_q;
   end
@@ -441,7 +439,6 @@ module rsmp
     .lane_ready   (lane1_out_ready),
     .lane_data    (lane1_out_data),
     .lane_last    (lane1_out_last),
-    .lane_wake    (lane1_wake),
     .fs_valid     (fswr_valid),
     .fs_data      (fswr_data),
     .fs_addr      (fswr_addr),
@@ -462,7 +459,7 @@ module rsmp
   // The tile buffer counts its own credits, so the slice never overflows
   rsmp_out_slice #(
     .WIDTH (215),
-    .DEPTH (4)
+    .DEPTH (5)
   ) u_fswr_slice (
     .clk       (vclk),
     .rst_n     (fswr_rst_n),

@@ -96,14 +96,14 @@ module rsmp_accum
 
   // An entry is written when the front end issues it, and its reciprocal
   // joins it from the divider in order a fixed time later. Both share one
-  // read pointer, so the slots never move.
+  // read select, so the slots never move.
   localparam int PTR_W = (ENTRY_DEPTH > 1) ? $clog2(ENTRY_DEPTH) : 1;
   localparam int COUNT_W = $clog2(ENTRY_DEPTH + 1);
 
   logic [R_W-1:0] rq [ENTRY_DEPTH];
   logic [PTR_W-1:0] eq_write;
   logic [PTR_W-1:0] rq_write;
-  logic [PTR_W-1:0] eq_read;
+  logic [ENTRY_DEPTH-1:0] read_select;
   logic [COUNT_W-1:0] eq_count;
   logic [COUNT_W-1:0] rq_count;
 
@@ -115,7 +115,7 @@ module rsmp_accum
     if (!rst_n) begin
       eq_write <= '0;
       rq_write <= '0;
-      eq_read <= '0;
+      read_select <= ENTRY_DEPTH'(1);
       eq_count <= '0;
       rq_count <= '0;
     end else begin
@@ -126,7 +126,7 @@ module rsmp_accum
         rq_write <= advance(rq_write);
       end
       if (pop_h) begin
-        eq_read <= advance(eq_read);
+        read_select <= ENTRY_DEPTH'({read_select, read_select[ENTRY_DEPTH-1]});
       end
       eq_count <= eq_count + COUNT_W'(ent_valid) - COUNT_W'(pop_h);
       rq_count <= rq_count + COUNT_W'(rcp_valid) - COUNT_W'(pop_h);
@@ -163,8 +163,18 @@ module rsmp_accum
   logic [E_W-1:0] h_entry;
   logic [R_W-1:0] h_rcp;
 
-  assign h_entry = eq[eq_read];
-  assign h_rcp = rq[eq_read];
+  // The read pointer is kept one-hot, so each flop enables a single slot
+  // instead of steering every bit of the multiplexer.
+  always_comb begin
+    h_entry = '0;
+    h_rcp = '0;
+    for (int slot = 0; slot < ENTRY_DEPTH; slot++) begin
+      if (read_select[slot]) begin
+        h_entry = h_entry | eq[slot];
+        h_rcp = h_rcp | rq[slot];
+      end
+    end
+  end
   assign h_valid = (rq_count != '0);
   assign h_es = h_entry[E_ES +: 12];
   assign h_ef = {h_entry[E_EF +: 12] == 12'd0, h_entry[E_EF +: 12]};

@@ -25,7 +25,6 @@ module rsmp_tbuf_wr
   output logic [LANES-1:0]   lane_ready,
   input  logic [LANES*48-1:0] lane_data,
   input  logic [LANES-1:0]   lane_last,
-  input  logic [LANES-1:0]   lane_wake,
 
   // frame-store write words into the port slice
   output logic               fs_valid,
@@ -39,7 +38,10 @@ module rsmp_tbuf_wr
   output logic [LANES-1:0]   count_error
 );
 
-  localparam int SLICE_DEPTH = 4;
+  // A read returns its credit five cycles later at the earliest (three of
+  // pipeline, one in the slice, one to count it), so the port slice holds five
+  // words to keep the drain at one word a cycle.
+  localparam int SLICE_DEPTH = 5;
 
   // Tile geometry
   typedef struct packed {
@@ -199,6 +201,7 @@ module rsmp_tbuf_wr
   logic  start_now;
   logic  setup;
   logic  setup_half;
+  logic  setup_first;
   tile_t setup_tile;
   tile_t next_tile;
 
@@ -220,19 +223,35 @@ module rsmp_tbuf_wr
   // half is free
   always_comb begin
     setup = 1'b0;
+    setup_first = 1'b0;
     setup_half = fill_half_q;
-    setup_tile = next_tile;
     if (swap) begin
       setup_half = !fill_half_q;
       if (!fill_tile_q.last) begin
         setup = 1'b1;
       end else if (start_now) begin
         setup = 1'b1;
-        setup_tile = tile_at(7'd0, 7'd0, frame_width, frame_height);
+        setup_first = 1'b1;
       end
     end else if (!fill_active_q && start_now) begin
       setup = 1'b1;
-      setup_tile = tile_at(7'd0, 7'd0, frame_width, frame_height);
+      setup_first = 1'b1;
+    end
+  end
+
+  assign setup_tile = setup_first ? tile_at(7'd0, 7'd0, frame_width, frame_height) : next_tile;
+
+  // Lanes with a row in the new tile. The first tile of a frame compares the
+  // frame height directly, because that height can arrive late in the cycle.
+  logic [LANES-1:0] setup_lane_on;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (setup_first) begin
+        setup_lane_on[lane] = lane_mask[lane] && (12'(lane) < frame_height);
+      end else begin
+        setup_lane_on[lane] = lane_mask[lane] && (6'(lane) < next_tile.height);
+      end
     end
   end
 
@@ -257,9 +276,7 @@ module rsmp_tbuf_wr
       if (setup) begin
         fill_active_q <= 1'b1;
         fill_tile_q <= setup_tile;
-        for (int lane = 0; lane < LANES; lane++) begin
-          lane_on_q[lane] <= lane_mask[lane] && (6'(lane) < setup_tile.height);
-        end
+        lane_on_q <= setup_lane_on;
         if (setup_tile.row == 7'd0 && setup_tile.col == 7'd0) begin
           start_pending_q <= 1'b0;
           frame_width_q <= frame_width;
@@ -351,7 +368,8 @@ module rsmp_tbuf_wr
 
   assign frame_sent = drain_read && (drain_word_q == 8'd255) && drain_tile_q.last;
 
-  // Read pipeline: address, SRAM access, capture flop beside the macro
+  // Read pipeline: bank request flops, SRAM access, capture flop beside the
+  // macro
   logic        read1_valid_q;
   logic        read1_half_q;
   logic [3:0]  read1_keep_q;
@@ -360,6 +378,10 @@ module rsmp_tbuf_wr
   logic        read2_half_q;
   logic [3:0]  read2_keep_q;
   logic [21:0] read2_addr_q;
+  logic        read3_valid_q;
+  logic        read3_half_q;
+  logic [3:0]  read3_keep_q;
+  logic [21:0] read3_addr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -371,6 +393,10 @@ module rsmp_tbuf_wr
       read2_half_q <= 1'b0;
       read2_keep_q <= '0;
       read2_addr_q <= '0;
+      read3_valid_q <= 1'b0;
+      read3_half_q <= 1'b0;
+      read3_keep_q <= '0;
+      read3_addr_q <= '0;
     end else begin
       read1_valid_q <= drain_read;
       if (drain_read) begin
@@ -384,36 +410,35 @@ module rsmp_tbuf_wr
         read2_keep_q <= read1_keep_q;
         read2_addr_q <= read1_addr_q;
       end
+      read3_valid_q <= read2_valid_q;
+      if (read2_valid_q) begin
+        read3_half_q <= read2_half_q;
+        read3_keep_q <= read2_keep_q;
+        read3_addr_q <= read2_addr_q;
+      end
     end
   end
 
-  // Banks, two halves of four, each half on its own gated clock
+  // Banks, two halves of four, each half on its own gated clock. Every SRAM
+  // input comes from a flop, so the access follows the write or the read by
+  // one cycle, and so do the half clocks.
   logic [1:0]  half_wake;
+  logic [1:0]  half_clk;
+  logic [1:0]  reading;
+  logic [47:0] bank_data_q [4];
   logic [47:0] captured [2][4];
 
-  // A stalled drain lets its half sleep
   assign credit_next = credit_q - 3'(drain_read) + 3'(fs_accept);
 
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      half_wake[half] = 1'b0;
-      if ((setup ? setup_half : fill_half_q) == 1'(half) && (setup || fill_active_q) && ((|lane_wake) || (|hold_valid_next))) begin
-        half_wake[half] = 1'b1;
-      end
-      if ((swap ? fill_half_q : drain_half_q) == 1'(half) && (swap || (drain_active_q && !drain_free && (credit_next != 3'd0)))) begin
-        half_wake[half] = 1'b1;
-      end
-      if (drain_read && drain_half_q == 1'(half)) begin
-        half_wake[half] = 1'b1;
-      end
-    end
-  end
-
-  logic [1:0] half_clk;
-  logic [1:0] reading;
-
+  // The fill half wakes on any offered lane word rather than on the grant, to
+  // keep the arbitration off the gate enable. A stalled drain lets its half
+  // sleep.
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic cg_en_q;
+
+    assign reading[half] = drain_read && (drain_half_q == 1'(half));
+    assign half_wake[half] = (fill_active_q && (fill_half_q == 1'(half)) && ((|lane_valid) || (|hold_valid_q)))
+                             || reading[half] || (read1_valid_q && (read1_half_q == 1'(half)));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -429,8 +454,15 @@ module rsmp_tbuf_wr
       .test_en (test_en),
       .gclk    (half_clk[half])
     );
+  end
 
-    assign reading[half] = drain_read && (drain_half_q == 1'(half));
+  // Write data, shared by the two banks of a row
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      if (bank_write[row]) begin
+        bank_data_q[row] <= bank_data[row];
+      end
+    end
   end
 
   // Bank b holds rows b mod 4 of half b div 4
@@ -439,17 +471,34 @@ module rsmp_tbuf_wr
     localparam int ROW = bank % 4;
 
     logic        writing;
+    logic        bank_en_q;
+    logic        bank_wr_q;
+    logic [7:0]  bank_addr_q;
     logic [47:0] rd_data;
     logic [47:0] rd_data_q;
 
     assign writing = fill_active_q && (fill_half_q == 1'(HALF)) && bank_write[ROW];
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_en_q <= 1'b0;
+        bank_wr_q <= 1'b0;
+        bank_addr_q <= '0;
+      end else begin
+        bank_en_q <= writing || reading[HALF];
+        bank_wr_q <= writing;
+        if (writing || reading[HALF]) begin
+          bank_addr_q <= writing ? bank_addr[ROW] : read_addr;
+        end
+      end
+    end
+
     rsmp_sram_tile u_bank (
       .clk     (half_clk[HALF]),
-      .en      (writing || reading[HALF]),
-      .wr      (writing),
-      .addr    (writing ? bank_addr[ROW] : read_addr),
-      .wr_data (bank_data[ROW]),
+      .en      (bank_en_q),
+      .wr      (bank_wr_q),
+      .addr    (bank_addr_q),
+      .wr_data (bank_data_q[ROW]),
       .rd_data (rd_data)
     );
 
@@ -463,13 +512,13 @@ module rsmp_tbuf_wr
   // Zero masking and the port word
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      fs_data[48*bank +: 48] = read2_keep_q[bank] ? captured[read2_half_q][bank] : 48'd0;
+      fs_data[48*bank +: 48] = read3_keep_q[bank] ? captured[read3_half_q][bank] : 48'd0;
     end
   end
 
-  assign fs_valid = read2_valid_q;
-  assign fs_addr = read2_addr_q;
-  assign fs_last = read2_addr_q[7:0] == 8'd255;
+  assign fs_valid = read3_valid_q;
+  assign fs_addr = read3_addr_q;
+  assign fs_last = read3_addr_q[7:0] == 8'd255;
 
   assign idle = !fill_active_q && !drain_active_q && !start_pending_q && (credit_q == 3'(SLICE_DEPTH));
 

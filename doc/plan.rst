@@ -402,7 +402,10 @@ frame (its EOF run), or the end of a restart. A lane that finishes early
 holds the next frame's position words until then.
 
 Position sources restart on request. ``pos1_restart`` and ``pos2_restart`` are
-high from reset and while the block enters resampling mode. While a restart is
+high from reset and while the block enters resampling mode. They fall only
+after two further configuration handshakes have completed in the new mode, so
+that size registers written just after the mode register are in force for the
+first frame. While a restart is
 high the source discards whatever it has of the current frame. After it falls,
 the source sends from the first word of the next frame. Video in is dropped on
 each lane up to its next ``vin_tuser``, and ``fs_rd`` up to word 0 of tile
@@ -447,6 +450,18 @@ through a synchroniser of the unit's own, placed with it, so that every
 release is a short path from a flop beside the unit rather than one net
 across the die. In test mode the synchronisers are bypassed so that the reset
 ports control every flop.
+
+Floorplan
+---------
+
+The floorplan, the power grid, the clock tree and the scan chains are
+described with their sizes in :doc:`floorplan`. In short, the die is a
+rectangle of 1.6:1 with its long side east-west, sized so that cells fill 62%
+of the area that the 24 SRAMs and their 20 um halos leave free. The tile-buffer
+banks form a band along the north edge, pass 1 in the west half and pass 2 in
+the east half, with their pins facing shared channels; the position FIFOs form
+a band along the south edge; the lanes stand between them in one strip each.
+Signals use Metal1 to Metal5, and the grid Metal5, TopMetal1 and TopMetal2.
 
 Budgets
 -------

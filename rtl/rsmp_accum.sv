@@ -162,17 +162,42 @@ module rsmp_accum
 
   logic [E_W-1:0] h_entry;
   logic [R_W-1:0] h_rcp;
+  logic [E_W-1:0] next_entry;
+  logic [ENTRY_DEPTH-1:0] next_select;
+  logic [ENTRY_DEPTH-1:0] write_select;
+  logic write_at_head;
+  logic write_at_next;
 
   // The read pointer is kept one-hot, so each flop enables a single slot
   // instead of steering every bit of the multiplexer.
+  assign next_select = ENTRY_DEPTH'({read_select, read_select[ENTRY_DEPTH-1]});
+
   always_comb begin
-    h_entry = '0;
+    next_entry = '0;
     h_rcp = '0;
     for (int slot = 0; slot < ENTRY_DEPTH; slot++) begin
+      write_select[slot] = (32'(eq_write) == slot);
+      if (next_select[slot]) begin
+        next_entry = next_entry | eq[slot];
+      end
       if (read_select[slot]) begin
-        h_entry = h_entry | eq[slot];
         h_rcp = h_rcp | rq[slot];
       end
+    end
+  end
+
+  // Head entry prefetch. The decision reads the head from a register that
+  // follows the queue slot under read_select, so a pop only selects the next
+  // entry. A word written into the slot that becomes the head is taken from the
+  // input, and a slot not yet written is only read while h_valid is low.
+  assign write_at_head = ent_valid & ((write_select & read_select) != '0);
+  assign write_at_next = ent_valid & ((write_select & next_select) != '0);
+
+  always_ff @(posedge clk) begin
+    if (pop_h) begin
+      h_entry <= write_at_next ? ent_word : next_entry;
+    end else if (write_at_head) begin
+      h_entry <= ent_word;
     end
   end
   assign h_valid = (rq_count != '0);

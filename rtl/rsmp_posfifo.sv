@@ -51,16 +51,20 @@ module rsmp_posfifo (
   logic [31:0] landed_data;
   logic [PREFETCH-1:0] slot_valid;
   logic [31:0] slot_data [PREFETCH];
+
+  // Read decision from flops. We count the words held past the SRAM (reads in
+  // flight, the landed word and the slots) in a register of its own instead of
+  // adding up the valid flags, so the read pointer update is a plain select.
   logic [2:0]  prefetch_used;
+  logic [2:0]  prefetch_used_next;
+  logic [8:0]  stored_next;
+  logic        have_stored;
+  logic        have_room;
+  logic [7:0]  read_addr_plus_one;
 
-  always_comb begin
-    prefetch_used = 3'(read_pending) + 3'(landed_valid);
-    for (int i = 0; i < PREFETCH; i++) begin
-      prefetch_used = prefetch_used + 3'(slot_valid[i]);
-    end
-  end
-
-  assign sram_read = (stored != 9'd0) && (prefetch_used < 3'(PREFETCH));
+  assign sram_read = have_stored & have_room;
+  assign prefetch_used_next = prefetch_used + 3'(sram_read) - 3'(pop);
+  assign stored_next = stored + 9'(push) - 9'(sram_read);
 
   always_ff @(posedge clk) begin
     landed_data <= sram_data;
@@ -70,15 +74,25 @@ module rsmp_posfifo (
     if (!rst_n) begin
       write_addr <= '0;
       read_addr <= '0;
+      read_addr_plus_one <= 8'd1;
       stored <= '0;
+      have_stored <= 1'b0;
+      have_room <= 1'b1;
+      prefetch_used <= '0;
       in_ready <= 1'b0;
       read_pending <= 1'b0;
       landed_valid <= 1'b0;
     end else begin
       write_addr <= write_addr + 8'(push);
-      read_addr <= read_addr + 8'(sram_read);
-      stored <= stored + 9'(push) - 9'(sram_read);
-      in_ready <= (stored + 9'(push) - 9'(sram_read)) < 9'(DEPTH);
+      if (sram_read) begin
+        read_addr <= read_addr_plus_one;
+        read_addr_plus_one <= read_addr_plus_one + 8'd1;
+      end
+      stored <= stored_next;
+      have_stored <= (stored_next != 9'd0);
+      have_room <= (prefetch_used_next < 3'(PREFETCH));
+      prefetch_used <= prefetch_used_next;
+      in_ready <= stored_next < 9'(DEPTH);
       read_pending <= sram_read;
       landed_valid <= read_pending;
     end
@@ -139,7 +153,7 @@ module rsmp_posfifo (
       empty <= 1'b1;
     end else begin
       level <= next_level;
-      full <= (stored + 9'(push) - 9'(sram_read)) == 9'(DEPTH);
+      full <= stored_next == 9'(DEPTH);
       empty <= (next_level == 9'd0);
     end
   end

@@ -23,6 +23,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 008  2026-12-20  c308a62                     synthesis     n/a       n/a       n/a        n/a       n/a  cells 3.83 at four lanes, by unit
 009  2026-12-20  52a336b                     global route  -0.183    -0.3      +0.090     7 edges   n/a  die 10.67, cells 4.75
 010  2026-12-20  838fbd2                     global route  -0.017    -0.0      +0.094     7 edges   n/a  die 10.70, cells 4.76
+011  2026-12-20  016fa2c                     detailed      +0.468    0.0       +0.081     3 edges   0    die 10.76, cells n/a
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -38,3 +39,4 @@ Records
 - 008: cell area by unit, against the 7 mm2 die
 - 009: output slices, registered gathers, and the flow to global route
 - 010: frame sizes registered beside their consumers
+- 011: the first detailed route (setup and hold at global route)

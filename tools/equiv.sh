@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Proves a netlist equal to the RTL with eqcheck, in functional mode
-# usage: tools/equiv.sh NETLIST HINTS_DIR WORK_DIR RTL_FILES...
+# usage: [EQUIV_STITCHED=1] tools/equiv.sh NETLIST HINTS_DIR WORK_DIR RTL_FILES...
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -24,12 +24,30 @@ libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
       "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
       "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib")
 
-# Reference of the RTL; scan_out stays in both until the chains are stitched
-gatesyn ref --top rsmp -D RSMP_LANES=${RSMP_LANES:-4} \
+# Stitched chains drive scan_out, which the RTL ties low. Functional mode
+# leaves them unread, so they come off the reference and a copy of the netlist.
+remove=()
+if [ "${EQUIV_STITCHED:-0}" = 1 ]; then
+  remove=(--remove-port scan_out)
+  python3 - "$netlist" in/net.v <<'EDIT'
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+if not re.search(r"\bscan_out\b", head):
+    sys.exit("equiv.sh: no scan_out port in the netlist")
+head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head, count=1)
+body, count = re.subn(r"\boutput(\s*\[\d+:\d+\]\s*)scan_out;", r"wire\1scan_out;", body, count=1)
+if count != 1:
+    sys.exit("equiv.sh: no scan_out declaration in the netlist")
+open(sys.argv[2], "w").write(head + ");" + body)
+EDIT
+else
+  cp "$netlist" in/net.v
+fi
+
+gatesyn ref --top rsmp -D RSMP_LANES=${RSMP_LANES:-4} "${remove[@]}" \
   --lib "${libs[0]}" --lib "${libs[1]}" --lib "${libs[2]}" \
   --findings in/findings.txt -o in/ref.v "${rtl[@]}" > ref.log 2>&1
-
-cp "$netlist" in/net.v
 cp -r "$hints" in/hints
 
 cat > job.yaml <<JOB

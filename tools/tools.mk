@@ -43,3 +43,7 @@ SIM_NETLIST_FLAGS = -nospecify
 
 # $(1): netlist, $(2): hints folder, $(3): work folder
 EQUIV_CHECK = RSMP_LANES=$(LANES) PDK_IHP=$(PDK_IHP) tools/equiv.sh $(1) $(2) $(3) $(RTL)
+
+# Scan shift bench on a stitched netlist, two threads for build and run;
+# scripts/scan_shift.py adds the bench's file list at the end
+SCAN_SIM = $(POPPY) sim $(SIM_NETLIST_FLAGS) $(KIT_MODELS) --threads 2 --build-threads 2 --top rsmp_scan_tb --seed 1 -f

@@ -29,3 +29,29 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan_swap: $swapped flops now scan flops, SCE on scan_en, SCD on the flop's own Q until stitching"
+
+# Clock gates that synthesis adds on register enables come with their test
+# enable tied low, which stops their registers in shift. They take scan_en
+# too, and tie cells left without a load go.
+set regated 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr regated
+}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {!$loads} { odb::dbNet_destroy $net }
+        }
+    }
+    if {!$loads} { odb::dbInst_destroy $inst }
+}
+puts "scan_swap: $regated clock gates now take scan_en"

@@ -94,6 +94,21 @@ class Netlist:
             net = pins.get(route[0])
         return net
 
+    def buffered_from(self, net):
+        """Net at the root of a tree of buffers and inverters, and whether it arrives inverted."""
+        seen = set()
+        inverted = False
+        while net in self.driver and net not in seen:
+            seen.add(net)
+            name, _ = self.driver[net]
+            master, pins = self.instances[name]
+            if re.match(r"^sg13g2_inv_\d+$", master):
+                inverted = not inverted
+            elif not re.match(r"^sg13g2_(buf|dlygate\w*)_\d+$", master):
+                break
+            net = pins.get("A")
+        return net, inverted
+
     def scan_loads(self, net):
         """Scan flops whose SCD the net reaches through buffers, and the ports it reaches."""
         flops, ports, pending = [], [], [net]
@@ -180,6 +195,14 @@ def check(path):
     doubled = sorted(name for name, chains in owner.items() if len(chains) > 1)
     if doubled:
         faults.append(f"coverage: {len(doubled)} scan flops in more than one chain, such as {doubled[0]}")
+    # Every scan flop and every clock gate takes its test enable from scan_en
+    for kind, pattern in (("scan flops", SCAN_FLOP), ("clock gates", CLOCK_GATE)):
+        strays = sorted(name for name, (master, pins) in netlist.instances.items()
+                        if pattern.match(master) and netlist.buffered_from(pins.get("SCE")) != ("scan_en", False))
+        if strays:
+            faults.append(f"test enable: {len(strays)} {kind} with SCE not on scan_en, such as {strays[0]}")
+    gates = sum(1 for master, _ in netlist.instances.values() if CLOCK_GATE.match(master))
+    print(f"check_scan: {gates} clock gates")
     print(f"check_scan: {len(scan_flops)} scan flops, vclk chains {min(vclk_lengths)} to {max(vclk_lengths)}, "
           f"pclk chain {lengths[PCLK_CHAIN]}")
     return faults

@@ -14,7 +14,7 @@ import check_scan  # noqa: E402
 
 
 def verilog_name(name):
-    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
 
 
 def statement_span(text, name):
@@ -78,6 +78,13 @@ def unbalanced(text, netlist, chains):
     return set_pin(text, end_1, "A", raw_pin(text, cut_after, "Q")), "balance:"
 
 
+def gate_test_enable_tied(text, netlist, chains):
+    # One clock gate's test enable on a tie-low net, as synthesis leaves it
+    gate = sorted(name for name, (master, _) in netlist.instances.items() if check_scan.CLOCK_GATE.match(master))[0]
+    tie = next(name for name, (master, _) in netlist.instances.items() if master.startswith("sg13g2_tielo"))
+    return set_pin(text, gate, "SCE", raw_pin(text, tie, "L_LO")), "test enable:"
+
+
 def main():
     path = sys.argv[1]
     text = open(path).read()
@@ -85,7 +92,7 @@ def main():
     chains = {chain: check_scan.trace(netlist, chain)[0] for chain in (0, 1, 3, 5, 15)}
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for case in (cut_chain, pclk_in_vclk_chain, ends_on_synchroniser, unbalanced):
+        for case in (cut_chain, pclk_in_vclk_chain, ends_on_synchroniser, unbalanced, gate_test_enable_tied):
             broken, expected = case(text, netlist, chains)
             broken_path = os.path.join(folder, case.__name__ + ".v")
             open(broken_path, "w").write(broken)

@@ -147,12 +147,66 @@ $(ROUTE_DIR)/rsmp_route.png: $(ROUTE_DIR)/done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ROUTE_DIR)/7_route.def) IMAGE=$(abspath $@) \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 
+# Hold repair on the routed database, with the changed nets routed again
+FIX_DIR := $(FLOW)/8_fix
+
+.PHONY: fix
+
+fix: $(FIX_DIR)/done
+
+$(FIX_DIR)/inputs.sha256: $(ROUTE_DIR)/done FORCE
+	$(call hash,$(ROUTE_DIR)/7_route.odb $(ROUTE_DIR)/7_route.spef flow/fix.tcl $(TIMED_TCL) $(SDC),$(VCLK_PERIOD) $(STEP2_PERIOD))
+
+$(FIX_DIR)/done: $(FIX_DIR)/inputs.sha256
+	@rm -f $@
+	$(call timed,$(call STAGE_ENV,$(@D),$(ROUTE_DIR)) $(call PNR_RUN,flow/fix.tcl,$(@D)/fix.log))
+	touch $@
+
+# GDS of the routed layout, with the kit's cell and SRAM layouts in place of
+# their abstracts
+FINAL_DIR := $(FLOW)/final
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+.PHONY: gds check-route check-route-test
+
+gds: $(FINAL_DIR)/rsmp.gds
+
+$(FINAL_DIR)/inputs.sha256: $(FIX_DIR)/done FORCE
+	$(call hash,$(FIX_DIR)/8_fix.def scripts/def2gds.py,$(SRAMS))
+
+$(FINAL_DIR)/rsmp.gds: $(FINAL_DIR)/inputs.sha256
+	@rm -f $@
+	$(call timed,$(PYTHON) scripts/def2gds.py --def $(FIX_DIR)/8_fix.def --gds $@.new \
+		$(foreach sram,$(SRAMS),--macro $(sram)) > $(@D)/gds.log 2>&1)
+	mv $@.new $@
+
+# Slack, router DRC, antennas and unrouted nets of the routed stage against
+# signoff/pending, and the check's own test
+check-route: $(FIX_DIR)/done
+	$(PYTHON) scripts/check_route.py --stage $(FIX_DIR) --log fix.log --pending signoff/pending
+
+check-route-test: $(FIX_DIR)/done
+	$(PYTHON) scripts/check_route_test.py $(FIX_DIR) fix.log
+
 # Scan chains of the stitched netlist, and the check's own test
 check-scan: $(STITCH_DIR)/done
 	$(PYTHON) scripts/check_scan.py $(STITCH_DIR)/4_stitch.v
 
 check-scan-test: $(STITCH_DIR)/done
 	$(PYTHON) scripts/check_scan_test.py $(STITCH_DIR)/4_stitch.v
+
+# Scan shift through every chain of the routed netlist, or of the stitched one
+# before routing, and the bench's own test on a copy with two chain faults
+SCAN_NETLIST ?= $(if $(wildcard $(FIX_DIR)/8_fix.v),$(FIX_DIR)/8_fix.v,$(STITCH_DIR)/4_stitch.v)
+SCAN_ARGS = --netlist $(SCAN_NETLIST) --stitch-log $(STITCH_DIR)/stitch.log --simulator "$(SCAN_SIM)"
+
+.PHONY: scan-shift scan-shift-test
+
+scan-shift: $(STITCH_DIR)/done
+	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGS) --out build/scan/shift
+
+scan-shift-test: $(STITCH_DIR)/done
+	$(PYTHON) scripts/scan_shift.py $(SCAN_ARGS) --out build/scan/shift_test --faulty
 
 # Floorplan and layer targets on the placed layout, and the check's own test
 check-floorplan: $(PLACE_DIR)/done
@@ -224,15 +278,16 @@ signoff-sources:
 signoff-early: $(PLACE_DIR)/done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early
 
-# Equivalence of the last netlist of the flow with the RTL
-equiv: $(PLACE_DIR)/done
-	$(call EQUIV_CHECK,$(PLACE_DIR)/3_place.v,$(SYNTH_DIR)/stages,build/eq/place)
+# Equivalence of the last netlist of the flow, the routed one, with the RTL
+equiv: $(FIX_DIR)/done
+	EQUIV_STITCHED=1 $(call EQUIV_CHECK,$(FIX_DIR)/8_fix.v,$(SYNTH_DIR)/stages,build/eq/route)
 
-ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan check-floorplan-test signoff-early equiv \
-	groute check-scan check-scan-test
+ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan check-floorplan-test signoff-early \
+	groute check-scan check-scan-test route fix check-route check-route-test equiv
 
 clean-flow:
-	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place $(FLOW)/4_stitch $(FLOW)/5_cts $(FLOW)/6_groute $(FLOW)/7_route
+	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place $(FLOW)/4_stitch $(FLOW)/5_cts $(FLOW)/6_groute $(FLOW)/7_route \
+		$(FLOW)/8_fix $(FLOW)/final
 
 # The README's picture, made from the placed layout by flow/picture.tcl
 doc/images/rsmp_place.png: $(PLACE_DIR)/done flow/picture.tcl

@@ -61,7 +61,28 @@ set start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
+# Signal and clock nets with two or more pins and no wire
+set unrouted [open $reports/unrouted.rpt w]
+set count 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        puts $unrouted [$net getName]
+        incr count
+    }
+}
+puts $unrouted "unrouted nets: $count"
+close $unrouted
+
 check_antennas -report_file $reports/antenna.rpt
 write_db $results/7_route.odb
 write_def $results/7_route.def
 write_verilog $results/7_route.v
+
+# Timing on extracted parasitics, once the database and DEF are written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $results/7_route.spef
+foreach corner {slow fast} { read_spef -corner $corner $results/7_route.spef }
+stage_reports route

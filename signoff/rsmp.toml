@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth/rsmp.v"
-def = "build/flow/final/rsmp.def"
+def = "build/flow/8_fix/8_fix.def"
 gds = "build/flow/final/rsmp.gds"
 
 [[macro]]

@@ -1,0 +1,106 @@
+# Hold repair on the routed database with its extracted parasitics, and the
+# changed nets routed again
+
+source [file join [file dirname [info script]] timing_reports.tcl]
+
+set clock_tree_built 1
+set reports $results/reports
+
+read_db $env(PREVIOUS_DIR)/7_route.odb
+read_constraints $env(VCLK_PERIOD)
+foreach corner {slow fast} { read_spef -corner $corner $env(PREVIOUS_DIR)/7_route.spef }
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+set block [ord::get_db_block]
+
+# Each cell's master and place, and each net's pins, before the repair
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+        dict set nets [$net getName] [lsort $pins]
+    }
+    list $cells $nets
+}
+
+remove_fillers
+lassign [snapshot] cells_before nets_before
+report_worst_slack -min -digits 3
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+
+# Cells that kept their master stay where they are; new and resized ones are
+# legalised around them
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+
+# Nets whose pins changed or whose cells moved lose their wires, so that the
+# router lays them again
+lassign [snapshot] cells_after nets_after
+set moved {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { dict set moved $name 1 }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "fix: [dict size $moved] cells new, resized or moved; $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+
+set unrouted [open $reports/unrouted.rpt w]
+set count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        puts $unrouted [$net getName]
+        incr count
+    }
+}
+puts $unrouted "unrouted nets: $count"
+close $unrouted
+
+check_antennas -report_file $reports/antenna.rpt
+write_db $results/8_fix.odb
+write_def $results/8_fix.def
+write_verilog $results/8_fix.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $results/8_fix.spef
+foreach corner {slow fast} { read_spef -corner $corner $results/8_fix.spef }
+stage_reports fix

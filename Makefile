@@ -289,7 +289,13 @@ clean-flow:
 	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place $(FLOW)/4_stitch $(FLOW)/5_cts $(FLOW)/6_groute $(FLOW)/7_route \
 		$(FLOW)/8_fix $(FLOW)/final
 
-# The README's picture, made from the placed layout by flow/picture.tcl
+# The README's pictures, made from the placed and the routed layout by flow/picture.tcl
+doc/images/rsmp_route.png: $(FIX_DIR)/done flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FIX_DIR)/8_fix.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 \
+		$(OPENROAD) -exit -no_init flow/picture.tcl > $(FIX_DIR)/doc_picture.log 2>&1
+
+# The placed layout's picture
 doc/images/rsmp_place.png: $(PLACE_DIR)/done flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PLACE_DIR)/3_place.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 \

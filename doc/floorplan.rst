@@ -185,7 +185,18 @@ ports                                               side           layer
 At four lanes the west edge carries 482 pins, which need about 405 um at two
 tracks (0.84 um) apiece, so the placer can keep them beside the lanes. The
 pins are placed a first time at the floorplan and again after a first
-wire-length placement, within the same sides.
+wire-length placement, within the same sides. On the west and east edges
+they keep to the span between the SRAM rows, from the halo above the FIFO
+row to the halo below the bank row. A pin beside an SRAM that stands near
+the edge routes through the narrow gap between them, and in run 013 those
+gaps overflowed at global route.
+
+The port slices (``g_vin``, ``g_pos1``, ``g_pos2`` and ``g_vout``) are held
+to a strip along their pins' edge, 200 um deep, during the timing-driven
+placement, and released afterwards. Without the strips the placer pulled a
+slice toward the lane that reads it, and the pin's path to the slice's flop
+crossed hundreds of microns through unsized gates (run 012: -1.645 ns at
+placement from ``pos1_valid[2]``). Other cells may share the strips.
 
 Power grid
 ----------

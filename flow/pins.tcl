@@ -19,10 +19,34 @@ set die [[ord::get_db_block] getDieArea]
 set die_right [expr {[$die xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set die_middle [expr {$die_right / 2}]
 
-set_io_pin_constraint -pin_names [ports {vin_* pos1_* pos2_*}] -region left:*
+# Side pins keep to the span between the SRAM rows, because a pin beside an
+# SRAM near the edge routes through the narrow gap between them
+proc free_span {side} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set low [$die yMin]
+    set high [$die yMax]
+    set middle [expr {($low + $high) / 2}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set near [expr {$side eq "left" ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]
+        if {$near > 200 * $dbu} continue
+        if {[$box yMax] < $middle} {
+            set low [expr {max($low, [$box yMax])}]
+        } else {
+            set high [expr {min($high, [$box yMin])}]
+        }
+    }
+    set margin [expr {$::halo * $dbu}]
+    return [format "%.1f-%.1f" [expr {double($low + $margin) / $dbu}] [expr {double($high - $margin) / $dbu}]]
+}
+
+set_io_pin_constraint -pin_names [ports {vin_* pos1_* pos2_*}] -region left:[free_span left]
 set_io_pin_constraint -pin_names [ports {fs_wr_*}] -region top:0-[expr {$die_middle - 20}]
 set_io_pin_constraint -pin_names [ports {fs_rd_*}] -region top:[expr {$die_middle + 20}]-$die_right
-set_io_pin_constraint -pin_names [ports {vout_*}] -region right:*
+set_io_pin_constraint -pin_names [ports {vout_*}] -region right:[free_span right]
 set_io_pin_constraint -pin_names [ports {apb_* irq vclk vrst_n pclk prst_n test_mode scan_*}] \
     -region bottom:[expr {$die_middle - 500}]-[expr {$die_middle + 500}]
 set_routing_layers -signal $signal_layers

@@ -20,7 +20,38 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# Port slices keep to a strip along their pins' edge, west or east, so that
+# the pin-to-flop paths stay short; other cells may share the strips.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set strip [expr {round($port_strip_depth * $dbu)}]
+foreach side {west east} {
+    set region [odb::dbRegion_create $block ports_$side]
+    $region setRegionType INCLUSIVE
+    if {$side eq "west"} {
+        odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + $strip}] [$core yMax]
+    } else {
+        odb::dbBox_create $region [expr {[$core xMax] - $strip}] [$core yMin] [$core xMax] [$core yMax]
+    }
+    dict set strips $side [odb::dbGroup_create $region ports_$side]
+}
+set members 0
+foreach inst [$block getInsts] {
+    if {![regexp {^g_(pos1|pos2|vin|vout)\\?\[\d+\\?\]\.u_slice\.} [$inst getName] -> port]} continue
+    [dict get $strips [expr {$port eq "vout" ? "east" : "west"}]] addInst $inst
+    incr members
+}
+puts "place: $members port slice cells held to the edge strips"
+
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+
+# The strips shape this placement only
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 estimate_parasitics -placement
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]

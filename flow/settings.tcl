@@ -66,4 +66,5 @@ set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 # Placement
 set place_density 0.70
 set place_seed 1
+set port_strip_depth 200
 set threads 8

@@ -24,6 +24,8 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 009  2026-12-20  52a336b                     global route  -0.183    -0.3      +0.090     7 edges   n/a  die 10.67, cells 4.75
 010  2026-12-20  838fbd2                     global route  -0.017    -0.0      +0.094     7 edges   n/a  die 10.70, cells 4.76
 011  2026-12-20  016fa2c                     detailed      +0.468    0.0       +0.081     3 edges   0    die 10.76, cells n/a
+012  2026-12-20  1234cb4                     hold fix      +0.376    0.0       +0.092     6 edges   0    die 10.86, cells 5.84 synth
+013  2026-12-20  1234cb4, flow uncommitted   global route  +0.464    0.0       +0.100     16 edges  n/a  die 10.86
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -40,3 +42,5 @@ Records
 - 009: output slices, registered gathers, and the flow to global route
 - 010: frame sizes registered beside their consumers
 - 011: the first detailed route (setup and hold at global route)
+- 012: scan test enables, hold repair after routing, and the first GDS
+- 013: port slices in edge strips, side pins between the SRAM rows

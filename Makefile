@@ -195,6 +195,28 @@ check-scan: $(STITCH_DIR)/done
 check-scan-test: $(STITCH_DIR)/done
 	$(PYTHON) scripts/check_scan_test.py $(STITCH_DIR)/4_stitch.v
 
+# Current density of the supply grid from the IR check's segment currents,
+# and the check's own test
+IR_DIR ?= build/signoff/rsmp/ir
+SIGNOFF_DEF ?= $(FIX_DIR)/8_fix.def
+CURRENT_DIR := build/current
+
+.PHONY: current-density current-density-test outline
+
+current-density:
+	@mkdir -p $(CURRENT_DIR)
+	$(PYTHON) scripts/current_density.py --ir $(IR_DIR) --def $(SIGNOFF_DEF) > $(CURRENT_DIR)/current_density.log 2>&1; \
+		status=$$?; cat $(CURRENT_DIR)/current_density.log; exit $$status
+
+current-density-test:
+	$(PYTHON) scripts/current_density_test.py --ir $(IR_DIR) --def $(SIGNOFF_DEF) --work $(CURRENT_DIR)/test
+
+# Die outline that the routed cell area needs at the target utilisation
+outline: $(FIX_DIR)/done
+	@mkdir -p $(CURRENT_DIR)
+	$(PYTHON) scripts/outline.py --def $(FIX_DIR)/8_fix.def --settings flow/settings.tcl > $(CURRENT_DIR)/outline.log 2>&1; \
+		status=$$?; cat $(CURRENT_DIR)/outline.log; exit $$status
+
 # Scan shift through every chain of the routed netlist, or of the stitched one
 # before routing, and the bench's own test on a copy with two chain faults
 SCAN_NETLIST ?= $(if $(wildcard $(FIX_DIR)/8_fix.v),$(FIX_DIR)/8_fix.v,$(STITCH_DIR)/4_stitch.v)

@@ -315,10 +315,25 @@ fanout 8 at most).
 (``scripts/check_scan.py``) and fails unless there are exactly 16 chains from
 ``scan_in[k]`` to ``scan_out[k]``, the vclk chains are within 10% of each
 other, chain 15 holds every ``pclk`` flop and no other, no chain ends on a
-``sync_q1`` and every scan flop lies in exactly one chain. ``make
-check-scan-test`` feeds it four broken netlists (a chain cut in the middle, a
-``pclk`` flop in a ``vclk`` chain, a chain that ends on a ``sync_q1``, and
-half of chain 1 moved onto chain 0) and passes only if each is refused.
+``sync_q1`` and every scan flop lies in exactly one chain. It also fails when
+the test enable (``SCE``) of a scan flop or a clock gate does not come from
+``scan_en`` through buffers and pairs of inverters. ``make check-scan-test``
+feeds it five broken netlists (a chain cut in the middle, a ``pclk`` flop in
+a ``vclk`` chain, a chain that ends on a ``sync_q1``, half of chain 1 moved
+onto chain 0, and a clock gate's test enable on a tie cell) and passes only
+if each is refused.
+
+``make scan-shift`` simulates the routed netlist in four states with
+``test_mode`` and ``scan_en`` high and both resets inactive
+(``scripts/scan_shift.py`` with ``tb/scan/rsmp_scan_tb.sv``). Every chain
+shifts a pattern of repeated 0011 with an inverted bit at gaps that differ
+from chain to chain, and each chain must give X until exactly its length
+and then every bit as it went in. ``make scan-shift-test`` runs a copy with
+two faults (two neighbours in chain 7 with their scan inputs swapped, and
+chain 11 cut) and passes only if exactly those chains fail. Synthesis adds
+leaf clock gates on register enables with their test enable tied low; the
+scan swap connects them to ``scan_en``, since otherwise their registers get
+no clock in shift (run 012).
 
 Checks
 ------
@@ -339,7 +354,9 @@ pins                   every port on its side (and half, for the frame store), o
 layers                 signal wiring on Metal1 to Metal5, and the settings agree
 =====================  ===============================================================
 
-``make check-floorplan-test`` feeds the check four broken inputs made from the
+``make check-floorplan-test`` feeds the check broken inputs made from the
 placed DEF and the settings (a video-in pin moved to the east edge, an SRAM
-turned to R90, a halo setting of 10 um, signals allowed on TopMetal1) and
-passes only if each of them is refused.
+turned to R90, a halo setting of 10 um, signals allowed on TopMetal1, a cell
+whose master no LEF sizes) and a small hand-made layout, once as drawn, whose
+cell and free areas must equal figures worked out by hand, and once at 0.2%
+utilisation. It passes only if each broken input is refused.

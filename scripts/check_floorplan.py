@@ -229,6 +229,9 @@ def main():
                 near.setdefault((bx, by), []).append((name, left, bottom, right, top))
     intruders = []
     cell_area = 0.0
+    unsized = sorted({cell["master"] for cell in cells if cell["master"] not in sizes})
+    if unsized:
+        failures.append(f"cells: {len(unsized)} masters have no size in the LEFs, such as {unsized[0]}")
     for cell in cells:
         if cell["x"] is None or cell["master"] not in sizes:
             continue

@@ -37,6 +37,81 @@ def turned_sram(def_text):
     return broken
 
 
+# A small layout whose free area is worked out by hand: a back-to-back bank
+# pair whose halos merge across the 4 um gap, a FIFO whose halo is cut off at
+# the core corner, 400 inverters and 50 fill cells that must not count.
+BANK = (596.48, 118.78)
+FIFO = (702.83, 136.97)
+INVERTER = 1.44 * 3.78
+INVERTERS = 400
+
+
+def small_layout(master_of_first_cell="sg13g2_inv_1"):
+    components = [
+        ("u_bank_a", "RM_IHPSG13_1P_256x48_c2_bm_bist", 300.0, 700.0, "FS"),
+        ("u_bank_b", "RM_IHPSG13_1P_256x48_c2_bm_bist", 300.0, 700.0 - 4.0 - BANK[1], "N"),
+        ("u_fifo", "RM_IHPSG13_2P_256x32_c2_bm_bist", 15.0, 15.0, "N"),
+    ]
+    for index in range(INVERTERS):
+        master = master_of_first_cell if index == 0 else "sg13g2_inv_1"
+        components.append((f"inverter_{index}", master, 1000.0 + 1.44 * (index % 200), 300.0 + 3.78 * (index // 200), "N"))
+    for index in range(50):
+        components.append((f"fill_{index}", "sg13g2_fill_2", 1000.0 + 0.96 * index, 400.0, "N"))
+    lines = ["VERSION 5.8 ;", "DESIGN rsmp ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA ( 0 0 ) ( 1600000 1000000 ) ;", f"COMPONENTS {len(components)} ;"]
+    for name, master, x, y, orient in components:
+        lines.append(f"- {name} {master} + PLACED ( {round(x * 1000)} {round(y * 1000)} ) {orient} ;")
+    lines += ["END COMPONENTS", "PINS 0 ;", "END PINS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def small_layout_expected(margin, halo):
+    core = (1600.0 - 2 * margin) * (1000.0 - 2 * margin)
+    bank_pair = (BANK[0] + 2 * halo) * (2 * BANK[1] + 4.0 + 2 * halo)
+    fifo = (FIFO[0] + 15.0 + halo - margin) * (FIFO[1] + 15.0 + halo - margin)
+    return INVERTERS * INVERTER, core - bank_pair - fifo
+
+
+def utilisation_figures(def_path):
+    result = subprocess.run([sys.executable, CHECK, "--def", def_path, "--settings", SETTINGS],
+                            capture_output=True, text=True)
+    found = re.search(r"cell area (\d+) um2 over free area (\d+) um2", result.stdout)
+    return result, found
+
+
+def check_small_layout(folder):
+    settings_text = open(SETTINGS).read()
+    margin = float(re.search(r"(?m)^set core_margin (\S+)", settings_text).group(1))
+    halo = float(re.search(r"(?m)^set halo (\S+)", settings_text).group(1))
+    cell_area, free = small_layout_expected(margin, halo)
+    missed = 0
+
+    good = os.path.join(folder, "small.def")
+    open(good, "w").write(small_layout())
+    result, found = utilisation_figures(good)
+    if found and abs(float(found.group(1)) - cell_area) <= 1 and abs(float(found.group(2)) - free) <= 1:
+        print(f"check_floorplan_test: small layout: {found.group(1)} um2 over {found.group(2)} um2, as worked out")
+    else:
+        print(f"check_floorplan_test: small layout: expected {cell_area:.0f} um2 over {free:.0f} um2, "
+              f"the check gave {found.group(0) if found else 'nothing'}", file=sys.stderr)
+        missed += 1
+    if result.returncode == 0 or "FAIL utilisation:" not in result.stderr:
+        print("check_floorplan_test: small layout at 0.2% utilisation: NOT refused", file=sys.stderr)
+        missed += 1
+    else:
+        print("check_floorplan_test: small layout at 0.2% utilisation: refused as expected")
+
+    unknown = os.path.join(folder, "unknown_master.def")
+    open(unknown, "w").write(small_layout("sg13g2_unknown_1"))
+    result, _ = utilisation_figures(unknown)
+    if result.returncode != 0 and "FAIL cells:" in result.stderr:
+        print("check_floorplan_test: cell with no LEF size: refused as expected")
+    else:
+        print("check_floorplan_test: cell with no LEF size: NOT refused", file=sys.stderr)
+        missed += 1
+    return missed
+
+
 def main():
     def_path = sys.argv[1]
     text = open(def_path).read()
@@ -62,7 +137,7 @@ def main():
         open(layer_settings, "w").write(re.sub(r"(?m)^set route_top_layer .*$", "set route_top_layer TopMetal1", settings_text))
         cases.append(("signals allowed on TopMetal1", def_path, layer_settings, "settings: route_top_layer"))
 
-        missed = 0
+        missed = check_small_layout(folder)
         for title, case_def, case_settings, expected in cases:
             status, failures = run(case_def, case_settings)
             new = failures - base_failures

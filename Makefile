@@ -297,6 +297,21 @@ SIGNOFF_CONFIG := signoff/rsmp.toml
 signoff-sources:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
+# Every result from committed files: the layout to GDS, the sign-off command's
+# whole run, then the project's own checks. Each result is kept, and the
+# target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-floorplan check-scan scan-shift xcheck check-route equiv current-density outline
+
+.PHONY: signoff
+
+signoff: gds
+	@mkdir -p build/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/signoff/rsmp.log 2>&1; status=$$?; \
+		tail -50 build/signoff/rsmp.log; \
+		$(MAKE) -k $(OWN_CHECKS) || status=1; \
+		exit $$status
+
 signoff-early: $(PLACE_DIR)/done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early
 

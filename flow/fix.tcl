@@ -1,5 +1,5 @@
-# Hold repair on the routed database with its extracted parasitics, and the
-# changed nets routed again
+# Setup and hold repair on the routed database with its extracted parasitics,
+# and the changed nets routed again
 
 source [file join [file dirname [info script]] timing_reports.tcl]
 
@@ -35,7 +35,10 @@ remove_fillers
 lassign [snapshot] cells_before nets_before
 report_worst_slack -min -digits 3
 
+# Setup first, then hold. Extracted wires can read 0.8 ns slower than global
+# route's estimate on long paths (run 014), so setup is repaired here too.
 global_route -start_incremental
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
 # Cells that kept their master stay where they are; new and resized ones are

@@ -150,6 +150,12 @@ if {$die_width < $least_width || $die_height < $least_height} {
 }
 set die_width [on_grid $die_width 0.96]
 set die_height [on_grid $die_height 0.84]
+
+# From RTL freeze the outline is fixed, and the estimate above is only reported
+if {[llength $die_outline]} {
+    puts "floorplan: estimate gives $die_width x $die_height um, the frozen outline is [join $die_outline { x }] um"
+    lassign $die_outline die_width die_height
+}
 set kept [kept_out $die_width $die_height]
 set free_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - $kept}]
 

@@ -26,6 +26,9 @@ set aspect 1.6
 # the floorplan check also allows the share kept for the tree and repair.
 set utilisation 0.62
 set utilisation_tolerance 0.03
+# Outline fixed at RTL freeze: 62% of the free area at 1.6:1 for the cell area
+# routed in run 012
+set die_outline {4064.64 2541.00}
 set halo 20.0
 set flop_area 49.0
 set scan_flop_area 63.5

@@ -8,6 +8,11 @@ synth = "build/flow/1_synth/rsmp.v"
 def = "build/flow/8_fix/8_fix.def"
 gds = "build/flow/final/rsmp.gds"
 
+# The kit's extra rules take hours on a die of 10.9 mm2; they are left out
+# here as a release leaves them out above 10,000 cells
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

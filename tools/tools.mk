@@ -47,3 +47,13 @@ EQUIV_CHECK = RSMP_LANES=$(LANES) PDK_IHP=$(PDK_IHP) tools/equiv.sh $(1) $(2) $(
 # Scan shift bench on a stitched netlist, two threads for build and run;
 # scripts/scan_shift.py adds the bench's file list at the end
 SCAN_SIM = $(POPPY) sim $(SIM_NETLIST_FLAGS) $(KIT_MODELS) --threads 2 --build-threads 2 --top rsmp_scan_tb --seed 1 -f
+
+# Netlist simulation for the idle-power check. scripts/idle_power.py fills in
+# the fields in braces, and adds the activity options only to a run that ends
+# at the close of a power window. Flops start from a random state, as on
+# silicon. Started from X, the unused entries of every queue stay unknown
+# through the full-load window, and so do a fifth of the nets.
+POWER_SIM_THREADS ?= 4
+POWER_SIM = $(POPPY) sim {files} $(KIT_MODELS) $(SIM_NETLIST_FLAGS) -initreg random:1 --top {top} --seed 1 \
+	--threads $(POWER_SIM_THREADS) {plusargs}
+POWER_SIM_ACTIVITY = --activity {activity} --activity-scope {scope} --activity-from {from_ps}

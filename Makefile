@@ -217,6 +217,22 @@ outline: $(FIX_DIR)/done
 	$(PYTHON) scripts/outline.py --def $(FIX_DIR)/8_fix.def --settings flow/settings.tcl > $(CURRENT_DIR)/outline.log 2>&1; \
 		status=$$?; cat $(CURRENT_DIR)/outline.log; exit $$status
 
+# Idle standard-cell power against full load on the routed netlist and its
+# parasitics, and the check's own test with every flop clock running while idle
+POWER_DIR := build/power
+POWER_RUN = POWER_SIM='$(POWER_SIM)' POWER_SIM_ACTIVITY='$(POWER_SIM_ACTIVITY)' OPENROAD=$(OPENROAD) \
+	$(PYTHON) scripts/idle_power.py --netlist $(FIX_DIR)/8_fix.v --def $(FIX_DIR)/8_fix.def \
+	--spef $(FIX_DIR)/8_fix.spef
+
+.PHONY: idle-power idle-power-test
+
+idle-power: $(FIX_DIR)/done
+	$(POWER_RUN) --out $(POWER_DIR)/route
+
+idle-power-test: $(FIX_DIR)/done
+	! $(POWER_RUN) --ungated-idle --out $(POWER_DIR)/ungated_idle
+	grep -q '^idle_power: FAIL idle_in at' $(POWER_DIR)/ungated_idle/idle_power.txt
+
 # Scan shift through every chain of the routed netlist, or of the stitched one
 # before routing, and the bench's own test on a copy with two chain faults
 SCAN_NETLIST ?= $(if $(wildcard $(FIX_DIR)/8_fix.v),$(FIX_DIR)/8_fix.v,$(STITCH_DIR)/4_stitch.v)
@@ -301,7 +317,7 @@ signoff-sources:
 # whole run, then the project's own checks. Each result is kept, and the
 # target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check-floorplan check-scan scan-shift xcheck check-route equiv current-density outline
+OWN_CHECKS := check-floorplan check-scan scan-shift xcheck check-route equiv idle-power current-density outline
 
 .PHONY: signoff
 

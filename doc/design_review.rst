@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had
-no part in it and who worked concrete cases through it. The table keeps each
+The plan was reviewed twice before design work, each time by working concrete
+cases through it. The table keeps each
 fault that they showed, what the plan or the specification now does about it,
 and the test or run that covers it. Bench runs are named by their ``+test``
 argument; model tests by their function in the model's test file.
@@ -77,27 +77,31 @@ First review
      - serious
      - a gate enable means that some stage can move, using the port slices'
        registered readys and the output credits
-     - bench ``idle`` (stalled at the inputs, then at the outputs); the
-       project's idle-power script
+     - bench ``idle`` (stalled at the inputs, then at the outputs) on the
+       routed netlist, powered by ``make idle-power``: 13.8% at the inputs and
+       at the outputs (run 012)
    * - 9
      - a path repaired to +0.25 ns at 6.734 ns reads -0.019 ns at 6.4646 ns
      - serious
      - stepping 1 is repaired with 0.35 ns of setup margin
-     - every layout run reports slack at both periods (runs/)
+     - every stage from the tree on reports slack at both periods, on extracted
+       parasitics after routing (runs 012 to 015); sign-off ``slack``
    * - 10
      - sized before the scan swap, a 62% outline grows to 69.5%
      - serious
      - the outline is fixed at RTL freeze from the cell area after scan, tree
        and repair
-     - the floorplan check on every placed run
+     - ``make outline`` on the routed layout; the outline fixed at RTL freeze
+       from run 012's cell area gives 61.7% in run 015
    * - 11
      - SRAM read budget taken as 0.8 ns, where 0.61 ns is left at 6.734 ns and
        0.35 ns at 6.4646 ns
      - serious
      - each SRAM clock pin arrives no later than its read flops' clock, at
        every corner, checked before the tree is frozen
-     - clock-arrival report of each SRAM and its read flops in every layout
-       run after the tree
+     - ``reports/sram_clock.rpt`` of each SRAM and its read flops at both
+       corners, written at the tree, global route, routing and ``8_fix`` of
+       every layout run
    * - 12
      - a 40 um channel between facing rows with 20 um halos holds no rows,
        yet must hold about 430 interface flops
@@ -105,12 +109,14 @@ First review
      - shared bank channels of at least 80 um, 60 um at the north edge, column
        gaps sized for the lane buses
      - the floorplan check and the global-route congestion map of each run
+       (``make groute`` draws it; runs 013 to 015 read it)
    * - 13
      - the ``pclk`` domain has 180 to 350 flops against at least 700 in each
        ``vclk`` chain
      - minor
      - 15 ``vclk`` chains balanced within 10%, one ``pclk`` chain alone
-     - the scan check script
+     - ``make check-scan`` and the four-state ``make scan-shift`` on the
+       routed netlist
    * - 14
      - rising 12.12 edges allow widths of 1/4096, below the plan's 1/64
      - minor
@@ -207,9 +213,11 @@ Engine accumulation
 The first synthesis gave about 265,000 cells against the plan's 105,000, with
 eight 12x13 products in each lane's engine (closing and remainder coverage for
 four components). The change to one product per component, by way of the
-accumulator ``A`` in the specification's Engine section, was reviewed in the
-same way before it was built. The reviewers worked 14 cases by hand and 20,000
-random runs through a cycle model and found the sums exact in every case.
+accumulator ``A`` in the specification's Engine section, was worked through
+in the same way before it was built: 14 cases by hand and 20,000 random runs
+of a cycle model gave exact sums in every case. The cycle model was a
+throwaway and is not kept; the model's tests and the lane bench cover the
+rule now.
 
 .. list-table::
    :header-rows: 1

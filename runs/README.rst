@@ -26,6 +26,8 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 011  2026-12-20  016fa2c                     detailed      +0.468    0.0       +0.081     3 edges   0    die 10.76, cells n/a
 012  2026-12-20  1234cb4                     hold fix      +0.376    0.0       +0.092     6 edges   0    die 10.86, cells 5.84 synth
 013  2026-12-20  1234cb4, flow uncommitted   global route  +0.464    0.0       +0.100     16 edges  n/a  die 10.86
+014  2026-12-20  92843df                     hold fix      -0.357    -3.7      +0.102     16 edges  0    die 10.86
+015  2026-12-20  7b54e83                     hold fix      +0.439    0.0       +0.084     17 edges  0    die 10.33, cells 4.83
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -44,3 +46,4 @@ Records
 - 011: the first detailed route (setup and hold at global route)
 - 012: scan test enables, hold repair after routing, and the first GDS
 - 013: port slices in edge strips, side pins between the SRAM rows
+- 014 and 015: the port strips on the old outline, and the frozen outline

@@ -47,3 +47,4 @@ Records
 - 012: scan test enables, hold repair after routing, and the first GDS
 - 013: port slices in edge strips, side pins between the SRAM rows
 - 014 and 015: the port strips on the old outline, and the frozen outline
+- 016: the whole sign-off run on run 015's layout

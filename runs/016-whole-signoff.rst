@@ -13,7 +13,42 @@ decks and the LVS extraction ran beside the command's own 20 GB process.
 Results
 -------
 
-See the sign-off log excerpt in the record's next update.
+The run had not ended when this record was written, 3 h 18 min after it
+started: the timing audit was still running, and power, IR, routing, macros,
+clocks, sdc, constrained, exceptions, goals, faults and record had not
+reported. So there is no verdict yet. The checks that had reported::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 89 s
+    PASS  bench        15 of 15 items passed, 202 s
+    PASS  structure    6 of 6 items passed, 283 s
+    PASS  coverage     3 of 3 items passed, 378 s
+    PASS  placement    3 of 3 items passed, 642 s
+    PASS  equiv        6 of 6 items passed, 878 s
+    PASS  grid         7 of 7 items passed, 1188 s
+    PASS  gatesim      22 of 22 items passed, 2626 s
+    PASS  antenna      1 of 1 items passed, 2888 s
+    PASS  crossings    5 of 5 items passed, 4138 s
+    PASS  rtl          7 of 7 items passed, 4260 s
+    PASS  drc          3 of 3 items passed, 8744 s
+    PASS  lvs          11 of 11 items passed, 9898 s
+    PASS  mutants      2 of 2 items passed, 9967 s
+    PASS  parasitics   3 of 3 items passed, 10154 s
+    FAIL  electrical   13 of 19 items passed, 10154 s
+    FAIL  slack        37 of 39 items passed, 10187 s
+    PASS  corners      12 of 12 items passed, 10187 s
+
+Worst slacks read from the timing reports of the run: setup +0.677 ns at
+the slow corner in func mode, hold +0.208 ns at the fast corner; in shift
+mode setup fails as below and hold is +0.442 ns at the slow corner.
+
+The routing check's tile reports, read while it ran, list Metal1 spacing
+markers from the router's checker run afresh (380 in one tile's
+report), although the kit's DRC deck passed on the GDS. Whether the check
+keeps them is not known until it reports.
 
 Failures
 --------

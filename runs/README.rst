@@ -28,6 +28,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 013  2026-12-20  1234cb4, flow uncommitted   global route  +0.464    0.0       +0.100     16 edges  n/a  die 10.86
 014  2026-12-20  92843df                     hold fix      -0.357    -3.7      +0.102     16 edges  0    die 10.86
 015  2026-12-20  7b54e83                     hold fix      +0.439    0.0       +0.084     17 edges  0    die 10.33, cells 4.83
+016  2026-12-20  7b54e83                     sign-off      +0.677    0.0       +0.208     n/a       0    die 10.33; shift -3.344, unfinished
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records

@@ -13,10 +13,9 @@ decks and the LVS extraction ran beside the command's own 20 GB process.
 Results
 -------
 
-The run had not ended when this record was written, 3 h 18 min after it
-started: the timing audit was still running, and power, IR, routing, macros,
-clocks, sdc, constrained, exceptions, goals, faults and record had not
-reported. So there is no verdict yet. The checks that had reported::
+The run had not ended when this record was written, 3 h 42 min after it
+started: the routing check was still running, and IR, clocks, sdc,
+constrained, exceptions, goals, faults and record had not reported. So there is no verdict yet. The checks that had reported::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
@@ -40,6 +39,9 @@ reported. So there is no verdict yet. The checks that had reported::
     FAIL  electrical   13 of 19 items passed, 10154 s
     FAIL  slack        37 of 39 items passed, 10187 s
     PASS  corners      12 of 12 items passed, 10187 s
+    PASS  macros       11 of 11 items passed, 12384 s
+    PASS  power        4 of 4 items passed, 12762 s
+            note: activity comes from a run without cell delays, so glitch power is left out
 
 Worst slacks read from the timing reports of the run: setup +0.677 ns at
 the slow corner in func mode, hold +0.208 ns at the fast corner; in shift

@@ -120,12 +120,21 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells u_cfg_cdc.v_ack*] -to $
 # The first stage samples an unrelated clock, so hold has no meaning.
 set_false_path -hold -from [get_cells u_cfg_cdc.v_ack*] -to $ack_to
 
-# Asynchronous inputs
-# Both resets are asserted asynchronously and released through their own
-# synchronisers, so they need a bound on the wire and no clocked budget.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {vrst_n prst_n}]
-# Assertion is asynchronous, so hold has no meaning at the reset pins.
-set_false_path -hold -from [get_ports {vrst_n prst_n}]
+# Resets
+if {$mode eq "shift"} {
+    # With test_mode at 1 the synchronisers are bypassed and each reset port
+    # drives its domain's reset pins directly. The tester drives both ports on
+    # the test clock like every other input, so here they take the shift
+    # budget of a clocked input: recovery and removal are both checked.
+    port_budget vclk 20 {vrst_n} {}
+    port_budget pclk 20 {prst_n} {}
+} else {
+    # Both resets are asserted asynchronously and released through their own
+    # synchronisers, so they need a bound on the wire and no clocked budget.
+    set_max_delay 6.0 -ignore_clock_latency -from [get_ports {vrst_n prst_n}]
+    # Assertion is asynchronous, so hold has no meaning at the reset pins.
+    set_false_path -hold -from [get_ports {vrst_n prst_n}]
+}
 
 # Test controls, in the flow's own mode only. Sign-off holds both by case
 # analysis, where these bounds would match no path.

@@ -193,3 +193,10 @@ A ``pclk`` reset alone holds ``apb_pready`` low, returns the registers to
 their reset values and leaves the ``vclk`` side running in its current mode
 until the handshake delivers the default configuration, which then takes
 effect as a mode change.
+
+With ``test_mode`` at 1 the reset synchronisers are bypassed, and each reset
+port drives its domain's reset pins directly. In scan test the tester drives
+``vrst_n`` and ``prst_n`` on the test clock like every other input, and holds
+them high while ``scan_en`` is 1 so that shifting loses no bit. Sign-off times
+them in the shift mode as inputs of the 40 ns test clock, with the other
+ports' share of 20%: recovery and removal at every reset pin are checked.

@@ -51,9 +51,11 @@ modes = ["func"]
 reason = "outside reset pins, released through their own two-flop synchronisers"
 
 # In shift mode only the scan chains move; the other ports keep the
-# functional SDC's delays, held here to a share of the 40 ns shift period
+# functional SDC's delays, held here to a share of the 40 ns shift period.
+# The reset ports bypass their synchronisers in test mode and are driven by
+# the tester on the test clock, so they are held to the same share there.
 [[timing.port]]
-name = ["vin_*", "pos1_*", "pos2_*", "fs_wr_*", "fs_rd_*", "vout_*", "apb_*", "irq", "scan_*"]
+name = ["vin_*", "pos1_*", "pos2_*", "fs_wr_*", "fs_rd_*", "vout_*", "apb_*", "irq", "scan_*", "vrst_n", "prst_n"]
 modes = ["shift"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]

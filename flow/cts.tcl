@@ -66,7 +66,15 @@ dict for {unit parts} $root_gates {
 # clock pin moves up its branch, three buffers where it can, to a net with
 # room under the fanout limit and the leaf's own polarity, since the tree also
 # uses inverters. One or two buffers left two banks a few picoseconds late at
-# the fast corner, because repair skews some read flops earlier.
+# the fast corner, because repair skews some read flops earlier. A pin never
+# moves onto a net that a clock gate drives: run 015 hung two banks on a root
+# gate's own output, 520 and 680 um from it, and their clock slew read 1.35 ns
+# against the limit of 0.6.
+proc tree_driven {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -81,7 +89,7 @@ foreach inst [$block getInsts] {
             if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
             set net [[[$driver getInst] findITerm A] getNet]
             incr levels
-            if {!$inverted && [$net getITermCount] - 1 < 8} {
+            if {!$inverted && [$net getITermCount] - 1 < 8 && [tree_driven $net]} {
                 set chosen $net
                 if {$levels >= 3} break
             }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the routed stage to the CI bars: slack, router DRC, antennas and unrouted nets."""
+"""Hold the routed stage to the CI bars: slack, slew, capacitance and fanout, router DRC, antennas and unrouted
+nets."""
 
 import argparse
 import os
@@ -13,6 +14,7 @@ PENDING_KEYS = {
     "drc": "routed_drc",
     "antenna": "routed_antenna",
     "unrouted": "routed_unrouted",
+    "electrical": "routed_electrical",
 }
 
 SUMMARY = re.compile(
@@ -42,6 +44,32 @@ def read_summary(path):
             rows.append((corner, check, float(worst), float(total), int(count)))
     if {(row[0], row[1]) for row in rows} != {("slow", "setup"), ("slow", "hold"), ("fast", "hold")}:
         raise ValueError(f"{path}: expected slow setup, slow hold and fast hold")
+    return rows
+
+
+ELECTRICAL_TITLE = re.compile(r"^max (slew|capacitance|fanout)$")
+ELECTRICAL_HEADER = re.compile(r"^Pin\s+Limit\s+(Slew|Cap|Fanout)\s+Slack$")
+ELECTRICAL_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)$")
+
+
+def electrical_violations(path):
+    """Rows of report_check_types -violators; a file with no violation is empty."""
+    rows = []
+    kind = None
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if not line.strip() or set(line.strip()) == {"-"} or ELECTRICAL_HEADER.match(line):
+                continue
+            title = ELECTRICAL_TITLE.match(line)
+            if title:
+                kind = title.group(1)
+                continue
+            row = ELECTRICAL_ROW.match(line)
+            if not row or kind is None:
+                raise ValueError(f"{path}: unparsed line: {line}")
+            if row.group(5) == "VIOLATED":
+                rows.append(f"{kind} {row.group(1)} {row.group(3)} against {row.group(2)}")
     return rows
 
 
@@ -89,6 +117,7 @@ def main():
         drc = router_violations(os.path.join(args.stage, args.log))
         antennas = antenna_violations(os.path.join(args.stage, args.log))
         unrouted = unrouted_nets(os.path.join(reports, "unrouted.rpt"))
+        electrical = electrical_violations(os.path.join(reports, f"electrical_{args.period}.rpt"))
     except (OSError, ValueError) as error:
         print(f"ROUTE CHECK FAIL: {error}")
         return 1
@@ -97,6 +126,10 @@ def main():
     for name, count in (("drc", drc), ("antenna", antennas), ("unrouted", unrouted)):
         if count:
             misses.append((name, f"{count} {name} violations"))
+
+    print(f"slew, capacitance and fanout violations {len(electrical)}")
+    for text in electrical:
+        misses.append(("electrical", text))
 
     failed = False
     for kind, text in misses:

@@ -21,7 +21,7 @@ def run(stage, pending):
 
 def copy_stage(source, target):
     os.makedirs(os.path.join(target, "reports"))
-    for name in (LOG, "reports/summary_6.734.rpt", "reports/unrouted.rpt"):
+    for name in (LOG, "reports/summary_6.734.rpt", "reports/unrouted.rpt", "reports/electrical_6.734.rpt"):
         shutil.copy(os.path.join(source, name), os.path.join(target, name))
 
 
@@ -57,7 +57,7 @@ def main():
         # The same miss passes once listed
         listed = os.path.join(work, "listed")
         open(listed, "w").write("routed_setup  -0.123 ns\nrouted_hold  x\nrouted_drc  x\nrouted_antenna  x\n"
-                                "routed_unrouted  x\n")
+                                "routed_unrouted  x\nrouted_electrical  x\n")
         status, text = run(slack, listed)
         if status != 0:
             print("a listed miss failed the check")
@@ -71,6 +71,23 @@ def main():
         status, text = run(unrouted, empty)
         if status == 0:
             print("an unrouted net was not caught")
+            failures += 1
+
+        # A clock pin over its slew limit, and a garbled line in that report
+        slew = os.path.join(work, "slew")
+        copy_stage(source, slew)
+        with open(os.path.join(slew, "reports/electrical_6.734.rpt"), "w") as handle:
+            handle.write("max slew\n\nPin    Limit    Slew   Slack\n" + "-" * 40 + "\n"
+                         "u_sram/A_CLK    0.60    1.23   -0.64 (VIOLATED)\n\n")
+        status, text = run(slew, empty)
+        if status == 0 or "not listed in pending: slew u_sram/A_CLK" not in text:
+            print("a slew violation was not caught")
+            failures += 1
+        with open(os.path.join(slew, "reports/electrical_6.734.rpt"), "a") as handle:
+            handle.write("u_sram/B_CLK    0.60\n")
+        status, text = run(slew, listed)
+        if status == 0 or "unparsed line" not in text:
+            print("a garbled electrical line was not caught")
             failures += 1
 
         # A garbled summary line and a missing report

@@ -128,12 +128,19 @@ if {$mode eq "shift"} {
     # budget of a clocked input: recovery and removal are both checked.
     port_budget vclk 20 {vrst_n} {}
     port_budget pclk 20 {prst_n} {}
-} else {
+} elseif {$mode eq "func"} {
     # Both resets are asserted asynchronously and released through their own
     # synchronisers, so they need a bound on the wire and no clocked budget.
     set_max_delay 6.0 -ignore_clock_latency -from [get_ports {vrst_n prst_n}]
     # Assertion is asynchronous, so hold has no meaning at the reset pins.
     set_false_path -hold -from [get_ports {vrst_n prst_n}]
+} else {
+    # The flow's own mode bounds the wire as the functional mode does, and
+    # keeps the shift mode's removal check at the synchronisers, which the
+    # ports reach directly in both modes, so that hold repair covers it.
+    set_max_delay 6.0 -ignore_clock_latency -from [get_ports {vrst_n prst_n}]
+    set_input_delay {*}[at_mean_arrival vclk] 0.0 [get_ports vrst_n]
+    set_input_delay {*}[at_mean_arrival pclk] 0.0 [get_ports prst_n]
 }
 
 # Test controls, in the flow's own mode only. Sign-off holds both by case

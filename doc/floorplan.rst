@@ -157,6 +157,32 @@ wire-length placement, and the timing-driven placement goes on from there
 without them. The lanes stay compact, because that placement moves cells only
 as far as timing asks.
 
+Reset and scan-enable trees
+---------------------------
+
+``scan_en`` reaches all 38,478 scan flops, and the reset nets behind the
+synchronisers' test bypass reach up to 1,891 reset pins each. Left to the
+timing-driven placement's repair, these became chains: 52 buffers deep on
+``scan_en`` and 27 on the write banks' reset in run 015, which led the placed
+slack at -1.900 and -0.457 ns. ``flow/fanout_trees.tcl`` now builds their
+trees from the first placement's spread, before the timing-driven placement.
+Every net of more than 64 loads, at least 95% of them ``RESET_B`` or ``SCE``
+pins and not driven by a tie cell, is split by recursive bisection into
+clusters of at most 8 pins, each cluster driven by a buffer at its centre,
+and the buffers are clustered in the same way, level by level, until the
+driver has at most 8 loads. Every pin therefore sees the same number of
+buffers, and the fanout limit of 8 holds at each level. Buffers are
+``sg13g2_buf_4`` at the two lowest levels, ``buf_8`` at the third and
+``buf_16`` above. The timing-driven placement then moves them with the pins
+they drive. The 16 nets get 6,599 buffers: ``scan_en`` 5,500 in 5 levels, the
+reset nets 21 to 271 in 2 or 3 levels.
+
+After placement, ``repair_design`` runs twice, once after legalisation as
+well, since legalisation moves cells off the places that repair priced, and
+``repair_timing`` repairs setup with ideal clocks and no margin, keeping the
+logic's form. Without it, gates left at their smallest size on long wires led
+the placed slack (-1.107 ns on a port slice's ``a22oi_1`` driving 0.11 pF).
+
 Synthesis names most gates by number, so a lane's cells are found in two
 steps. Every named cell carries its module in its name
 (``g_lane1[2].u_lane...`` for a lane, ``u_tbuf_rd...`` for the pass-2 tile
@@ -308,8 +334,7 @@ it swaps places with the flop before it.
 Each ``scan_in`` pin gets a buffer at the pin. The RTL drives ``scan_out`` low
 through a buffer from a tie cell, and the stitch moves that buffer's input
 onto the chain's last flop and removes the tie cell once nothing else uses
-it. ``scan_en`` already has a buffer tree from placement repair (7360 buffers,
-fanout 8 at most).
+it. ``scan_en`` already has its buffer tree from placement (see above).
 
 ``make check-scan`` traces the chains in the stitched netlist
 (``scripts/check_scan.py``) and fails unless there are exactly 16 chains from

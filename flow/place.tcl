@@ -44,6 +44,12 @@ foreach inst [$block getInsts] {
 }
 puts "place: $members port slice cells held to the edge strips"
 
+# Trees for the scan-enable and reset nets, from the first placement's spread,
+# ahead of the timing-driven placement that then moves their buffers with
+# the pins they drive
+source [file join [file dirname [info script]] fanout_trees.tcl]
+fanout_trees
+
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 # The strips shape this placement only
@@ -60,6 +66,18 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 # Sign-off wants a buffer at every port that switches
 buffer_ports
 repair_design
+detailed_placement
+# Legalisation moves cells off the places that repair priced; a second pass
+# mends the few nets that it leaves over the slew limit
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair with ideal clocks: gates left at their smallest size on long
+# wires led the placed slack after repair_design alone (-1.107 ns on a slice's
+# a22oi_1 driving 0.11 pF). The logic keeps its form for equivalence.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

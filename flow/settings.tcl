@@ -70,4 +70,9 @@ set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 set place_density 0.70
 set place_seed 1
 set port_strip_depth 200
+# Trees for the scan-enable and reset nets: nets of more loads than this,
+# clusters of at most the fanout limit, buffers by level from the leaves up
+set fanout_tree_min_loads 64
+set fanout_tree_cluster 8
+set fanout_tree_buffers {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set threads 8

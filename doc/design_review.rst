@@ -85,7 +85,7 @@ First review
      - serious
      - stepping 1 is repaired with 0.35 ns of setup margin
      - every stage from the tree on reports slack at both periods, on extracted
-       parasitics after routing (runs 012 to 015); sign-off ``slack``
+       parasitics after routing (runs 012 to 017); sign-off ``slack``
    * - 10
      - sized before the scan swap, a 62% outline grows to 69.5%
      - serious
@@ -109,7 +109,7 @@ First review
      - shared bank channels of at least 80 um, 60 um at the north edge, column
        gaps sized for the lane buses
      - the floorplan check and the global-route congestion map of each run
-       (``make groute`` draws it; runs 013 to 015 read it)
+       (``make groute`` draws it; runs 013 to 017 read it)
    * - 13
      - the ``pclk`` domain has 180 to 350 flops against at least 700 in each
        ``vclk`` chain

@@ -78,8 +78,8 @@ First review
      - a gate enable means that some stage can move, using the port slices'
        registered readys and the output credits
      - bench ``idle`` (stalled at the inputs, then at the outputs) on the
-       routed netlist, powered by ``make idle-power``: 13.8% at the inputs and
-       at the outputs (run 012)
+       routed netlist, powered by ``make idle-power``: 13.82% at the inputs
+       and 13.87% at the outputs (run 017)
    * - 9
      - a path repaired to +0.25 ns at 6.734 ns reads -0.019 ns at 6.4646 ns
      - serious

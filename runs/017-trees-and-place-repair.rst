@@ -66,3 +66,23 @@ vias. The vclk chains hold 2,545 or 2,546 flops and the pclk chain 262
 (``make check-scan``). Stage times: synthesis 47 s, floorplan 12 s,
 placement 87 s, stitching 9 s, tree 272 s, global route 196 s, detailed
 route 302 s, ``8_fix`` 199 s, GDS 57 s.
+
+Own checks on this layout
+-------------------------
+
+==========================  =================================================
+check                       result
+==========================  =================================================
+``make check-route``        pass: no router, antenna, unrouted or electrical
+                            violation; setup +0.242 ns, hold +0.023 ns
+``make check-scan``         pass: 16 chains, vclk 2,545 to 2,546, pclk 262
+``make scan-shift``         pass: 16 chains, 5,100 shifts on ``8_fix.v``
+``make equiv``              ``8_fix.v`` equivalent to the RTL (scan_en and
+                            test_mode at 0, scan outputs left out)
+``make idle-power``         pass: standard cells 420.3 mW at full load, 58.1 mW
+                            (13.82%) stalled at the inputs, 58.3 mW (13.87%)
+                            stalled at the outputs
+``make signoff-early``      constrained, exceptions and sdc pass on the placed
+                            DEF (173,310 timed endpoints, 14 exceptions)
+``make check-floorplan``    open only on the die area, which is listed
+==========================  =================================================

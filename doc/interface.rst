@@ -194,6 +194,12 @@ their reset values and leaves the ``vclk`` side running in its current mode
 until the handshake delivers the default configuration, which then takes
 effect as a mode change.
 
+Both clocks must run while either reset is asserted. The ``pclk`` side takes
+its acknowledge synchroniser's reset value as the acknowledge being low, so
+if ``vclk`` stops through a ``pclk`` reset, the first handshake after it can
+complete on the acknowledge left from before the reset and deliver a stale
+status snapshot.
+
 With ``test_mode`` at 1 the reset synchronisers are bypassed, and each reset
 port drives its domain's reset pins directly. In scan test the tester drives
 ``vrst_n`` and ``prst_n`` on the test clock like every other input, and holds

@@ -31,6 +31,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 016  2026-12-20  7b54e83                     sign-off      +0.677    0.0       +0.208     n/a       0    die 10.33; shift -3.344, unfinished
 017  2026-12-21  5545a32                     placement     +0.285    0.0       -0.681     0.097     0    die 10.33, cells 4.67 placed
 017  2026-12-21  5545a32                     hold fix      +0.242    0.0       +0.023     15 edges  0    die 10.33, cells 4.83
+018  2026-12-21  956c198                     sign-off      +0.331    0.0       +0.056     n/a       0    die 10.33; shift +3.321, unfinished
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -52,3 +53,4 @@ Records
 - 014 and 015: the port strips on the old outline, and the frozen outline
 - 016: the whole sign-off run on run 015's layout
 - 017: scan-enable and reset trees, setup repair at placement, SRAM clock moves
+- 018: the whole sign-off run on run 017's layout

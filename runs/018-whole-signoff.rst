@@ -58,8 +58,9 @@ shift   fast                   +5.058       +0.056
 
 In shift mode the reset ports are now timed as inputs of the 40 ns test
 clock: the worst recovery from ``vrst_n`` through the bypass has +21.3 ns at
-the slow corner, and the worst removal, from ``prst_n`` into its own
-synchroniser, +0.416 ns. The worst slew is 0.417 ns at a write bank's clock
+the slow corner, and the worst removal has +0.416 ns there and +0.133 ns at
+the fast corner. The worst hold in both modes is an ``fs_rd_data`` input into
+its port slice (+0.056 ns, fast corner). The worst slew is 0.417 ns at a write bank's clock
 pin against 0.595 ns. Run 016's two failures are therefore gone.
 
 Notes from the run

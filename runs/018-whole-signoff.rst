@@ -11,7 +11,7 @@ cells. Nothing else heavy ran beside it; the command's own process held about
 Results
 -------
 
-When this record was written, 3 h 11 min after the start, these checks had
+When this record was written, 4 h 5 min after the start, these checks had
 reported (notes left out here; the ones that matter are below)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -36,11 +36,15 @@ reported (notes left out here; the ones that matter are below)::
     PASS  corners      12 of 12 items passed, 10888 s
     PASS  slack        42 of 42 items passed, 10889 s
     PASS  crossings    5 of 5 items passed, 11446 s
+    PASS  power        4 of 4 items passed, 14528 s
 
-Routing, IR, power, macros, clocks, sdc, constrained, exceptions, goals,
-faults and record were still running, so the run has no verdict yet. The
-command ran its jobs mostly one at a time from the second hour on, and the
-routing check's strips ran between the others.
+Routing, IR, macros, clocks, sdc, constrained, exceptions, goals, faults and
+record were still running, so the run has no verdict yet. From the second
+hour on the command ran its jobs mostly one at a time, and the routing
+check's strips ran between the others. The three strips of the routing
+check that had run by then reported Metal1 and Metal3 spacing markers again
+(``routing/tile37*.rpt``), of the kind that stands as a tool row in
+``signoff/pending``.
 
 Worst slacks from the run's timing reports, with parasitics extracted by the
 command at each corner:

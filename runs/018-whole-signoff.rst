@@ -39,7 +39,10 @@ reported (notes left out here; the ones that matter are below)::
     PASS  power        4 of 4 items passed, 14528 s
 
 Routing, IR, macros, clocks, sdc, constrained, exceptions, goals, faults and
-record were still running, so the run has no verdict yet. From the second
+record were still running, and still were 4 h 28 min in, when the session
+had to end and the run with it. So the run has no verdict. The same SDC
+passes constrained, exceptions and sdc in ``make signoff-early`` on run
+017's placed DEF. From the second
 hour on the command ran its jobs mostly one at a time, and the routing
 check's strips ran between the others. The three strips of the routing
 check that had run by then reported Metal1 and Metal3 spacing markers again

@@ -32,6 +32,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 017  2026-12-21  5545a32                     placement     +0.285    0.0       -0.681     0.097     0    die 10.33, cells 4.67 placed
 017  2026-12-21  5545a32                     hold fix      +0.242    0.0       +0.023     15 edges  0    die 10.33, cells 4.83
 018  2026-12-21  956c198                     sign-off      +0.331    0.0       +0.056     n/a       0    die 10.33; shift +3.321, unfinished
+019  2026-12-21  0b4ecc0                     sign-off      +0.331    0.0       +0.056     n/a       0    die 10.33; shift +3.321; FAIL (clocks, sdc)
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -54,3 +55,4 @@ Records
 - 016: the whole sign-off run on run 015's layout
 - 017: scan-enable and reset trees, setup repair at placement, SRAM clock moves
 - 018: the whole sign-off run on run 017's layout
+- 019: the whole sign-off run to its verdict, on run 017's layout rebuilt

@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-LANES ?= 4
+LANES ?= 2
 VCLK_PERIOD ?= 6.734
 STEP2_PERIOD ?= 6.4646
 PDK_ROOT ?= /opt/pdk

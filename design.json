@@ -23,6 +23,7 @@
     "rtl/rsmp.sv"
   ],
   "inc": [],
+  "defines": {"RSMP_LANES": "2"},
   "clocks": [
     {"port": "vclk", "period_ns": 6.734, "target_ns": 6.734},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
@@ -33,6 +34,7 @@
     "top": "rsmp_tb",
     "files": ["tb/rsmp_tb.sv"],
     "inc": [],
+    "defines": {"RSMP_LANES": "2"},
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [

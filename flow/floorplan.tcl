@@ -58,8 +58,16 @@ set lanes [dict size [dict get $fifos 1]]
 
 # Each SRAM as {inst x y orientation width height} for a die of this size.
 # Bank rows from the north edge: MX faces the north channel, R0 and MX face
-# the pair channel, R0 faces the lanes. FIFO rows from the south edge: R0 faces
-# the south channel, MX faces the lanes. Pass 2 mirrors pass 1 about the middle.
+# the pair channel, R0 faces the lanes. Pass 2 mirrors pass 1 about the middle.
+# FIFOs from the south edge: up to two lanes a pass, one row in MX facing the
+# lanes, lane j in column j under its lane; above two, back-to-back pairs, the
+# upper row in MX facing the lanes and the lower in R0 facing the south channel.
+proc fifo_rows {} {
+    expr {$::lanes <= 2 ? 1 : 2}
+}
+proc fifo_columns {} {
+    expr {$::lanes <= 2 ? $::lanes : ($::lanes + 1) / 2}
+}
 proc sram_places {width height} {
     global core_margin north_channel back_gap pair_channel south_channel edge_gap column_gap
     global fifo_edge_gap fifo_gap tile_width tile_height pos_width pos_height tiles fifos
@@ -82,11 +90,18 @@ proc sram_places {width height} {
             lappend places [list $inst $x [lindex $row_y $row] [lindex $row_orient $row] $tile_width $tile_height]
         }
         dict for {lane inst} [dict get $fifos $pass] {
-            set column [expr {$lane / 2}]
-            set row [expr {1 - $lane % 2}]
+            if {[fifo_rows] == 1} {
+                set column $lane
+                set row 0
+                set orient MX
+            } else {
+                set column [expr {$lane / 2}]
+                set row [expr {1 - $lane % 2}]
+                set orient [expr {$row ? "MX" : "R0"}]
+            }
             set x [expr {$core_margin + $fifo_edge_gap + $column * ($pos_width + $fifo_gap)}]
             if {$pass == 2} { set x [expr {$width - $x - $pos_width}] }
-            lappend places [list $inst $x [lindex $fifo_y $row] [expr {$row ? "MX" : "R0"}] $pos_width $pos_height]
+            lappend places [list $inst $x [lindex $fifo_y $row] $orient $pos_width $pos_height]
         }
     }
     return $places
@@ -139,10 +154,11 @@ set b [expr {2 * $m * ($aspect + 1)}]
 set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * (4 * $m * $m - $core_area))) / (2 * $aspect)}]
 set die_width [expr {$aspect * $die_height}]
 
-set least_width [expr {2 * $m + $center_min_width + 2 * max($edge_gap + 2 * $tile_width + $column_gap, \
-    $fifo_edge_gap + 2 * $pos_width + $fifo_gap)}]
+set fifo_band_width [expr {$fifo_edge_gap + [fifo_columns] * $pos_width + ([fifo_columns] - 1) * $fifo_gap}]
+set fifo_band_height [expr {[fifo_rows] * $pos_height + ([fifo_rows] - 1) * $back_gap}]
+set least_width [expr {2 * $m + $center_min_width + 2 * max($edge_gap + 2 * $tile_width + $column_gap, $fifo_band_width)}]
 set least_height [expr {2 * $m + $north_channel + 4 * $tile_height + 2 * $back_gap + $pair_channel \
-    + $lane_min_height + 2 * $pos_height + $back_gap + $south_channel + 2 * $halo}]
+    + $lane_min_height + $fifo_band_height + $south_channel + 2 * $halo}]
 if {$die_width < $least_width || $die_height < $least_height} {
     puts "floorplan: die $die_width x $die_height um is below what the SRAMs need, grown to fit them"
     set die_width [expr {max($die_width, $least_width, $aspect * $least_height)}]
@@ -252,7 +268,7 @@ while {[llength $open_cells] && $passes < 60} {
 
 # Lane regions: strips between the FIFO band and the bank band, lane 0 at the
 # outer edge. The channels of the SRAM rows that face the lanes are left out.
-set lane_bottom [expr {$m + $south_channel + 2 * $pos_height + $back_gap + $halo + $channel_depth}]
+set lane_bottom [expr {$m + $south_channel + $fifo_band_height + $halo + $channel_depth}]
 set lane_top [expr {$die_height - $m - $north_channel - 4 * $tile_height - 2 * $back_gap - $pair_channel \
     - $halo - $channel_depth}]
 set side_width [expr {$middle - $center_min_width / 2 - $m}]

@@ -26,13 +26,15 @@ set aspect 1.6
 # the floorplan check also allows the share kept for the tree and repair.
 set utilisation 0.62
 set utilisation_tolerance 0.03
-# Outline fixed at RTL freeze: 62% of the free area at 1.6:1 for the cell area
-# routed in run 012
-set die_outline {4064.64 2541.00}
+# Outline fixed at RTL freeze from the routed cell area, 62% of the free area
+# at 1.6:1; empty while the estimate below sizes the die
+set die_outline {}
 set halo 20.0
 set flop_area 49.0
 set scan_flop_area 63.5
-set tree_and_repair 0.15
+# Share added for the tree and repair: run 015 routed 4,827,124 um2 of cells
+# from 3,940,127 um2 synthesised with 38,451 flops, 7.3% over the scan swap
+set tree_and_repair 0.075
 set core_margin 10.0
 set north_channel 100.0
 set pair_channel 120.0

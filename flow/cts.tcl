@@ -22,7 +22,11 @@ foreach inst [$block getInsts] {
         dict set root_gates $unit enable $inst
     }
 }
-if {[dict size $root_gates] != 13} { error "cts: found [dict size $root_gates] root gates, not 13" }
+# One gate for each lane of each pass, each tile-buffer half and the sequencer
+set lanes [llength [lsearch -all -regexp [dict keys $root_gates] {^g_lane1\[}]]
+if {$lanes < 2 || [dict size $root_gates] != 2 * $lanes + 5} {
+    error "cts: found [dict size $root_gates] root gates for $lanes lanes, not [expr {2 * $lanes + 5}]"
+}
 dict for {unit parts} $root_gates {
     if {![dict exists $parts enable]} { error "cts: root gate of $unit has no enable flop" }
 }
@@ -48,17 +52,84 @@ clock_tree_synthesis \
     -apply_ndr none \
     {*}$::cts_tool_options
 
-# Early branches for the enable flops
-# The flop moves from its leaf onto the net that clocks its gate, so that the
-# enable launches at the gate's own early edge and reaches it a cycle later
-# with no skew between them.
-dict for {unit parts} $root_gates {
-    set gate_clock [[[dict get $parts gate] findITerm CLK] getNet]
-    set clock_pin [[dict get $parts enable] findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $gate_clock
-    puts "cts: $unit enable flop on [$gate_clock getName], [expr {[$gate_clock getITermCount] - 1}] loads"
+# Enable flops beside their gates again, on ungated leaves
+# The tree builder moves each root gate towards the sinks it drives, up to
+# 1.4 mm in run 017, and leaves the enable flop where it was. On the gate's
+# own net that flop read 325 ps of clock slew against 150 at sign-off (run
+# 019), and that net is the earliest of the tree: in shift mode, where the
+# reset ports make the flop a port register, it came 1.48 ns ahead of the
+# port registers' mean, against a window of 1.2 ns. So each flop goes beside
+# its gate's new place and takes its clock from the nearest leaf net that is
+# reached from the clock root through buffers alone, with an even count of
+# inverters, clocks only registers, and has room under the fanout limit of 8.
+# A leaf comes at about the sinks' mean, later than the gate's edge, so the
+# enable launched there still reaches the gate a cycle later with most of
+# the period to spare, and changes only after the gate's latch has closed.
+proc clock_root_net {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} { return NULL }
+    }
+    return $net
 }
+proc ungated_leaves {root} {
+    set leaves {}
+    set pending [list $root 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending net inverted]
+        set sinks 0
+        set branches 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet] [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
+                }
+                incr branches
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp* $master]} {
+                incr sinks
+            } else {
+                incr branches
+            }
+        }
+        if {!$inverted && $sinks && !$branches && [$net getFirstOutput] ne "NULL"} { lappend leaves $net }
+    }
+    return $leaves
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set leaf_nets {}
+dict for {unit parts} $root_gates {
+    set gate [dict get $parts gate]
+    set enable [dict get $parts enable]
+    set root [clock_root_net [[$gate findITerm CLK] getNet]]
+    if {$root eq "NULL"} { error "cts: the clock of the root gate of $unit reaches no root" }
+    if {![dict exists $leaf_nets [$root getName]]} { dict set leaf_nets [$root getName] [ungated_leaves $root] }
+    lassign [$gate getLocation] gate_x gate_y
+    set best NULL
+    set best_distance 1e30
+    foreach net [dict get $leaf_nets [$root getName]] {
+        if {[$net getITermCount] - 1 >= 8} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} { error "cts: no ungated leaf with room for the enable flop of $unit" }
+    $enable setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+    $enable setPlacementStatus PLACED
+    set clock_pin [$enable findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "cts: %s enable flop beside its gate at (%.1f, %.1f), on %s, driver %.1f um away, %d loads" \
+        $unit [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}] [$best getName] [expr {$best_distance / $dbu}] \
+        [expr {[$best getITermCount] - 1}]]
+}
+detailed_placement
 
 # SRAM clocks ahead of their read flops
 # The tree balances an SRAM clock pin with the flops beside it, but a read

@@ -128,6 +128,51 @@ proc sram_clock_report {file} {
     return $late
 }
 
+# Root gates: each gate and its enable flop, their distance, and the clock
+# arrival at both corners and the worst slew at each one's clock pin
+proc root_gate_report {file} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set units {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^(.*)\.u_cg\.u_cg$} $name -> unit] && [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            dict set units $unit gate $inst
+        } elseif {[regexp {^(.*)\.cg_en_q} $name -> unit]} {
+            dict set units $unit enable $inst
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-24s %9s %8s %8s %8s %8s %8s %8s %8s" unit distance \
+        gate_slow gate_fast gate_slew flop_slow flop_fast flop_slew clock_net]
+    set missing 0
+    dict for {unit parts} $units {
+        if {![dict exists $parts gate] || ![dict exists $parts enable]} {
+            puts $out "$unit: gate or enable flop not found"
+            incr missing
+            continue
+        }
+        set gate [dict get $parts gate]
+        set flop [dict get $parts enable]
+        lassign [$gate getLocation] gx gy
+        lassign [$flop getLocation] fx fy
+        set row [list $unit [format %.1f [expr {(abs($gx - $fx) + abs($gy - $fy)) / $dbu}]]]
+        foreach inst [list $gate $flop] {
+            set pin [get_pins "[$inst getName]/CLK"]
+            foreach corner {slow fast} {
+                set arrival [clock_arrival $pin $corner]
+                lappend row [expr {[llength $arrival] ? [format %.3f [lindex $arrival 1]] : "-"}]
+            }
+            lappend row [format %.3f [get_property $pin actual_rise_transition_max]]
+        }
+        lappend row [[[$flop findITerm CLK] getNet] getName]
+        puts $out [format "%-24s %9s %8s %8s %8s %8s %8s %8s %s" {*}$row]
+    }
+    puts $out "distance in um (Manhattan, origins), arrival in ns at each corner, slew in ns, worst corner"
+    close $out
+    return $missing
+}
+
 # Failing endpoints at a corner: count, worst slack and total, worst slack if none fail
 proc failing {check corner} {
     set paths [find_timing_paths -path_delay $check -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
@@ -160,5 +205,6 @@ proc stage_reports {stage} {
     read_constraints $::env(VCLK_PERIOD)
     clock_spread $out/clock_arrival.rpt
     sram_clock_report $out/sram_clock.rpt
+    root_gate_report $out/root_gates.rpt
     report_design_area > $out/area.rpt
 }

@@ -36,10 +36,14 @@ lassign [snapshot] cells_before nets_before
 report_worst_slack -min -digits 3
 
 # Setup first, then hold. Extracted wires can read 0.8 ns slower than global
-# route's estimate on long paths (run 014), so setup is repaired here too.
+# route's estimate on long paths (run 014), so setup is repaired here too,
+# with the margin of the tree stage. Hold keeps 0.1 ns: a margin of 0.05 ns
+# left +0.023 ns in the flow and +0.056 ns at sign-off at the fast corner
+# (runs 017 and 019), too little for the ECO rounds of stepping 2, whose
+# upsized cells and buffers speed up short paths too.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+repair_timing -setup -setup_margin 0.35
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 
 # Cells that kept their master stay where they are; new and resized ones are
 # legalised around them

@@ -8,7 +8,7 @@ synth = "build/flow/1_synth/rsmp.v"
 def = "build/flow/8_fix/8_fix.def"
 gds = "build/flow/final/rsmp.gds"
 
-# The kit's extra rules take hours on a die of 10.9 mm2; they are left out
+# The kit's extra rules take hours on a die of several mm2; they are left out
 # here as a release leaves them out above 10,000 cells
 [decks]
 extra_rules = false
@@ -49,6 +49,15 @@ scheme = "reset"
 from = ["vrst_n", "prst_n"]
 modes = ["func"]
 reason = "outside reset pins, released through their own two-flop synchronisers"
+
+# Scan ports in functional mode: the SDC keeps the shift budget of 20% of
+# the port's clock (vclk, and pclk for chain 15), so that paths into and out
+# of the chains keep their normal checks; scan_en holds them still there.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
 
 # In shift mode only the scan chains move; the other ports keep the
 # functional SDC's delays, held here to a share of the 40 ns shift period.

@@ -34,8 +34,11 @@ KIT_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v +define+FUNCTIONAL
 
+# Every simulation builds the RTL, and the bench, at the Makefile's lane count
+SIM_DEFINES = +define+RSMP_LANES=$(LANES)
+
 # $(1): file list or files, $(2): top, $(3): seed, $(4): log; passes on the word $(5) alone
-SIM_CHECK = $(POPPY) sim $(1) $(KIT_MODELS) --top $(2) --seed $(3) > $(4) 2>&1; \
+SIM_CHECK = $(POPPY) sim $(SIM_DEFINES) $(1) $(KIT_MODELS) --top $(2) --seed $(3) > $(4) 2>&1; \
 	status=$$?; tail -3 $(4); [ $$status -eq 0 ] && grep -q '$(5)' $(4)
 
 # Netlist simulation without timing
@@ -46,7 +49,7 @@ EQUIV_CHECK = RSMP_LANES=$(LANES) PDK_IHP=$(PDK_IHP) tools/equiv.sh $(1) $(2) $(
 
 # Scan shift bench on a stitched netlist, two threads for build and run;
 # scripts/scan_shift.py adds the bench's file list at the end
-SCAN_SIM = $(POPPY) sim $(SIM_NETLIST_FLAGS) $(KIT_MODELS) --threads 2 --build-threads 2 --top rsmp_scan_tb --seed 1 -f
+SCAN_SIM = $(POPPY) sim $(SIM_DEFINES) $(SIM_NETLIST_FLAGS) $(KIT_MODELS) --threads 2 --build-threads 2 --top rsmp_scan_tb --seed 1 -f
 
 # Netlist simulation for the idle-power check. scripts/idle_power.py fills in
 # the fields in braces, and adds the activity options only to a run that ends
@@ -54,6 +57,6 @@ SCAN_SIM = $(POPPY) sim $(SIM_NETLIST_FLAGS) $(KIT_MODELS) --threads 2 --build-t
 # silicon. Started from X, the unused entries of every queue stay unknown
 # through the full-load window, and so do a fifth of the nets.
 POWER_SIM_THREADS ?= 4
-POWER_SIM = $(POPPY) sim {files} $(KIT_MODELS) $(SIM_NETLIST_FLAGS) -initreg random:1 --top {top} --seed 1 \
+POWER_SIM = $(POPPY) sim $(SIM_DEFINES) {files} $(KIT_MODELS) $(SIM_NETLIST_FLAGS) -initreg random:1 --top {top} --seed 1 \
 	--threads $(POWER_SIM_THREADS) {plusargs}
 POWER_SIM_ACTIVITY = --activity {activity} --activity-scope {scope} --activity-from {from_ps}

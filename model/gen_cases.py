@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Write the testbench cases under tests/cases from the reference model."""
+"""Write the testbench cases under tests/cases for two, three and four lanes."""
 
 import argparse
 import shutil
 import sys
+import textwrap
 from fractions import Fraction
 from pathlib import Path
 
@@ -15,6 +16,7 @@ from rsmp_model import EDGE_MASK, LAST, ONE, TILE
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 COMMAND = "python3 model/gen_cases.py"
+LANE_COUNTS = (2, 3, 4)
 DEFAULT_SIZE = 0x0870_0F00
 PASS2_RUNS = 1
 PASS1_RUNS = 2
@@ -84,7 +86,19 @@ class Case:
         self.flags = flags
 
 
-def case_workload():
+def all_lanes(lanes):
+    return (1 << lanes) - 1
+
+
+def wide_enable(lanes):
+    """Widest LANE_EN below every lane that the lane count accepts, else every lane."""
+    for count in range(lanes - 1, 1, -1):
+        if lanes % count == 0:
+            return (1 << count) - 1
+    return all_lanes(lanes)
+
+
+def case_workload(lanes):
     rng = np.random.default_rng(101)
     width, height = 128, 256
     half = Fraction(1, 2)
@@ -97,10 +111,10 @@ def case_workload():
         "33 samples for 32 outputs. Frame B is 1:1 with aligned edges "
         "horizontally (START runs, 32 samples a run) and squeezes 12:1 "
         "vertically (21 output rows).")
-    return Case("workload", summary, 4, 0xF, width, height, [frame_a, frame_b])
+    return Case("workload", summary, lanes, all_lanes(lanes), width, height, [frame_a, frame_b])
 
 
-def case_magnify():
+def case_magnify(lanes):
     rng = np.random.default_rng(102)
     width, height = 64, 64
     third = Fraction(1, 3)
@@ -112,10 +126,10 @@ def case_magnify():
         "magnifies 1:3 from phase 0.5 horizontally and compresses 2:1 from phase "
         "0.5 vertically (31 output rows). Frame B swaps the two (190 output rows) "
         "on a ramp pattern, so pass 2 emits and holds on most cycles.")
-    return Case("magnify", summary, 4, 0xF, width, height, [frame_a, frame_b])
+    return Case("magnify", summary, lanes, all_lanes(lanes), width, height, [frame_a, frame_b])
 
 
-def case_extreme():
+def case_extreme(lanes):
     rng = np.random.default_rng(103)
     width, height = 33, 96
     heavy = Fraction(159, 10)
@@ -173,19 +187,19 @@ def case_extreme():
         "odd columns compress 15.9:1 and even ones 1.37:1, column 3 has an output "
         "over rows 20 to 70.5 (three tiles), column 5 one output over all 96 rows, "
         "columns 7 and 9 outputs of width 1/4096, column 9 one just above a tile "
-        "boundary. Column 32 is alone in its tile column, on lane 0, so lanes 1 "
-        "to 3 end their pass-2 frame in tile column 0.")
-    return Case("extreme", summary, 4, 0xF, width, height, [frame])
+        "boundary. Column 32 is alone in its tile column, on lane 0, so the other "
+        "lanes end their pass-2 frame in tile column 0.")
+    return Case("extreme", summary, lanes, all_lanes(lanes), width, height, [frame])
 
 
-def case_tall():
+def case_tall(lanes):
     rng = np.random.default_rng(104)
     width, height = 32, 2160
     frame = uniform_frame(rng, width, height, (1, 0), (Fraction(16, 9), 0), 1215)
     summary = (
         "A 32 x 2160 intermediate frame: one tile column of 68 tile rows. Pass 1 "
         "is 1:1 with aligned edges, pass 2 compresses 2160 rows to 1215 (16:9).")
-    return Case("tall", summary, 4, 0xF, width, height, [frame])
+    return Case("tall", summary, lanes, all_lanes(lanes), width, height, [frame])
 
 
 def find_run(runs, row, tile_column):
@@ -195,7 +209,7 @@ def find_run(runs, row, tile_column):
     raise KeyError((row, tile_column))
 
 
-def case_errors():
+def case_errors(lanes):
     rng = np.random.default_rng(105)
     width, height = 64, 64
     frame = uniform_frame(rng, width, height, (Fraction(3, 2), Fraction(1, 4)),
@@ -203,30 +217,30 @@ def case_errors():
     fault_rng = np.random.default_rng(205)
 
     def pass1_fault(runs):
-        # Lane 0: right edge 10 equals edge 9.
+        # Row 4: right edge 10 equals edge 9.
         run = find_run(runs, 4, 0)
         run.words[11][0] = run.words[10][0]
 
-        # Lane 1: tlast on sample 19, edges go on to about 48.
+        # Row 5: tlast on sample 19, edges go on to about 48.
         run = find_run(runs, 5, 0)
         run.samples = run.samples[:20]
 
-        # Lane 2: LAST at 4095.5, so the run needs a 4096th sample.
+        # Row 6: LAST at 4095.5, so the run needs a 4096th sample.
         run = find_run(runs, 6, 1)
         run.words[-1][0] = 4095 * ONE + ONE // 2
         run.samples = run.samples + random_samples(fault_rng, 4096 - len(run.samples))
 
-        # Lane 3: a 33rd output, dropped at the tile buffer.
+        # Row 7: a 33rd output, dropped at the tile buffer.
         run = find_run(runs, 7, 0)
         run.words[-1][1] &= ~LAST
         run.words.append([run.words[-1][0] + ONE, LAST])
         run.samples = run.samples + random_samples(fault_rng, 1)
 
     def pass2_fault(segments):
-        # Column 9 (lane 1): an edge of tile row 1 in the tile row 0 segment.
+        # Column 9: an edge of tile row 1 in the tile row 0 segment.
         segments[9][0][5][0] = 40 * ONE
 
-        # Column 14 (lane 2): no LAST, still open after the last tile row.
+        # Column 14: no LAST, still open after the last tile row.
         last_segment = [segment for segment in segments[14] if segment][-1]
         last_segment[-1][1] &= ~LAST
 
@@ -234,60 +248,50 @@ def case_errors():
     frame.pass2_fault = pass2_fault
     summary = (
         "Run errors on a 64 x 64 intermediate frame at 1.5:1 and 1.25:1. Pass 1: "
-        "row 4 (lane 0) has a right edge equal to the one before, row 5 (lane 1) "
-        "ends its samples at 20 while its edges go on, row 6 in tile column 1 "
-        "(lane 2) puts LAST at 4095.5 over 4096 samples, and row 7 (lane 3) has "
-        "33 outputs. Each failing run ends with one zero output and leaves zeros "
-        "in the rest of its row, and the 33rd output is dropped. ERROR must show "
-        "pass-1 run errors on lanes 0 to 3. Pass 2: column 9 (lane 1) gets an edge "
-        "at 40.0 as the sixth word of its tile row 0 segment, so it emits four "
-        "outputs, a zero output with tlast and nothing more. Column 14 (lane 2) "
-        "has no LAST and is closed by a zero output after its last segment. ERROR "
-        "must show pass-2 run errors on lanes 1 and 2. For the frame-store order "
+        "row 4 has a right edge equal to the one before, row 5 ends its samples "
+        "at 20 while its edges go on, row 6 in tile column 1 puts LAST at 4095.5 "
+        "over 4096 samples, and row 7 has 33 outputs. Row r runs on lane r mod "
+        "LANES, so every lane gets a pass-1 run error. Each failing run ends with "
+        "one zero output and leaves zeros in the rest of its row, and the 33rd "
+        "output is dropped. Pass 2: column 9 gets an edge at 40.0 as the sixth "
+        "word of its tile row 0 segment, so it emits four outputs, a zero output "
+        "with tlast and nothing more. Column 14 has no LAST and is closed by a "
+        "zero output after its last segment. ERROR must show pass-2 run errors on "
+        "the lanes of columns 9 and 14 (column x on lane x mod LANES). For the "
+        "frame-store order "
         "error, which the testbench makes itself by changing one fs_rd address "
         "in a replay of fsrd.hex: ERROR bit 16 must be set, vout must keep the "
         "same number of entries with the same tuser and tlast, and values of "
         "outputs whose rows touch the broken tile are unspecified.")
-    return Case("errors", summary, 4, 0xF, width, height, [frame])
+    return Case("errors", summary, lanes, all_lanes(lanes), width, height, [frame])
 
 
-def case_lanes_en3():
+def case_lanes_wide(lanes):
+    enabled = wide_enable(lanes)
     rng = np.random.default_rng(106)
     frame = uniform_frame(rng, 64, 64, (Fraction(3, 4), Fraction(1, 10)),
                           (Fraction(6, 5), Fraction(3, 10)), 53)
     summary = (
-        "LANE_EN 0x3 at four lanes on a 64 x 64 intermediate frame: two lanes, "
-        "so the frame store sends each tile column twice, once for each group "
-        "of 16 columns. Horizontal 0.75:1 from phase 0.1, vertical 1.2:1 from "
-        "phase 0.3. Lanes 2 and 3 stay idle.")
-    return Case("lanes_en3", summary, 4, 0x3, 64, 64, [frame])
+        f"LANE_EN 0x{enabled:x} on a 64 x 64 intermediate frame, the widest "
+        "setting below every lane that the build accepts, or every lane where "
+        "there is none. With half the lanes of a four-lane build the frame store "
+        "sends each tile column twice, once for each group of 16 columns, and "
+        "the upper lanes stay idle. Horizontal 0.75:1 from phase 0.1, vertical "
+        "1.2:1 from phase 0.3.")
+    return Case(f"lanes_en{enabled:x}", summary, lanes, enabled, 64, 64, [frame])
 
 
-def case_lanes_en1():
+def case_lanes_en1(lanes):
     rng = np.random.default_rng(107)
     frame = uniform_frame(rng, 48, 48, (Fraction(11, 10), 0),
                           (Fraction(9, 10), Fraction(1, 2)), 52)
     summary = (
-        "LANE_EN 0x1 at four lanes on a 48 x 48 intermediate frame, with partial "
-        "tiles on the right and at the bottom. One lane holds 8 columns, so the "
-        "frame store sends each tile column four times. Horizontal 1.1:1 with "
-        "aligned left edges, vertical 0.9:1 from phase 0.5.")
-    return Case("lanes_en1", summary, 4, 0x1, 48, 48, [frame])
-
-
-def basic_case(name, lanes, seed):
-    rng = np.random.default_rng(seed)
-    frames = [
-        uniform_frame(rng, 40, 40, (Fraction(5, 4), Fraction(1, 2)),
-                      (Fraction(4, 5), Fraction(1, 4)), 49),
-        uniform_frame(rng, 40, 40, (1, 0), (Fraction(3, 2), 0), 26, "ramp"),
-    ]
-    summary = (
-        f"Small case for a build with LANES = {lanes}, all lanes enabled, on a "
-        "40 x 40 intermediate frame. Frame A is 1.25:1 from phase 0.5 "
-        "horizontally and 0.8:1 from phase 0.25 vertically, frame B 1:1 "
-        "aligned and 1.5:1.")
-    return Case(name, summary, lanes, (1 << lanes) - 1, 40, 40, frames)
+        "LANE_EN 0x1 on a 48 x 48 intermediate frame, with partial tiles on the "
+        "right and at the bottom. The one lane holds ceil(32 / LANES) columns of "
+        "a tile column at a time, so the frame store sends each tile column "
+        "LANES times. Horizontal 1.1:1 with aligned left edges, vertical 0.9:1 "
+        "from phase 0.5.")
+    return Case("lanes_en1", summary, lanes, 0x1, 48, 48, [frame])
 
 
 def random_edges(rng, left, stop, narrow, wide):
@@ -310,7 +314,7 @@ def skip_samples(run, count, samples):
     run.samples = samples + run.samples
 
 
-def case_faults():
+def case_faults(lanes):
     rng = np.random.default_rng(111)
     width, height = 64, 64
     span = height * ONE
@@ -331,7 +335,7 @@ def case_faults():
             edges = [left] + random_edges(rng, 33 * ONE + column * 100, span, ONE // 4, 5 * ONE // 2)
         elif 8 <= column < 12:
             edges = random_edges(rng, 2 * ONE, span, ONE // 4, 5 * ONE // 2)
-        elif column >= 32 and column % 4 == 3:
+        elif column >= 32 and column % TILE % lanes == lanes - 1:
             edges = random_edges(rng, left, 32 * ONE, ONE // 4, 5 * ONE // 2)
             edges = edges[:-1] + random_edges(rng, edges[-1], span, ONE // 4, ONE // 3)
         else:
@@ -342,33 +346,35 @@ def case_faults():
     frame = Frame(source, row_edges, column_edges)
     fault_rng = np.random.default_rng(211)
 
+    # Four neighbouring rows or columns of each kind cover every lane at
+    # every lane count.
     def pass1_fault(runs):
-        for lane in range(4):
+        for offset in range(4):
             # Rows 4 to 7: samples ahead of the left edge, taken and dropped.
-            skip_samples(find_run(runs, 4 + lane, 0), 2 + lane, random_samples(fault_rng, 2 + lane))
+            skip_samples(find_run(runs, 4 + offset, 0), 2 + offset, random_samples(fault_rng, 2 + offset))
 
             # Rows 8 to 11: tlast comes before the left edge.
-            run = find_run(runs, 8 + lane, 0)
+            run = find_run(runs, 8 + offset, 0)
             skip_samples(run, 3, random_samples(fault_rng, 3))
             run.samples = run.samples[:2]
 
             # Rows 12 to 15: an edge below the one before.
-            run = find_run(runs, 12 + lane, 0)
+            run = find_run(runs, 12 + offset, 0)
             run.words[6][0] = run.words[5][0] - ONE // 3
 
     def pass2_fault(segments):
-        for lane in range(4):
+        for offset in range(4):
             # Columns 8 to 11: a FIRST word of tile row 1 in the tile row 0 segment.
-            segments[8 + lane][0][0][0] = 40 * ONE + 1000 * lane
+            segments[8 + offset][0][0][0] = 40 * ONE + 1000 * offset
 
             # Columns 12 to 15: an edge below the one before, under 32.
-            segments[12 + lane][0][4][0] = segments[12 + lane][0][3][0] - ONE // 5
+            segments[12 + offset][0][4][0] = segments[12 + offset][0][3][0] - ONE // 5
 
             # Columns 16 to 19: an edge of tile row 1 in the tile row 0 segment.
-            segments[16 + lane][0][5][0] = 40 * ONE
+            segments[16 + offset][0][5][0] = 40 * ONE
 
             # Columns 20 to 23: no LAST.
-            last_segment = [segment for segment in segments[20 + lane] if segment][-1]
+            last_segment = [segment for segment in segments[20 + offset] if segment][-1]
             last_segment[-1][1] &= ~LAST
 
     frame.pass1_fault = pass1_fault
@@ -378,38 +384,45 @@ def case_faults():
         "with random widths (1/2 to 2 samples in pass 1, 1/4 to 5/2 in pass 2). "
         "Pass 1: rows 4 to 7 send 2 to 5 samples ahead of the left edge, which are "
         "dropped, rows 8 to 11 end their samples before the left edge, and rows 12 "
-        "to 15 have an edge below the one before (run errors on lanes 0 to 3). "
+        "to 15 have an edge below the one before (run errors on every lane). "
         "Pass 2: columns 0 to 3 open in mid-segment, columns 4 to 7 have a left "
         "edge alone in the tile row 0 segment, columns 8 to 11 get a FIRST word at "
         "40 or more in the tile row 0 segment, columns 12 to 15 an edge below the "
         "one before, columns 16 to 19 an edge at 40.0 in the tile row 0 segment, "
-        "and columns 20 to 23 have no LAST (run errors on lanes 0 to 3). Lane 3 "
-        "magnifies 1:3 in tile (1, 1), so it ends the frame well after the others. "
-        "ERROR must read 0x0F0F.")
-    return Case("faults", summary, 4, 0xF, width, height, [frame])
+        "and columns 20 to 23 have no LAST (run errors on every lane). The last "
+        "lane magnifies 1:3 in tile (1, 1), so it ends the frame well after the "
+        "others. ERROR must show every lane's run error in both passes.")
+    return Case("faults", summary, lanes, all_lanes(lanes), width, height, [frame])
 
 
-def case_bypass():
+def case_bypass(lanes):
     summary = (
         "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
         "of four 40-sample lines, and vout must equal vin lane by lane, tuser "
         "and tlast included.")
-    return Case("bypass", summary, 4, 0xF, 0, 0, [], flags=0)
+    return Case("bypass", summary, lanes, all_lanes(lanes), 0, 0, [], flags=0)
 
 
-CASES = {
-    "workload": case_workload,
-    "magnify": case_magnify,
-    "extreme": case_extreme,
-    "tall": case_tall,
-    "errors": case_errors,
-    "lanes_en3": case_lanes_en3,
-    "lanes_en1": case_lanes_en1,
-    "bypass": case_bypass,
-    "lanes2_basic": lambda: basic_case("lanes2_basic", 2, 108),
-    "lanes3_basic": lambda: basic_case("lanes3_basic", 3, 109),
-    "faults": case_faults,
-}
+def builders(lanes):
+    """Each case of one lane count by name."""
+    return {
+        "workload": case_workload,
+        "magnify": case_magnify,
+        "extreme": case_extreme,
+        "tall": case_tall,
+        "errors": case_errors,
+        f"lanes_en{wide_enable(lanes):x}": case_lanes_wide,
+        "lanes_en1": case_lanes_en1,
+        "bypass": case_bypass,
+        "faults": case_faults,
+    }
+
+
+def case_names():
+    names = []
+    for lanes in LANE_COUNTS:
+        names.extend(name for name in builders(lanes) if name not in names)
+    return names
 
 
 # Running a case through the model
@@ -505,10 +518,10 @@ def bypass_streams(lanes):
 
 # Files
 
-def write_hex(path, entries, digits):
+def hex_text(entries, digits):
     lines = [f"{len(entries):08x}"]
     lines.extend(f"{value:0{digits}x}" for value in entries)
-    path.write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
 
 
 def video_entry(tuser, tlast, data):
@@ -519,33 +532,94 @@ def store_entry(last, address, data):
     return (int(last) << 214) | (address << 192) | data
 
 
-def write_case(case, result, folder):
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
+def error_bits(result):
+    """ERROR as the case leaves it: pass-1 run errors in bits 0 to 7, pass 2 in 8 to 15."""
+    bits = 0
+    for lane in result.pass1_errors:
+        bits |= 1 << lane
+    for lane in result.pass2_errors:
+        bits |= 1 << (8 + lane)
+    return bits
+
+
+def case_files(case, result):
+    """Every file of one case at one lane count, by name."""
     if case.flags:
         size = (case.height << 16) | case.width
     else:
         size = DEFAULT_SIZE
-    meta = [case.enabled, size, size, len(case.frames) or 2, case.flags, case.lanes]
-    write_hex(folder / "meta.hex", meta, 8)
+    meta = [case.enabled, size, size, len(case.frames) or 2, case.flags, case.lanes, error_bits(result)]
+    files = {"meta.hex": hex_text(meta, 8)}
 
     for lane in range(case.lanes):
-        write_hex(folder / f"vin_{lane}.hex",
-                  [video_entry(*entry) for entry in result.video_in[lane]], 13)
-        write_hex(folder / f"vout_{lane}.hex",
-                  [video_entry(*entry) for entry in result.video_out[lane]], 13)
+        files[f"vin_{lane}.hex"] = hex_text([video_entry(*entry) for entry in result.video_in[lane]], 13)
+        files[f"vout_{lane}.hex"] = hex_text([video_entry(*entry) for entry in result.video_out[lane]], 13)
         if case.flags & PASS1_RUNS:
-            write_hex(folder / f"pos1_{lane}.hex", result.pass1_words[lane], 8)
+            files[f"pos1_{lane}.hex"] = hex_text(result.pass1_words[lane], 8)
         if case.flags & PASS2_RUNS:
-            write_hex(folder / f"pos2_{lane}.hex", result.pass2_words[lane], 8)
+            files[f"pos2_{lane}.hex"] = hex_text(result.pass2_words[lane], 8)
     if case.flags & PASS1_RUNS:
-        write_hex(folder / "fswr.hex", [store_entry(*word) for word in result.writes], 54)
+        files["fswr.hex"] = hex_text([store_entry(*word) for word in result.writes], 54)
     if case.flags & PASS2_RUNS:
-        write_hex(folder / "fsrd.hex", [store_entry(*word) for word in result.reads], 54)
+        files["fsrd.hex"] = hex_text([store_entry(*word) for word in result.reads], 54)
+    return files
 
-    readme = f"{case.summary} Made by `{COMMAND}`, which rewrites every case identically.\n"
-    (folder / "README").write_text(readme)
+
+def lane_folder(lanes):
+    return f"lanes{lanes}"
+
+
+# A file that every lane count of the case writes alike is kept once, in the
+# case folder. The testbench looks in its own lane folder first, so a shared
+# file stands only where each lane folder would have held the same bytes.
+def write_case(name, builds, folder):
+    """Write one case at every lane count that has it."""
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    files = {lanes: case_files(case, result) for lanes, (case, result) in builds.items()}
+    first = next(iter(files.values()))
+    shared = {file for file, text in first.items()
+              if all(each.get(file) == text for each in files.values())}
+    if len(files) < 2:
+        shared = set()
+
+    for file in sorted(shared):
+        (folder / file).write_text(first[file])
+    for lanes, texts in files.items():
+        lane_dir = folder / lane_folder(lanes)
+        lane_dir.mkdir()
+        for file, text in texts.items():
+            if file not in shared:
+                (lane_dir / file).write_text(text)
+
+    summary = next(iter(builds.values()))[0].summary
+    (folder / "README").write_text(readme(summary, builds, shared))
+
+
+def readme(summary, builds, shared):
+    rows = [("lanes", "LANE_EN", "groups", "ERROR", "outputs", "cycles")]
+    for lanes, (case, result) in builds.items():
+        groups = lanes // enabled_count(case.enabled) if case.flags & PASS2_RUNS else "-"
+        outputs = sum(len(entries) for entries in result.video_out)
+        rows.append((str(lanes), f"0x{case.enabled:x}", str(groups), f"0x{error_bits(result):04x}",
+                     str(outputs), str(estimate(result))))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    table = [rule]
+    for index, row in enumerate(rows):
+        table.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            table.append(rule)
+    table.append(rule)
+
+    place = "Each lane count's files are in its folder lanesN."
+    if shared:
+        place = ("The files that every lane count shares (" + ", ".join(sorted(shared))
+                 + ") are here, and the rest in each lane count's folder lanesN.")
+    text = [textwrap.fill(summary, 78), "", "\n".join(table), "",
+            textwrap.fill(f"{place} Made by `{COMMAND}`, which rewrites every case identically.", 78)]
+    return "\n".join(text) + "\n"
 
 
 def estimate(result):
@@ -558,8 +632,8 @@ def estimate(result):
     return total
 
 
-def build(name):
-    case = CASES[name]()
+def build(name, lanes):
+    case = builders(lanes)[name](lanes)
     result = Result(case.lanes)
     if case.flags:
         for frame in case.frames:
@@ -576,17 +650,20 @@ def main():
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     arguments = parser.parse_args()
 
-    names = arguments.names or list(CASES)
+    names = arguments.names or case_names()
+    unknown = sorted(set(names) - set(case_names()))
+    if unknown:
+        parser.error(f"no case {', '.join(unknown)}")
     for name in names:
-        case, result = build(name)
-        write_case(case, result, arguments.out / name)
-        outputs = sum(len(entries) for entries in result.video_out)
-        errors = ""
-        if result.pass1_errors or result.pass2_errors:
-            errors = (f"  pass-1 errors {sorted(result.pass1_errors)}"
-                      f"  pass-2 errors {sorted(result.pass2_errors)}")
-        print(f"{name:14s} lanes {case.lanes} enable 0x{case.enabled:x}  "
-              f"outputs {outputs:6d}  cycles about {estimate(result):6d}{errors}")
+        builds = {}
+        for lanes in LANE_COUNTS:
+            if name in builders(lanes):
+                builds[lanes] = build(name, lanes)
+        write_case(name, builds, arguments.out / name)
+        for lanes, (case, result) in builds.items():
+            outputs = sum(len(entries) for entries in result.video_out)
+            print(f"{name:10s} lanes {lanes} enable 0x{case.enabled:x}  outputs {outputs:6d}  "
+                  f"cycles about {estimate(result):6d}  ERROR 0x{error_bits(result):04x}")
     return 0
 
 

@@ -302,7 +302,8 @@ def test_column_groups_and_read_order():
         (0, 1, 0), (1, 1, 0), (0, 1, 1), (1, 1, 1)]
 
 
-def test_pass2_single_lane_matches_four_lanes():
+@pytest.mark.parametrize("lanes", [2, 3, 4])
+def test_pass2_single_lane_matches_all_lanes(lanes):
     rng = np.random.default_rng(5)
     tiles = []
     for tile_row in range(2):
@@ -312,11 +313,11 @@ def test_pass2_single_lane_matches_four_lanes():
                 tile[row, x] = int(rng.integers(0, 1 << 48))
         tiles.append(((tile_row, 0), tile))
     columns = [positions.uniform_edges(50, Fraction(5, 4), Fraction(1, 3)) for _ in range(32)]
-    four, _ = pass2(tiles, columns, 32, 64)
-    one, _ = pass2(tiles, columns, 32, 64, enabled=1)
-    by_column_four = sorted(entry[2] for lane in four for entry in lane)
-    assert sorted(entry[2] for entry in one[0]) == by_column_four
-    assert one[1:] == [[], [], []]
+    every, _ = pass2(tiles, columns, 32, 64, enabled=lanes, lanes=lanes)
+    one, _ = pass2(tiles, columns, 32, 64, enabled=1, lanes=lanes)
+    by_column = sorted(entry[2] for lane in every for entry in lane)
+    assert sorted(entry[2] for entry in one[0]) == by_column
+    assert one[1:] == [[]] * (lanes - 1)
 
 
 # Transpose
@@ -343,10 +344,37 @@ def test_bypass_copies_video():
     assert model.bypass(entries) == entries
 
 
-@pytest.mark.parametrize("name", ["lanes2_basic", "magnify"])
-def test_generated_case_is_deterministic(name):
+# Cases
+
+@pytest.mark.parametrize("name, lanes", [("magnify", 2), ("magnify", 4), ("extreme", 3)])
+def test_generated_case_is_deterministic(name, lanes):
     import gen_cases
-    first = gen_cases.build(name)[1]
-    second = gen_cases.build(name)[1]
+    first = gen_cases.build(name, lanes)[1]
+    second = gen_cases.build(name, lanes)[1]
     assert first.video_out == second.video_out
     assert first.writes == second.writes
+
+
+def test_lane_enable_cases():
+    import gen_cases
+    assert [gen_cases.wide_enable(lanes) for lanes in (2, 3, 4)] == [0x3, 0x7, 0x3]
+    assert gen_cases.case_names() == ["workload", "magnify", "extreme", "tall", "errors",
+                                      "lanes_en3", "lanes_en1", "bypass", "faults", "lanes_en7"]
+
+
+@pytest.mark.parametrize("lanes", [2, 3, 4])
+def test_fault_cases_reach_every_lane(lanes):
+    import gen_cases
+    every = set(range(lanes))
+    _, errors = gen_cases.build("errors", lanes)
+    assert errors.pass1_errors == every
+    assert errors.pass2_errors == {9 % lanes, 14 % lanes}
+    _, faults = gen_cases.build("faults", lanes)
+    assert faults.pass1_errors == every
+    assert faults.pass2_errors == every
+
+
+def test_pass1_frame_store_words_do_not_depend_on_lanes():
+    import gen_cases
+    writes = [gen_cases.build("errors", lanes)[1].writes for lanes in (2, 3, 4)]
+    assert writes[0] == writes[1] == writes[2]

@@ -233,6 +233,22 @@ def simulate(args, netlist, test, log, activity=None, window=None):
     return text, seconds
 
 
+def netlist_lanes(ports):
+    """Lane count of a netlist, from the width of its video-in valid."""
+    return sum(1 for port in ports if port == "vin_tvalid" or port.startswith("vin_tvalid["))
+
+
+def bench_period(text, lanes, log):
+    """The vclk period of a bench run, which must have been built for the netlist's lane count."""
+    found = re.search(r"^run \S+ seed \d+ vclk ([0-9.]+) ns lanes (\d+)", text, re.M)
+    if not found:
+        raise CheckError(f"{log}: no vclk period and lane count")
+    if int(found.group(2)) != lanes:
+        raise CheckError(f"{log}: the bench was built for {found.group(2)} lanes and the netlist has {lanes}, "
+                         f"so RSMP_LANES of the simulation command is wrong")
+    return float(found.group(1))
+
+
 def last_lines(text):
     return " | ".join(text.strip().splitlines()[-3:])
 
@@ -347,22 +363,22 @@ def measure(args, results):
     inputs = {path: os.path.getmtime(path) for path in layout.values()}
 
     # Bench runs on the netlist, for the windows and a clean pass
+    cells, ports = read_netlist(netlist)
+    lanes = netlist_lanes(ports)
     windows = {}
     periods = set()
     for test in ("workload", "idle"):
         text, seconds = simulate(args, netlist, test, os.path.join(args.out, f"sim_{test}.log"))
-        results.append(f"idle_power: bench run {test} passed in {seconds:.0f} s")
-        period = re.search(r"^run \S+ seed \d+ vclk ([0-9.]+) ns", text, re.M)
-        if not period:
-            raise CheckError(f"sim_{test}.log: no vclk period")
-        periods.add(float(period.group(1)))
+        results.append(f"idle_power: bench run {test} at {lanes} lanes passed in {seconds:.0f} s")
+        period = bench_period(text, lanes, f"sim_{test}.log")
+        periods.add(period)
         found = figures(text)
         for name, run_test, start, end in WINDOWS:
             if run_test != test:
                 continue
             if start not in found or end not in found:
                 raise CheckError(f"sim_{test}.log: no FIGURE {start} or {end}")
-            if found[end] - found[start] < 100 * float(period.group(1)):
+            if found[end] - found[start] < 100 * period:
                 raise CheckError(f"window {name} lasts {found[end] - found[start]:.1f} ns, too short to measure")
             windows[name] = (found[start], found[end])
     if len(periods) != 1:
@@ -370,7 +386,6 @@ def measure(args, results):
     vclk_ns = periods.pop()
 
     # Activity inside each window
-    cells, ports = read_netlist(netlist)
     pin_counts = {}
     for name, test, _, _ in WINDOWS:
         window = windows[name]

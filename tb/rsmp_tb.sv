@@ -27,6 +27,11 @@ module rsmp_tb;
   localparam logic [31:0] STATUS_BYPASS = 32'h4;
   localparam logic [31:0] STATUS_RESAMPLE = 32'h8;
 
+  // One sample per lane per cycle at 6.734 ns (148.5 Msample/s), less 1% for a
+  // finite window. The busiest lane holds CONTEXTS of a tile's 32 rows or
+  // columns, so three lanes carry 32/11 samples a cycle rather than 3.
+  localparam real SUSTAINED_MSPS = 147.0 * 32.0 / real'(CONTEXTS);
+
   // Pipeline allowance of the throughput check, in vclk cycles
   localparam int FILL_ALLOWANCE = 40;
   localparam int TILE_ALLOWANCE = 4;
@@ -889,10 +894,24 @@ module rsmp_tb;
     return 1'b1;
   endfunction
 
+  // A case keeps each lane count's files in its folder lanesN, and the files
+  // that every lane count shares in the case folder itself
+  function automatic string case_file(string name, string file);
+    string path;
+    path = $sformatf("tests/cases/%s/lanes%0d/%s", name, L, file);
+    if (file_exists(path)) return path;
+    return {"tests/cases/", name, "/", file};
+  endfunction
+
   task automatic read_meta(string name);
     string path;
-    path = {"tests/cases/", name, "/meta.hex"};
-    if (!file_exists(path)) abort($sformatf("case %s has no meta.hex", name));
+    int unsigned value;
+    path = $sformatf("tests/cases/%s/lanes%0d/meta.hex", name, L);
+    if (!file_exists(path)) begin
+      abort($sformatf("case %s has no files for %0d lanes", name, L));
+      return;
+    end
+    meta_mem[7] = '0;
     $readmemh(path, meta_mem);
     case_name = name;
     case_lane_en = int'(meta_mem[1]);
@@ -900,29 +919,29 @@ module rsmp_tb;
     case_p2 = int'(meta_mem[3]);
     case_frames = int'(meta_mem[4]);
     case_flags = int'(meta_mem[5]);
+    case_error = meta_mem[7];
+    if ($value$plusargs("error=%h", value)) case_error = value;
     if (int'(meta_mem[6]) != L)
       abort($sformatf("case %s was made for %0d lanes, the design has %0d", name, meta_mem[6], L));
-    $display("case %s: LANE_EN %0h P1_SIZE %08h P2_SIZE %08h frames %0d flags %0d",
-             name, case_lane_en, case_p1, case_p2, case_frames, case_flags);
+    $display("case %s: LANE_EN %0h P1_SIZE %08h P2_SIZE %08h frames %0d flags %0d ERROR %08h",
+             name, case_lane_en, case_p1, case_p2, case_frames, case_flags, case_error);
   endtask
 
   // Appends frames [0, frames) of a case behind whatever the streams already hold
   task automatic append_case_body(string name, int frames = -1);
-    string dir;
     string path;
     int count;
     int frame;
     int taken;
     read_meta(name);
     if (frames < 0 || frames > case_frames) frames = case_frames;
-    dir = {"tests/cases/", name, "/"};
 
     for (int j = 0; j < L; j++) begin
       case_vin_base[j] = vin_n[j];
       case_pos1_base[j] = pos1_n[j];
       case_pos2_base[j] = pos2_n[j];
       case_vout_base[j] = vout_n[j];
-      path = $sformatf("%svin_%0d.hex", dir, j);
+      path = case_file(name, $sformatf("vin_%0d.hex", j));
       if ((case_flags[1] || case_flags == 0) && file_exists(path)) begin
         $readmemh(path, load50);
         count = int'(load50[0]);
@@ -935,7 +954,7 @@ module rsmp_tb;
         end
       end
 
-      path = $sformatf("%spos1_%0d.hex", dir, j);
+      path = case_file(name, $sformatf("pos1_%0d.hex", j));
       if (case_flags[1] && file_exists(path)) begin
         $readmemh(path, load32);
         count = int'(load32[0]);
@@ -947,7 +966,7 @@ module rsmp_tb;
         end
       end
 
-      path = $sformatf("%spos2_%0d.hex", dir, j);
+      path = case_file(name, $sformatf("pos2_%0d.hex", j));
       if (case_flags[0] && file_exists(path)) begin
         $readmemh(path, load32);
         count = int'(load32[0]);
@@ -959,7 +978,7 @@ module rsmp_tb;
         end
       end
 
-      path = $sformatf("%svout_%0d.hex", dir, j);
+      path = case_file(name, $sformatf("vout_%0d.hex", j));
       if ((case_flags[0] || case_flags == 0) && file_exists(path)) begin
         $readmemh(path, load50);
         count = int'(load50[0]);
@@ -976,7 +995,7 @@ module rsmp_tb;
     wr_base = fswr_n;
     rd_base = fsrd_n;
     fs_gated = case_flags[1] && case_flags[0];
-    path = {dir, "fswr.hex"};
+    path = case_file(name, "fswr.hex");
     if (case_flags[1]) begin
       if (!file_exists(path)) abort($sformatf("case %s has no fswr.hex", name));
       $readmemh(path, load215);
@@ -988,7 +1007,7 @@ module rsmp_tb;
         fswr_n++;
       end
     end
-    path = {dir, "fsrd.hex"};
+    path = case_file(name, "fsrd.hex");
     if (case_flags[0]) begin
       if (!file_exists(path)) abort($sformatf("case %s has no fsrd.hex", name));
       $readmemh(path, load215);
@@ -1190,6 +1209,7 @@ module rsmp_tb;
     real pass1_msps;
     real pass2_msps;
     real slower;
+    real bound;
     p1_end = vin_times[vin_time_count - 1];
     p2_end = fsrd_times[fsrd_n - 1];
     start = fsrd_times[0];
@@ -1207,37 +1227,61 @@ module rsmp_tb;
     pass1_msps = real'(vin_in_window) * 1000.0 / (real'(stop - start) * vclk_period);
     pass2_msps = 4.0 * real'(rd_in_window) * 1000.0 / (real'(stop - start) * vclk_period);
     slower = pass1_msps < pass2_msps ? pass1_msps : pass2_msps;
+    bound = SUSTAINED_MSPS * 6.734 / vclk_period;
     $display("steady window: cycles %0d to %0d", start, stop);
     $display("pass 1: %0d vin transfers, %.1f Msample/s", vin_in_window, pass1_msps);
     $display("pass 2: %0d fs_rd transfers, %.1f Msample/s", rd_in_window, pass2_msps);
     $display("FIGURE sustained_msps %.1f", slower);
     $display("FIGURE full_from_ns %.1f", cycle_ns(start));
     $display("FIGURE full_to_ns %.1f", cycle_ns(stop));
-    if (slower < 588.0 * 6.734 / vclk_period)
-      fail($sformatf("sustained rate %.1f Msample/s is under 99%% of one sample per lane per cycle", slower));
+    $display("sustained bound at %0d lanes: %.1f Msample/s", L, bound);
+    if (slower < bound)
+      fail($sformatf("sustained rate %.1f Msample/s is under 99%% of one sample per lane per cycle (%.1f)",
+                     slower, bound));
   endtask
 
-  // Cycles a lane needs: one for each sample or each closing edge of a run or segment, whichever is more
+  // Cycles a lane needs: one for each sample or each closing edge of a run or segment, whichever is more.
+  // The lanes of a pass swap tile-buffer halves together, so each lane keeps
+  // the pace of the busiest one (at three lanes, lane 2 holds 10 of a tile's
+  // 32 rows or columns and lanes 0 and 1 hold 11).
   task automatic check_lane_rate();
-    int need [8];
-    int runs [8];
+    int need1 [L][8];
+    int need2 [L][8];
+    int runs1 [L][8];
+    int runs2 [L][8];
+    int pace1 [8];
+    int pace2 [8];
     int samples;
     int outputs;
     int frame;
     int run_samples [$];
     int run_outputs [$];
     int run_frame [$];
+    int run_primed [$];
+    int primed;
     int tiles;
     int bound;
     longint seen;
     logic [31:0] word;
     tiles = ((case_p1[11:0] + 31) / 32) * ((case_p1[27:16] + 31) / 32);
+    for (int f = 0; f < 8; f++) begin
+      pace1[f] = 0;
+      pace2[f] = 0;
+    end
+
     for (int j = 0; j < L; j++) begin
+      for (int f = 0; f < 8; f++) begin
+        need1[j][f] = 0;
+        runs1[j][f] = 0;
+        need2[j][f] = 0;
+        runs2[j][f] = 0;
+      end
       if (!case_lane_en[j]) continue;
 
       // Pass 1: runs end at vin_tlast and at LAST
       run_samples.delete();
       run_outputs.delete();
+      run_primed.delete();
       run_frame.delete();
       samples = 0;
       frame = -1;
@@ -1250,57 +1294,66 @@ module rsmp_tb;
           samples = 0;
         end
       end
-      // The front end takes one position word a cycle, FIRST words included,
-      // and the engine spends a cycle on a FIRST whose first right edge shares
-      // its sample, so a run needs a cycle for every word.
+      // The front end takes one position word a cycle, FIRST words included.
+      // A left edge with a fraction whose first right edge falls in the same
+      // sample costs the engine one more cycle on top of that, the one extra
+      // cycle a run that the specification allows.
       outputs = 0;
+      primed = 0;
       for (int i = case_pos1_base[j]; i < pos1_n[j]; i++) begin
+        word = pos1_mem[j][i];
         outputs++;
-        if (pos1_mem[j][i][POS_LAST]) begin
+        if (word[POS_FIRST] && word[11:0] != 12'h0 && i + 1 < pos1_n[j]
+            && word[23:12] == 12'((pos1_mem[j][i + 1][23:0] - 24'd1) >> 12))
+          primed = 1;
+        if (word[POS_LAST]) begin
           run_outputs.push_back(outputs);
+          run_primed.push_back(primed);
           outputs = 0;
+          primed = 0;
         end
-      end
-      for (int f = 0; f < 8; f++) begin
-        need[f] = 0;
-        runs[f] = 0;
       end
       for (int r = 0; r < run_samples.size() && r < run_outputs.size(); r++) begin
         if (run_frame[r] < 0 || run_frame[r] >= 8) continue;
-        need[run_frame[r]] += run_samples[r] > run_outputs[r] ? run_samples[r] : run_outputs[r];
-        runs[run_frame[r]]++;
-      end
-      for (int f = 0; f < vin_frames_seen[j] && f < 8; f++) begin
-        bound = need[f] + FILL_ALLOWANCE + TILE_ALLOWANCE * tiles;
-        seen = vin_last_f[j][f] - vin_first_f[j][f] + 1;
-        $display("lane %0d pass 1 frame %0d: %0d runs need %0d cycles, took %0d (bound %0d)",
-                 j, f, runs[f], need[f], seen, bound);
-        if (seen > bound)
-          fail($sformatf("pass-1 lane %0d took %0d cycles for frame %0d, bound %0d", j, seen, f, bound));
+        need1[j][run_frame[r]] += (run_samples[r] > run_outputs[r] ? run_samples[r] : run_outputs[r]) + run_primed[r];
+        runs1[j][run_frame[r]]++;
       end
 
       // Pass 2: a segment of 32 samples ends at SEGEND or EMPTY
-      for (int f = 0; f < 8; f++) begin
-        need[f] = 0;
-        runs[f] = 0;
-      end
       outputs = 0;
       frame = 0;
       for (int i = case_pos2_base[j]; i < pos2_n[j] && frame < 8; i++) begin
         word = pos2_mem[j][i];
         if (!word[POS_EMPTY]) outputs++;
         if (word[POS_SEGEND] || word[POS_EMPTY]) begin
-          need[frame] += outputs > 32 ? outputs : 32;
-          runs[frame]++;
+          need2[j][frame] += outputs > 32 ? outputs : 32;
+          runs2[j][frame]++;
           outputs = 0;
         end
         if (word[POS_EOF]) frame++;
       end
+
+      for (int f = 0; f < 8; f++) begin
+        if (need1[j][f] > pace1[f]) pace1[f] = need1[j][f];
+        if (need2[j][f] > pace2[f]) pace2[f] = need2[j][f];
+      end
+    end
+
+    for (int j = 0; j < L; j++) begin
+      if (!case_lane_en[j]) continue;
+      for (int f = 0; f < vin_frames_seen[j] && f < 8; f++) begin
+        bound = pace1[f] + FILL_ALLOWANCE + TILE_ALLOWANCE * tiles;
+        seen = vin_last_f[j][f] - vin_first_f[j][f] + 1;
+        $display("lane %0d pass 1 frame %0d: %0d runs need %0d cycles (busiest lane %0d), took %0d (bound %0d)",
+                 j, f, runs1[j][f], need1[j][f], pace1[f], seen, bound);
+        if (seen > bound)
+          fail($sformatf("pass-1 lane %0d took %0d cycles for frame %0d, bound %0d", j, seen, f, bound));
+      end
       for (int f = 0; f < vout_frames_seen[j] && f < 8; f++) begin
-        bound = need[f] + FILL_ALLOWANCE + TILE_ALLOWANCE * tiles * (L / count_ones(case_lane_en));
+        bound = pace2[f] + FILL_ALLOWANCE + TILE_ALLOWANCE * tiles * (L / count_ones(case_lane_en));
         seen = vout_last_f[j][f] - vout_first_f[j][f] + 1;
-        $display("lane %0d pass 2 frame %0d: %0d segments need %0d cycles, took %0d (bound %0d)",
-                 j, f, runs[f], need[f], seen, bound);
+        $display("lane %0d pass 2 frame %0d: %0d segments need %0d cycles (busiest lane %0d), took %0d (bound %0d)",
+                 j, f, runs2[j][f], need2[j][f], pace2[f], seen, bound);
         if (seen > bound)
           fail($sformatf("pass-2 lane %0d took %0d cycles for frame %0d, bound %0d", j, seen, f, bound));
       end
@@ -1472,16 +1525,18 @@ module rsmp_tb;
   task automatic run_errors();
     gap_percent = 10;
     stall_percent = 15;
-    play_case_errors("errors", 32'h0000_060F);
+    play_case_errors("errors");
     fs_order_error("magnify");
     gap_percent = 0;
     stall_percent = 0;
   endtask
 
-  task automatic play_case_errors(string name, logic [31:0] expected);
+  task automatic play_case_errors(string name);
     logic [31:0] frames_before;
     logic [31:0] error_value;
+    logic [31:0] expected;
     read_meta(name);
+    expected = case_error;
     enter_resampling(case_lane_en, case_p1, case_p2);
     apb_read(A_FRAMES, frames_before);
     @(negedge vclk);
@@ -1551,10 +1606,18 @@ module rsmp_tb;
     for (int j = 0; j < L; j++) vout_lax_high[j] = 0;
   endtask
 
+  // The widest LANE_EN below every lane that the build accepts, or every lane
+  // where there is none (0x3 at four lanes and at two, 0x7 at three)
+  function automatic string wide_lanes_case();
+    for (int count = L - 1; count > 1; count--)
+      if (L % count == 0) return $sformatf("lanes_en%0h", (1 << count) - 1);
+    return $sformatf("lanes_en%0h", LANE_MASK);
+  endfunction
+
   task automatic run_lanes();
     gap_percent = 10;
     stall_percent = 15;
-    play_case("lanes_en3");
+    play_case(wide_lanes_case());
     play_case("lanes_en1");
     gap_percent = 0;
     stall_percent = 0;
@@ -1829,20 +1892,22 @@ module rsmp_tb;
 
     // Position words one at a time with long gaps
     pos_pause = 16;
-    play_case("lanes_en3");
+    play_case(wide_lanes_case());
     pos_pause = 0;
     check_registers();
   endtask
 
   // Faults on every lane, then a vclk reset while every pass-1 lane streams at full rate
   task automatic run_faults();
+    logic [31:0] expected;
     gap_percent = 10;
-    case_error = 32'h0000_0F0F;
     play_case("faults");
-    case_error = 32'h0;
+    expected = case_error;
     gap_percent = 0;
-    check_irq(32'h0000_0F0F);
-    apb_write(A_ERROR, 32'h0000_0F0F);
+    if (expected !== (LANE_MASK | (LANE_MASK << 8)))
+      fail($sformatf("case faults gives ERROR %08h, which misses some lane", expected));
+    check_irq(expected);
+    apb_write(A_ERROR, expected);
     apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "ERROR after write-1-to-clear");
 
     read_meta("magnify");
@@ -1864,12 +1929,10 @@ module rsmp_tb;
     play_case("magnify", 1);
   endtask
 
-  // Any case folder, in full, with ERROR expected as +error gives it
+  // Any case folder, in full, with ERROR expected as the case or +error gives it
   task automatic run_case();
     string name;
-    int unsigned value;
     if (!$value$plusargs("case=%s", name)) abort("+test=case needs +case=NAME");
-    if ($value$plusargs("error=%h", value)) case_error = value;
     read_meta(name);
     if (case_flags == 0) begin
       apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after reset");
@@ -1880,7 +1943,6 @@ module rsmp_tb;
     end else begin
       play_case(name, -1, 3_000_000);
     end
-    case_error = 32'h0;
   endtask
 
   // The window opens once no port has moved for 64 cycles, and no port may move inside it

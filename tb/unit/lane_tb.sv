@@ -7,6 +7,7 @@ module lane_tb #(
   import rsmp_pkg::*;
 
   localparam int UNIT = 4096;
+  localparam int PART_LANES = (LANES == 4) ? 2 : 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -966,9 +967,10 @@ module lane_tb #(
     $display("pass 2 frame, 1 lane, errors: %0d outputs, %0d run errors", out2_count, err2_seen);
     valid_pct = 100;
     ready_pct = 100;
-    p2_frame((LANES % 2 == 0) ? 2 : 1, 70, 20, 1'b0);
+    // Fewer lanes than built: half of a four-lane build, else one
+    p2_frame(PART_LANES, 70, 20, 1'b0);
     wait_drained(200000);
-    $display("pass 2 frame, %0d lanes, one tile row: %0d outputs", (LANES % 2 == 0) ? 2 : 1, out2_count);
+    $display("pass 2 frame, %0d lanes, one tile row: %0d outputs", PART_LANES, out2_count);
     p2_frame(LANES, 33, 96, 1'b0);
     while (!(o2_valid && o2_ready && gate2)) @(posedge clk);
     @(negedge clk);

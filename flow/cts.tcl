@@ -31,7 +31,11 @@ dict for {unit parts} $root_gates {
     if {![dict exists $parts enable]} { error "cts: root gate of $unit has no enable flop" }
 }
 
-# Each enable flop goes beside its gate, so that its wire to the gate is short
+# Each enable flop goes beside its gate, so that its wire to the gate is short.
+# Both are then held in place while the tree is built: the tree builder moves
+# a free gate towards the sinks it drives (1.4 mm in run 017) and leaves the
+# flop behind. Held, the flop is an ordinary sink of the ungated tree beside
+# its gate, and takes a leaf near it.
 dict for {unit parts} $root_gates {
     set gate [dict get $parts gate]
     lassign [$gate getLocation] x y
@@ -40,6 +44,10 @@ dict for {unit parts} $root_gates {
     $enable setPlacementStatus PLACED
 }
 detailed_placement
+dict for {unit parts} $root_gates {
+    [dict get $parts gate] setPlacementStatus FIRM
+    [dict get $parts enable] setPlacementStatus FIRM
+}
 
 # Trees
 # IHP's fanout limit of 8 holds on clock nets too, so clusters take at most 8
@@ -52,19 +60,18 @@ clock_tree_synthesis \
     -apply_ndr none \
     {*}$::cts_tool_options
 
-# Enable flops beside their gates again, on ungated leaves
-# The tree builder moves each root gate towards the sinks it drives, up to
-# 1.4 mm in run 017, and leaves the enable flop where it was. On the gate's
-# own net that flop read 325 ps of clock slew against 150 at sign-off (run
-# 019), and that net is the earliest of the tree: in shift mode, where the
-# reset ports make the flop a port register, it came 1.48 ns ahead of the
-# port registers' mean, against a window of 1.2 ns. So each flop goes beside
-# its gate's new place and takes its clock from the nearest leaf net that is
-# reached from the clock root through buffers alone, with an even count of
-# inverters, clocks only registers, and has room under the fanout limit of 8.
+# Enable flops on ungated leaves
+# On the gate's own net, the earliest of the tree, and far from its driver,
+# an enable flop read 325 ps of clock slew against 150 at sign-off (run 019),
+# and in shift mode, where the reset ports make it a port register, it came
+# 1.48 ns ahead of the port registers' mean against a window of 1.2 ns. Each
+# flop must sit on a leaf net that is reached from the clock root through
+# buffers alone, with an even count of inverters, and clocks only registers.
 # A leaf comes at about the sinks' mean, later than the gate's edge, so the
 # enable launched there still reaches the gate a cycle later with most of
 # the period to spare, and changes only after the gate's latch has closed.
+# A flop that the tree left elsewhere moves to the nearest such leaf with
+# room under the fanout limit of 8.
 proc clock_root_net {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set input [[$driver getInst] findITerm A]
@@ -107,6 +114,13 @@ dict for {unit parts} $root_gates {
     set root [clock_root_net [[$gate findITerm CLK] getNet]]
     if {$root eq "NULL"} { error "cts: the clock of the root gate of $unit reaches no root" }
     if {![dict exists $leaf_nets [$root getName]]} { dict set leaf_nets [$root getName] [ungated_leaves $root] }
+    $gate setPlacementStatus PLACED
+    $enable setPlacementStatus PLACED
+    set clock_net [[$enable findITerm CLK] getNet]
+    if {[lsearch -exact [dict get $leaf_nets [$root getName]] $clock_net] >= 0} {
+        puts "cts: $unit enable flop on the leaf [$clock_net getName], [expr {[$clock_net getITermCount] - 1}] loads"
+        continue
+    }
     lassign [$gate getLocation] gate_x gate_y
     set best NULL
     set best_distance 1e30

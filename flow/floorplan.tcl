@@ -68,6 +68,12 @@ proc fifo_rows {} {
 proc fifo_columns {} {
     expr {$::lanes <= 2 ? $::lanes : ($::lanes + 1) / 2}
 }
+# A single row faces north and stands on the core's south edge (whose first
+# row starts up to a row height above the margin), since no register of its
+# own needs the south channel; pins pass between the passes
+proc fifo_base {} {
+    expr {$::core_margin + ([fifo_rows] == 1 ? 4.0 : $::south_channel)}
+}
 proc sram_places {width height} {
     global core_margin north_channel back_gap pair_channel south_channel edge_gap column_gap
     global fifo_edge_gap fifo_gap tile_width tile_height pos_width pos_height tiles fifos
@@ -77,7 +83,7 @@ proc sram_places {width height} {
     lappend row_y [expr {[lindex $row_y 1] - $pair_channel - $tile_height}]
     lappend row_y [expr {[lindex $row_y 2] - $back_gap - $tile_height}]
     set row_orient {MX R0 MX R0}
-    set fifo_y [list [expr {$core_margin + $south_channel}]]
+    set fifo_y [list [fifo_base]]
     lappend fifo_y [expr {[lindex $fifo_y 0] + $pos_height + $back_gap}]
 
     set places {}
@@ -158,7 +164,7 @@ set fifo_band_width [expr {$fifo_edge_gap + [fifo_columns] * $pos_width + ([fifo
 set fifo_band_height [expr {[fifo_rows] * $pos_height + ([fifo_rows] - 1) * $back_gap}]
 set least_width [expr {2 * $m + $center_min_width + 2 * max($edge_gap + 2 * $tile_width + $column_gap, $fifo_band_width)}]
 set least_height [expr {2 * $m + $north_channel + 4 * $tile_height + 2 * $back_gap + $pair_channel \
-    + $lane_min_height + $fifo_band_height + $south_channel + 2 * $halo}]
+    + $lane_min_height + $fifo_band_height + [fifo_base] - $m + 2 * $halo}]
 if {$die_width < $least_width || $die_height < $least_height} {
     puts "floorplan: die $die_width x $die_height um is below what the SRAMs need, grown to fit them"
     set die_width [expr {max($die_width, $least_width, $aspect * $least_height)}]
@@ -268,7 +274,7 @@ while {[llength $open_cells] && $passes < 60} {
 
 # Lane regions: strips between the FIFO band and the bank band, lane 0 at the
 # outer edge. The channels of the SRAM rows that face the lanes are left out.
-set lane_bottom [expr {$m + $south_channel + $fifo_band_height + $halo + $channel_depth}]
+set lane_bottom [expr {[fifo_base] + $fifo_band_height + $halo + $channel_depth}]
 set lane_top [expr {$die_height - $m - $north_channel - 4 * $tile_height - 2 * $back_gap - $pair_channel \
     - $halo - $channel_depth}]
 set side_width [expr {$middle - $center_min_width / 2 - $m}]

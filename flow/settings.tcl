@@ -26,9 +26,10 @@ set aspect 1.6
 # the floorplan check also allows the share kept for the tree and repair.
 set utilisation 0.62
 set utilisation_tolerance 0.03
-# Outline fixed at RTL freeze from the routed cell area, 62% of the free area
-# at 1.6:1; empty while the estimate below sizes the die
-set die_outline {}
+# Outline fixed at RTL freeze: 62% of the free area at 1.6:1 for the cell
+# area routed at two lanes, 2,889,501 um2 after scan, tree and repair (run
+# 020), with 1,911,952 um2 kept out by the SRAMs and their halos
+set die_outline {3268.80 2042.88}
 set halo 20.0
 set flop_area 49.0
 set scan_flop_area 63.5
@@ -41,7 +42,10 @@ set pair_channel 120.0
 set back_gap 4.0
 set south_channel 60.0
 set edge_gap 100.0
-set column_gap 160.0
+# Bank column gaps: 160 um left the junction of the east gap with the channel
+# under the bank band one track short on four gcell edges (run 017 at four
+# lanes, and the first two-lane layout)
+set column_gap 200.0
 set fifo_edge_gap 40.0
 set fifo_gap 60.0
 set channel_depth 40.0

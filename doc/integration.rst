@@ -6,6 +6,19 @@ DVE channel. Both copies come from the same database. These notes say what the
 chip must provide around it. Ports, registers and transfer rules are in the
 interface description (:doc:`interface`).
 
+The block is built with two lanes a pass. Each lane takes one sample a cycle,
+so a pass carries 297 Msample/s at 148.5 MHz and 309.4 Msample/s at stepping
+2's 154.6875 MHz. That covers 4K30 (248.8 Msample/s of active picture) but not
+4K60, which needs the four-lane derivative. At two lanes ``vin_tdata`` and
+``vout_tdata`` are 96 bits wide, ``pos1_data`` and ``pos2_data`` 64 bits, and
+the valid, ready, last and user vectors 2 bits. The frame-store words are
+192 bits at any lane count. The block contains 20 SRAMs of the kit: 16 tile
+banks (``RM_IHPSG13_1P_256x48_c2_bm_bist``) and 4 position FIFOs
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``), one for each lane of each pass.
+
+The outline, the pin positions, the timing and the power of the routed block
+are those of the last layout run. See the README's status table for them.
+
 Hand-off views
 --------------
 
@@ -57,7 +70,9 @@ the keyer are outside the block and sit in the same ``vclk`` domain.
   last sample with ``vin_tlast``.
 - The frame-store controller stores ``fs_wr`` words at their addresses and
   answers pass 2 in tile-column order, once per column group when fewer lanes
-  are enabled than built.
+  are enabled than built. A word holds four samples and the two lanes of a
+  pass handle at most two samples a cycle, so in steady streaming each
+  frame-store port carries one word every other cycle at most, on average.
 - The keyer places ``vout`` outputs by the same geometry that fed the pass-2
   positions: one lane's outputs interleave its columns segment by segment.
 

@@ -4,9 +4,10 @@ RSMP interface
 Every port has a register next to its pin. Inputs enter a skid buffer, outputs
 leave from a flop, and every ready is driven by a flop. Streams are per lane
 and packed into vectors, lane ``j`` at bits ``[48j+47:48j]`` or
-``[32j+31:32j]``. The tables below show four lanes; with ``LANES`` lanes each
-per-lane vector has ``LANES`` elements. A transfer takes place on a rising
-edge of its clock where valid and ready are both high.
+``[32j+31:32j]``. The block is built with two lanes (``LANES`` = 2). The tables
+give each width that follows ``LANES`` as a formula, with its value at two
+lanes beside it, and the RTL takes 3 and 4 lanes as well. A transfer takes
+place on a rising edge of its clock where valid and ready are both high.
 
 Ports
 -----
@@ -14,32 +15,34 @@ Ports
 Video in (``vclk``, west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===  =====  ================================================
-port               dir  width  meaning
-=================  ===  =====  ================================================
-``vin_tvalid``     in   4      sample valid, per lane
-``vin_tready``     out  4      sample taken, per lane
-``vin_tdata``      in   192    sample, 48 bits per lane
-``vin_tlast``      in   4      last sample of a run (pass 1) or of a line
-                               (bypass)
-``vin_tuser``      in   4      first sample of a frame
-=================  ===  =====  ================================================
+=================  ===  ============  =======  =================================
+port               dir  width         2 lanes  meaning
+=================  ===  ============  =======  =================================
+``vin_tvalid``     in   ``LANES``     2        sample valid, per lane
+``vin_tready``     out  ``LANES``     2        sample taken, per lane
+``vin_tdata``      in   ``48*LANES``  96       sample, 48 bits per lane
+``vin_tlast``      in   ``LANES``     2        last sample of a run (pass 1) or
+                                               of a line (bypass)
+``vin_tuser``      in   ``LANES``     2        first sample of a frame
+=================  ===  ============  =======  =================================
 
 Positions (``vclk``, west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================  ===  =====  ===============================================
-port                dir  width  meaning
-==================  ===  =====  ===============================================
-``pos1_valid``      in   4      pass-1 position word valid, per lane
-``pos1_ready``      out  4      pass-1 position word taken
-``pos1_data``       in   128    pass-1 position word, 32 bits per lane
-``pos1_restart``    out  1      pass-1 sources restart at the next frame
-``pos2_valid``      in   4      pass-2 position word valid, per lane
-``pos2_ready``      out  4      pass-2 position word taken
-``pos2_data``       in   128    pass-2 position word, 32 bits per lane
-``pos2_restart``    out  1      pass-2 sources restart at the next frame
-==================  ===  =====  ===============================================
+================  ===  ============  =======  ==================================
+port              dir  width         2 lanes  meaning
+================  ===  ============  =======  ==================================
+``pos1_valid``    in   ``LANES``     2        pass-1 word valid, per lane
+``pos1_ready``    out  ``LANES``     2        pass-1 word taken
+``pos1_data``     in   ``32*LANES``  64       pass-1 words, 32 bits per lane
+``pos1_restart``  out  1             1        pass-1 sources restart at the next
+                                              frame
+``pos2_valid``    in   ``LANES``     2        pass-2 word valid, per lane
+``pos2_ready``    out  ``LANES``     2        pass-2 word taken
+``pos2_data``     in   ``32*LANES``  64       pass-2 words, 32 bits per lane
+``pos2_restart``  out  1             1        pass-2 sources restart at the next
+                                              frame
+================  ===  ============  =======  ==================================
 
 The position word is given in the specification (:doc:`plan`). While
 ``posN_restart`` is high, ``posN_ready`` is low. The first word that the block
@@ -66,17 +69,18 @@ port                dir  width  meaning
 Video out (``vclk``, east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===  =====  ================================================
-port               dir  width  meaning
-=================  ===  =====  ================================================
-``vout_tvalid``    out  4      output valid, per lane
-``vout_tready``    in   4      output taken
-``vout_tdata``     out  192    output sample, 48 bits per lane
-``vout_tlast``     out  4      a run's last output (bypass: copied from
-                               ``vin_tlast``)
-``vout_tuser``     out  4      the lane's first output of a frame (bypass:
-                               copied from ``vin_tuser``)
-=================  ===  =====  ================================================
+=================  ===  ============  =======  =================================
+port               dir  width         2 lanes  meaning
+=================  ===  ============  =======  =================================
+``vout_tvalid``    out  ``LANES``     2        output valid, per lane
+``vout_tready``    in   ``LANES``     2        output taken
+``vout_tdata``     out  ``48*LANES``  96       output sample, 48 bits per lane
+``vout_tlast``     out  ``LANES``     2        a run's last output (bypass:
+                                               copied from ``vin_tlast``)
+``vout_tuser``     out  ``LANES``     2        the lane's first output of a
+                                               frame (bypass: copied from
+                                               ``vin_tuser``)
+=================  ===  ============  =======  =================================
 
 Registers, clocks, resets and test (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,14 +114,16 @@ The registers are 32 bits wide at word addresses. Every access completes in
 one access phase (``apb_pready`` high). An address that is not listed, a byte
 address that is not a multiple of 4, a write to a read-only register and a
 refused value give ``apb_pslverr`` and change nothing. Reserved bits read as
-zero.
+zero. The reset values are those of the two-lane build, and the fields that
+follow ``LANES`` give their two-lane bits as well.
 
 =======  ===========  ====  =============  ====================================
 offset   name         type  reset          fields
 =======  ===========  ====  =============  ====================================
-0x000    ID           RO    0x5253_4D00+L  [31:8] "RSM", [7:0] LANES
+0x000    ID           RO    0x5253_4D02    [31:8] "RSM", [7:0] ``LANES``
 0x004    CTRL         RW    0x0000_0002    [0] ENABLE, [1] BYPASS
-0x008    LANE_EN      RW    all lanes      [LANES-1:0] enabled lanes
+0x008    LANE_EN      RW    0x0000_0003    [LANES-1:0] enabled lanes ([1:0]
+                                           at two lanes), reset to all lanes
 0x00C    P1_SIZE      RW    0x0870_0F00    [11:0] DW, [27:16] SH (pass 1)
 0x010    P2_SIZE      RW    0x0870_0F00    [11:0] DW, [27:16] SH (pass 2)
 0x014    STATUS       RO    0              [0] pass-1 busy, [1] pass-2 busy,
@@ -127,18 +133,19 @@ offset   name         type  reset          fields
 0x018    ERROR        W1C   0              [LANES-1:0] pass-1 run error per
                                            lane, [LANES+7:8] pass-2 run error
                                            per lane, [16] frame-store order
-                                           error
+                                           error (at two lanes [1:0], [9:8]
+                                           and [16])
 0x01C    FRAMES       RO    0              [7:0] pass-1 frames done,
                                            [15:8] pass-2 frames done
 0x020    IRQ_MASK     RW    0              as ERROR; ``irq`` is the OR of
                                            ERROR and IRQ_MASK
 =======  ===========  ====  =============  ====================================
 
-LANE_EN accepts the low ``L`` lanes with ``L`` a divisor of ``LANES`` (0x1,
-0x3, 0xF at four lanes; 0x1, 0x7 at three; 0x1, 0x3 at two). Any other value
-gives ``apb_pslverr`` and is not written. P1_SIZE and P2_SIZE refuse a zero
-width or height in the same way. Each size register is written whole in one
-write, and its pass takes it at its next frame start.
+LANE_EN accepts the low ``L`` lanes with ``L`` a divisor of ``LANES``: 0x1 and
+0x3 at two lanes, as built, 0x1 and 0x7 at three, and 0x1, 0x3 and 0xF at four.
+Any other value gives ``apb_pslverr`` and is not written. P1_SIZE and P2_SIZE
+refuse a zero width or height in the same way. Each size register is written
+whole in one write, and its pass takes it at its next frame start.
 
 STATUS, ERROR and FRAMES are copies that the ``vclk`` side returns in each
 configuration handshake, so they are a few ``pclk`` cycles old. A write of 1

@@ -5,9 +5,10 @@ RSMP is the two-pass, area-accumulating resampler of one channel of a 4K
 broadcast DVE processor. Pass 1 resamples rows and writes its result in 32x32
 tiles to an outside frame store. Pass 2 reads those tiles back, column by
 column, and resamples columns. Each pass has ``LANES`` identical lanes, each of
-which takes one source sample per cycle of ``vclk``. At 148.5 MHz and four
-lanes a pass carries 594 Msample/s, against the 498 Msample/s of 4K60's active
-picture.
+which takes one source sample per cycle of ``vclk``. The block is built with
+two lanes, so at 148.5 MHz a pass carries 297 Msample/s, against the
+249 Msample/s of 4K30's active picture. 4K60 needs four lanes, which are left
+to a later derivative (see Size and lane count).
 
 The block is built once on IHP SG13G2 and placed twice by the chip, one copy
 per DVE channel. Stepping 1 is signed off at 148.5 MHz. Stepping 2 runs ``vclk``
@@ -457,26 +458,65 @@ Floorplan
 The floorplan, the power grid, the clock tree and the scan chains are
 described with their sizes in :doc:`floorplan`. In short, the die is a
 rectangle of 1.6:1 with its long side east-west, sized so that cells fill 62%
-of the area that the 24 SRAMs and their 20 um halos leave free. The tile-buffer
-banks form a band along the north edge, pass 1 in the west half and pass 2 in
-the east half, with their pins facing shared channels; the position FIFOs form
-a band along the south edge; the lanes stand between them in one strip each.
-Signals use Metal1 to Metal5, and the grid Metal5, TopMetal1 and TopMetal2.
+of the area that the SRAMs and their 20 um halos leave free. At two lanes there
+are 20 SRAMs: the 16 tile-buffer banks and one position FIFO for each lane of
+each pass. Pass 1 takes the west half and pass 2 the east half. The banks form
+a band along the north edge with their pins facing shared channels, as at any
+lane count. The four position FIFOs stand in one row along the south edge,
+each in MX so that its pins face the lane above it (at three and four lanes
+the FIFOs stand in back-to-back pairs instead). The lanes fill the space
+between the two bands in one strip each.
+
+Until the outline was fixed, the die was sized from the synthesised cell
+area, with the scan swap and a share for the tree and repair added; at two
+lanes that estimate gave 3278.40 x 2048.76 um (6.72 mm2). The outline is now
+fixed at 3268.80 x 2042.88 um (6.678 mm2) from the cell area of the first
+routed two-lane layout (run 020). Signals use Metal1 to Metal5, and the grid
+Metal5, TopMetal1 and TopMetal2.
 
 Budgets
 -------
 
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The block was planned at about 105,000 cells, 12,500 for each lane of each
+pass at four lanes. ``LANES`` may be 2, 3 or 4, and the first synthesis sets
+it to the count whose cells come nearest the planned size. The lanes came out
+about twice the estimate, mostly in exact arithmetic (the normalizer's four
+24x18 products, the divider, the engine's queues and the pass-2 contexts).
+Synthesis gave 143,849 cells at two lanes in run 003, and the frozen RTL gives
+the counts below (run 020).
+
+=====  =================  ======================  ===============
+lanes  cells synthesised  rate per pass, 148.5    carries
+                          MHz (Msample/s)
+=====  =================  ======================  ===============
+2      148,425            297                     4K30
+3      206,544            445.5                   4K30
+4      255,463            594                     4K60
+=====  =================  ======================  ===============
+
+Two lanes come nearest. The four-lane block also missed the area limit, with
+a routed die of 10.33 mm2 against the limit of under 7 mm2 (run 017).
+The block is therefore built with two lanes (``RSMP_LANES`` = 2), and the
+planned size is corrected to about 148,000 cells synthesised. Nothing is
+padded and no function is cut. The RTL, the reference model, the bench and
+``make counts`` all still work at 2, 3 and 4 lanes, and a four-lane derivative
+for 4K60, with its own outline, is later work.
+
 Throughput
 ~~~~~~~~~~
 
-A lane takes one source sample per cycle, so four lanes at 148.5 MHz carry
-594 Msample/s in each pass. 4K60 needs 3840 x 2160 x 60 = 497.7 Msample/s of
-active picture. The sign-off goal is 588 Msample/s from the bench's workload,
-which leaves 1% for the start and end of a finite run. No stage may lose
-cycles in steady streaming: pass 2 in particular is exactly balanced, since
-``fs_rd`` delivers 256 words a tile and four lanes consume 1024 samples in 256
-cycles. At two lanes the block carries 297 Msample/s, which suits 4K30
-(248.8 Msample/s).
+A lane takes one source sample per cycle, so two lanes at 148.5 MHz carry
+297 Msample/s in each pass, and 309.4 Msample/s at stepping 2. 4K30 needs
+3840 x 2160 x 30 = 248.8 Msample/s of active picture. 4K60 needs
+497.7 Msample/s, which only four lanes carry. The sign-off goal is
+294 Msample/s from the bench's workload, which leaves 1% for the start and end
+of a finite run. No stage may lose cycles in steady streaming. Pass 2 is
+exactly balanced at four lanes, where ``fs_rd`` delivers 256 words a tile and
+the lanes consume its 1024 samples in 256 cycles. At two lanes the lanes take
+512 cycles for a tile, so ``fs_rd`` needs only one word every other cycle.
 
 Clock period and stepping 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,9 +524,16 @@ Clock period and stepping 2
 Stepping 2 runs ``vclk`` at 154.6875 MHz, 6.4646 ns, which takes 0.269 ns from
 every path. Only sizing, buffering and moves of at most 3% of instances are
 allowed then, with the RTL, SRAMs, pins, tree and scan order frozen. We
-therefore repair stepping 1 with 0.35 ns of setup margin, so that no path
-needs more than resizing to gain the last 0.269 ns, and every layout run
-reports slack at both periods.
+therefore repair stepping 1 with 0.35 ns of setup margin at 6.734 ns, after
+the clock tree and again after routing, so that no path needs more than
+resizing to gain the last 0.269 ns, and every layout run reports slack at both
+periods.
+
+Hold is repaired after routing with 0.1 ns of margin. With 0.05 ns the fast
+corner was left with +0.023 ns in the flow and +0.056 ns at sign-off (runs 017
+and 019). That is too little, because the ECO rounds of stepping 2 upsize
+cells and add buffers, which also speed up short paths, and hold must stay
+positive at every corner after each round.
 
 SRAM reads
 ~~~~~~~~~~
@@ -534,9 +581,11 @@ bypass. With the streams stalled, at the inputs or at the outputs, and APB
 accesses going on, standard-cell power must stay at or below 15% of full load
 (the workload's steady window). Only the root tree, the root gates and their
 enable flops, the leaf-gated port slices, the sequencer and the ``pclk``
-domain are then clocked. Each of the 13 root gates (8 lanes, 4 tile-buffer
-halves and the sequencer's frame logic) sits one level below the clock root
-and is enabled by a flop beside it, clocked from an early ungated branch. The
+domain are then clocked. There are ``2 LANES + 5`` root gates, nine at two
+lanes: one for each lane of each pass, one for each tile-buffer half and one
+for the sequencer's frame logic. Each sits one level below the clock root
+and is enabled by a flop beside it, clocked from an ungated leaf of the tree
+next to it. The
 flop's input means that some stage of the unit can move: an input valid with
 room behind it, or work inside with an output credit. It is computed a cycle
 ahead, so no logic stands between the flop and the gate.

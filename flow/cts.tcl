@@ -31,11 +31,31 @@ dict for {unit parts} $root_gates {
     if {![dict exists $parts enable]} { error "cts: root gate of $unit has no enable flop" }
 }
 
-# Each enable flop goes beside its gate, so that its wire to the gate is short.
-# Both are then held in place while the tree is built: the tree builder moves
-# a free gate towards the sinks it drives (1.4 mm in run 017) and leaves the
-# flop behind. Held, the flop is an ordinary sink of the ungated tree beside
-# its gate, and takes a leaf near it.
+# Each gate goes to the centre of the registers it clocks, and its enable
+# flop beside it, so that the wire between them is short. Placement leaves a
+# gate where its enable logic pulls it, up to 1.3 mm from its sinks (run
+# 021), and the gated branch then carries that distance: the vclk tree's mean
+# insertion delay at the slow corner was 2.31 ns there, against 1.67 ns in
+# run 020 with the gates nearer their sinks. Both are then held in place
+# while the tree is built: a free gate is moved by the tree builder (1.4 mm
+# in run 017), which leaves the flop behind. Held, the flop is an ordinary
+# sink of the ungated tree beside its gate, and takes a leaf near it.
+dict for {unit parts} $root_gates {
+    set gate [dict get $parts gate]
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr count
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {$count} { $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
 dict for {unit parts} $root_gates {
     set gate [dict get $parts gate]
     lassign [$gate getLocation] x y

@@ -42,10 +42,12 @@ set pair_channel 120.0
 set back_gap 4.0
 set south_channel 60.0
 set edge_gap 100.0
-# Bank column gaps: 160 um left the junction of the east gap with the channel
-# under the bank band one track short on four gcell edges (run 017 at four
-# lanes, and the first two-lane layout)
-set column_gap 200.0
+# Bank column gaps: at 160 um the junction of the east gap with the channel
+# under the bank band was one track short on four gcell edges (run 017 at
+# four lanes, run 020), and at 200 um the read tile buffer's 384 word wires
+# to its banks still left six edges one track short where the gap meets the
+# pair channel (run 021)
+set column_gap 240.0
 set fifo_edge_gap 40.0
 set fifo_gap 60.0
 set channel_depth 40.0

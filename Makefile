@@ -125,7 +125,7 @@ $(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/done FORCE
 	$(call hash,$(CTS_DIR)/5_cts.odb flow/route.tcl $(TIMED_TCL) $(SDC),$(VCLK_PERIOD) $(STEP2_PERIOD))
 
 $(GROUTE_DIR)/done: $(GROUTE_DIR)/inputs.sha256
-	@rm -f $@
+	@rm -f $@ $(@D)/reports/congestion.rpt
 	$(call timed,$(call STAGE_ENV,$(@D),$(CTS_DIR)) ROUTE_STEP=global $(call PNR_RUN,flow/route.tcl,$(@D)/groute.log))
 	touch $@
 

@@ -11,8 +11,15 @@ read_def $env(DEF)
 # that the picture shows, over the cell and SRAM outlines
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $env(REPORT)]
+# The router writes the report only when some gcell is over capacity, and
+# the stage deletes an old one before it runs
 set marked 0
+if {![file exists $env(REPORT)]} {
+    puts "congestion_picture: no congestion report, so no gcell over capacity to mark"
+    set report [open /dev/null]
+} else {
+    set report [open $env(REPORT)]
+}
 # A gcell is about 7 um, under 3 pixels at this scale, so each is drawn 20 um wider
 set grow 10.0
 set marker_layer [[ord::get_db_tech] findLayer TopMetal2]

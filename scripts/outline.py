@@ -137,11 +137,12 @@ def main():
         return 1
     cell_area = area["cells"] + area["antenna"]
 
-    # Area the SRAMs and their halos keep out. Every channel round the
-    # arrangement is wider than a halo, so it does not change with the die.
+    # Area the SRAMs and their halos keep out of the core. The SRAMs keep
+    # their distances from the core's edges on any die (a FIFO row that
+    # stands on the south edge has its halo cut there), so it does not change
+    # with the die.
     grown = [(left - HALO_UM, bottom - HALO_UM, right + HALO_UM, top + HALO_UM)
              for left, bottom, right, top in sram_boxes]
-    kept_out = union_area(grown) if grown else 0.0
 
     # Present die
     die_left, die_bottom, die_right, die_top = (value / dbu for value in layout["die"])
@@ -149,7 +150,8 @@ def main():
     die_height = die_top - die_bottom
     core = (die_left + margin, die_bottom + margin, die_right - margin, die_top - margin)
     clipped = [(max(core[0], b[0]), max(core[1], b[1]), min(core[2], b[2]), min(core[3], b[3])) for b in grown]
-    present_free = (core[2] - core[0]) * (core[3] - core[1]) - (union_area(clipped) if clipped else 0.0)
+    kept_out = union_area(clipped) if clipped else 0.0
+    present_free = (core[2] - core[0]) * (core[3] - core[1]) - kept_out
 
     # Outline by formula alone
     core_area = cell_area / args.utilisation + kept_out

@@ -348,6 +348,13 @@ doc/images/rsmp_route.png: $(FIX_DIR)/done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FIX_DIR)/8_fix.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(FIX_DIR)/doc_picture.log 2>&1
 
+# The global route's congestion over the routed tree's placement
+doc/images/rsmp_congestion.png: $(GROUTE_DIR)/done flow/congestion_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(GROUTE_DIR)/6_groute.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 \
+		REPORT=$(abspath $(GROUTE_DIR)/reports/congestion.rpt) \
+		$(OPENROAD) -exit -no_init flow/congestion_picture.tcl > $(GROUTE_DIR)/doc_picture.log 2>&1
+
 # The placed layout's picture
 doc/images/rsmp_place.png: $(PLACE_DIR)/done flow/picture.tcl
 	@mkdir -p $(@D)

@@ -33,7 +33,9 @@ while {[gets $report line] >= 0} {
 close $report
 puts "congestion_picture: $marked gcells over capacity"
 
-save_image -width 1600 \
+set width 1600
+if {[info exists env(PICTURE_WIDTH)]} { set width $env(PICTURE_WIDTH) }
+save_image -width $width \
     -display_option {Layers/Metal1 false} \
     -display_option {Layers/Metal2 false} \
     -display_option {Layers/Metal3 false} \

@@ -71,25 +71,48 @@ module rsmp_out_slice #(
   assign ready_if_advance = (COUNT_W'(follow_valid) + queued_if_advance) < COUNT_W'(DEPTH);
   assign ready_if_hold = (queued_if_hold + 1'b1) < COUNT_W'(DEPTH);
 
+  // Clock gates: the head and each queue slot take an edge only when they
+  // change, so a slice that is empty or stalled holds still. An empty head
+  // with no follower would only load what it holds. The test enable is
+  // joined to scan_en in layout, as for every gate that synthesis adds.
+  logic               head_clk;
+  logic [ENTRIES-1:0] slot_clk;
+
+  rsmp_clkgate u_head_gate (
+    .clk     (clk),
+    .en      (advance && (follow_valid || out_valid)),
+    .test_en (1'b0),
+    .gclk    (head_clk)
+  );
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_slot_gate
+    rsmp_clkgate u_gate (
+      .clk     (clk),
+      .en      (push && write_ptr_q == PTR_W'(entry)),
+      .test_en (1'b0),
+      .gclk    (slot_clk[entry])
+    );
+  end
+
   // Head register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
-    end else if (advance) begin
+    end else begin
       out_valid <= follow_valid;
       out_data <= follow_data;
     end
   end
 
   // Queue behind the head
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_slot
+    always_ff @(posedge slot_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
         queue_q[entry] <= '0;
+      end else begin
+        queue_q[entry] <= in_data;
       end
-    end else if (push) begin
-      queue_q[write_ptr_q] <= in_data;
     end
   end
 

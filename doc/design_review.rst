@@ -56,8 +56,9 @@ First review
      - serious
      - LANES = 3 accepted; fixed-priority bank writes with a one-entry holding
        register per lane
-     - case ``lanes3_basic`` in the project's three-lane test; synthesis
-       counts at 2, 3 and 4 lanes in runs/
+     - every bench run at three lanes on the cases' ``lanes3`` folders
+       (``tb/README.rst`` gives the command); synthesis counts at 2, 3 and 4
+       lanes (``make counts``, runs 003 and 020)
    * - 6
      - LANE_EN = 0x3 leaves columns 2, 3, 6, 7 of every tile without a reader
      - serious
@@ -91,8 +92,8 @@ First review
      - serious
      - the outline is fixed at RTL freeze from the cell area after scan, tree
        and repair
-     - ``make outline`` on the routed layout; the outline fixed at RTL freeze
-       from run 012's cell area gives 61.7% in run 015
+     - ``make outline`` on the routed layout; at two lanes the outline fixed
+       from run 020's routed cell area holds run 022's cells at 61.9%
    * - 11
      - SRAM read budget taken as 0.8 ns, where 0.61 ns is left at 6.734 ns and
        0.35 ns at 6.4646 ns
@@ -109,7 +110,8 @@ First review
      - shared bank channels of at least 80 um, 60 um at the north edge, column
        gaps sized for the lane buses
      - the floorplan check and the global-route congestion map of each run
-       (``make groute`` draws it; runs 013 to 017 read it)
+       (``make groute`` draws it; runs 013 to 017 and 020 to 022 read it; run
+       022 has no gcell over capacity)
    * - 13
      - the ``pclk`` domain has 180 to 350 flops against at least 700 in each
        ``vclk`` chain

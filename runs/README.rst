@@ -33,6 +33,11 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 017  2026-12-21  5545a32                     hold fix      +0.242    0.0       +0.023     15 edges  0    die 10.33, cells 4.83
 018  2026-12-21  956c198                     sign-off      +0.331    0.0       +0.056     n/a       0    die 10.33; shift +3.321, unfinished
 019  2026-12-21  0b4ecc0                     sign-off      +0.331    0.0       +0.056     n/a       0    die 10.33; shift +3.321; FAIL (clocks, sdc)
+020  2026-12-21  4efd0de                     synthesis     n/a       n/a       n/a        n/a       n/a  cells 2.33, 3.20, 3.94 at 2, 3, 4 lanes
+020  2026-12-21  4efd0de (layout A)          hold fix      +0.329    0.0       +0.134     12 edges  0    die 6.72 (estimate), two lanes
+020  2026-12-21  5abdb8c (layout B)          hold fix      +0.521    0.0       +0.118     12 edges  0    die 6.72 (estimate), cells 2.89
+021  2026-12-21  15e2c39                     hold fix      +0.501    0.0       +0.130     6 edges   0    die 6.678 (fixed)
+022  2026-12-21  f9f37a0                     hold fix      +0.389    0.0       +0.076     0         0    die 6.678, cells 2.88
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -56,3 +61,6 @@ Records
 - 017: scan-enable and reset trees, setup repair at placement, SRAM clock moves
 - 018: the whole sign-off run on run 017's layout
 - 019: the whole sign-off run to its verdict, on run 017's layout rebuilt
+- 020: lane counts at the frozen RTL, and the first two-lane layouts
+- 021: the fixed outline, the FIFO row on the south edge
+- 022: global route with no overflow

@@ -46,8 +46,12 @@ set edge_gap 100.0
 # under the bank band was one track short on four gcell edges (run 017 at
 # four lanes, run 020), and at 200 um the read tile buffer's 384 word wires
 # to its banks still left six edges one track short where the gap meets the
-# pair channel (run 021)
-set column_gap 240.0
+# pair channel (run 021). At 240 um run 022 routed clean, but a placement of
+# the same floorplan with gated output slices left two edges one track over
+# at the east inner column's corner on the pair channel, on the read tile
+# buffer's lane-buffer outputs going down to the pass-2 lanes. 280 um is the
+# widest gap that leaves the middle column its 100 um on this outline.
+set column_gap 280.0
 set fifo_edge_gap 40.0
 set fifo_gap 60.0
 set channel_depth 40.0

@@ -360,3 +360,4 @@ doc/images/rsmp_place.png: $(PLACE_DIR)/done flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PLACE_DIR)/3_place.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(PLACE_DIR)/doc_picture.log 2>&1
+include flow/stepping2.mk

@@ -80,7 +80,9 @@ First review
        registered readys and the output credits
      - bench ``idle`` (stalled at the inputs, then at the outputs) on the
        routed netlist, powered by ``make idle-power``: 13.82% at the inputs
-       and 13.87% at the outputs (run 017)
+       and 13.87% at the outputs at four lanes (run 017); at two lanes 17.4%
+       (runs 020 and 022) until the output slices' head and queue slots got
+       clock gates (commit 823b003), then 10.70% and 10.68% (run 024)
    * - 9
      - a path repaired to +0.25 ns at 6.734 ns reads -0.019 ns at 6.4646 ns
      - serious

@@ -180,12 +180,13 @@ proc tree_driven {net} {
     if {$driver eq "NULL"} { return 0 }
     regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]
 }
+set sram_moves {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
         set net [$iterm getNet]
-        set chosen $net
+        set steps [list $net]
         set levels 0
         set inverted 0
         while {[set driver [$net getFirstOutput]] ne "NULL"} {
@@ -195,21 +196,56 @@ foreach inst [$block getInsts] {
             set net [[[$driver getInst] findITerm A] getNet]
             incr levels
             if {!$inverted && [$net getITermCount] - 1 < 8 && [tree_driven $net]} {
-                set chosen $net
+                lappend steps $net
                 if {$levels >= 3} break
             }
             if {$levels >= 4} break
         }
         $iterm disconnect
-        $iterm connect $chosen
-        puts "cts: [plain_name $inst]/[[$iterm getMTerm] getName] on [$chosen getName]"
+        $iterm connect [lindex $steps end]
+        lappend sram_moves [list $iterm $steps [expr {[llength $steps] - 1}]]
     }
 }
 
-# Constraints against the built tree, then repair
+# Constraints against the built tree
 set clock_tree_built 1
 read_constraints $env(VCLK_PERIOD)
 estimate_parasitics -placement
+
+# A moved SRAM clock pin must keep the pin's slew limit. Run 024 hung the
+# four banks of a read tile-buffer half on the top net of its gated branch,
+# which spans the column: the placement estimate read 0.78 to 0.88 ns at the
+# slow corner and sign-off 0.62 to 0.64 ns against 0.595 (run 025). A pin
+# over the limit on the placement estimate, which read higher than sign-off
+# there, steps back down its branch one net at a time.
+for {set pass 0} {$pass < 3} {incr pass} {
+    set stepped 0
+    set moves {}
+    foreach move $sram_moves {
+        lassign $move iterm steps index
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$index > 0 && [get_property $pin actual_rise_transition_max] > $sram_clock_max_slew} {
+            incr index -1
+            $iterm disconnect
+            $iterm connect [lindex $steps $index]
+            incr stepped
+        }
+        lappend moves [list $iterm $steps $index]
+    }
+    set sram_moves $moves
+    if {!$stepped} break
+    puts "cts: $stepped SRAM clock pins stepped down a net for their slew"
+    estimate_parasitics -placement
+}
+foreach move $sram_moves {
+    lassign $move iterm steps index
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    puts [format "cts: %s/%s on %s, %d of %d nets up, slew %.3f ns" [plain_name [$iterm getInst]] \
+        [[$iterm getMTerm] getName] [[$iterm getNet] getName] $index [expr {[llength $steps] - 1}] \
+        [get_property $pin actual_rise_transition_max]]
+}
+
+# Repair
 repair_timing -setup_margin 0.35 -hold_margin 0.1
 detailed_placement
 check_placement -verbose

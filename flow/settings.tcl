@@ -87,4 +87,7 @@ set port_strip_depth 200
 set fanout_tree_min_loads 64
 set fanout_tree_cluster 8
 set fanout_tree_buffers {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Slew limit of the SRAMs' clock pins in their slow-corner Liberty, as
+# sign-off reads it
+set sram_clock_max_slew 0.5952
 set threads 8

@@ -38,6 +38,10 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 020  2026-12-21  5abdb8c (layout B)          hold fix      +0.521    0.0       +0.118     12 edges  0    die 6.72 (estimate), cells 2.89
 021  2026-12-21  15e2c39                     hold fix      +0.501    0.0       +0.130     6 edges   0    die 6.678 (fixed)
 022  2026-12-21  f9f37a0                     hold fix      +0.389    0.0       +0.076     0         0    die 6.678, cells 2.88
+023  2026-12-21  830f7af                     sign-off      n/a       n/a       n/a        n/a       0    die 6.678; stopped after 55 min, no verdict
+024  2026-12-21  cf42cbc                     hold fix      +0.388    0.0       +0.119     1 edge    0    die 6.678, cells 2.86; idle 10.70%
+025  2026-12-21  2491196 (run 024)           sign-off      +0.385    0.0       +0.134     n/a       0    die 6.678; FAIL (electrical, mutants)
+026  2026-12-21  0366b79                     hold fix      +0.382    0.0       +0.120     2 edges   0    die 6.678, cells 2.87; idle 10.70%
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -64,3 +68,7 @@ Records
 - 020: lane counts at the frozen RTL, and the first two-lane layouts
 - 021: the fixed outline, the FIFO row on the south edge
 - 022: global route with no overflow
+- 023: the whole sign-off run of run 022's layout, stopped
+- 024: gated output slices, bank column gaps of 280 um
+- 025: the whole sign-off run of run 024's layout
+- 026: SRAM clock pins within their slew limit

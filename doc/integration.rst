@@ -22,23 +22,26 @@ are those of the last layout run. See the README's status table for them.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into
-``build/views/``:
+``make views ROUND=N`` builds the views of both revisions: stepping 1's from
+its routed database into ``build/views/s1/`` and stepping 2's from ECO round
+N into ``build/views/s2/`` (the stepping-2 document, Hand-off views, gives
+each file and how it is made):
 
-=====================  =====================================================
-view                   use
-=====================  =====================================================
-``rsmp.gds``           layout, with the kit's SRAMs merged
-``rsmp.lef``           abstract for the chip's floorplan and router
-``rsmp_slow.lib``,     timing views, each written in a session with its
-``rsmp_typ.lib``,      corner alone
-``rsmp_fast.lib``
-``rsmp.v``             routed netlist with the scan chains
-``rsmp_*.spef``        parasitics per corner
-``rsmp.sdc``           the block's constraints in functional mode
-=====================  =====================================================
+=========================  ==================================================
+view                       use
+=========================  ==================================================
+``rsmp.gds``               layout, with the kit's SRAMs merged
+``rsmp.lef``               abstract for the chip's floorplan and router
+``rsmp_CORNER.lib``        timing view at ``slow``, ``typ`` and ``fast``, each
+                           written in a run with its corner alone
+``rsmp.v``                 routed netlist with the scan chains
+``rsmp_CORNER.spef``       parasitics at each corner
+``rsmp_CORNER.sdc``        the block's functional-mode constraints with numeric
+                           port delays, one per corner, since the budgets count
+                           from that corner's clock arrival
+=========================  ==================================================
 
-Stepping 2 has its own set, built by ``make views STEPPING=2``.
+No view has been delivered yet: stepping 1 is not signed off.
 
 Clocks and resets
 -----------------

@@ -395,6 +395,109 @@ def case_faults(lanes):
     return Case("faults", summary, lanes, all_lanes(lanes), width, height, [frame])
 
 
+def case_wide(lanes):
+    rng = np.random.default_rng(112)
+    width, height = 1040, 40
+    frame = uniform_frame(rng, width, height, (Fraction(5, 4), Fraction(1, 3)),
+                          (Fraction(3, 2), Fraction(1, 4)), 26)
+    summary = (
+        "A 1040 x 40 intermediate frame: 33 tile columns in two tile rows, so "
+        "the frame-store addresses reach tile column 32, and the last tile "
+        "column holds 16 columns in both tile rows. Pass 1 compresses 1.25:1 "
+        "from phase 1/3, pass 2 makes 26 outputs a column at 1.5:1 from phase "
+        "1/4.")
+    return Case("wide", summary, lanes, all_lanes(lanes), width, height, [frame])
+
+
+def reciprocal_edges(widths, stop):
+    """START edges of the given widths, as many as fit below stop."""
+    edges = [0]
+    for width in widths:
+        if edges[-1] + width > stop:
+            break
+        edges.append(edges[-1] + width)
+    return edges
+
+
+def scaled_outputs(totals, width, step):
+    """Outputs for an array of sums, with the reciprocal moved by step units."""
+    recip, shift = model.reciprocal(width)
+    window = (totals << shift) >> 12
+    return np.minimum(model.COMPONENT_MAX, (window * (recip + step) + (1 << 27)) >> 28)
+
+
+def sensitive_column(rng, edges, rows):
+    """Sample values of one column chosen so that each output moves with its reciprocal.
+
+    Y and Cr are picked so that a reciprocal one too large changes the output,
+    Cb and key so that one too small does. Where no value serves every output
+    that closes in a sample, the first of them decides, and failing that the
+    value is random.
+    """
+    values = np.zeros((rows, 4), dtype=np.int64)
+    candidates = np.arange(4096, dtype=np.int64)
+    closing = [[] for _ in range(rows)]
+    for index in range(1, len(edges)):
+        closing[-(-edges[index] // ONE) - 1].append(index)
+    for row in range(rows):
+        for component in range(4):
+            step = 1 if component in (0, 2) else -1
+            masks = []
+            for index in closing[row]:
+                left, right = edges[index - 1], edges[index]
+                known = 0
+                for earlier in range(left // ONE, row):
+                    cover = min(right, (earlier + 1) * ONE) - max(left, earlier * ONE)
+                    known += int(values[earlier, component]) * cover
+                totals = known + candidates * (right - max(left, row * ONE))
+                width = right - left
+                masks.append(scaled_outputs(totals, width, 0) != scaled_outputs(totals, width, step))
+            choices = np.arange(0)
+            if masks:
+                choices = np.flatnonzero(np.logical_and.reduce(masks))
+                if choices.size == 0:
+                    choices = np.flatnonzero(masks[0])
+            if choices.size == 0:
+                choices = candidates
+            values[row, component] = int(rng.choice(choices))
+    return values
+
+
+def case_reciprocal(lanes):
+    rng = np.random.default_rng(113)
+    width, height = TILE, 200
+    stop = height * ONE
+
+    # Each lane sweeps every width from 1/2 to 1 sample, which at n = 12 is
+    # every 12-bit mantissa, in a random order, over the columns it holds.
+    column_edges = [None] * width
+    for lane in range(lanes):
+        sweep = []
+        for column in range(lane, width, lanes):
+            if len(sweep) < 512:
+                sweep.extend(int(value) for value in rng.permutation(np.arange(2048, 4096)))
+            edges = reciprocal_edges(sweep, stop)
+            sweep = sweep[len(edges) - 1:]
+            column_edges[column] = edges
+
+    source = np.zeros((height, width), dtype=np.int64)
+    for column, edges in enumerate(column_edges):
+        values = sensitive_column(rng, edges, height)
+        source[:, column] = (values[:, 0] | (values[:, 1] << 12) | (values[:, 2] << 24)
+                             | (values[:, 3] << 36))
+
+    row = positions.uniform_edges(width, 1, 0)
+    frame = Frame(source, [row] * height, column_edges)
+    summary = (
+        "Exact reciprocals on a 32 x 200 intermediate frame. Pass 1 is 1:1 with "
+        "aligned edges, so the intermediate frame is the source. In pass 2 each "
+        "lane's columns sweep every output width from 2048 to 4095 (1/2 to 1 "
+        "sample, every 12-bit mantissa of the divisor) in random order. The "
+        "samples are chosen so that a reciprocal one unit too large changes Y "
+        "or Cr of the output, and one unit too small changes Cb or key.")
+    return Case("reciprocal", summary, lanes, all_lanes(lanes), width, height, [frame])
+
+
 def case_bypass(lanes):
     summary = (
         "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
@@ -415,6 +518,8 @@ def builders(lanes):
         "lanes_en1": case_lanes_en1,
         "bypass": case_bypass,
         "faults": case_faults,
+        "wide": case_wide,
+        "reciprocal": case_reciprocal,
     }
 
 

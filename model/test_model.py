@@ -359,7 +359,8 @@ def test_lane_enable_cases():
     import gen_cases
     assert [gen_cases.wide_enable(lanes) for lanes in (2, 3, 4)] == [0x3, 0x7, 0x3]
     assert gen_cases.case_names() == ["workload", "magnify", "extreme", "tall", "errors",
-                                      "lanes_en3", "lanes_en1", "bypass", "faults", "lanes_en7"]
+                                      "lanes_en3", "lanes_en1", "bypass", "faults", "wide",
+                                      "reciprocal", "lanes_en7"]
 
 
 @pytest.mark.parametrize("lanes", [2, 3, 4])
@@ -378,3 +379,38 @@ def test_pass1_frame_store_words_do_not_depend_on_lanes():
     import gen_cases
     writes = [gen_cases.build("errors", lanes)[1].writes for lanes in (2, 3, 4)]
     assert writes[0] == writes[1] == writes[2]
+
+
+@pytest.mark.parametrize("lanes", [2, 4])
+def test_reciprocal_case_sweeps_every_width_on_every_lane(lanes):
+    import gen_cases
+    frame = gen_cases.case_reciprocal(lanes).frames[0]
+    for lane in range(lanes):
+        widths = set()
+        for column in range(lane, model.TILE, lanes):
+            edges = frame.column_edges[column]
+            widths |= {right - left for left, right in zip(edges, edges[1:])}
+        assert widths == set(range(2048, 4096))
+
+
+def test_reciprocal_case_outputs_move_with_their_reciprocal():
+    import gen_cases
+    frame = gen_cases.case_reciprocal(2).frames[0]
+    moved = 0
+    total = 0
+    for column, edges in enumerate(frame.column_edges):
+        samples = model.samples_array([int(value) for value in frame.source[:, column]])
+        for left, right in zip(edges, edges[1:]):
+            sums = np.array(model.interval_sums(samples, left, right), dtype=np.int64)
+            exact = gen_cases.scaled_outputs(sums, right - left, 0)
+            higher = gen_cases.scaled_outputs(sums, right - left, 1)
+            moved += bool((exact != higher).any())
+            total += 1
+    assert moved > 0.7 * total
+
+
+def test_wide_case_reaches_tile_column_32():
+    import gen_cases
+    _, result = gen_cases.build("wide", 2)
+    columns = {(address >> 8) & 0x7F for _, address, _ in result.writes}
+    assert columns == set(range(33))

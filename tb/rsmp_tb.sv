@@ -316,6 +316,7 @@ module rsmp_tb;
   bit fs_go = 1'b0;
   bit pos_wait_restart = 1'b1;
   bit source_hold = 1'b0;
+  bit sample_hold = 1'b0;
   bit sink_hold = 1'b0;
   int gap_percent = 0;
   int stall_percent = 0;
@@ -412,7 +413,7 @@ module rsmp_tb;
         end
       end
       if (!vin_valid_q[j] || fire) begin
-        if (vin_go && !source_hold && vin_ptr[j] < vin_n[j] && !roll(rng, gap_percent)) begin
+        if (vin_go && !source_hold && !sample_hold && vin_ptr[j] < vin_n[j] && !roll(rng, gap_percent)) begin
           vin_valid_q[j] <= #(DRIVE_NS) 1'b1;
           vin_word_q[j] <= #(DRIVE_NS) vin_mem[j][vin_ptr[j]];
         end else begin
@@ -525,7 +526,7 @@ module rsmp_tb;
       last_progress = cycle;
     end
     if (!fs_rd_valid_q || fire) begin
-      if (fs_go && !source_hold && fsrd_ptr < fsrd_n && fs_rd_allowed(fsrd_ptr)
+      if (fs_go && !source_hold && !sample_hold && fsrd_ptr < fsrd_n && fs_rd_allowed(fsrd_ptr)
           && !roll(fs_rng, gap_percent)) begin
         word = fsrd_mem[fsrd_ptr];
         if (fsrd_ptr == fsrd_bad_index) word[213:192] = word[213:192] ^ 22'h000011;
@@ -1509,6 +1510,23 @@ module rsmp_tb;
     stall_percent = 0;
   endtask
 
+  // Each pass takes its size at its frame start, which for a case played right
+  // after another is the end of the previous frame. Going through off mode
+  // restarts both passes, so a case of another size starts from a restart.
+  task automatic leave_resampling();
+    apb_write(A_CTRL, 32'h0);
+    #1500;
+    apb_wait_for(A_STATUS, STATUS_OFF, 32'hFFFF_FFFF, 20000, "off between cases");
+  endtask
+
+  task automatic run_extreme();
+    run_random_case("extreme");
+    leave_resampling();
+    run_random_case("wide");
+    leave_resampling();
+    run_random_case("reciprocal");
+  endtask
+
   // Sizes written after each pass has started its frame must wait for the next frame
   task automatic run_tall();
     fork
@@ -1968,7 +1986,19 @@ module rsmp_tb;
     apb_read(A_FRAMES, frames_before);
     @(negedge vclk);
     append_case(name);
+
+    // Samples held back at first while positions stream, so the position FIFOs fill
+    sample_hold = 1'b1;
+    stall_expected = 1'b1;
     start_sources();
+    last_progress = cycle;
+    while (cycle - last_progress < 64) @(negedge vclk);
+    for (int j = 0; j < L; j++)
+      $display("lane %0d took %0d pass-1 and %0d pass-2 position words with samples held", j,
+               pos1_ptr[j] - case_pos1_base[j], pos2_ptr[j] - case_pos2_base[j]);
+    @(negedge vclk);
+    sample_hold = 1'b0;
+    stall_expected = 1'b0;
 
     // Stalled at the inputs while both passes work
     wait (fsrd_ptr > 0);
@@ -2026,7 +2056,7 @@ module rsmp_tb;
     case (test_name)
       "workload": run_workload();
       "magnify": run_magnify();
-      "extreme": run_random_case("extreme");
+      "extreme": run_extreme();
       "tall": run_tall();
       "errors": run_errors();
       "lanes": run_lanes();

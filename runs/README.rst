@@ -42,6 +42,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 024  2026-12-21  cf42cbc                     hold fix      +0.388    0.0       +0.119     1 edge    0    die 6.678, cells 2.86; idle 10.70%
 025  2026-12-21  2491196 (run 024)           sign-off      +0.385    0.0       +0.134     n/a       0    die 6.678; FAIL (electrical, mutants)
 026  2026-12-21  0366b79                     hold fix      +0.382    0.0       +0.120     2 edges   0    die 6.678, cells 2.87; idle 10.70%
+027  2026-12-21  cd9e5bd                     mutants       n/a       n/a       n/a        n/a       n/a  27 of 30, control 18 of 20 (--only mutants)
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -72,3 +73,4 @@ Records
 - 024: gated output slices, bank column gaps of 280 um
 - 025: the whole sign-off run of run 024's layout
 - 026: SRAM clock pins within their slew limit
+- 027: mutants with the better tests

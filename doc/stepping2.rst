@@ -151,7 +151,7 @@ file                         contents
 ``rsmp_CORNER.lib``          timing view
 ===========================  =================================================
 
-Each corner's timing view is written in a session that holds that corner's
+Each corner's timing view is written in a run of its own that loads that corner's
 Liberty alone, because with several corners loaded the fast view takes the
 slow corner's delays. It is written from the numeric SDC, which names no
 driving cell, so the view does not carry a buffer's delay into every arc.
@@ -159,7 +159,7 @@ The tool leaves path exceptions with ``-to`` out of the model, which makes
 the crossings' bounds tighter there than in the block.
 
 The project's SDC takes its port budgets from a register clock pin near the
-mean arrival, through a helper of the sign-off command that an integrator
+mean arrival, through a script that comes with the sign-off command that an integrator
 does not have. ``scripts/views_sdc.py`` turns the SDC that the layout tool
 writes into plain delays from the clock ports: an input's maximum delay gains
 that pin's late arrival at the corner and its minimum the early one, and an

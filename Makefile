@@ -5,6 +5,8 @@ include tools/tools.mk
 LANES ?= 2
 VCLK_PERIOD ?= 6.734
 STEP2_PERIOD ?= 6.4646
+# The last timing ECO round of stepping 2
+ROUND ?= 1
 PDK_ROOT ?= /opt/pdk
 PDK_IHP ?= $(PDK_ROOT)/ihp-sg13g2
 FLOW_HOME ?= /opt/orfs/flow
@@ -201,12 +203,18 @@ IR_DIR ?= build/signoff/rsmp/ir
 SIGNOFF_DEF ?= $(FIX_DIR)/8_fix.def
 CURRENT_DIR := build/current
 
-.PHONY: current-density current-density-test outline
+.PHONY: current-density current-density-s2 current-density-test outline
 
 current-density:
 	@mkdir -p $(CURRENT_DIR)
 	$(PYTHON) scripts/current_density.py --ir $(IR_DIR) --def $(SIGNOFF_DEF) > $(CURRENT_DIR)/current_density.log 2>&1; \
 		status=$$?; cat $(CURRENT_DIR)/current_density.log; exit $$status
+
+# Stepping 2, from its own sign-off run
+current-density-s2:
+	@mkdir -p $(CURRENT_DIR)/s2
+	$(PYTHON) scripts/current_density.py --ir build/signoff/rsmp_s2/ir --def $(FLOW)/eco_$(ROUND)/eco_$(ROUND).def \
+		> $(CURRENT_DIR)/s2/current_density.log 2>&1; status=$$?; cat $(CURRENT_DIR)/s2/current_density.log; exit $$status
 
 current-density-test:
 	$(PYTHON) scripts/current_density_test.py --ir $(IR_DIR) --def $(SIGNOFF_DEF) --work $(CURRENT_DIR)/test
@@ -220,14 +228,19 @@ outline: $(FIX_DIR)/done
 # Idle standard-cell power against full load on the routed netlist and its
 # parasitics, and the check's own test with every flop clock running while idle
 POWER_DIR := build/power
-POWER_RUN = POWER_SIM='$(POWER_SIM)' POWER_SIM_ACTIVITY='$(POWER_SIM_ACTIVITY)' OPENROAD=$(OPENROAD) \
-	$(PYTHON) scripts/idle_power.py --netlist $(FIX_DIR)/8_fix.v --def $(FIX_DIR)/8_fix.def \
-	--spef $(FIX_DIR)/8_fix.spef
+# $(1): stem of the routed layout's netlist, DEF and SPEF
+POWER_RUN_OF = POWER_SIM='$(POWER_SIM)' POWER_SIM_ACTIVITY='$(POWER_SIM_ACTIVITY)' OPENROAD=$(OPENROAD) \
+	$(PYTHON) scripts/idle_power.py --netlist $(1).v --def $(1).def --spef $(1).spef
+POWER_RUN = $(call POWER_RUN_OF,$(FIX_DIR)/8_fix)
 
-.PHONY: idle-power idle-power-test
+.PHONY: idle-power idle-power-s2 idle-power-test
 
 idle-power: $(FIX_DIR)/done
 	$(POWER_RUN) --out $(POWER_DIR)/route
+
+# Stepping 2: the last ECO round's layout with the bench's vclk at its period
+idle-power-s2: $(FLOW)/eco_$(ROUND)/done
+	$(call POWER_RUN_OF,$(FLOW)/eco_$(ROUND)/eco_$(ROUND)) --period-ns $(STEP2_PERIOD) --out $(POWER_DIR)/s2
 
 idle-power-test: $(FIX_DIR)/done
 	! $(POWER_RUN) --ungated-idle --out $(POWER_DIR)/ungated_idle
@@ -313,19 +326,44 @@ SIGNOFF_CONFIG := signoff/rsmp.toml
 signoff-sources:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
-# Every result from committed files: the layout to GDS, the sign-off command's
-# whole run, then the project's own checks. Each result is kept, and the
-# target fails if any of them failed.
+# Every result from committed files, for each revision: its layout to GDS and
+# its hand-off views, the sign-off command's whole run, then the project's own
+# checks. Each result is kept, and a target fails if any of them failed.
+# make signoff builds every layout and view one stage at a time, then runs the
+# two revisions' whole sign-off runs side by side (about 14 GB each), then the
+# own checks of both.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check-floorplan check-scan scan-shift xcheck check-route equiv idle-power current-density outline
+SIGNOFF_S2_CONFIG := signoff/rsmp_s2.toml
+OWN_CHECKS_S1 := check-floorplan check-scan scan-shift xcheck check-route equiv idle-power current-density outline
+OWN_CHECKS_S2 := eco-equiv idle-power-s2 current-density-s2
 
-.PHONY: signoff
+# $(1): configuration, $(2): log name under build/signoff
+signoff_whole = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) > build/signoff/$(2).log 2>&1
 
-signoff: gds
+.PHONY: signoff signoff-s1 signoff-s2 layouts
+
+layouts: gds eco views
+
+signoff-s1: gds views-s1
 	@mkdir -p build/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > build/signoff/rsmp.log 2>&1; status=$$?; \
-		tail -50 build/signoff/rsmp.log; \
-		$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(call signoff_whole,$(SIGNOFF_CONFIG),rsmp); status=$$?; tail -50 build/signoff/rsmp.log; \
+		$(MAKE) -k $(OWN_CHECKS_S1) || status=1; \
+		exit $$status
+
+signoff-s2: eco views-s2
+	@mkdir -p build/signoff
+	$(call signoff_whole,$(SIGNOFF_S2_CONFIG),rsmp_s2); status=$$?; tail -50 build/signoff/rsmp_s2.log; \
+		$(MAKE) -k $(OWN_CHECKS_S2) || status=1; \
+		exit $$status
+
+signoff:
+	$(MAKE) layouts
+	@mkdir -p build/signoff
+	{ $(call signoff_whole,$(SIGNOFF_CONFIG),rsmp); } & s1=$$!; \
+		{ $(call signoff_whole,$(SIGNOFF_S2_CONFIG),rsmp_s2); } & s2=$$!; \
+		status=0; wait $$s1 || status=1; wait $$s2 || status=1; \
+		tail -50 build/signoff/rsmp.log build/signoff/rsmp_s2.log; \
+		$(MAKE) -k $(OWN_CHECKS_S1) $(OWN_CHECKS_S2) || status=1; \
 		exit $$status
 
 signoff-early: $(PLACE_DIR)/done

@@ -1,9 +1,7 @@
 # Stepping 2: timing ECO rounds on the routed stepping-1 layout, their
 # equivalence with the RTL, and the hand-off views of both revisions
 
-ROUND ?= 1
-
-.PHONY: eco eco-equiv views
+.PHONY: eco eco-equiv views views-s1 views-s2
 
 eco: $(FLOW)/eco_$(ROUND)/done
 
@@ -55,7 +53,9 @@ view_period_s2 = $(STEP2_PERIOD)
 view_run = VIEW_STEP=$(1) VIEW_DB=$(abspath $(view_layout_$*).odb) STAGE_DIR=$(abspath $(@D)) \
 	VCLK_PERIOD=$(view_period_$*) SIGNOFF_MODE=func $(call PNR_RUN,flow/views.tcl,$(@D)/logs/$(2).log)
 
-views: $(VIEWS)/s1/done $(VIEWS)/s2/done
+views: views-s1 views-s2
+views-s1: $(VIEWS)/s1/done
+views-s2: $(VIEWS)/s2/done
 
 .PRECIOUS: $(VIEWS)/%/inputs.sha256
 

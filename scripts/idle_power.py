@@ -212,6 +212,8 @@ def run(command, log, timeout, environment=None):
 def simulate(args, netlist, test, log, activity=None, window=None):
     files = " ".join(shlex.quote(path) for path in [BENCH_FILES[0], netlist] + BENCH_FILES[1:])
     plusargs = f"+test={test}"
+    if args.period_ns:
+        plusargs += f" +period_ns={args.period_ns}"
     command = args.sim.format(files=files, top=BENCH_TOP, plusargs=plusargs)
     if activity:
         from_ns, to_ns = window
@@ -319,6 +321,8 @@ def main():
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--pdk-ihp", default=os.environ.get("PDK_IHP", "/opt/pdk/ihp-sg13g2"))
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--period-ns", type=float,
+                        help="vclk period of the bench runs (default: the bench's own, stepping 1's)")
     parser.add_argument("--ungated-idle", action="store_true",
                         help="the check's own test: every flop clock in the idle windows runs as vclk does")
     args = parser.parse_args()
@@ -384,6 +388,9 @@ def measure(args, results):
     if len(periods) != 1:
         raise CheckError(f"the bench runs differ in vclk period: {sorted(periods)}")
     vclk_ns = periods.pop()
+    if args.period_ns and abs(vclk_ns - args.period_ns) > 0.0005:
+        raise CheckError(f"the bench ran vclk at {vclk_ns} ns, not the {args.period_ns} ns asked for")
+    results.append(f"idle_power: vclk at {vclk_ns} ns ({1e3 / vclk_ns:.2f} MHz) in every bench run")
 
     # Activity inside each window
     pin_counts = {}

@@ -11,6 +11,18 @@ set views $env(STAGE_DIR)
 set work $views/logs
 set corners {slow typ fast}
 
+# The writers put their program's name and version on a first comment line,
+# which the delivered views go without
+proc drop_banner {path} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    regsub {^(#|/\*) generated-by:[^\n]*\n} $text {} text
+    set out [open $path w]
+    puts -nonewline $out $text
+    close $out
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
@@ -23,6 +35,7 @@ foreach lef $sram_lefs { read_lef $lef }
 if {$step eq "extract"} {
     read_db $env(VIEW_DB)
     write_abstract_lef -bloat_occupied_layers $views/rsmp.lef
+    drop_banner $views/rsmp.lef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     foreach corner $corners { write_spef $views/rsmp_$corner.spef }
@@ -71,3 +84,4 @@ if {$step eq "constraints"} {
 read_sdc $views/rsmp_$corner.sdc
 read_spef $views/rsmp_$corner.spef
 write_timing_model -library_name rsmp_$corner -cell_name rsmp $views/rsmp_$corner.lib
+drop_banner $views/rsmp_$corner.lib

@@ -93,3 +93,16 @@ start = "$layouts/8_fix/8_fix.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a cell that a round resizes, or a neighbour that hold repair shifts to make room, stands in a new place"
+
+# Hand-off views of stepping 2, written by make views-s2 from the last round
+[[rebuilt]]
+committed = "views/s2/rsmp.lef"
+built = "build/views/s2/rsmp.lef"
+
+[[rebuilt]]
+committed = "views/s2/rsmp_*.lib"
+built = "build/views/s2/rsmp_*.lib"
+
+[[rebuilt]]
+committed = "views/s2/rsmp_*.sdc"
+built = "build/views/s2/rsmp_*.sdc"

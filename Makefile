@@ -334,8 +334,9 @@ signoff-sources:
 # own checks of both.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_S2_CONFIG := signoff/rsmp_s2.toml
-OWN_CHECKS_S1 := check-floorplan check-scan scan-shift xcheck check-route equiv idle-power current-density outline
-OWN_CHECKS_S2 := eco-equiv idle-power-s2 current-density-s2
+OWN_CHECKS_S1 := check-floorplan check-scan scan-shift xcheck check-route equiv idle-power current-density outline \
+	clock-corners
+OWN_CHECKS_S2 := eco-equiv idle-power-s2 current-density-s2 clock-corners-s2
 
 # $(1): configuration, $(2): log name under build/signoff
 signoff_whole = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) > build/signoff/$(2).log 2>&1
@@ -399,3 +400,4 @@ doc/images/rsmp_place.png: $(PLACE_DIR)/done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PLACE_DIR)/3_place.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(PLACE_DIR)/doc_picture.log 2>&1
 include flow/stepping2.mk
+include flow/clock_corners.mk

@@ -375,7 +375,7 @@ equiv: $(FIX_DIR)/done
 	EQUIV_STITCHED=1 $(call EQUIV_CHECK,$(FIX_DIR)/8_fix.v,$(SYNTH_DIR)/stages,build/eq/route)
 
 ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan check-floorplan-test signoff-early \
-	groute check-scan check-scan-test route fix check-route check-route-test equiv
+	groute check-scan check-scan-test route fix check-route check-route-test equiv clock-corners clock-corners-test
 
 clean-flow:
 	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place $(FLOW)/4_stitch $(FLOW)/5_cts $(FLOW)/6_groute $(FLOW)/7_route \

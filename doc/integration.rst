@@ -4,11 +4,13 @@ Integration notes
 RSMP is delivered as one hardened block, placed twice on the chip, once per
 DVE channel. Both copies come from the same database. These notes say what the
 chip must provide around it. Ports, registers and transfer rules are in the
-interface description (:doc:`interface`).
+interface description (:doc:`interface`), and the arithmetic, stream order and
+reset behaviour in the specification (:doc:`plan`).
 
 The block is built with two lanes a pass. Each lane takes one sample a cycle,
-so a pass carries 297 Msample/s at 148.5 MHz and 309.4 Msample/s at stepping
-2's 154.6875 MHz. That covers 4K30 (248.8 Msample/s of active picture) but not
+so a pass carries 297 Msample/s at 148.5 MHz (297.0 Msample/s measured by the
+bench's workload in sign-off run 025) and 309.4 Msample/s at stepping 2's
+154.6875 MHz. That covers 4K30 (248.8 Msample/s of active picture) but not
 4K60, which needs the four-lane derivative. At two lanes ``vin_tdata`` and
 ``vout_tdata`` are 96 bits wide, ``pos1_data`` and ``pos2_data`` 64 bits, and
 the valid, ready, last and user vectors 2 bits. The frame-store words are
@@ -16,46 +18,266 @@ the valid, ready, last and user vectors 2 bits. The frame-store words are
 banks (``RM_IHPSG13_1P_256x48_c2_bm_bist``) and 4 position FIFOs
 (``RM_IHPSG13_2P_256x32_c2_bm_bist``), one for each lane of each pass.
 
-The outline, the pin positions, the timing and the power of the routed block
-are those of the last layout run. See the README's status table for them.
+Two revisions are delivered. Stepping 1 runs ``vclk`` at 148.5 MHz
+(6.734 ns). Stepping 2 runs it at 154.6875 MHz (6.4646 ns) and is made from
+stepping 1's routed layout by timing ECO rounds that keep the outline, the
+pins, the SRAMs, the clock tree and the grid above Metal5 where stepping 1
+put them (:doc:`stepping2`, What stays frozen). One chip floorplan therefore
+serves both.
 
-Hand-off views
---------------
+Placement
+---------
 
-``make views ROUND=N`` builds the views of both revisions: stepping 1's from
-its routed database into ``build/views/s1/`` and stepping 2's from ECO round
-N into ``build/views/s2/`` (the stepping-2 document, Hand-off views, gives
-each file and how it is made):
+The block is a rectangle of 3268.80 x 2042.88 um (6.678 mm2, 1.600:1) with its
+long side east-west. The outline was fixed at RTL freeze from the routed cell
+area of run 020 and every layout since has used it. Inside, pass 1 takes the
+west half and pass 2 the east half, the tile banks stand in a band along the
+north edge and the position FIFOs in a row along the south edge
+(:doc:`floorplan`).
 
-=========================  ==================================================
-view                       use
-=========================  ==================================================
-``rsmp.gds``               layout, with the kit's SRAMs merged
-``rsmp.lef``               abstract for the chip's floorplan and router
-``rsmp_CORNER.lib``        timing view at ``slow``, ``typ`` and ``fast``, each
-                           written in a run with its corner alone
-``rsmp.v``                 routed netlist with the scan chains
-``rsmp_CORNER.spef``       parasitics at each corner
-``rsmp_CORNER.sdc``        the block's functional-mode constraints with numeric
-                           port delays, one per corner, since the budgets count
-                           from that corner's clock arrival
-=========================  ==================================================
+The chip may place each instance in R0 or in MX, and the two instances may
+differ. Every SRAM inside stands in R0 or MX, and these are the only SRAM
+orientations that the floorplan allows. An MX block turns an R0 SRAM into MX
+and an MX SRAM into R0, so the rule still holds on the chip. MY or R180 would
+leave SRAMs in MY and R180, and a quarter turn would also turn the cell rows
+and the grid, so the chip uses none of these. Note that MX swaps the north
+and south pin edges, so the frame-store ports then face south and the APB,
+clock and test pins north. The origin must lie on the kit's manufacturing
+grid of 0.005 um.
 
-No view has been delivered yet: stepping 1 is not signed off.
+Most SRAMs stand well inside the outline: the banks 110 um from the north,
+west and east edges, and the FIFOs 50 um from the west and east edges. The
+FIFO row is the exception. It stands 14 um inside the south edge (10 um of
+core margin and 4 um of base), while the block keeps its own cells 20 um from
+every SRAM and cuts that halo at the core edge. The chip therefore keeps its
+cells at least 6 um off that edge, which is the north edge of an instance in
+MX. These notes give no other halo, and the chip's router needs its own room
+to reach the pins.
+
+===========  =======  ===============================  ==========================================
+edge         layer    span (um)                        ports
+===========  =======  ===============================  ==========================================
+west         Metal3   170.8 to 1309.7 from the south   ``vin_*``, ``pos1_*``, ``pos2_*``
+north        Metal4   west half                        ``fs_wr_*``
+north        Metal4   east half                        ``fs_rd_*``
+east         Metal3   170.8 to 1309.7 from the south   ``vout_*``
+south        Metal4   1535.5 to 1733.0 from the west   ``apb_*``, ``irq``, ``vclk``, ``pclk``,
+                                                       ``vrst_n``, ``prst_n``, ``test_mode``,
+                                                       ``scan_*``
+===========  =======  ===============================  ==========================================
+
+The spans are those of R0. The abstract (``rsmp.lef``) gives every pin's place.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+The block uses every metal layer of the kit. Signals route on Metal1 to
+Metal5, and the grid uses Metal5 (over the SRAMs only), TopMetal1 and
+TopMetal2. The abstract blocks each layer in use over the whole outline, so
+the chip routes nothing over the block. Nets that pass from one side of an
+instance to the other, and nets between the two instances, must go round it.
+
+Supplies
+~~~~~~~~
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
+(``VDDARRAY!``) is joined to ``VDD`` inside.
+
+==========  ==========  ==========  ==========  ========================
+layer       direction   width (um)  pitch (um)  use
+==========  ==========  ==========  ==========  ========================
+Metal1      horizontal  0.44        cell row    cell rails
+Metal5      horizontal  2.0         30          over the SRAMs only
+TopMetal1   vertical    2.2         75.6        core grid
+TopMetal2   horizontal  2.2         75.6        supply pins
+==========  ==========  ==========  ==========  ========================
+
+The supply pins are the TopMetal2 straps. They run east-west across the block,
+``VDD`` and ``VSS`` alternating with one pair in every 75.6 um, and they are
+extended to the die boundary, so each strap ends on both the west and the east
+edge. The chip's grid must join them there, on TopMetal2, on both edges.
+TopMetal2 is the top metal of the kit, so nothing can reach the straps from
+above and the strap ends are the only connection.
+
+The block's own static drop is held to 2.5% per rail, analysed with its
+sources at the strap ends. Sign-off run 025 read 0.182% (2.19 mV) on ``VDD``
+and 0.120% (1.45 mV) on ``VSS``. The chip's drop up to the strap ends adds to
+the block's and must fit the rest of the chip's budget. The grid meets the
+technology LEF's DC current limits, with the worst wire, a Metal1 rail of
+``VSS``, at 19.27% of its limit (``make current-density`` on the IR results
+of sign-off run 025).
 
 Clocks and resets
 -----------------
 
-``vclk`` and ``pclk`` enter on the south edge and are asynchronous to each
-other. The block's tree has its root near the die centre, so the chip balances
-to the latency that the timing views give, not to the pin. ``vrst_n`` and
-``prst_n`` may be asserted at any time and are released inside the block
-through their own synchronisers. A reset of one domain alone is allowed; the
-specification (:doc:`plan`) gives its effect.
+=========  ==========================  ==========================  ==============
+clock      stepping 1                  stepping 2                  scan shift
+=========  ==========================  ==========================  ==============
+``vclk``   6.734 ns (148.5 MHz)        6.4646 ns (154.6875 MHz)    40 ns (25 MHz)
+``pclk``   20 ns (50 MHz)              20 ns (50 MHz)              40 ns (25 MHz)
+=========  ==========================  ==========================  ==============
 
-In scan test, ``test_mode`` bypasses every reset synchroniser, ``scan_en``
-selects shift on all 16 chains and opens every clock gate's test enable, and
-both clocks run at 25 MHz.
+``vclk`` and ``pclk`` enter on the south edge and are asynchronous to each
+other. Every crossing between them is inside the block, so the block asks for no
+timing relation between the two. The block is timed with 0.2 ns of setup
+and 0.05 ns of hold uncertainty and 5% derates, and the jitter of the clocks
+that the chip delivers must fit in that uncertainty.
+
+The clock root lies at the foot of the middle column, next to the clock pins,
+and the tree reaches the registers well after the pin. In run 026, after
+routing, ``vclk`` reached its registers at a mean of 1.944 ns at the slow
+corner and 0.846 ns at the fast corner, with 0.513 ns of skew at the slow
+corner. ``pclk`` arrived at 1.004 and 0.438 ns. Sign-off run 025, on run 024's
+layout, read 2.051, 1.301 and 0.867 ns for ``vclk`` at the slow, typical and
+fast corners, with the port registers' clocks within 0.125 ns of the mean. So
+the chip balances its own interface flops to the latency that the timing
+views give, not to the pin.
+
+Resets
+~~~~~~
+
+``vrst_n`` and ``prst_n`` are active low and may be asserted at any time,
+asynchronously. Each is released inside the block through its own two-flop
+synchroniser, so the chip needs no timed release in functional mode.
+
+Both clocks must run while either reset is asserted. A reset releases only
+through clocked synchronisers, and a domain without its clock stays in reset.
+After a ``vclk`` reset the block takes a configuration snapshot through the
+handshake before any ready rises, and that needs ``pclk``. The ``pclk`` side
+of the handshake takes its acknowledge synchroniser's reset value as the
+acknowledge being low. If ``vclk`` stops through a ``pclk`` reset, the first
+handshake after it can complete on the acknowledge left from before the reset
+and deliver a stale status snapshot. These notes give no minimum length for a
+reset beyond that.
+
+A reset of one domain alone is allowed, with the other domain running:
+
+===========  ==================================  ===========================================
+reset        while asserted                      after release
+===========  ==================================  ===========================================
+``vrst_n``   every ready and valid of the        the block takes a configuration snapshot,
+             ``vclk`` ports low, lanes, tile     raises ``pos1_restart`` and
+             buffers and sequencer cleared,      ``pos2_restart``, drops video in up to each
+             registers kept                      lane's next ``vin_tuser`` and ``fs_rd`` up
+                                                 to word 0 of tile (0, 0)
+``prst_n``   ``apb_pready`` low, registers at    the ``vclk`` side goes on in its mode until
+             their defaults (ENABLE 0,           the handshake brings the defaults, then
+             BYPASS 1)                           drains and changes to bypass
+===========  ==================================  ===========================================
+
+After a ``pclk`` reset alone, software must therefore configure the block
+again before it resamples. The first transfer after a ``vclk`` reset waits
+until the readies rise, and an APB access after a ``pclk`` reset waits for
+``apb_pready``.
+
+Port timing
+-----------
+
+Each port has one flop inside the block, next to its pin. The logic outside
+the block gets a share of the clock period, counted from the clock edge at
+the block's port registers, not at the clock pin. For a block input, the
+chip's launching flop, its logic and the wire to the pin must deliver the data
+within the outside share after that edge (maximum delay), and the data must
+not change before that edge (minimum delay 0). For a block output, the chip's
+path from the pin to its capturing flop, with that flop's setup, must fit in
+the outside share, and the block guarantees no change before the edge, so the
+chip's capturing path covers its own flop's hold.
+
+==============  ===  ===============================================  =======  ========  =========
+interface       dir  ports                                            outside  6.734 ns  6.4646 ns
+==============  ===  ===============================================  =======  ========  =========
+video in        in   ``vin_tvalid``, ``vin_tdata``, ``vin_tlast``,    40%      2.69 ns   2.59 ns
+                     ``vin_tuser``
+video in        out  ``vin_tready``                                   40%      2.69 ns   2.59 ns
+positions       in   ``pos1_valid``, ``pos1_data``, ``pos2_valid``,   45%      3.03 ns   2.91 ns
+                     ``pos2_data``
+positions       out  ``pos1_ready``, ``pos1_restart``,                45%      3.03 ns   2.91 ns
+                     ``pos2_ready``, ``pos2_restart``
+frame store     in   ``fs_wr_ready``, ``fs_rd_valid``,                55%      3.70 ns   3.56 ns
+                     ``fs_rd_data``, ``fs_rd_addr``, ``fs_rd_last``
+frame store     out  ``fs_wr_valid``, ``fs_wr_data``,                 55%      3.70 ns   3.56 ns
+                     ``fs_wr_addr``, ``fs_wr_last``, ``fs_rd_ready``
+video out       in   ``vout_tready``                                  45%      3.03 ns   2.91 ns
+video out       out  ``vout_tvalid``, ``vout_tdata``,                 45%      3.03 ns   2.91 ns
+                     ``vout_tlast``, ``vout_tuser``
+APB (``pclk``)  in   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,   50%      10.0 ns   10.0 ns
+                     ``apb_paddr``, ``apb_pwdata``
+APB (``pclk``)  out  ``apb_prdata``, ``apb_pready``,                  50%      10.0 ns   10.0 ns
+                     ``apb_pslverr``, ``irq``
+scan, ``vclk``  in   ``scan_in[14:0]``                                20%      1.35 ns   1.29 ns
+scan, ``vclk``  out  ``scan_out[14:0]``                               20%      1.35 ns   1.29 ns
+scan, ``pclk``  in   ``scan_in[15]``                                  20%      4.0 ns    4.0 ns
+scan, ``pclk``  out  ``scan_out[15]``                                 20%      4.0 ns    4.0 ns
+==============  ===  ===============================================  =======  ========  =========
+
+Every input is timed as driven by ``sg13g2_buf_4``, so the chip must drive each
+input pin at least as strongly. Every output is timed with a load of 20 fF,
+and the frame-store outputs (``fs_wr_valid``, ``fs_wr_data``, ``fs_wr_addr``,
+``fs_wr_last`` and ``fs_rd_ready``) with 50 fF, because the memory controller
+sits across the die. The chip must keep each load within these, or buffer near
+the pin.
+
+The scan rows apply in functional mode. There the chip holds ``scan_en`` and
+``test_mode`` at 0, and the block is timed that way. The resets have no
+clocked budget in functional mode. In scan shift every port, the resets
+included, gets 20% of the 40 ns test clock (8.0 ns) outside.
+
+The shares above count from the register clock, whose arrival differs by
+corner. The per-corner SDC of the hand-off views (``rsmp_slow.sdc``,
+``rsmp_typ.sdc``, ``rsmp_fast.sdc``) gives each budget as a plain delay from
+the clock pin, with that corner's arrival added in. An input's maximum delay
+gains the late arrival of the reference register's clock and its minimum the
+early one, and an output's maximum delay loses the early arrival and its
+minimum the late one. For example, video in at stepping 1 and the slow corner
+gets the 2.69 ns budget plus the late clock arrival at a port register, about
+2 ns (the mean was 1.944 ns in run 026). The chip's timer should read those
+numbers, or the Liberty views, which are written from them, rather than
+recompute them.
+
+Configuration
+-------------
+
+The block comes out of reset in off mode, in which no port transfers. The
+registers reset to bypass (CTRL = 0x2, since BYPASS wins over ENABLE), and the
+block moves to bypass as soon as the first configuration snapshot arrives.
+In bypass, video-in lane ``j`` goes to video-out lane ``j`` through two
+register stages, ``vin_tready`` follows ``vout_tready``, ``vout_tlast`` and
+``vout_tuser`` copy ``vin_tlast`` and ``vin_tuser``, and the lanes, tile
+buffers, position ports and frame-store ports are idle with their clocks
+gated. A channel that does not resample can stay there.
+
+To start resampling, software goes through these steps over APB:
+
+1. Read ID, which holds 0x5253_4D02 (``LANES`` = 2 in the low byte).
+2. Write P1_SIZE and P2_SIZE, each whole in one write. They reset to 3840
+   wide and 2160 high, and a zero width or height is refused.
+3. Write LANE_EN with 0x3 (both lanes, the reset value) or 0x1. Any other
+   value gives ``apb_pslverr`` and is not written.
+4. Write IRQ_MASK for the errors that should raise ``irq``.
+5. Write CTRL = 0x1 (ENABLE 1, BYPASS 0).
+6. Wait until STATUS reads 2 (resampling) in bits [3:2] and 0 in bit 4 (no
+   change pending).
+
+Before streaming, the chip's position generators wait for ``pos1_restart`` and
+``pos2_restart``. Both are high from reset and while the block enters
+resampling, and they fall only after two more configuration handshakes have
+completed in the new mode, so size registers written just after CTRL are in
+force for the first frame. After a restart falls, its generator sends from the
+first word of the next frame. The input formatter and the frame store need no
+such hold, since the block drops video in up to each lane's next ``vin_tuser``
+and ``fs_rd`` up to word 0 of tile (0, 0).
+
+BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. On a
+change the sequencer stops taking frames at video in, lets both passes drain,
+switches, then raises ready again, so a change costs up to two frames. The
+sizes are separate: each pass takes its own size register at its own frame
+start, so a zoom may change them frame by frame. With LANE_EN at 0x1 the frame
+store must send each tile column twice, once for each group of columns
+(:doc:`plan`, Tile order and column groups).
+
+Errors never stop the block. Each sets a sticky bit in ERROR (write 1 to
+clear), and ``irq`` is a level in the ``pclk`` domain, the OR of ERROR and
+IRQ_MASK. STATUS, ERROR and FRAMES are a few ``pclk`` cycles old when read.
 
 Sources and sinks
 -----------------
@@ -65,9 +287,7 @@ the keyer are outside the block and sit in the same ``vclk`` domain.
 
 - The position generators watch ``pos1_restart`` and ``pos2_restart``. While
   one is high, its generator discards its current frame. After it falls, the
-  generator starts from the first word of the next frame. The block drops
-  video in up to each lane's next ``vin_tuser`` and ``fs_rd`` up to word 0 of
-  tile (0, 0) by itself.
+  generator starts from the first word of the next frame.
 - The input formatter cuts each source row into tile-row segments, resends a
   straddling sample at the start of the next segment and marks each segment's
   last sample with ``vin_tlast``.
@@ -77,22 +297,158 @@ the keyer are outside the block and sit in the same ``vclk`` domain.
   pass handle at most two samples a cycle, so in steady streaming each
   frame-store port carries one word every other cycle at most, on average.
 - The keyer places ``vout`` outputs by the same geometry that fed the pass-2
-  positions: one lane's outputs interleave its columns segment by segment.
+  positions, since one lane's outputs interleave its columns segment by
+  segment.
 
-Port timing
------------
+Scan test
+---------
 
-Each port has one flop inside the block. Outside delays, as shares of the
-period from the block's mean clock arrival, are 40% for video in, 45% for the
-positions and video out, 55% for the frame-store ports and 50% of ``pclk`` for
-APB. The frame-store ports drive up to 50 fF, the others 20 fF, and every
-input is driven as by ``sg13g2_buf_4``.
+Full scan uses 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
 
-Power
------
+=======  ========  =====================  ===================================
+chain    clock     flops (run 026)        shift at 25 MHz
+=======  ========  =====================  ===================================
+0 to 14  ``vclk``  1,580 or 1,581 each    1,581 cycles, 63.24 us a load
+15       ``pclk``  258                    within the same load
+=======  ========  =====================  ===================================
 
-The supplies are ``VDD`` and ``VSS``, brought out as TopMetal2 straps that end
-on the die edge. The chip's grid joins them at the strap ends. The block's own
-static drop is held to 2.5% per rail, analysed with its sources at those ends,
-so the chip's grid must keep its own drop within the rest of the chip's
-budget. The SRAM array supply is joined to ``VDD`` inside the block.
+For shift the tester sets ``test_mode`` and ``scan_en`` to 1 and runs both
+clocks at 25 MHz. ``test_mode`` bypasses every reset synchroniser, so each
+reset port drives its domain's reset pins directly. The tester therefore
+drives ``vrst_n`` and ``prst_n`` on the test clock like any other input and
+holds them high (inactive) while ``scan_en`` is 1, so that shifting loses no
+bit. ``scan_en`` also opens the test enable of every clock gate, 35 of them in
+run 026. No chain mixes the two clocks, and none ends on a synchroniser's
+first stage. The chains begin and end near the south pins.
+
+The shift path is proven by ``make scan-shift``, a four-state simulation of
+the routed netlist in which all 16 chains passed a pattern through unchanged
+(run 024). These notes give no test patterns and no fault coverage. Those
+belong to the chip's test flow. With two instances the chip has 32 chains to
+connect or multiplex.
+
+Power management
+----------------
+
+The block gates its own clocks. Nine root gates sit one level below the clock
+root, one for each lane of each pass, one for each half of each tile buffer
+(which also clock that half's SRAMs) and one for the sequencer's frame logic,
+and each opens only when some stage of its unit can move. With the streams
+stalled and APB accesses going on, only the root tree, the root gates and
+their enable flops, the leaf-gated port slices, the sequencer and the
+``pclk`` domain are clocked.
+
+=================================  ==========  ================  ==============
+window (``make idle-power``)       power (mW)  share of full     limit
+=================================  ==========  ================  ==============
+full load (workload)               233.2       100%
+inputs stalled, APB live           24.96       10.70%            at most 15%
+outputs stalled, APB live          24.92       10.69%            at most 15%
+=================================  ==========  ================  ==============
+
+These are standard-cell power of run 026's routed netlist with ``vclk`` at
+6.734 ns. The SRAMs are not in them. No idle figure has been taken at
+stepping 2's period yet.
+
+The chip's power management can therefore leave both clocks running on an
+idle channel and simply stop its streams, and the block keeps its standard
+cells near a tenth of their full-load power. A channel that only passes video
+through should be in bypass, where the lanes and tile buffers are gated, but
+these notes give no power figure for bypass with video flowing. They give no
+figure and no tested sequence for stopping ``vclk`` or ``pclk`` either, and
+neither may stop while a reset is asserted (see Clocks and resets).
+
+Hand-off views
+--------------
+
+``make views ROUND=N`` builds the views of both revisions, stepping 1's from
+its routed database into ``build/views/s1/`` and stepping 2's from ECO round
+N into ``build/views/s2/`` (``make views-s1`` and ``make views-s2`` build one
+each). The stepping-2 document (:doc:`stepping2`, Hand-off views) gives each
+file and how it is made.
+
+=========================  ==================================================
+view                       use
+=========================  ==================================================
+``rsmp.gds``               layout, with the kit's SRAMs merged
+``rsmp.lef``               abstract for the chip's floorplan and router, with
+                           every layer in use blocked
+``rsmp_CORNER.lib``        timing view at ``slow``, ``typ`` and ``fast``, each
+                           written in a run with its corner alone
+``rsmp.v``                 routed netlist with the scan chains
+``rsmp_CORNER.spef``       parasitics at each corner
+``rsmp_CORNER.sdc``        the block's functional-mode constraints with numeric
+                           port delays, one per corner, since the budgets count
+                           from that corner's clock arrival
+=========================  ==================================================
+
+The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C) libraries, with the SRAMs' fast library at 1.32 V and
+-55 C. Every corner's SPEF carries the same extraction, made with the flow's
+single calibrated model, so the chip's sign-off applies its own RC corners.
+The Liberty views are written from the numeric SDC, which names no driving
+cell, so their arcs carry no input buffer's delay.
+
+The abstract and the timing and constraint views are committed. ``views/s1/``
+and ``views/s2/`` each hold ``rsmp.lef``, ``rsmp_slow.lib``, ``rsmp_typ.lib``,
+``rsmp_fast.lib``, ``rsmp_slow.sdc``, ``rsmp_typ.sdc`` and ``rsmp_fast.sdc``,
+and sign-off holds each committed file to the one that the build makes
+(``[[rebuilt]]``). The layout, the netlist and the parasitics are not
+committed and are handed over from ``build/views/``.
+
+No view has been delivered yet, since stepping 1 is not signed off.
+
+Checksums
+~~~~~~~~~
+
+The files that are not committed are identified by their SHA-256 sums. The
+sums are to be filled from make views of the released layouts.
+
+=====================  ======================  ======================
+file                   ``s1``                  ``s2``
+=====================  ======================  ======================
+``rsmp.gds``
+``rsmp.v``
+``rsmp_slow.spef``
+``rsmp_typ.spef``
+``rsmp_fast.spef``
+=====================  ======================  ======================
+
+Open items
+----------
+
+The block is not signed off. Each item below stands open with the figure and
+the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - item
+     - figure
+     - run
+   * - stepping 1 sign-off
+     - The whole run of run 024's layout ended SIGNOFF FAIL on electrical
+       (four SRAM clock pins at up to 0.6392 ns against 0.5952 ns) and
+       mutants (25 of 30 caught, 26 needed). On run 026's layout
+       ``--only electrical`` passes 19 of 19, and with the better tests
+       ``--only mutants`` catches 27 of 30. A whole run of run 026's layout
+       has not given its verdict yet.
+     - sign-off run 025, runs 026 and 027
+   * - global route overflow
+     - Two gcell edges are one track over capacity, at the east inner bank
+       column on the pair channel. Detailed routing ends with no violation.
+     - run 026 (run 024: one edge)
+   * - SRAM clocks ahead of their reads
+     - 20 of 20 at the slow and fast corners. The flow's own reports cover
+       those two corners only, and only the sign-off command's timing covers
+       the typical corner.
+     - run 026
+   * - stepping 2
+     - ECO round 1 changed nothing, with the flow reading +0.113 ns of setup
+       at 6.4646 ns. There is no stepping-2 sign-off run and no idle-power
+       figure at 6.4646 ns yet.
+     - run 026
+   * - hand-off views and release
+     - No view has been delivered and the checksums are not filled.
+     - none yet

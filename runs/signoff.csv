@@ -2,21 +2,21 @@ name,figure,value
 rsmp,bench_cycles,51273
 rsmp,bench_full_from_ns,121141
 rsmp,bench_full_to_ns,229767
-rsmp,bench_idle_in_from_ns,121576
-rsmp,bench_idle_in_to_ns,123776
-rsmp,bench_idle_out_from_ns,208794
-rsmp,bench_idle_out_to_ns,210994
+rsmp,bench_idle_in_from_ns,123771
+rsmp,bench_idle_in_to_ns,125971
+rsmp,bench_idle_out_from_ns,210990
+rsmp,bench_idle_out_to_ns,213190
 rsmp,bench_sustained_msps,297
-rsmp,cell_area_um2,2.86129e+06
+rsmp,cell_area_um2,2.87027e+06
 rsmp,core_area_um2,6.55744e+06
 rsmp,die_area_um2,6.67777e+06
 rsmp,excepted_endpoints,450
 rsmp,exceptions,14
-rsmp,hold_slack_ns,0.133699
+rsmp,hold_slack_ns,0.140514
 rsmp,max_delays_ns,6
 rsmp,period_ns,6.734
-rsmp,power_mw,181.222
-rsmp,setup_slack_ns,0.384833
+rsmp,power_mw,181.274
+rsmp,setup_slack_ns,0.345607
 rsmp,synth_cells,143428
 rsmp,timed_endpoints,110303
-rsmp,wire_length_um,9.03758e+06
+rsmp,wire_length_um,9.04819e+06

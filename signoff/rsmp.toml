@@ -68,3 +68,16 @@ name = ["vin_*", "pos1_*", "pos2_*", "fs_wr_*", "fs_rd_*", "vout_*", "apb_*", "i
 modes = ["shift"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
+
+# Hand-off views of stepping 1, written by make views-s1 from the routed layout
+[[rebuilt]]
+committed = "views/s1/rsmp.lef"
+built = "build/views/s1/rsmp.lef"
+
+[[rebuilt]]
+committed = "views/s1/rsmp_*.lib"
+built = "build/views/s1/rsmp_*.lib"
+
+[[rebuilt]]
+committed = "views/s1/rsmp_*.sdc"
+built = "build/views/s1/rsmp_*.sdc"

@@ -233,7 +233,7 @@ POWER_RUN_OF = POWER_SIM='$(POWER_SIM)' POWER_SIM_ACTIVITY='$(POWER_SIM_ACTIVITY
 	$(PYTHON) scripts/idle_power.py --netlist $(1).v --def $(1).def --spef $(1).spef
 POWER_RUN = $(call POWER_RUN_OF,$(FIX_DIR)/8_fix)
 
-.PHONY: idle-power idle-power-s2 idle-power-test
+.PHONY: idle-power idle-power-s2 idle-power-s2-test idle-power-test
 
 idle-power: $(FIX_DIR)/done
 	$(POWER_RUN) --out $(POWER_DIR)/route
@@ -241,6 +241,13 @@ idle-power: $(FIX_DIR)/done
 # Stepping 2: the last ECO round's layout with the bench's vclk at its period
 idle-power-s2: $(FLOW)/eco_$(ROUND)/done
 	$(call POWER_RUN_OF,$(FLOW)/eco_$(ROUND)/eco_$(ROUND)) --period-ns $(STEP2_PERIOD) --out $(POWER_DIR)/s2
+
+# Its period check's test: a simulation command that holds the bench at
+# stepping 1's period, which the bench takes before the one asked for
+idle-power-s2-test: $(FLOW)/eco_$(ROUND)/done
+	! $(call POWER_RUN_OF,$(FLOW)/eco_$(ROUND)/eco_$(ROUND)) --period-ns $(STEP2_PERIOD) --out $(POWER_DIR)/s2_test \
+		--sim '$(subst {plusargs},+period_ns=$(VCLK_PERIOD) {plusargs},$(POWER_SIM))'
+	grep -q 'not the $(STEP2_PERIOD) ns asked for' $(POWER_DIR)/s2_test/idle_power.txt
 
 idle-power-test: $(FIX_DIR)/done
 	! $(POWER_RUN) --ungated-idle --out $(POWER_DIR)/ungated_idle

@@ -76,3 +76,23 @@ $(VIEWS)/%/done: $(VIEWS)/%/inputs.sha256
 		VIEW_CORNER=$$corner $(call view_run,liberty,liberty_$$corner) || exit 1; \
 	done
 	touch $@
+
+# Stand-in for the sign-off command's frozen check, which refuses to compare a
+# layout with a start of the same content. A round that changes nothing
+# leaves its DEF equal to stepping 1's byte for byte, and then every frozen
+# item holds and no instance changed. Any other round is for that check alone.
+ECO_DEF ?= $(FLOW)/eco_$(ROUND)/eco_$(ROUND).def
+
+.PHONY: eco-unchanged eco-unchanged-test
+
+eco-unchanged: $(FLOW)/eco_$(ROUND)/done
+	cmp $(FIX_DIR)/8_fix.def $(ECO_DEF)
+	grep -Eq '^changed_pct +0\.000 +0\.000$$' $(FLOW)/eco_$(ROUND)/record.txt
+	@echo "ECO UNCHANGED PASS: $(ECO_DEF) equals $(FIX_DIR)/8_fix.def, and the round's record counts no change"
+
+# Its test: one cell moved by a site in a copy of the round's DEF
+eco-unchanged-test: $(FLOW)/eco_$(ROUND)/done
+	@mkdir -p build/eco_unchanged_test
+	awk '!done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( /, "+ PLACED ( 480"); done = 1 } { print }' \
+		$(FLOW)/eco_$(ROUND)/eco_$(ROUND).def > build/eco_unchanged_test/moved.def
+	! $(MAKE) --no-print-directory eco-unchanged ECO_DEF=build/eco_unchanged_test/moved.def

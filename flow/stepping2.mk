@@ -93,6 +93,7 @@ eco-unchanged: $(FLOW)/eco_$(ROUND)/done
 # Its test: one cell moved by a site in a copy of the round's DEF
 eco-unchanged-test: $(FLOW)/eco_$(ROUND)/done
 	@mkdir -p build/eco_unchanged_test
-	awk '!done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( /, "+ PLACED ( 480"); done = 1 } { print }' \
+	awk '!done && match($$0, / \+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 12, RLENGTH - 13); \
+		$$0 = substr($$0, 1, RSTART + 11) (x + 480) substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
 		$(FLOW)/eco_$(ROUND)/eco_$(ROUND).def > build/eco_unchanged_test/moved.def
 	! $(MAKE) --no-print-directory eco-unchanged ECO_DEF=build/eco_unchanged_test/moved.def

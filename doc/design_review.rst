@@ -82,29 +82,38 @@ First review
        routed netlist, powered by ``make idle-power``: 13.82% at the inputs
        and 13.87% at the outputs at four lanes (run 017); at two lanes 17.4%
        (runs 020 and 022) until the output slices' head and queue slots got
-       clock gates (commit 823b003), then 10.70% and 10.68% (run 024)
+       clock gates (commit 823b003), then 10.70% and 10.68% (run 024),
+       10.70% and 10.69% on the signed-off stepping-1 layout (run 026), and
+       10.67% and 10.68% with ``vclk`` at 6.4646 ns on stepping 2's layout
+       (``make idle-power-s2``, run 029)
    * - 9
      - a path repaired to +0.25 ns at 6.734 ns reads -0.019 ns at 6.4646 ns
      - serious
      - stepping 1 is repaired with 0.35 ns of setup margin
      - every stage from the tree on reports slack at both periods, on extracted
-       parasitics after routing (runs 012 to 017); sign-off ``slack``
+       parasitics after routing (runs 012 to 017); sign-off ``slack``: +0.346 ns
+       at 6.734 ns (sign-off run 028), and on the same layout +0.076 ns at
+       6.4646 ns (sign-off run 029, after ECO round 1 found nothing to repair)
    * - 10
      - sized before the scan swap, a 62% outline grows to 69.5%
      - serious
      - the outline is fixed at RTL freeze from the cell area after scan, tree
        and repair
      - ``make outline`` on the routed layout; at two lanes the outline fixed
-       from run 020's routed cell area holds run 022's cells at 61.9%
+       from run 020's routed cell area holds run 022's cells at 61.9% and the
+       signed-off layout's (run 026) at 61.6%
    * - 11
      - SRAM read budget taken as 0.8 ns, where 0.61 ns is left at 6.734 ns and
        0.35 ns at 6.4646 ns
      - serious
      - each SRAM clock pin arrives no later than its read flops' clock, at
        every corner, checked before the tree is frozen
-     - ``reports/sram_clock.rpt`` of each SRAM and its read flops at both
-       corners, written at the tree, global route, routing and ``8_fix`` of
-       every layout run
+     - ``reports/sram_clock.rpt`` of each SRAM and its read flops at the slow
+       and fast corners, written at the tree, global route, routing and
+       ``8_fix`` of every layout run; ``make clock-corners`` and
+       ``clock-corners-s2`` on the routed layouts at the slow, typical and
+       fast corners, one corner loaded at a time (every SRAM ahead, worst lead
+       0.121 ns at the fast corner, run 026's layout and ECO round 1)
    * - 12
      - a 40 um channel between facing rows with 20 um halos holds no rows,
        yet must hold about 430 interface flops
@@ -112,8 +121,10 @@ First review
      - shared bank channels of at least 80 um, 60 um at the north edge, column
        gaps sized for the lane buses
      - the floorplan check and the global-route congestion map of each run
-       (``make groute`` draws it; runs 013 to 017 and 020 to 022 read it; run
-       022 has no gcell over capacity)
+       (``make groute`` draws it; runs 013 to 017 and 020 to 026 read it; run
+       022 has no gcell over capacity, the signed-off run 026 two edges one
+       track over at the east inner bank column, listed as open in
+       ``signoff/pending``)
    * - 13
      - the ``pclk`` domain has 180 to 350 flops against at least 700 in each
        ``vclk`` chain

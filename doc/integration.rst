@@ -338,17 +338,17 @@ stalled and APB accesses going on, only the root tree, the root gates and
 their enable flops, the leaf-gated port slices, the sequencer and the
 ``pclk`` domain are clocked.
 
-=================================  ==========  ================  ==============
-window (``make idle-power``)       power (mW)  share of full     limit
-=================================  ==========  ================  ==============
-full load (workload)               233.2       100%
-inputs stalled, APB live           24.96       10.70%            at most 15%
-outputs stalled, APB live          24.92       10.69%            at most 15%
-=================================  ==========  ================  ==============
+=================================  =====================  =====================  ==============
+window                             stepping 1, 6.734 ns   stepping 2, 6.4646 ns  limit
+=================================  =====================  =====================  ==============
+full load (workload)               233.2 mW               242.9 mW
+inputs stalled, APB live           24.96 mW, 10.70%       25.92 mW, 10.67%       at most 15%
+outputs stalled, APB live          24.92 mW, 10.69%       25.95 mW, 10.68%       at most 15%
+=================================  =====================  =====================  ==============
 
-These are standard-cell power of run 026's routed netlist with ``vclk`` at
-6.734 ns. The SRAMs are not in them. No idle figure has been taken at
-stepping 2's period yet.
+These are the standard-cell power of the routed netlist at the typical
+corner, from ``make idle-power`` (run 026) and ``make idle-power-s2`` (run
+029). The SRAMs are not in them.
 
 The chip's power management can therefore leave both clocks running on an
 idle channel and simply stop its streams, and the block keeps its standard
@@ -396,29 +396,40 @@ and sign-off holds each committed file to the one that the build makes
 (``[[rebuilt]]``). The layout, the netlist and the parasitics are not
 committed and are handed over from ``build/views/``.
 
-No view has been delivered yet, since stepping 1 is not signed off.
+The views of both revisions were written by ``make views`` at commit
+be2cbea, from run 026's layout (stepping 1, signed off by sign-off run
+028) and from ECO round 1 (stepping 2, sign-off run 029). ECO round 1 changed
+no cell, so both revisions have the same netlist, parasitics and abstract.
+Their numeric SDC files differ by the period and the budgets that follow
+from it, and their timing views are equal but for one table entry of the
+slow view that differs in the last digit (0.71772 against 0.71771 ns).
 
 Checksums
 ~~~~~~~~~
 
 The files that are not committed are identified by their SHA-256 sums. The
-sums are to be filled from make views of the released layouts.
+three SPEF files of a revision are equal, since they carry one extraction.
+Each revision's GDS is streamed on its own, so the two files differ although
+their layouts are the same.
 
-=====================  ======================  ======================
-file                   ``s1``                  ``s2``
-=====================  ======================  ======================
-``rsmp.gds``
-``rsmp.v``
-``rsmp_slow.spef``
-``rsmp_typ.spef``
-``rsmp_fast.spef``
-=====================  ======================  ======================
+======================  ==================================================================
+file                    SHA-256
+======================  ==================================================================
+``s1/rsmp.gds``         ``54b952ce4c186f726c6ddbb77b74d6356bd63440cd54af5a6937846fc5f2bb1e``
+``s2/rsmp.gds``         ``22f95cbfb158f99e995ea602e2b30ffd810189cc0b7f25203da41fa107be9cc8``
+``rsmp.v`` (both)       ``cf5cc4f64752b59f893849507e937b2bc1f5cbf69b8c9a6bfffdba7ccdc65693``
+``rsmp_CORNER.spef``    ``178635dc61064bb8ec25e531dd179d9f8e45a1702096932478088b684c465be4``
+(both, every corner)
+======================  ==================================================================
 
 Open items
 ----------
 
-The block is not signed off. Each item below stands open with the figure and
-the run that gave it.
+Stepping 1 is signed off: the whole sign-off run 028 of run 026's layout
+ended SIGNOFF PASS. Stepping 2 is the same layout judged at 6.4646 ns, since
+ECO round 1 found nothing to repair: the whole sign-off run 029 passed every
+check of the layout, with +0.076 ns of setup at the slow corner. These items
+stay open:
 
 .. list-table::
    :header-rows: 1
@@ -427,28 +438,20 @@ the run that gave it.
    * - item
      - figure
      - run
-   * - stepping 1 sign-off
-     - The whole run of run 024's layout ended SIGNOFF FAIL on electrical
-       (four SRAM clock pins at up to 0.6392 ns against 0.5952 ns) and
-       mutants (25 of 30 caught, 26 needed). On run 026's layout
-       ``--only electrical`` passes 19 of 19, and with the better tests
-       ``--only mutants`` catches 27 of 30. A whole run of run 026's layout
-       has not given its verdict yet.
-     - sign-off run 025, runs 026 and 027
    * - global route overflow
-     - Two gcell edges are one track over capacity, at the east inner bank
-       column on the pair channel. Detailed routing ends with no violation.
-     - run 026 (run 024: one edge)
-   * - SRAM clocks ahead of their reads
-     - 20 of 20 at the slow and fast corners. The flow's own reports cover
-       those two corners only, and only the sign-off command's timing covers
-       the typical corner.
+     - Two gcell edges are one track over capacity at the east inner bank
+       column on the pair channel. Detailed routing ends with no violation,
+       and the sign-off routing check passes.
      - run 026
-   * - stepping 2
-     - ECO round 1 changed nothing, with the flow reading +0.113 ns of setup
-       at 6.4646 ns. There is no stepping-2 sign-off run and no idle-power
-       figure at 6.4646 ns yet.
-     - run 026
-   * - hand-off views and release
-     - No view has been delivered and the checksums are not filled.
-     - none yet
+   * - stepping 2's frozen check
+     - The sign-off command will not compare a layout with an unchanged copy
+       of itself, so its frozen check and the 3% goal on changed instances
+       could not run. ``make eco-unchanged`` stands in: the two DEFs are equal
+       and the round changed 0 of 170,485 instances.
+     - sign-off run 029
+   * - ``make signoff`` as one command
+     - Not timed from a clean checkout with both revisions side by side. Its
+       parts took about 11 minutes (flow), 3 minutes (views), 1 h 56 min and
+       1 h 55 min (the two whole runs, each alone) and 45 minutes (own
+       checks).
+     - runs 028 and 029

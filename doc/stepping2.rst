@@ -69,6 +69,17 @@ cells of the start (SRAMs aside), so a cell that is resized and moved counts
 twice. Setup and hold are given at both corners, with the failing endpoints,
 the worst slack and the total, before and after the round.
 
+Round 1
+~~~~~~~
+
+Round 1 on the signed-off stepping-1 layout (run 026, sign-off run 028)
+found every endpoint above its 0.05 ns targets, with +0.113 ns of setup at
+the slow corner and +0.126 ns of hold at the fast corner, and changed no
+instance. Its layout is stepping 1's, byte for byte, and sign-off run 029
+judged it at 6.4646 ns with +0.076 ns of setup at the slow corner and
++0.141 ns of hold at the fast corner. No second round is needed. The record
+is run 029.
+
 What stays frozen
 -----------------
 
@@ -95,6 +106,14 @@ grid above Metal5      never routed                ``layers``: TopVia1, TopMetal
                                                    TopVia2, TopMetal2
 3% of the instances    the record                  the goal ``eco_changed_pct``
 =====================  ==========================  ==================================
+
+After a round that changes nothing the check cannot run: the last round's
+DEF is then stepping 1's byte for byte, and the check stops, since it will not
+compare a layout with itself (and it cannot read the flow's newer database
+as a start). Its goal then has no figures either. ``make eco-unchanged`` takes
+its place for such a round: it proves the two DEFs equal and the round's
+record at no change, which holds every frozen item. Both are listed in
+``signoff/pending`` as rows of the sign-off command's limits.
 
 ``placement`` holds every standard cell as well, which the specification
 does not ask. The round therefore writes ``frozen.toml`` with the stepping-1

@@ -427,9 +427,10 @@ Open items
 
 Stepping 1 is signed off: the whole sign-off run 028 of run 026's layout
 ended SIGNOFF PASS. Stepping 2 is the same layout judged at 6.4646 ns, since
-ECO round 1 found nothing to repair: the whole sign-off run 029 passed every
-check of the layout, with +0.076 ns of setup at the slow corner. These items
-stay open:
+ECO round 1 found nothing to repair: the whole sign-off run 031 ended SIGNOFF
+OPEN, with every check of the layout passed (+0.076 ns of setup at the slow
+corner) and only the frozen check and its goal open, as listed below. These
+items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +449,7 @@ stay open:
        of itself, so its frozen check and the 3% goal on changed instances
        could not run. ``make eco-unchanged`` stands in: the two DEFs are equal
        and the round changed 0 of 170,485 instances.
-     - sign-off run 029
+     - sign-off runs 029 and 031
    * - ``make signoff`` as one command
      - Not timed from a clean checkout with both revisions side by side. Its
        parts took about 11 minutes (flow), 3 minutes (views), 1 h 56 min and

@@ -43,6 +43,10 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 025  2026-12-21  2491196 (run 024)           sign-off      +0.385    0.0       +0.134     n/a       0    die 6.678; FAIL (electrical, mutants)
 026  2026-12-21  0366b79                     hold fix      +0.382    0.0       +0.120     2 edges   0    die 6.678, cells 2.87; idle 10.70%
 027  2026-12-21  cd9e5bd                     mutants       n/a       n/a       n/a        n/a       n/a  27 of 30, control 18 of 20 (--only mutants)
+028  2026-12-22  d4869fb (run 026)           sign-off      +0.346    0.0       +0.141     n/a       0    die 6.678; PASS, 29 checks
+029  2026-12-22  5f0c321 (ECO round 1)       sign-off      +0.076    0.0       +0.141     n/a       0    at 6.4646 ns; FAIL (frozen, goals: tool limits)
+030  2026-12-22  d5f7298 (ECO round 1)       sign-off      n/a       n/a       n/a        n/a       n/a  --only: frozen and goals open under tool: rows
+031  2026-12-22  d5f7298 (ECO round 1)       sign-off      +0.076    0.0       +0.141     n/a       0    at 6.4646 ns; OPEN (frozen, goals: tool rows)
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -74,3 +78,5 @@ Records
 - 025: the whole sign-off run of run 024's layout
 - 026: SRAM clock pins within their slew limit
 - 027: mutants with the better tests
+- 028: the whole sign-off run of run 026's layout, stepping 1
+- 029: stepping 2, ECO round 1 and its sign-off (runs 029 to 031)

@@ -47,6 +47,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 029  2026-12-22  5f0c321 (ECO round 1)       sign-off      +0.076    0.0       +0.141     n/a       0    at 6.4646 ns; FAIL (frozen, goals: tool limits)
 030  2026-12-22  d5f7298 (ECO round 1)       sign-off      n/a       n/a       n/a        n/a       n/a  --only: frozen and goals open under tool: rows
 031  2026-12-22  d5f7298 (ECO round 1)       sign-off      +0.076    0.0       +0.141     n/a       0    at 6.4646 ns; OPEN (frozen, goals: tool rows)
+032  2026-12-22  08aa680, flow trials        global route  n/a       n/a       n/a        1 edge    n/a  best of four trials (routability-driven placement)
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -80,3 +81,4 @@ Records
 - 027: mutants with the better tests
 - 028: the whole sign-off run of run 026's layout, stepping 1
 - 029: stepping 2, ECO round 1 and its sign-off (runs 029 to 031)
+- 032: global-route trials at the read column corner, and the frozen check again

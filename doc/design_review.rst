@@ -124,7 +124,7 @@ First review
        (``make groute`` draws it; runs 013 to 017 and 020 to 026 read it; run
        022 has no gcell over capacity, the signed-off run 026 two edges one
        track over at the east inner bank column, listed as open in
-       ``signoff/pending``)
+       ``signoff/pending``; the four trials of run 032 left one edge at best)
    * - 13
      - the ``pclk`` domain has 180 to 350 flops against at least 700 in each
        ``vclk`` chain

@@ -442,8 +442,9 @@ items stay open:
    * - global route overflow
      - Two gcell edges are one track over capacity at the east inner bank
        column on the pair channel. Detailed routing ends with no violation,
-       and the sign-off routing check passes.
-     - run 026
+       and the sign-off routing check passes. Four further placement and
+       layer trials left one edge at best.
+     - runs 026 and 032
    * - stepping 2's frozen check
      - The sign-off command will not compare a layout with an unchanged copy
        of itself, so its frozen check and the 3% goal on changed instances

@@ -52,6 +52,24 @@ fence here, so the 838 named lane-buffer cells took the whole gap and pushed
 out every other cell that had used it. Placement HPWL rose from 7.30 m to
 7.96 m, global-route wire from 12.19 m to 12.84 m, and 285 edges were over.
 
+Why the corner stays full
+-------------------------
+
+The routed wires of run 026 (``8_fix.def``) were counted where they cross
+y = 1569.6 um, the edge that overflows, in gcells of 7.2 um (15 tracks on
+Metal2 or Metal4). Over the inner read column no wire crosses at all: the
+SRAMs' own Metal4 power pins and obstructions close Metal4 above them, and
+Metal2 and Metal3 are closed too, so every wire from the pair channel to the
+lanes below goes down a column gap. In the east gap the west third, from x
+2280 to 2380 um, carries 8 to 13 wires a gcell on Metal2 and 11 to 15 on
+Metal4, while the middle of the gap carries 1 to 7 and 5 to 12. The middle
+gap, 103 um wide at the other end of the column, carries up to 14 on each,
+and the global router names it the tightest area of the die (115% of what
+detailed routing can fill). Lane buffer 1 sits above the inner column and its
+lane mostly below it, so its outputs take the east gap's near side, and the only ways round
+the column are full near it. The trials above change where the cells stand
+or which layers the bus takes, and none changes that.
+
 Together with the attempts of runs 021 to 026 (column gaps of 200, 240 and
 280 um, lane buffers held under the bank band, and a soft placement blockage
 at the gap's mouth), every change so far has left the corner at one edge or

@@ -219,6 +219,15 @@ current-density-s2:
 current-density-test:
 	$(PYTHON) scripts/current_density_test.py --ir $(IR_DIR) --def $(SIGNOFF_DEF) --work $(CURRENT_DIR)/test
 
+# Two GDS files record by record, dates aside (GDS_FIRST, GDS_SECOND), and
+# the comparison's own test on small layouts
+.PHONY: gds-records gds-records-test
+gds-records:
+	$(PYTHON) scripts/gds_records.py $(GDS_FIRST) $(GDS_SECOND)
+
+gds-records-test:
+	$(PYTHON) scripts/gds_records_test.py
+
 # Die outline that the routed cell area needs at the target utilisation
 outline: $(FIX_DIR)/done
 	@mkdir -p $(CURRENT_DIR)
@@ -382,7 +391,8 @@ equiv: $(FIX_DIR)/done
 	EQUIV_STITCHED=1 $(call EQUIV_CHECK,$(FIX_DIR)/8_fix.v,$(SYNTH_DIR)/stages,build/eq/route)
 
 ci: test-model unit xcheck xcheck-test signoff-sources place check-floorplan check-floorplan-test signoff-early \
-	groute check-scan check-scan-test route fix check-route check-route-test equiv clock-corners clock-corners-test
+	groute check-scan check-scan-test route fix check-route check-route-test equiv clock-corners clock-corners-test \
+	gds-records-test
 
 clean-flow:
 	rm -rf $(FLOW)/1_synth $(FLOW)/2_floorplan $(FLOW)/3_place $(FLOW)/4_stitch $(FLOW)/5_cts $(FLOW)/6_groute $(FLOW)/7_route \

@@ -81,6 +81,8 @@ def main():
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.gds2_max_cellname_length = 32000
+    # Zero dates, so that a rebuild from the same DEF gives the same file
+    save.gds2_write_timestamps = False
     layout.write(args.gds, save)
     print(f"def2gds: {len(masters)} masters, {top.child_instances()} instances, wrote {args.gds}")
 

@@ -346,9 +346,11 @@ signoff-sources:
 # its hand-off views, the sign-off command's whole run, then the project's own
 # checks. Each result is kept, and a target fails if any of them failed.
 # make signoff builds every layout and view one stage at a time, then runs the
-# two revisions' whole sign-off runs side by side (about 14 GB each), then the
-# own checks of both.
-SIGNOFF_JOBS ?= 4
+# two revisions' whole sign-off runs one after the other, with stepping 1's own
+# checks beside stepping 2's run, then stepping 2's own checks. The two whole
+# runs side by side took all 48 GB of the machine at their DRC and LVS, and
+# the system stopped one of them (run 033).
+SIGNOFF_JOBS ?= 8
 SIGNOFF_S2_CONFIG := signoff/rsmp_s2.toml
 OWN_CHECKS_S1 := check-floorplan check-scan scan-shift xcheck check-route equiv idle-power current-density outline \
 	clock-corners
@@ -376,11 +378,13 @@ signoff-s2: eco views-s2
 signoff:
 	$(MAKE) layouts
 	@mkdir -p build/signoff
-	{ $(call signoff_whole,$(SIGNOFF_CONFIG),rsmp); } & s1=$$!; \
+	status=0; \
+		$(call signoff_whole,$(SIGNOFF_CONFIG),rsmp) || status=1; tail -50 build/signoff/rsmp.log; \
 		{ $(call signoff_whole,$(SIGNOFF_S2_CONFIG),rsmp_s2); } & s2=$$!; \
-		status=0; wait $$s1 || status=1; wait $$s2 || status=1; \
-		tail -50 build/signoff/rsmp.log build/signoff/rsmp_s2.log; \
-		$(MAKE) -k $(OWN_CHECKS_S1) $(OWN_CHECKS_S2) || status=1; \
+		$(MAKE) -k $(OWN_CHECKS_S1) > build/signoff/own_checks_s1.log 2>&1 || status=1; \
+		cat build/signoff/own_checks_s1.log; \
+		wait $$s2 || status=1; tail -50 build/signoff/rsmp_s2.log; \
+		$(MAKE) -k $(OWN_CHECKS_S2) || status=1; \
 		exit $$status
 
 signoff-early: $(PLACE_DIR)/done

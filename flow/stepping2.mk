@@ -19,7 +19,8 @@ eco_frozen_cells = $(if $(filter 1,$(1)),,$(abspath $(FLOW)/eco_1/frozen_cells.t
 # A round: sizing, buffering and hold repair at the stepping-2 period, the
 # changed nets routed again, then its GDS
 $(FLOW)/eco_%/inputs.sha256: $$(call eco_previous,$$*)/done FORCE
-	$(call hash,$(call eco_start,$*).odb $(call eco_start,$*).spef flow/eco_round.tcl $(TIMED_TCL) $(SDC),$(STEP2_PERIOD))
+	$(call hash,$(call eco_start,$*).odb $(call eco_start,$*).spef flow/eco_round.tcl $(TIMED_TCL) $(SDC) \
+		scripts/def2gds.py,$(STEP2_PERIOD) $(SRAMS))
 
 $(FLOW)/eco_%/done: $(FLOW)/eco_%/inputs.sha256
 	@rm -f $@

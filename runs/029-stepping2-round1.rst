@@ -60,7 +60,8 @@ Sign-off run 029
 ----------------
 
 ``signoff run signoff/rsmp_s2.toml -j 4 --record`` (signoff 1.6d) at commit
-5f0c321, from 00:38 to 02:33: 1 h 55 min, 14.1 GB at most. Beside it ran
+5f0c321, from 00:38 to 02:33: 1 h 55 min, the command's own process at
+14.1 GB at most. Beside it ran
 ``make idle-power-s2``, ``make eco-equiv``, ``make scan-shift``, the
 stepping-1 own checks and a global-route trial (``signoff/pending``, row
 ``groute_overflow``).
@@ -130,7 +131,8 @@ Sign-off run 031
 
 ``signoff run signoff/rsmp_s2.toml -j 8`` at commit d5f7298, the whole run
 again with the two rows in place, from 02:40 to 04:03: 1 h 22 min with eight
-jobs, 14.6 GB at most, with nothing heavy beside it. Verdict: **SIGNOFF
+jobs, the command's own process at 14.6 GB at most, with nothing heavy beside
+it. Verdict: **SIGNOFF
 OPEN**, 30 checks passed and only the two listed items open. Its ``record``
 check found all 24 figures within 2% of run 029's, so the two runs agree.
 

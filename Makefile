@@ -357,7 +357,8 @@ OWN_CHECKS_S1 := check-floorplan check-scan scan-shift xcheck check-route equiv 
 OWN_CHECKS_S2 := eco-equiv idle-power-s2 current-density-s2 clock-corners-s2
 
 # $(1): configuration, $(2): log name under build/signoff
-signoff_whole = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) > build/signoff/$(2).log 2>&1
+# A run passes only on SIGNOFF PASS: the command exits 0 on SIGNOFF OPEN too (run 034).
+signoff_whole = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) > build/signoff/$(2).log 2>&1 && grep -q '^SIGNOFF PASS' build/signoff/$(2).log
 
 .PHONY: signoff signoff-s1 signoff-s2 layouts
 

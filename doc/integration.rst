@@ -409,14 +409,14 @@ Checksums
 
 The files that are not committed are identified by their SHA-256 sums. The
 three SPEF files of a revision are equal, since they carry one extraction.
-Each revision's GDS is streamed on its own, so the two files differ although
-their layouts are the same.
+The GDS is written without dates, so both revisions' files are equal
+(rebuilt for run 034).
 
 ======================  ==================================================================
 file                    SHA-256
 ======================  ==================================================================
-``s1/rsmp.gds``         ``54b952ce4c186f726c6ddbb77b74d6356bd63440cd54af5a6937846fc5f2bb1e``
-``s2/rsmp.gds``         ``22f95cbfb158f99e995ea602e2b30ffd810189cc0b7f25203da41fa107be9cc8``
+``s1/rsmp.gds``         ``e7a948740e15d9a521a6208ec2f38127c8d47544f89e3bc1ddf36907ba27ca0c``
+``s2/rsmp.gds``         ``e7a948740e15d9a521a6208ec2f38127c8d47544f89e3bc1ddf36907ba27ca0c``
 ``rsmp.v`` (both)       ``cf5cc4f64752b59f893849507e937b2bc1f5cbf69b8c9a6bfffdba7ccdc65693``
 ``rsmp_CORNER.spef``    ``178635dc61064bb8ec25e531dd179d9f8e45a1702096932478088b684c465be4``
 (both, every corner)
@@ -451,9 +451,10 @@ items stay open:
        could not run. ``make eco-unchanged`` stands in: the two DEFs are equal
        and the round changed 0 of 170,485 instances.
      - sign-off runs 029 and 031
-   * - ``make signoff`` as one command
-     - Not timed from a clean checkout with both revisions side by side. Its
-       parts took about 11 minutes (flow), 3 minutes (views), 1 h 56 min and
-       1 h 55 min (the two whole runs, each alone) and 45 minutes (own
-       checks).
-     - runs 028 and 029
+   * - ``make signoff`` from a clean checkout in one piece
+     - Timed as one command with the layouts already built: 2 h 20 min,
+       38.4 GB at most, stepping 1 PASS and stepping 2 OPEN on the frozen
+       check's ``tool:`` rows. The layouts from a clean checkout took 21
+       minutes in a run whose whole sign-off runs, side by side, ran out of
+       memory.
+     - run 034

@@ -82,3 +82,4 @@ Records
 - 028: the whole sign-off run of run 026's layout, stepping 1
 - 029: stepping 2, ECO round 1 and its sign-off (runs 029 to 031)
 - 032: global-route trials at the read column corner, and the frozen check again
+- 034: make signoff as one command, both revisions one after the other

@@ -410,7 +410,7 @@ Checksums
 The files that are not committed are identified by their SHA-256 sums. The
 three SPEF files of a revision are equal, since they carry one extraction.
 The GDS is written without dates, so both revisions' files are equal
-(rebuilt for run 034).
+(rebuilt for run 034, and again from a clean checkout in run 035).
 
 ======================  ==================================================================
 file                    SHA-256
@@ -429,7 +429,9 @@ Stepping 1 is signed off: the whole sign-off run 028 of run 026's layout
 ended SIGNOFF PASS. Stepping 2 is the same layout judged at 6.4646 ns, since
 ECO round 1 found nothing to repair: the whole sign-off run 031 ended SIGNOFF
 OPEN, with every check of the layout passed (+0.076 ns of setup at the slow
-corner) and only the frozen check and its goal open, as listed below. These
+corner) and only the frozen check and its goal open, as listed below.
+``make signoff`` from a clean checkout of commit c3dc545 rebuilt both
+revisions to the same files and gave the same two verdicts (run 035). These
 items stay open:
 
 .. list-table::
@@ -443,18 +445,12 @@ items stay open:
      - Two gcell edges are one track over capacity at the east inner bank
        column on the pair channel. Detailed routing ends with no violation,
        and the sign-off routing check passes. Four further placement and
-       layer trials left one edge at best.
-     - runs 026 and 032
+       layer trials left one edge at best, and holding Metal2 back by region
+       lost capacity instead.
+     - runs 026, 032 and 036
    * - stepping 2's frozen check
      - The sign-off command will not compare a layout with an unchanged copy
        of itself, so its frozen check and the 3% goal on changed instances
        could not run. ``make eco-unchanged`` stands in: the two DEFs are equal
        and the round changed 0 of 170,485 instances.
-     - sign-off runs 029 and 031
-   * - ``make signoff`` from a clean checkout in one piece
-     - Timed as one command with the layouts already built: 2 h 20 min,
-       38.4 GB at most, stepping 1 PASS and stepping 2 OPEN on the frozen
-       check's ``tool:`` rows. The layouts from a clean checkout took 21
-       minutes in a run whose whole sign-off runs, side by side, ran out of
-       memory.
-     - run 034
+     - sign-off runs 029, 031 and 035

@@ -48,6 +48,9 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 030  2026-12-22  d5f7298 (ECO round 1)       sign-off      n/a       n/a       n/a        n/a       n/a  --only: frozen and goals open under tool: rows
 031  2026-12-22  d5f7298 (ECO round 1)       sign-off      +0.076    0.0       +0.141     n/a       0    at 6.4646 ns; OPEN (frozen, goals: tool rows)
 032  2026-12-22  08aa680, flow trials        global route  n/a       n/a       n/a        1 edge    n/a  best of four trials (routability-driven placement)
+035  2026-12-22  c3dc545 (clean checkout)    sign-off      +0.346    0.0       +0.141     n/a       0    make signoff; stepping 1 PASS, 30 checks
+035  2026-12-22  c3dc545 (clean checkout)    sign-off      +0.076    0.0       +0.141     n/a       0    at 6.4646 ns; OPEN (frozen, goals: tool rows)
+036  2026-12-22  c3dc545, flow trials        global route  n/a       n/a       n/a        75 edges  n/a  Metal2 held back by region; not taken
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -83,3 +86,5 @@ Records
 - 029: stepping 2, ECO round 1 and its sign-off (runs 029 to 031)
 - 032: global-route trials at the read column corner, and the frozen check again
 - 034: make signoff as one command, both revisions one after the other
+- 035: make signoff from a clean checkout, in one piece
+- 036: global route with Metal2 held back by region, not as a layer (trials)

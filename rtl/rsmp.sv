@@ -190,6 +190,7 @@ module rsmp
   logic [LANES-1:0] wr_error;
   logic             rd_idle;
   logic             rd_frame_start;
+  logic             rd_frame_filled;
   logic             rd_order_error;
   logic             rd_hold;
   logic [11:0]      p2_width;
@@ -218,6 +219,7 @@ module rsmp
     .pos2_restart_q (restart2_q),
     .vin_valid      (vin_head_valid),
     .vin_user       (vin_head_user),
+    .vin_last       (vin_head_last),
     .vin_ready      (vin_head_ready),
     .vin_port_ready (vin_tready),
     .vin_port_taken (vin_tvalid & vin_tready),
@@ -240,6 +242,7 @@ module rsmp
     .lane2_error    (lane2_error),
     .rd_idle        (rd_idle),
     .rd_frame_start (rd_frame_start),
+    .rd_frame_filled (rd_frame_filled),
     .rd_order_error (rd_order_error),
     .rd_hold        (rd_hold),
     .p2_width_q     (p2_width),
@@ -544,6 +547,7 @@ module rsmp
     .frame_cols_last (p2_cols_last),
     .frame_epoch    (p2_epoch),
     .hold_start     (rd_hold),
+    .restart        (restart2_q),
     .fs_valid       (fsrd_valid),
     .fs_ready       (fsrd_ready),
     .fs_data        (fsrd_data),
@@ -559,6 +563,7 @@ module rsmp
     .lane_trow_last (lane2_smp_trow_last),
     .idle           (rd_idle),
     .frame_start    (rd_frame_start),
+    .frame_filled   (rd_frame_filled),
     .order_error    (rd_order_error)
   );
 

@@ -593,6 +593,8 @@ module rsmp_accum
     logic entry_only;
     logic is_empty;
     logic opening;
+    logic eof_wait;
+    logic eof_wait_next;
 
     assign hc = h_ctx;
     assign sc = s_ctx;
@@ -612,6 +614,9 @@ module rsmp_accum
     assign opening = h_open & !s_opened & !carried;
     assign fin = !h_noedge & (h_es == index);
 
+    // The frame ends with the lane's last segment. Where that segment's
+    // column is still open, its zero output at the end of the last tile row
+    // is the frame's last output, so the end waits for it (eof_wait).
     always_comb begin
       logic open_after;
       logic zero_done;
@@ -636,6 +641,7 @@ module rsmp_accum
       zpend_next = zpend;
       zpend_eof_next = zpend_eof;
       zpend_ctx_next = zpend_ctx;
+      eof_wait_next = eof_wait;
       open_after = 1'b0;
       zero_done = 1'b0;
 
@@ -683,10 +689,19 @@ module rsmp_accum
             failed_next[hc] = 1'b1;
           end
         end
-      end else if (s_valid && (seg_done || (h_valid && is_empty))) begin
+      end else if (s_valid && (seg_done || (h_valid && is_empty))
+                   && (seg_done || !h_eof || (s_opened && !s_failed) || credit_ok)) begin
         // samples after the segment's last edge, or of an EMPTY segment
         if (!seg_done) begin
           pop_h = 1'b1;
+          if (h_eof) begin
+            if (s_opened && !s_failed) begin
+              eof_wait_next = 1'b1;
+            end else begin
+              marker = 1'b1;
+              emit_eof = 1'b1;
+            end
+          end
         end
         pop_s = 1'b1;
         take = (s_opened & !s_failed) | s_fresh;
@@ -721,6 +736,7 @@ module rsmp_accum
           if (h_noedge) begin
             pop_h = 1'b1;
             seg_done_next = !s_seglast;
+            eof_wait_next = eof_wait | h_eof;
           end else if (s_seglast) begin
             // the edge should have closed inside this segment
             zpend_next = 1'b1;
@@ -737,7 +753,8 @@ module rsmp_accum
           emit = 1'b1;
           start = opening;
           emit_last = h_last;
-          emit_eof = h_eof;
+          emit_eof = h_eof & h_last;
+          eof_wait_next = eof_wait | (h_eof & !h_last);
           pop_h = 1'b1;
           opened_next[sc] = !h_last;
           failed_next[sc] = 1'b0;
@@ -771,8 +788,9 @@ module rsmp_accum
       if (pop_s && s_seglast && s_trow_last) begin
         if (open_after && !zero_done) begin
           zpend_next = 1'b1;
-          zpend_eof_next = 1'b0;
+          zpend_eof_next = eof_wait_next;
           zpend_ctx_next = sc;
+          eof_wait_next = 1'b0;
           fail = 1'b1;
         end
         opened_next[sc] = 1'b0;
@@ -788,16 +806,18 @@ module rsmp_accum
         fresh <= '1;
         seg_done <= 1'b0;
         flush <= 1'b0;
+        eof_wait <= 1'b0;
       end else begin
         opened <= opened_next;
         failed <= failed_next;
         fresh <= fresh_next;
         seg_done <= seg_done_next;
         flush <= flush_next;
+        eof_wait <= eof_wait_next;
       end
     end
 
-    assign pass_idle = (opened == '0) && !seg_done && !flush;
+    assign pass_idle = (opened == '0) && !seg_done && !flush && !eof_wait;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

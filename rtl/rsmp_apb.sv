@@ -49,6 +49,10 @@ module rsmp_apb
   logic        word_ok;
   logic        lane_en_ok;
   logic        size_ok;
+  logic [2:0]  lanes_enabled;
+  logic [2:0]  lanes_written;
+  logic        p1_size_ok;
+  logic        p2_size_ok;
   logic        refused;
   logic [31:0] read_value;
   logic [16:0] irq_mask;
@@ -61,17 +65,31 @@ module rsmp_apb
   assign word_ok = (apb_paddr[1:0] == 2'b00) && (apb_paddr[11:8] == 4'd0) && (word <= ADDR_IRQ_MASK);
   assign error_bits = ERROR_BITS;
 
-  // Accepted LANE_EN values: the low L lanes, L dividing LANES
+  // Accepted LANE_EN values: the low L lanes, L dividing LANES, and no more
+  // lanes than pass-1 rows or pass-2 columns, so that every enabled lane has
+  // a run in every frame
   always_comb begin
     lane_en_ok = 1'b0;
+    lanes_written = '0;
     for (int count = 1; count <= LANES; count++) begin
       if ((LANES % count == 0) && (apb_pwdata == (32'd1 << count) - 32'd1)) begin
         lane_en_ok = 1'b1;
+        lanes_written = 3'(count);
       end
+    end
+    lane_en_ok = lane_en_ok && (12'(lanes_written) <= cfg_p1_size[27:16]) && (12'(lanes_written) <= cfg_p2_size[11:0]);
+  end
+
+  always_comb begin
+    lanes_enabled = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes_enabled = lanes_enabled + 3'(cfg_lane_en[lane]);
     end
   end
 
   assign size_ok = (apb_pwdata[11:0] != 12'd0) && (apb_pwdata[27:16] != 12'd0);
+  assign p1_size_ok = size_ok && (apb_pwdata[27:16] >= 12'(lanes_enabled));
+  assign p2_size_ok = size_ok && (apb_pwdata[11:0] >= 12'(lanes_enabled));
 
   // Refused accesses
   always_comb begin
@@ -80,7 +98,8 @@ module rsmp_apb
       case (word)
         ADDR_ID, ADDR_STATUS, ADDR_FRAMES: refused = 1'b1;
         ADDR_LANE_EN: refused = refused || !lane_en_ok;
-        ADDR_P1_SIZE, ADDR_P2_SIZE: refused = refused || !size_ok;
+        ADDR_P1_SIZE: refused = refused || !p1_size_ok;
+        ADDR_P2_SIZE: refused = refused || !p2_size_ok;
         default: ;
       endcase
     end

@@ -64,17 +64,22 @@ module rsmp_front
   logic seek;
   logic epoch_q;
   logic park;
+  logic frame_end;
+  logic last_segment;
+  logic absorb;
 
   assign word_ready = !w_valid | w_used;
 
-  // After its EOF word the lane parks the next frame's words until the pass
-  // starts that frame, which also brings the frame's sizes.
+  // At the end of its frame the lane parks the next frame's words until the
+  // pass starts that frame, which also brings the frame's sizes. Pass 1 ends
+  // a frame on its EOF word. Pass 2 ends it after the lane's last segment,
+  // because EMPTY words and tiles of other groups can follow the EOF word.
   assign park = epoch_q != frame_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_q <= 1'b0;
-    end else if (w_used && w_eof) begin
+    end else if (frame_end) begin
       epoch_q <= !epoch_q;
     end
   end
@@ -133,7 +138,10 @@ module rsmp_front
     end
   end
 
-  assign w_used = w_valid & (!h1_valid | issue) & !seek & !park;
+  // A FIRST word goes to the left-edge registers, so it can be taken while a
+  // LAST or segment-end entry still waits for a credit. Otherwise the FIRST
+  // would cost the run a cycle.
+  assign w_used = w_valid & (!h1_valid | issue | (absorb & h1_alone)) & !seek & !park;
 
   assign ent_valid = issue;
   assign ent_width = h1_width;
@@ -165,7 +173,6 @@ module rsmp_front
   logic [EDGE_W-1:0] prev_edge;
   logic opening;
   logic bad_segment;
-  logic absorb;
 
   always_comb begin
     prev_edge = prev[column];
@@ -186,7 +193,7 @@ module rsmp_front
       left_bad <= 1'b0;
     end else begin
       if (w_used) begin
-        h1_valid <= !absorb;
+        h1_valid <= !absorb | (h1_valid & !issue);
         left_pending <= absorb;
         left_bad <= absorb & (PASS == 2) & (w_edge[23:17] != tile_row);
       end else if (issue) begin
@@ -196,9 +203,9 @@ module rsmp_front
   end
 
   always_ff @(posedge clk) begin
-    if (w_used) begin
+    if (w_used && !absorb) begin
       h1_ctx <= 4'(column);
-      h1_eof <= w_eof;
+      h1_eof <= (PASS == 1) ? w_eof : ((w_segend | w_empty) & last_segment);
       h1_segend <= w_segend | w_empty;
       if (w_empty) begin
         h1_noedge <= 1'b1;
@@ -254,6 +261,8 @@ module rsmp_front
     assign column = '0;
     assign tile_row = '0;
     assign seek = 1'b0;
+    assign last_segment = 1'b0;
+    assign frame_end = w_used & w_eof;
   end else begin : g_order2
     // Column of context j, counted from the left of the tile: group_base +
     // LANE + j * L. The sums stay small, so 8 bits hold every case.
@@ -270,6 +279,9 @@ module rsmp_front
     logic col_valid;
     logic last_group;
     logic last_tile_column;
+    logic later_group;
+    logic later_tile_column;
+    logic wrap;
 
     assign group_size = 8'(lanes_on) * 8'(CONTEXTS);
     assign group_end = group_base + group_size;
@@ -279,6 +291,16 @@ module rsmp_front
     assign col_valid = (col < 8'd32) & (col < group_end) & ((tile_x + 13'(col)) < {1'b0, frame_w});
     assign last_group = (group_end >= 8'd32);
     assign last_tile_column = ((tile_x + 13'd32) >= {1'b0, frame_w});
+
+    // The lane's last segment of the frame: its last column in the last
+    // tile row, with no column of its own in a later group or tile column
+    assign later_group = !last_group & ((tile_x + 13'(group_end) + 13'(LANE)) < {1'b0, frame_w});
+    assign later_tile_column = (tile_x + 13'd32 + 13'(LANE)) < {1'b0, frame_w};
+    assign last_segment = (row == frame_rows_last) & !more_columns & !later_group & !later_tile_column;
+
+    assign wrap = (segment_end && !more_columns && row == frame_rows_last && last_group && last_tile_column)
+                | (!segment_end && seeking && !col_valid && last_group && last_tile_column);
+    assign frame_end = wrap;
 
     assign column = CTX_W'(context_index);
     assign tile_row = row;

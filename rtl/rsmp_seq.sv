@@ -1,8 +1,10 @@
 // Sequencer: modes, frame synchronisation, video-in routing and status.
-// A mode change waits for a frame boundary: each video-in lane holds its next
-// vin_tuser sample, both passes finish their frames, and only then the mode in
-// force switches. Leaving resampling goes through one cycle of off, so the pass
-// logic is reset and the position sources are restarted on every entry.
+// A mode change waits for a frame boundary: the video-in lanes all stop at the
+// first vin_tuser sample of a frame that no lane has begun, both passes finish
+// their frames, and only then the mode in force switches. Leaving resampling
+// goes through one cycle of off, so the pass logic is reset and the position
+// sources are restarted on every entry. After a restart the lanes are brought
+// to the same frame before any of them begins.
 
 module rsmp_seq
   import rsmp_pkg::*;
@@ -33,6 +35,7 @@ module rsmp_seq
   // video in
   input  logic [LANES-1:0] vin_valid,
   input  logic [LANES-1:0] vin_user,
+  input  logic [LANES-1:0] vin_last,
   output logic [LANES-1:0] vin_ready,
   input  logic [LANES-1:0] vin_port_ready,
   input  logic [LANES-1:0] vin_port_taken,
@@ -59,6 +62,7 @@ module rsmp_seq
   input  logic [LANES-1:0] lane2_error,
   input  logic             rd_idle,
   input  logic             rd_frame_start,
+  input  logic             rd_frame_filled,
   input  logic             rd_order_error,
   output logic             rd_hold,
   output logic [11:0]      p2_width_q,
@@ -86,6 +90,8 @@ module rsmp_seq
   logic             p2_frame_done;
   logic [2:0]       p2_owed_q;
   logic [LANES-1:0] drop_q;
+  logic [LANES-1:0] dropping;
+  logic [LANES-1:0] align_hold;
   logic [LANES-1:0] frame_start;
   logic [LANES-1:0] hold;
   logic             p1_start;
@@ -94,6 +100,8 @@ module rsmp_seq
   logic [1:0]       ahead_q [LANES];
   logic             cg_en_q;
   logic             frame_clk;
+  logic [11:0]      p1_width_q;
+  logic [11:0]      p1_height_q;
 
   // Requested mode
   always_comb begin
@@ -155,7 +163,7 @@ module rsmp_seq
   end
 
   assign vin_close = (pending_q && (mode_q == MODE_BYPASS)) ? lane_idle : '0;
-  assign lane_between = (vin_valid & vin_user) | (lane_idle & ~vin_port_ready);
+  assign lane_between = (vin_valid & vin_user & fresh_frame) | (lane_idle & ~vin_port_ready);
 
   // The lane conditions come from the port slices at both edges of the die,
   // so we register them before they combine, and the change waits a cycle
@@ -253,10 +261,53 @@ module rsmp_seq
     end
   end
 
-  // Video in: hold at a frame start while a change waits, drop up to the
-  // first frame start after entering resampling
+  // Frames begun, per lane and by any lane, modulo 4. Lanes differ by one
+  // frame at most, so a lane whose count equals the pass count stands at a
+  // frame that no lane has begun. While a change waits, only such a lane
+  // holds, and a frame that another lane has begun is finished first.
+  logic [1:0]       begun_q [LANES];
+  logic [1:0]       pass_begun_q;
+  logic [LANES-1:0] begin_now;
+  logic [LANES-1:0] fresh_frame;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_fresh
+    assign fresh_frame[lane] = begun_q[lane] == pass_begun_q;
+  end
+
+  always_comb begin
+    begin_now = '0;
+    if (mode_q == MODE_BYPASS) begin
+      begin_now = vin_valid & vin_user & vin_ready;
+    end else if (mode_q == MODE_RESAMPLE) begin
+      begin_now = lane_smp_valid & lane_smp_ready & vin_user;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_begun_q <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        begun_q[lane] <= '0;
+      end
+    end else if (change) begin
+      pass_begun_q <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        begun_q[lane] <= '0;
+      end
+    end else begin
+      if (|(begin_now & fresh_frame)) begin
+        pass_begun_q <= pass_begun_q + 2'd1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        begun_q[lane] <= begun_q[lane] + 2'(begin_now[lane]);
+      end
+    end
+  end
+
+  // Video in: hold at a new frame while a change waits, drop up to the
+  // frame that every lane begins after a restart
   assign frame_start = vin_valid & vin_user;
-  assign hold = pending_q ? frame_start : '0;
+  assign hold = (pending_q ? (frame_start & fresh_frame) : '0) | align_hold;
 
   always_comb begin
     lane_smp_valid = '0;
@@ -268,8 +319,8 @@ module rsmp_seq
         vin_ready = ~hold & vout_in_ready;
       end
       MODE_RESAMPLE: begin
-        lane_smp_valid = vin_valid & lane_mask_q & ~hold & (~drop_q | vin_user) & {LANES{!pos1_restart_q}};
-        vin_ready = (lane_smp_valid & lane_smp_ready) | (vin_valid & drop_q & ~vin_user);
+        lane_smp_valid = vin_valid & lane_mask_q & ~hold & ~drop_q & {LANES{!pos1_restart_q}};
+        vin_ready = (lane_smp_valid & lane_smp_ready) | dropping;
       end
       default: ;
     endcase
@@ -295,11 +346,79 @@ module rsmp_seq
     .gclk    (frame_clk)
   );
 
+  // After a restart each lane drops up to its next vin_tuser and holds it,
+  // counting the runs it drops. A lane that dropped fewer runs than another by
+  // more than half a lane's runs in a frame (TC SH / 2L) was a frame behind
+  // when the restart began, so it drops one frame more. Then every lane begins.
+  localparam int RUNS_W = 18;
+
+  logic [RUNS_W-1:0] runs_q [LANES];
+  logic [RUNS_W-1:0] runs_most;
+  logic [LANES-1:0]  skip_q;
+  logic [LANES-1:0]  found;
+  logic [LANES-1:0]  behind;
+  logic              aligning_q;
+  logic              judged_q;
+  logic              all_found;
+  logic              sized_q;
+  logic [18:0]       frame_runs_q;
+  logic [21:0]       gap_scaled [LANES];
+
+  assign dropping = vin_valid & drop_q & (~vin_user | skip_q);
+  assign found = ~drop_q & frame_start;
+  assign all_found = ((found | ~lane_mask_q) == '1) && sized_q;
+  assign align_hold = (aligning_q && (mode_q == MODE_RESAMPLE)) ? '1 : '0;
+
+  always_comb begin
+    runs_most = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_mask_q[lane] && (runs_q[lane] > runs_most)) begin
+        runs_most = runs_q[lane];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_behind
+    assign gap_scaled[lane] = 22'(runs_most - runs_q[lane]) * 22'(lanes_on_q) * 22'd2;
+    assign behind[lane] = lane_mask_q[lane] && (gap_scaled[lane] > 22'(frame_runs_q));
+  end
+
+  always_ff @(posedge frame_clk or negedge run_rst_n) begin
+    if (!run_rst_n) begin
+      frame_runs_q <= '0;
+      sized_q <= 1'b0;
+    end else begin
+      frame_runs_q <= 19'(((13'(p1_width_q) + 13'd31) >> 5) * 19'(p1_height_q));
+      sized_q <= !pos1_restart_q;
+    end
+  end
+
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
       drop_q <= '1;
+      skip_q <= '0;
+      aligning_q <= 1'b1;
+      judged_q <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        runs_q[lane] <= '0;
+      end
     end else begin
-      drop_q <= drop_q & ~frame_start;
+      drop_q <= drop_q & ~(frame_start & ~skip_q);
+      skip_q <= skip_q & ~(dropping & vin_user);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dropping[lane] && vin_last[lane] && !judged_q && (runs_q[lane] != '1)) begin
+          runs_q[lane] <= runs_q[lane] + 1'b1;
+        end
+      end
+      if (aligning_q && all_found) begin
+        if (!judged_q && (behind != '0)) begin
+          drop_q <= behind;
+          skip_q <= behind;
+        end else begin
+          aligning_q <= 1'b0;
+        end
+        judged_q <= 1'b1;
+      end
     end
   end
 
@@ -324,12 +443,12 @@ module rsmp_seq
   logic [LANES-1:0] p1_done_next;
   logic             p1_close;
   logic             p1_take;
-  logic [11:0]      p1_width_q;
-  logic [11:0]      p1_height_q;
 
   assign p1_done_next = p1_done_q | lane1_done;
   assign p1_close = p1_open_q && ((p1_done_next & lane_mask_q) == lane_mask_q);
-  assign p1_take = restart_end_q || p1_close;
+  // While a change waits the passes keep their sizes, so that the frames of
+  // the drain finish as configured
+  assign p1_take = restart_end_q || (p1_close && !pending_q);
   assign p1_width = p1_take ? cfg_p1_size[11:0] : p1_width_q;
   assign p1_height = p1_take ? cfg_p1_size[27:16] : p1_height_q;
 
@@ -363,13 +482,17 @@ module rsmp_seq
   end
 
   // Pass-2 frames in flight: one opens at word 0 of tile (0, 0) and closes
-  // when every enabled lane has finished its EOF run, so two can overlap
+  // when every enabled lane has finished its last segment and the tile
+  // buffer has taken the frame's last tile, so two can overlap
   logic [LANES-1:0] p2_done_q;
   logic [LANES-1:0] p2_done_next;
   logic [1:0]       p2_frames_q;
+  logic             p2_filled_q;
+  logic             p2_filled_next;
 
   assign p2_done_next = p2_done_q | lane2_done;
-  assign p2_frame_done = (p2_frames_q != 2'd0) && ((p2_done_next & lane_mask_q) == lane_mask_q);
+  assign p2_filled_next = p2_filled_q | rd_frame_filled;
+  assign p2_frame_done = (p2_frames_q != 2'd0) && ((p2_done_next & lane_mask_q) == lane_mask_q) && p2_filled_next;
   assign p2_open = p2_frames_q != 2'd0;
   // While a change waits, pass 2 still starts every frame that pass 1 has
   // written, and no other. The count is signed, because pass 2 may start a
@@ -402,7 +525,7 @@ module rsmp_seq
       p2_rows_last_q <= '1;
       p2_cols_last_q <= '1;
     end else begin
-      if (restart_end_q || p2_frame_done) begin
+      if (restart_end_q || (p2_frame_done && !pending_q)) begin
         p2_width_q <= cfg_p2_size[11:0];
         p2_height_q <= cfg_p2_size[27:16];
       end
@@ -419,8 +542,10 @@ module rsmp_seq
     if (!run_rst_n) begin
       p2_frames_q <= '0;
       p2_done_q <= '0;
+      p2_filled_q <= 1'b0;
     end else begin
       p2_done_q <= p2_frame_done ? '0 : p2_done_next;
+      p2_filled_q <= p2_frame_done ? 1'b0 : p2_filled_next;
       if (rd_frame_start && !p2_frame_done) begin
         p2_frames_q <= p2_frames_q + 2'd1;
       end else if (p2_frame_done && !rd_frame_start) begin

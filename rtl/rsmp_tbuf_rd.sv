@@ -2,9 +2,11 @@
 // of the filling half at its word index, and a round-robin reader hands one
 // word a cycle to a lane with room, each lane taking its columns in context
 // order. The fill side checks every address against the expected sequence
-// (tile column, group, tile row, word) and on a mismatch takes the tile as
-// complete and drops words up to word 0 of the next tile. The halves swap in
-// the cycle of the last write or the last read, whichever is later.
+// (tile column, group, tile row, word). On a mismatch it takes the tile as
+// complete and drops words up to a word 0 of a later tile of the frame, or of
+// the next frame's first tile, taking the tiles in between as complete too.
+// The halves swap in the cycle of the last write or the last read, whichever
+// is later.
 
 module rsmp_tbuf_rd
   import rsmp_pkg::*;
@@ -20,6 +22,7 @@ module rsmp_tbuf_rd
   input  logic [6:0]           frame_cols_last,
   input  logic                 frame_epoch,
   input  logic                 hold_start,
+  input  logic                 restart,
 
   // frame-store read words from the port slice
   input  logic                 fs_valid,
@@ -40,6 +43,7 @@ module rsmp_tbuf_rd
 
   output logic                 idle,
   output logic                 frame_start,
+  output logic                 frame_filled,
   output logic                 order_error
 );
 
@@ -137,46 +141,99 @@ module rsmp_tbuf_rd
   logic [7:0] expect_word;
   logic       match;
   logic       start_match;
+  logic       word0;
+  logic       later;
+  logic       frame_end_word;
   logic       accept;
   logic       drop;
+  logic       skip;
   logic       mismatch;
+  logic       broken_start;
   logic       completing;
   logic       write_word;
+  logic [1:0] restart_q;
+  logic       first_q;
+  logic       after_end_q;
 
   assign expect_tile = fill_full_q ? next_tile : fill_tile_q;
   assign expect_word = (fill_mode_q == FILL) ? fill_word_q : 8'd0;
   // fs_last must sit on word 255 alone
   assign match = (fs_addr == {expect_tile.row, expect_tile.col, expect_word}) && (fs_last == (expect_word == 8'd255));
   assign start_match = (fs_addr == 22'd0) && !fs_last;
+  assign word0 = (fs_addr[7:0] == 8'd0) && !fs_last;
+  assign frame_end_word = (fs_addr == {rows_last, cols_last, 8'd255}) && fs_last;
+
+  // A word 0 of a tile still to come in this frame: a later tile column, a
+  // later row of this tile column, or any row of a later group
+  assign later = word0 && (fs_addr[21:15] <= rows_last) && (fs_addr[14:8] <= cols_last)
+                 && ((fs_addr[14:8] > fill_tile_q.col)
+                     || ((fs_addr[14:8] == fill_tile_q.col)
+                         && ((fs_addr[21:15] > fill_tile_q.row) || (fill_tile_q.group != group_last))));
+
+  // After a restart the sizes reach this copy two cycles after the restart
+  // ends, so the port waits that long. A frame then starts at the first word
+  // offered, if it is word 0 of tile (0, 0), or at such a word that follows
+  // word 255 of the frame's last tile. With fewer lanes than built, other
+  // groups also begin at tile (0, 0), but only the last group's copy of the
+  // last tile is followed by a new frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_q <= '1;
+    end else begin
+      restart_q <= {restart_q[0], restart};
+    end
+  end
 
   always_comb begin
     accept = 1'b0;
     drop = 1'b0;
+    skip = 1'b0;
     mismatch = 1'b0;
-    if (fs_valid) begin
+    broken_start = 1'b0;
+    if (fs_valid && (restart_q == 2'b00)) begin
       case (fill_mode_q)
         SEEK_START: begin
-          accept = start_match && !fill_full_q && !hold_start;
-          drop = !start_match;
-          mismatch = !start_match && !restarted_q;
+          if (restarted_q) begin
+            accept = start_match && (first_q || after_end_q) && !fill_full_q && !hold_start;
+            drop = !(start_match && (first_q || after_end_q));
+          end else if (!fill_full_q && !hold_start) begin
+            accept = start_match;
+            mismatch = !start_match;
+            broken_start = !start_match;
+          end
         end
         FILL: begin
           accept = match && !fill_full_q;
           mismatch = !match && !fill_full_q;
         end
         default: begin
+          // Skipped tiles are taken as complete one by one while the word
+          // waits; a word 0 of tile (0, 0) that the frame does not hold
+          // again skips the rest of the frame.
           accept = match && !fill_full_q;
-          drop = !match && !fill_full_q;
+          skip = !match && !fill_full_q && (later || start_match);
+          drop = !match && !fill_full_q && !later && !start_match;
         end
       endcase
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= 1'b1;
+      after_end_q <= 1'b0;
+    end else if (drop && (fill_mode_q == SEEK_START)) begin
+      first_q <= 1'b0;
+      after_end_q <= frame_end_word;
+    end
+  end
+
   assign fs_ready = accept || drop;
   assign write_word = accept;
-  assign frame_start = accept && (fill_mode_q == SEEK_START);
+  assign frame_start = (accept || broken_start) && (fill_mode_q == SEEK_START);
   assign order_error = mismatch;
-  assign completing = (accept && (fill_mode_q == FILL) && (fill_word_q == 8'd255)) || (mismatch && (fill_mode_q == FILL));
+  assign completing = (accept && (fill_mode_q == FILL) && (fill_word_q == 8'd255)) || (mismatch && (fill_mode_q == FILL))
+                      || broken_start || skip;
 
   // Swap
   logic drain_active_q;
@@ -201,7 +258,7 @@ module rsmp_tbuf_rd
         restarted_q <= 1'b0;
         fill_epoch_q <= restarted_q ? 1'b0 : !fill_epoch_q;
         fill_tile_q <= '0;
-        fill_mode_q <= FILL;
+        fill_mode_q <= broken_start ? SEEK_NEXT : FILL;
         fill_word_q <= 8'd1;
       end else if (accept) begin
         fill_mode_q <= FILL;
@@ -303,6 +360,7 @@ module rsmp_tbuf_rd
   end
 
   assign drain_free = !drain_active_q || (&done_next);
+  assign frame_filled = swap && fill_now.last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

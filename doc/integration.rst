@@ -158,8 +158,8 @@ reset        while asserted                      after release
 ``vrst_n``   every ready and valid of the        the block takes a configuration snapshot,
              ``vclk`` ports low, lanes, tile     raises ``pos1_restart`` and
              buffers and sequencer cleared,      ``pos2_restart``, drops video in up to each
-             registers kept                      lane's next ``vin_tuser`` and ``fs_rd`` up
-                                                 to word 0 of tile (0, 0)
+             registers kept but ERROR and        lane's next ``vin_tuser`` and ``fs_rd`` up
+             FRAMES, which are cleared           to word 0 of tile (0, 0)
 ``prst_n``   ``apb_pready`` low, registers at    the ``vclk`` side goes on in its mode until
              their defaults (ENABLE 0,           the handshake brings the defaults, then
              BYPASS 1)                           drains and changes to bypass
@@ -244,7 +244,8 @@ In bypass, video-in lane ``j`` goes to video-out lane ``j`` through two
 register stages, ``vin_tready`` follows ``vout_tready``, ``vout_tlast`` and
 ``vout_tuser`` copy ``vin_tlast`` and ``vin_tuser``, and the lanes, tile
 buffers, position ports and frame-store ports are idle with their clocks
-gated. A channel that does not resample can stay there.
+gated. In bypass every video lane passes, whatever LANE_EN holds. A channel
+that does not resample can stay there.
 
 To start resampling, software goes through these steps over APB:
 

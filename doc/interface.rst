@@ -147,6 +147,16 @@ Any other value gives ``apb_pslverr`` and is not written. P1_SIZE and P2_SIZE
 refuse a zero width or height in the same way. Each size register is written
 whole in one write, and its pass takes it at its next frame start.
 
+STATUS bit 0 (pass-1 busy) is set inside a pass-1 frame, from the first
+``vin_tuser`` sample taken on any lane until every enabled lane has finished
+the frame, and while the pass-1 tile buffer still holds words that have not
+left on ``fs_wr``. Bit 1 (pass-2 busy) is set inside a pass-2 frame, from word
+0 of tile (0, 0) until every enabled lane has finished the frame, while the
+pass-2 tile buffer holds words or is part-way through a frame, and while pass 1
+has written more frames than pass 2 has begun. A change from resampling, to
+another mode or to another LANE_EN, passes through off (0) for one ``vclk``
+cycle with bit 4 set.
+
 STATUS, ERROR and FRAMES are copies that the ``vclk`` side returns in each
 configuration handshake, so they are a few ``pclk`` cycles old. A write of 1
 to an ERROR bit clears it on the ``vclk`` side at the next handshake, and the
@@ -195,11 +205,11 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset. A ``vclk``
-reset alone holds every ``vclk`` ready and valid low and keeps the registers.
-A ``pclk`` reset alone holds ``apb_pready`` low, returns the registers to
-their reset values and leaves the ``vclk`` side running in its current mode
-until the handshake delivers the default configuration, which then takes
-effect as a mode change.
+reset alone holds every ``vclk`` ready and valid low and keeps the registers
+but ERROR and FRAMES, which it clears. A ``pclk`` reset alone holds
+``apb_pready`` low, returns the registers to their reset values and leaves the
+``vclk`` side running in its current mode until the handshake delivers the
+default configuration, which then takes effect as a mode change.
 
 Both clocks must run while either reset is asserted. The ``pclk`` side takes
 its acknowledge synchroniser's reset value as the acknowledge being low, so

@@ -338,10 +338,11 @@ context in order, the words of the column's edges that fall in the segment's
 rows ``32t`` to ``32t+31``, with SEGEND on the last, or a single EMPTY word
 where no edge falls in the segment. By the ownership rule, a right edge ``e``
 belongs to tile row ``t`` when ``32t < e <= 32t+32``, and a left edge when
-``32t <= e < 32t+32``. EOF is on the LAST word of the frame's last run on the
-lane, which is usually in the last group of the last tile column. In a narrow
-frame a lane may have no column there, and its EOF then comes on the last
-LAST word that it has.
+``32t <= e < 32t+32``. A pass-2 edge never exceeds ``SH``, so every edge lies
+in a tile row of the frame. EOF is on the LAST word of the frame's last run on
+the lane, which is usually in the last group of the last tile column. In a
+narrow frame a lane may have no column there, and its EOF then comes on the
+last LAST word that it has.
 
 Outputs leave on ``vout`` in the order in which they close, so one lane's
 stream interleaves its columns by segment. ``vout_tlast`` marks a run's last
@@ -372,7 +373,10 @@ pass-2 edge outside its segment,   that column's context alone fails: its open
 or an edge that does not rise      output is emitted as zero, as the run's last
                                    output, and its words are consumed to
                                    SEGEND or EMPTY in each segment, without
-                                   output, until it gets a new FIRST or START
+                                   output, until it gets a new FIRST or START.
+                                   A FIRST outside its segment opens the run,
+                                   whose output 0 is emitted as zero, as the
+                                   run's last output.
 pass-2 column still open at the    as above
 end of its last tile row
 ``fs_rd`` word out of order        see Tile order and column groups
@@ -387,7 +391,8 @@ The modes are off, bypass and resampling, chosen by CTRL.ENABLE and
 CTRL.BYPASS. BYPASS wins. In bypass, video-in lane ``j`` goes to video-out lane
 ``j`` through two register stages, with ``vin_tready`` following the video-out
 ready, and the lanes, tile buffers, position and frame-store ports are idle
-with their clocks gated. In off mode no port transfers.
+with their clocks gated. In bypass every video lane passes, whatever LANE_EN
+holds. In off mode no port transfers.
 
 BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. On a
 change the sequencer stops taking frames at video in (each lane holds
@@ -415,13 +420,14 @@ positions up to an EOF cannot do this, because its FIFO may already hold the
 next frame's first words when the reset comes.
 
 A ``vclk`` reset alone clears every lane, both tile buffers and the sequencer,
-holds every ready and valid of the ``vclk`` ports low while it lasts, and
-keeps the APB registers. After release the block takes a configuration
-snapshot, raises the restart outputs, and synchronises to frames as above
-before any result leaves. A ``pclk`` reset alone returns the registers to their
-defaults (ENABLE 0, BYPASS 1). The ``vclk`` side takes that configuration as
-its next mode change. Each side's reset state is its idle state, so the
-configuration handshake recovers from a reset of either side.
+holds every ready and valid of the ``vclk`` ports low while it lasts, and keeps
+the APB registers but ERROR and FRAMES, which it clears. After release the
+block takes a configuration snapshot, raises the restart outputs, and
+synchronises to frames as above before any result leaves. A ``pclk`` reset
+alone returns the registers to their defaults (ENABLE 0, BYPASS 1). The
+``vclk`` side takes that configuration as its next mode change. Each side's
+reset state is its idle state, so the configuration handshake recovers from a
+reset of either side.
 
 Clocks and crossings
 --------------------

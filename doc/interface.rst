@@ -144,8 +144,14 @@ offset   name         type  reset          fields
 LANE_EN accepts the low ``L`` lanes with ``L`` a divisor of ``LANES``: 0x1 and
 0x3 at two lanes, as built, 0x1 and 0x7 at three, and 0x1, 0x3 and 0xF at four.
 Any other value gives ``apb_pslverr`` and is not written. P1_SIZE and P2_SIZE
-refuse a zero width or height in the same way. Each size register is written
-whole in one write, and its pass takes it at its next frame start.
+refuse a zero width or height in the same way. P1_SIZE also refuses a height,
+and P2_SIZE a width, below the number of lanes that LANE_EN enables, so every
+enabled lane has a run in every frame of each pass. LANE_EN in turn refuses a
+value that enables more lanes than P1_SIZE's height or P2_SIZE's width. Each of
+these checks uses the other registers' current values. Each size register is
+written whole in one write, and its pass takes it at its next frame start, but
+not while a mode change waits (:doc:`plan`, Reset, modes and frame
+synchronisation).
 
 STATUS bit 0 (pass-1 busy) is set inside a pass-1 frame, from the first
 ``vin_tuser`` sample taken on any lane until every enabled lane has finished
@@ -178,15 +184,22 @@ pass-1 bank write by two lanes in one       lower lane first; the other lane
 cycle (``LANES`` = 3)                       holds its output one cycle or
                                             more; outputs are never lost or
                                             reordered within a lane
-``fs_rd`` word with an unexpected address   order error, words dropped up to
-                                            the next tile's word 0
+``fs_rd`` word with an unexpected address   order error, set once; the tile
+or ``fs_rd_last``                           being filled is taken as complete,
+                                            and words are dropped, without
+                                            setting the error again, up to
+                                            word 0 of a later tile of the
+                                            frame or of the next frame's
+                                            tile (0, 0)
 APB write to CTRL or LANE_EN during a       the register takes the value at
 mode change                                 once; the ``vclk`` side applies
                                             the newest snapshot at its next
                                             idle point, so the last write
                                             wins
 APB write to a size register mid-frame      the pass takes it at its next
-                                            frame start
+                                            frame start; while a mode change
+                                            waits, the frames of the drain
+                                            keep the sizes in force
 refused LANE_EN or size value               ``apb_pslverr``, register
                                             unchanged
 ERROR clear and a new error in one cycle    error kept
@@ -209,7 +222,8 @@ reset alone holds every ``vclk`` ready and valid low and keeps the registers
 but ERROR and FRAMES, which it clears. A ``pclk`` reset alone holds
 ``apb_pready`` low, returns the registers to their reset values and leaves the
 ``vclk`` side running in its current mode until the handshake delivers the
-default configuration, which then takes effect as a mode change.
+default configuration, which then takes effect as a mode change. The frames
+that the drain finishes come out as configured before the reset.
 
 Both clocks must run while either reset is asserted. The ``pclk`` side takes
 its acknowledge synchroniser's reset value as the acknowledge being low, so

@@ -306,12 +306,19 @@ holds columns ``g L C`` to ``(g+1) L C - 1``. ``L`` must divide ``LANES``.
 The frame store sends tiles in this order: for each tile column ``c`` from 0,
 for each group ``g`` from 0, for each tile row ``t`` from 0, the 256 words of
 tile ``(t, c)`` in word order, with ``fs_rd_last`` on word 255 and
-``fs_rd_addr`` as on the write port. A word whose address is not the one
-expected, or whose ``fs_rd_last`` does not match its word index, sets the
-frame-store order error, and the block drops words up to the
-next word 0 whose tile is the one after the broken tile. The broken tile is
-then taken as complete, and places that it did not receive hold unspecified
-values. The number and flags of the outputs do not change.
+``fs_rd_addr`` as on the write port. Between frames the word expected is
+word 0 of tile (0, 0).
+
+A word whose address is not the one expected, or whose ``fs_rd_last`` does not
+match its word index, sets the frame-store order error. The tile being filled
+is then taken as complete, and the block drops words up to the next word 0
+whose tile comes later in the frame's order, or up to word 0 of the next
+frame's tile (0, 0). Because the address carries no group, a word 0 is taken at
+its tile's first place in the order after the break. The tiles skipped on the
+way are taken as complete as well, and places that a broken or skipped tile did
+not receive hold unspecified values. The dropped words do not set the error
+again. The number and flags of the outputs do not change, and the frames after
+the broken one are exact.
 
 Tile buffer, pass 2
 ~~~~~~~~~~~~~~~~~~~
@@ -363,10 +370,6 @@ edge that does not rise            the open output is emitted as zero, as the
 ``vin_tlast`` before the LAST      the open output is emitted as zero, as the
 edge (pass 1)                      run's last output; words are dropped up to
                                    the next FIRST or START
-a run's 4096th sample, before      the open output is emitted as zero, as the
-its LAST edge                      run's last output; words are dropped up to
-                                   the next FIRST or START, samples up to the
-                                   run's ``vin_tlast``
 pass-1 output past the run's       dropped at the tile buffer
 expected count
 pass-2 edge outside its segment,   that column's context alone fails: its open
@@ -376,7 +379,11 @@ or an edge that does not rise      output is emitted as zero, as the run's last
                                    output, until it gets a new FIRST or START.
                                    A FIRST outside its segment opens the run,
                                    whose output 0 is emitted as zero, as the
-                                   run's last output.
+                                   run's last output. A START ends a failed
+                                   context and opens a new run, whose first
+                                   output is emitted as zero, because its left
+                                   edge (0.0) lies in samples that the failed
+                                   run has already consumed.
 pass-2 column still open at the    as above
 end of its last tile row
 ``fs_rd`` word out of order        see Tile order and column groups
@@ -394,30 +401,64 @@ ready, and the lanes, tile buffers, position and frame-store ports are idle
 with their clocks gated. In bypass every video lane passes, whatever LANE_EN
 holds. In off mode no port transfers.
 
-BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. On a
-change the sequencer stops taking frames at video in (each lane holds
-``vin_tready`` low on its next ``vin_tuser`` sample), lets pass 1 finish its
-frame and pass 2 finish every frame that pass 1 has written, switches, and
-raises ready again. Leaving bypass, the two bypass register stages empty
-before the switch, so no bypass sample is lost. A change therefore costs up to
-two frames. The frame sizes are separate: each pass takes its own size
-register at its own frame start, so a zoom can change sizes frame by frame
-while the two passes work on different frames. A pass's frame start is the
-cycle in which every enabled lane of the pass has finished the previous
-frame (its EOF run), or the end of a restart. A lane that finishes early
-holds the next frame's position words until then.
+BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. Each
+lane counts the frames that it has begun, by the ``vin_tuser`` samples that it
+has taken in resampling or passed in bypass. On a change the sequencer stops
+taking frames at video in, at the start of the same frame on every lane. A
+lane holds ``vin_tready`` low on the ``vin_tuser`` sample of a frame that no
+lane has begun yet, and a frame that some lane has already begun is finished
+on every lane. For example, if lane 1 has taken the first sample of frame 5
+while lane 0 is still in frame 4, both lanes finish frame 5 and stop at the
+start of frame 6. In resampling, pass 1 then finishes the frames begun and
+pass 2 every frame that pass 1 has written. Leaving bypass, the two bypass
+register stages empty, so no bypass sample is lost. The sequencer then
+switches and raises ready again. While a change waits, neither pass takes a
+new size, so the frames that the drain finishes keep the sizes in force. A
+change costs up to two frames, and up to half a frame more when the lanes are
+apart.
+
+The frame sizes are separate. Each pass takes its own size register at its
+own frame start, so a zoom can change sizes frame by frame while the two
+passes work on different frames. A pass's frame start is the cycle in which
+every enabled lane of the pass has finished the previous frame, or the end of
+a restart. A pass-1 lane finishes a frame with its EOF run. A pass-2 lane
+finishes it with its last segment of the frame (its last context in the
+frame's last tile row, in the last group and tile column in which it has a
+column). Pass 2 ends frames by this order and not by EOF, so the EMPTY words
+and tiles that follow a lane's EOF word belong to the frame, and the next
+frame, with its size, starts after them. A lane that finishes early holds the
+next frame's position words until then.
 
 Position sources restart on request. ``pos1_restart`` and ``pos2_restart`` are
 high from reset and while the block enters resampling mode. They fall only
 after two further configuration handshakes have completed in the new mode, so
 that size registers written just after the mode register are in force for the
-first frame. While a restart is
-high the source discards whatever it has of the current frame. After it falls,
-the source sends from the first word of the next frame. Video in is dropped on
-each lane up to its next ``vin_tuser``, and ``fs_rd`` up to word 0 of tile
-(0, 0), so both streams of a pass begin with the same frame. A block that drops
-positions up to an EOF cannot do this, because its FIFO may already hold the
-next frame's first words when the reset comes.
+first frame. While a restart is high the source discards whatever it has of
+the current frame. After it falls, the source sends from the first word of the
+next frame. A block that drops positions up to an EOF cannot do this, because
+its FIFO may already hold the next frame's first words when the reset comes.
+
+Video in and ``fs_rd`` need no such hold, because the block finds the frame
+start in each stream itself. Each enabled lane drops video in up to its next
+``vin_tuser`` sample and holds that sample, counting the runs (``vin_tlast``
+samples) that it drops on the way. Once the restart has ended and every
+enabled lane holds a ``vin_tuser`` sample, a lane that has dropped fewer runs
+than another lane by more than half a lane's runs in a frame (``TC SH / 2L``
+from P1_SIZE, 64,800 at 3840 x 2160 on two lanes) was a frame behind at the
+restart. It drops one more frame, up to its next ``vin_tuser`` sample, and
+holds that. Every lane then begins the same frame, and at worst one frame is
+lost beyond those that the restart drops anyway. The video source's lanes must
+therefore stay within half a frame of each other.
+
+``fs_rd`` is dropped up to word 0 of a tile (0, 0) that begins a frame, which
+is either the first word offered after the restart or a word that follows
+word 255 of tile (``TR-1``, ``TC-1``). With fewer lanes than built each tile
+column is sent ``G`` times, and only the last group's copy of the frame's last
+tile is followed by the next frame. Both streams of each pass therefore begin
+with the same frame. The one exception is a pass-2 frame of a single tile
+column (``TC = 1``) with fewer lanes than built enabled. There every group ends
+on the frame's last tile, so after a ``vclk`` reset inside such a frame the
+block can take a later group's tile (0, 0) as a frame start.
 
 A ``vclk`` reset alone clears every lane, both tile buffers and the sequencer,
 holds every ready and valid of the ``vclk`` ports low while it lasts, and keeps
@@ -425,7 +466,8 @@ the APB registers but ERROR and FRAMES, which it clears. After release the
 block takes a configuration snapshot, raises the restart outputs, and
 synchronises to frames as above before any result leaves. A ``pclk`` reset
 alone returns the registers to their defaults (ENABLE 0, BYPASS 1). The
-``vclk`` side takes that configuration as its next mode change. Each side's
+``vclk`` side takes that configuration as its next mode change, so the frames
+that its drain finishes come out as configured before the reset. Each side's
 reset state is its idle state, so the configuration handshake recovers from a
 reset of either side.
 
@@ -440,14 +482,18 @@ pclk     20 ns, asynchronous to vclk             ``pclk``
 shift    40 ns on both, scan_en and test_mode 1  the same ports
 =======  ======================================  ================
 
-The crossings are the configuration into ``vclk``, the status into ``pclk``
-and the two resets. The ``pclk`` side repeats a four-phase handshake without
-pause. It raises a request with a snapshot of every configuration register
-held, the ``vclk`` side captures the snapshot when its synchronised request
-rises and answers with an acknowledge, holding a status snapshot for the
-``pclk`` side to capture in turn. The ``vclk`` side therefore always works from
-a snapshot a few ``pclk`` cycles old, and a register written in one APB write
-is always taken whole. Each crossing is bounded by a maximum delay of 6.0 ns
+The crossings are the configuration into ``vclk``, the status into ``pclk`` and
+the two resets. The ``pclk`` side repeats a four-phase handshake without pause.
+It raises a request with a snapshot of every configuration register held, the
+``vclk`` side captures the snapshot when its synchronised request rises and
+answers with an acknowledge, holding a status snapshot for the ``pclk`` side to
+capture in turn. The ``vclk`` side therefore always works from a snapshot a few
+``pclk`` cycles old, and a register written in one APB write is always taken
+whole. A ``pclk`` reset clears only the request and leaves the configuration
+snapshot as it was, and a ``vclk`` reset leaves the status snapshot as it was.
+A reset of either side therefore never hands the other side a cleared snapshot,
+such as a configuration that no register write made, and no asynchronous clear
+can meet a capture edge. Each crossing is bounded by a maximum delay of 6.0 ns
 that ignores clock latency, with its hold check removed.
 
 Each reset is asserted asynchronously and released through its own two-flop

@@ -157,12 +157,16 @@ reset        while asserted                      after release
 ===========  ==================================  ===========================================
 ``vrst_n``   every ready and valid of the        the block takes a configuration snapshot,
              ``vclk`` ports low, lanes, tile     raises ``pos1_restart`` and
-             buffers and sequencer cleared,      ``pos2_restart``, drops video in up to each
-             registers kept but ERROR and        lane's next ``vin_tuser`` and ``fs_rd`` up
-             FRAMES, which are cleared           to word 0 of tile (0, 0)
+             buffers and sequencer cleared,      ``pos2_restart``, and drops video in and
+             registers kept but ERROR and        ``fs_rd`` up to the start of the same
+             FRAMES, which are cleared           frame on every lane (:doc:`plan`, Reset,
+                                                 modes and frame synchronisation, gives
+                                                 the rule and its one exception)
 ``prst_n``   ``apb_pready`` low, registers at    the ``vclk`` side goes on in its mode until
              their defaults (ENABLE 0,           the handshake brings the defaults, then
-             BYPASS 1)                           drains and changes to bypass
+             BYPASS 1)                           drains, with the frames of the drain as
+                                                 configured before the reset, and changes
+                                                 to bypass
 ===========  ==================================  ===========================================
 
 After a ``pclk`` reset alone, software must therefore configure the block
@@ -251,9 +255,12 @@ To start resampling, software goes through these steps over APB:
 
 1. Read ID, which holds 0x5253_4D02 (``LANES`` = 2 in the low byte).
 2. Write P1_SIZE and P2_SIZE, each whole in one write. They reset to 3840
-   wide and 2160 high, and a zero width or height is refused.
+   wide and 2160 high. A zero width or height is refused, and so is a P1_SIZE
+   height or a P2_SIZE width below the number of lanes that LANE_EN enables.
 3. Write LANE_EN with 0x3 (both lanes, the reset value) or 0x1. Any other
-   value gives ``apb_pslverr`` and is not written.
+   value gives ``apb_pslverr`` and is not written, and so does 0x3 while
+   P1_SIZE's height or P2_SIZE's width is 1. For such a frame LANE_EN = 0x1 is
+   therefore written before the sizes.
 4. Write IRQ_MASK for the errors that should raise ``irq``.
 5. Write CTRL = 0x1 (ENABLE 1, BYPASS 0).
 6. Wait until STATUS reads 2 (resampling) in bits [3:2] and 0 in bit 4 (no
@@ -265,16 +272,18 @@ resampling, and they fall only after two more configuration handshakes have
 completed in the new mode, so size registers written just after CTRL are in
 force for the first frame. After a restart falls, its generator sends from the
 first word of the next frame. The input formatter and the frame store need no
-such hold, since the block drops video in up to each lane's next ``vin_tuser``
-and ``fs_rd`` up to word 0 of tile (0, 0).
+such hold, since the block drops video in and ``fs_rd`` up to a frame start
+itself.
 
 BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. On a
-change the sequencer stops taking frames at video in, lets both passes drain,
-switches, then raises ready again, so a change costs up to two frames. The
-sizes are separate: each pass takes its own size register at its own frame
-start, so a zoom may change them frame by frame. With LANE_EN at 0x1 the frame
-store must send each tile column twice, once for each group of columns
-(:doc:`plan`, Tile order and column groups).
+change every lane stops at the start of the same frame, both passes drain, and
+the sequencer switches and raises ready again, so a change costs up to two
+frames, and up to half a frame more when the lanes are apart. The sizes are
+separate. Each pass takes its own size register at its own frame start, so a
+zoom may change them frame by frame, but no pass takes a new size while a
+change waits. With LANE_EN at 0x1 the frame store must send each tile column
+twice, once for each group of columns (:doc:`plan`, Tile order and column
+groups).
 
 Errors never stop the block. Each sets a sticky bit in ERROR (write 1 to
 clear), and ``irq`` is a level in the ``pclk`` domain, the OR of ERROR and
@@ -291,7 +300,9 @@ the keyer are outside the block and sit in the same ``vclk`` domain.
   generator starts from the first word of the next frame.
 - The input formatter cuts each source row into tile-row segments, resends a
   straddling sample at the start of the next segment and marks each segment's
-  last sample with ``vin_tlast``.
+  last sample with ``vin_tlast``. Its lanes are separate streams, and the
+  specification bounds how far apart they may run (:doc:`plan`, Reset, modes
+  and frame synchronisation).
 - The frame-store controller stores ``fs_wr`` words at their addresses and
   answers pass 2 in tile-column order, once per column group when fewer lanes
   are enabled than built. A word holds four samples and the two lanes of a

@@ -278,7 +278,7 @@ itself.
 BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. On a
 change every lane stops at the start of the same frame, both passes drain, and
 the sequencer switches and raises ready again, so a change costs up to two
-frames, and up to half a frame more when the lanes are apart. The sizes are
+frames. The sizes are
 separate. Each pass takes its own size register at its own frame start, so a
 zoom may change them frame by frame, but no pass takes a new size while a
 change waits. With LANE_EN at 0x1 the frame store must send each tile column

@@ -414,8 +414,7 @@ pass 2 every frame that pass 1 has written. Leaving bypass, the two bypass
 register stages empty, so no bypass sample is lost. The sequencer then
 switches and raises ready again. While a change waits, neither pass takes a
 new size, so the frames that the drain finishes keep the sizes in force. A
-change costs up to two frames, and up to half a frame more when the lanes are
-apart.
+change costs up to two frames.
 
 The frame sizes are separate. Each pass takes its own size register at its
 own frame start, so a zoom can change sizes frame by frame while the two

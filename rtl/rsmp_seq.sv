@@ -360,13 +360,15 @@ module rsmp_seq
   logic              aligning_q;
   logic              judged_q;
   logic              all_found;
-  logic              sized_q;
+  logic              sized;
+  logic              summing_q;
+  logic [6:0]        columns_left_q;
   logic [18:0]       frame_runs_q;
   logic [21:0]       gap_scaled [LANES];
 
   assign dropping = vin_valid & drop_q & (~vin_user | skip_q);
   assign found = ~drop_q & frame_start;
-  assign all_found = ((found | ~lane_mask_q) == '1) && sized_q;
+  assign all_found = ((found | ~lane_mask_q) == '1) && sized;
   assign align_hold = (aligning_q && (mode_q == MODE_RESAMPLE)) ? '1 : '0;
 
   always_comb begin
@@ -379,17 +381,38 @@ module rsmp_seq
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_behind
-    assign gap_scaled[lane] = 22'(runs_most - runs_q[lane]) * 22'(lanes_on_q) * 22'd2;
+    logic [21:0] gap;
+
+    assign gap = 22'(runs_most - runs_q[lane]);
+
+    always_comb begin
+      case (lanes_on_q)
+        3'd1: gap_scaled[lane] = gap << 1;
+        3'd2: gap_scaled[lane] = gap << 2;
+        3'd3: gap_scaled[lane] = (gap << 2) + (gap << 1);
+        default: gap_scaled[lane] = gap << 3;
+      endcase
+    end
+
     assign behind[lane] = lane_mask_q[lane] && (gap_scaled[lane] > 22'(frame_runs_q));
   end
+
+  // TC SH, summed one tile column a cycle once the restart has taken the sizes
+  assign sized = summing_q && (columns_left_q == '0);
 
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
       frame_runs_q <= '0;
-      sized_q <= 1'b0;
-    end else begin
-      frame_runs_q <= 19'(((13'(p1_width_q) + 13'd31) >> 5) * 19'(p1_height_q));
-      sized_q <= !pos1_restart_q;
+      columns_left_q <= '0;
+      summing_q <= 1'b0;
+    end else if (!summing_q) begin
+      if (!pos1_restart_q) begin
+        summing_q <= 1'b1;
+        columns_left_q <= 7'((13'(p1_width_q) + 13'd31) >> 5);
+      end
+    end else if (columns_left_q != '0) begin
+      frame_runs_q <= frame_runs_q + 19'(p1_height_q);
+      columns_left_q <= columns_left_q - 7'd1;
     end
   end
 

@@ -421,6 +421,7 @@ module rsmp_accum
   logic pass_idle;
 
   if (PASS == 1) begin : g_dec1
+    // Edges end at 0xFFFFFF, so no run needs a sample past index 4095
     logic [11:0] index;
     logic [11:0] index_next;
     logic opened;
@@ -488,18 +489,7 @@ module rsmp_accum
           emit_eof = h_eof;
         end
       end else if (h_valid && s_valid) begin
-        if (index == 12'd4095) begin
-          // the run's 4096th sample
-          if (credit_ok) begin
-            zemit = 1'b1;
-            emit_last = 1'b1;
-            emit_eof = h_eof;
-            pop_h = 1'b1;
-            opened_next = 1'b0;
-            sdrop_next = 1'b1;
-            fail = 1'b1;
-          end
-        end else if (!opened && index != h_ls) begin
+        if (!opened && index != h_ls) begin
           // before the left edge
           pop_s = 1'b1;
           index_next = index + 12'd1;

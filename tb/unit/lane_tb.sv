@@ -541,7 +541,7 @@ module lane_tb #(
 
     // expected outputs
     case (kind)
-      KIND_NORMAL: begin
+      KIND_NORMAL, KIND_LONG: begin
         foreach (edges[k]) begin
           p1_expect(ref_out(smp, (k == 0) ? left : edges[k - 1], edges[k]), k == edges.size() - 1,
                     eof && k == edges.size() - 1);
@@ -557,9 +557,8 @@ module lane_tb #(
       default: begin
         keep = 0;
         foreach (edges[k]) begin
-          if (edges[k] <= ((kind == KIND_LONG) ? 4095 * UNIT : n * UNIT)) keep = k + 1;
+          if (edges[k] <= n * UNIT) keep = k + 1;
         end
-        if (kind == KIND_LONG && left >= 4095 * UNIT) keep = 0;
         for (int k = 0; k < keep; k++) p1_expect(ref_out(smp, (k == 0) ? left : edges[k - 1], edges[k]), 1'b0, 1'b0);
         p1_expect('0, 1'b1, eof);
         if (eof) done1_want++;
@@ -584,6 +583,24 @@ module lane_tb #(
       word[POS_LAST] = (k == edges.size() - 1);
       w1_q.push_back(word);
       p1_expect(ref_out(smp, (k == 0) ? left : edges[k - 1], edges[k]), k == edges.size() - 1, 1'b0);
+    end
+  endtask
+
+  // A START run over samples of one value
+  task automatic p1_level(int n, logic [47:0] value, int unsigned edges[$]);
+    logic [47:0] smp[$];
+    smp.delete();
+    for (int i = 0; i < n; i++) begin
+      smp.push_back(value);
+      s1_q.push_back('{data: 192'(value), last: (i == n - 1), user: 1'b0, default: '0});
+    end
+    foreach (edges[k]) begin
+      logic [31:0] word;
+      word = 32'(edges[k]);
+      word[POS_START] = (k == 0);
+      word[POS_LAST] = (k == edges.size() - 1);
+      w1_q.push_back(word);
+      p1_expect(ref_out(smp, (k == 0) ? 0 : edges[k - 1], edges[k]), k == edges.size() - 1, 1'b0);
     end
   endtask
 
@@ -814,6 +831,112 @@ module lane_tb #(
     end
   endtask
 
+  // Directed pass-2 frame of the lane's first columns, context j holding
+  // column P2_LANE + j LANES. Each word is sent in the segment that it names,
+  // whether or not its edge lies there, and names the output that it gives.
+  typedef struct packed {
+    logic [31:0] word;
+    logic [6:0] segment;
+    logic emits;
+    logic last;
+    logic [47:0] data;
+  } p2_word_t;
+
+  logic [47:0] d2_smp [CONTEXTS][4096];
+  p2_word_t d2_words [CONTEXTS][$];
+
+  task automatic d2_clear(int sh);
+    for (int j = 0; j < CONTEXTS; j++) begin
+      d2_words[j].delete();
+      for (int r = 0; r < 4096; r++) d2_smp[j][r] = (r < sh) ? rand_sample() : 48'd0;
+    end
+  endtask
+
+  // One word that gives no output, or the exact output over [a, b)
+  task automatic d2_word(int j, logic [31:0] word, int segment);
+    d2_words[j].push_back('{word, 7'(segment), 1'b0, 1'b0, 48'd0});
+  endtask
+
+  task automatic d2_edge(int j, logic [31:0] word, int unsigned a, int tr);
+    logic [47:0] column[$];
+    int unsigned b;
+    b = word[23:0];
+    column.delete();
+    for (int r = 0; r < 32 * tr; r++) column.push_back(d2_smp[j][r]);
+    d2_words[j].push_back('{word, 7'((b - 1) / (32 * UNIT)), 1'b1, word[POS_LAST], ref_out(column, a, b)});
+  endtask
+
+  task automatic d2_send(int columns, int sh);
+    int tr;
+    logic first_word;
+    tr = (sh + 31) / 32;
+    first_word = 1'b1;
+    p2_lanes_on = 3'(LANES);
+    p2_frame_w = 12'(P2_LANE + (columns - 1) * LANES + 1);
+    p2_frame_h = 12'(sh);
+    for (int t = 0; t < tr; t++) begin
+      for (int j = 0; j < columns; j++) begin
+        logic [31:0] words[$];
+        words.delete();
+        for (int k = 0; k < d2_words[j].size(); k++) begin
+          p2_word_t w;
+          w = d2_words[j][k];
+          if (w.segment != t) continue;
+          words.push_back(w.word);
+          if (w.emits) begin
+            e2_q.push_back('{w.data, w.last, p2_frame_first});
+            p2_frame_first = w.word[POS_EOF];
+          end
+          if (w.word[POS_EOF]) done2_want++;
+        end
+        if (words.size() == 0) begin
+          words.push_back(32'd1 << POS_EMPTY);
+        end else begin
+          words[words.size() - 1][POS_SEGEND] = 1'b1;
+        end
+        foreach (words[k]) w2_q.push_back(words[k]);
+        for (int q = 0; q < 8; q++) begin
+          smp_t s;
+          s = '0;
+          for (int k = 0; k < 4; k++) s.data[48*k +: 48] = d2_smp[j][32 * t + 4 * q + k];
+          s.last = (q == 7);
+          s.user = first_word;
+          s.ctx = 4'(j);
+          s.trow = 7'(t);
+          s.trow_last = (t == tr - 1);
+          first_word = 1'b0;
+          s2_q.push_back(s);
+        end
+      end
+    end
+  endtask
+
+  // Pass-2 runs whose last edge lies in row 4095 of a 4095-row frame
+  task automatic p2_top_rows(int columns);
+    d2_clear(4095);
+    for (int j = 0; j < columns; j++) begin
+      int unsigned e;
+      int unsigned final_edge;
+      logic [31:0] word;
+      final_edge = (j % 3 == 0) ? 24'hfff800 : (j % 3 == 1) ? 24'hfff001 : 24'hffffff;
+      e = 0;
+      while (e + 4 * 32 * UNIT < final_edge) begin
+        int unsigned next;
+        next = e + $urandom_range(4 * 32 * UNIT, UNIT);
+        word = 32'(next);
+        word[POS_START] = (e == 0);
+        d2_edge(j, word, e, 128);
+        e = next;
+      end
+      word = 32'(final_edge - 1 - $urandom_range(UNIT));
+      d2_edge(j, word, e, 128);
+      e = word[23:0];
+      word = 32'(final_edge) | (32'd1 << POS_LAST) | (32'(j == columns - 1) << POS_EOF);
+      d2_edge(j, word, e, 128);
+    end
+    d2_send(columns, 4095);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequence
 
@@ -883,6 +1006,25 @@ module lane_tb #(
     p1_run(20, 3000, KIND_NORMAL, 1'b1, 1'b1);
     wait_drained(200000);
     $display("pass 1 with errors: %0d outputs, %0d run errors", out1_count, err1_seen);
+
+    // Right edges in sample 4095, up to 0xFFFFFF, with and without samples
+    // after it
+    begin
+      int errors_before;
+      errors_before = err1_seen;
+      p1_level(4096, 48'hffffffffffff, '{1024 * UNIT, 2048 * UNIT, 3072 * UNIT, 24'hfff800});
+      p1_level(4096, 48'hffffffffffff, '{1024 * UNIT, 2048 * UNIT, 3072 * UNIT, 24'hfff001});
+      p1_level(4096, 48'hffffffffffff, '{1024 * UNIT, 2048 * UNIT, 3072 * UNIT, 24'hfff000});
+      p1_fixed(4096, 0, 1'b1, '{4095 * UNIT - 7, 4095 * UNIT + 1, 4095 * UNIT + 2, 24'hffffff});
+      p1_fixed(4099, 4095 * UNIT + 100, 1'b0, '{4095 * UNIT + 200, 4095 * UNIT + 3000, 24'hfffffe});
+      p1_fixed(4100, 4000 * UNIT + 5, 1'b0, '{4094 * UNIT + 9, 24'hfff800});
+      wait_drained(200000);
+      $display("pass 1 edges in sample 4095: %0d outputs, %0d run errors", out1_count, err1_seen - errors_before);
+      if (err1_seen != errors_before) begin
+        $error("pass 1: run error on a run that closes in sample 4095");
+        errors++;
+      end
+    end
 
     // A narrow first output followed by a whole-sample take, from a left edge
     // with a fraction, from a left edge at 1.0 and from START
@@ -981,6 +1123,21 @@ module lane_tb #(
     wait_drained(200000);
     $display("pass 2 sustained: %0d cycles, %0d samples, %0d engine cycles idle", rate_cycles2, rate_samples2, rate_idle2);
     $display("pass 2 frame, %0d lanes, no stalls: %0d outputs", LANES, out2_count);
+
+    // Pass-2 edges in the frame's last sample row, 4095
+    valid_pct = 80;
+    ready_pct = 80;
+    begin
+      int errors_before;
+      errors_before = err2_seen;
+      p2_top_rows(3);
+      wait_drained(400000);
+      $display("pass 2 edges in row 4095: %0d outputs, %0d run errors", out2_count, err2_seen - errors_before);
+      if (err2_seen != errors_before) begin
+        $error("pass 2: run error on a run that closes in row 4095");
+        errors++;
+      end
+    end
 
     // Reset in mid-traffic. The sources restart, pass 1 drops samples up to
     // the next frame start, and neither lane takes a transfer during reset

@@ -583,6 +583,7 @@ module rsmp_accum
     logic entry_only;
     logic is_empty;
     logic opening;
+    logic restart;
 
     assign hc = h_ctx;
     assign sc = s_ctx;
@@ -600,6 +601,11 @@ module rsmp_accum
     assign s_fresh = fresh[sc];
     assign carried = s_fresh & (h_ls == 12'd0) & (h_lf == 12'd0) & (index != 12'd0);
     assign opening = h_open & !s_opened & !carried;
+
+    // A START after a failed run has its left edge, 0.0, in samples that
+    // the failed run consumed. Its first output is emitted as zero, and the
+    // samples up to its first right edge are skipped.
+    assign restart = opening & s_failed & (h_ls == 12'd0) & (h_lf == 12'd0) & (index != 12'd0);
     assign fin = !h_noedge & (h_es == index);
 
     always_comb begin
@@ -684,7 +690,7 @@ module rsmp_accum
         seg_done_next = !s_seglast;
         open_after = s_opened & !s_failed;
       end else if (h_valid && s_valid) begin
-        if (opening && index != h_ls) begin
+        if (opening && index != h_ls && !(restart && fin)) begin
           // before the left edge
           pop_s = 1'b1;
           if (s_seglast) begin
@@ -725,6 +731,7 @@ module rsmp_accum
           end
         end else if (credit_ok) begin
           emit = 1'b1;
+          zemit = restart;
           start = opening;
           emit_last = h_last;
           emit_eof = h_eof;

@@ -937,6 +937,89 @@ module lane_tb #(
     d2_send(columns, 4095);
   endtask
 
+  // Columns of a 19 x 117 frame that fail in tile row 1 (an edge outside its
+  // segment, or one that does not rise) and start again in tile row 2 or 3.
+  // A START gives a zero first output, because its left edge lies in samples
+  // that the failed run consumed, and exact outputs after it. A FIRST gives
+  // exact outputs from its left edge.
+  task automatic p2_restarts();
+    int columns;
+    columns = (19 - P2_LANE + LANES - 1) / LANES;
+    d2_clear(117);
+    for (int j = 0; j < columns; j++) begin
+      int unsigned left;
+      int unsigned e;
+      int unsigned limit;
+      int unsigned final_edge;
+      int mean;
+      int kind;
+      bit use_start;
+      logic [31:0] word;
+
+      // the run that fails
+      mean = (j % 2 == 0) ? 3 * UNIT : UNIT / 3;
+      use_start = $urandom_range(1);
+      left = use_start ? 0 : $urandom_range(20 * UNIT);
+      if (!use_start) d2_word(j, 32'(left) | (32'd1 << POS_FIRST), 0);
+      limit = $urandom_range(62 * UNIT, 36 * UNIT);
+      e = left;
+      do begin
+        int unsigned next;
+        next = e + pick_width(mean);
+        if (next > limit) next = limit;
+        word = 32'(next);
+        word[POS_START] = use_start && (e == left);
+        d2_edge(j, word, e, 4);
+        e = next;
+      end while (e < limit);
+      if (j % 4 == 3) begin
+        d2_words[j].push_back('{32'(e), 7'd1, 1'b1, 1'b1, 48'd0});
+      end else begin
+        d2_words[j].push_back('{32'($urandom_range(110 * UNIT, 65 * UNIT)), 7'd1, 1'b1, 1'b1, 48'd0});
+      end
+      err2_want++;
+
+      // the run that follows
+      kind = j % 4;
+      final_edge = 117 * UNIT - $urandom_range(UNIT / 2);
+      if (kind == 3) begin
+        // a START that is also LAST
+        word = 32'($urandom_range(116 * UNIT, 97 * UNIT)) | (32'd1 << POS_START) | (32'd1 << POS_LAST)
+               | (32'(j == columns - 1) << POS_EOF);
+        d2_words[j].push_back('{word, 7'd3, 1'b1, 1'b1, 48'd0});
+        continue;
+      end
+      if (kind == 2) begin
+        left = $urandom_range(95 * UNIT, 64 * UNIT);
+        d2_word(j, 32'(left) | (32'd1 << POS_FIRST), 2);
+        e = left;
+      end else begin
+        // first right edge at a sample boundary or not, and with the next
+        // edge in the same sample or a later one
+        e = ($urandom_range(1) == 0) ? $urandom_range(96, 65) * UNIT : $urandom_range(96 * UNIT, 64 * UNIT + 1);
+        word = 32'(e) | (32'd1 << POS_START);
+        d2_words[j].push_back('{word, 7'd2, 1'b1, 1'b0, 48'd0});
+        if (kind == 1 && (e % UNIT) != 0 && (e % UNIT) < UNIT - 1) begin
+          int unsigned next;
+          next = e + $urandom_range(UNIT - 1 - (e % UNIT), 1);
+          d2_edge(j, 32'(next), e, 4);
+          e = next;
+        end
+      end
+      while (e < final_edge) begin
+        int unsigned next;
+        next = e + pick_width(UNIT + UNIT / 2);
+        if (next >= final_edge) next = final_edge;
+        word = 32'(next);
+        word[POS_LAST] = (next == final_edge);
+        word[POS_EOF] = (next == final_edge) && (j == columns - 1);
+        d2_edge(j, word, e, 4);
+        e = next;
+      end
+    end
+    d2_send(columns, 117);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequence
 
@@ -1138,6 +1221,13 @@ module lane_tb #(
         errors++;
       end
     end
+
+    // Pass-2 columns that fail and start again
+    for (int f = 0; f < 4; f++) begin
+      p2_restarts();
+      wait_drained(200000);
+    end
+    $display("pass 2 runs after failed runs: %0d outputs, %0d run errors", out2_count, err2_seen);
 
     // Reset in mid-traffic. The sources restart, pass 1 drops samples up to
     // the next frame start, and neither lane takes a transfer during reset

@@ -421,6 +421,7 @@ module rsmp_accum
   logic pass_idle;
 
   if (PASS == 1) begin : g_dec1
+    // Edges end at 0xFFFFFF, so no run needs a sample past index 4095
     logic [11:0] index;
     logic [11:0] index_next;
     logic opened;
@@ -488,18 +489,7 @@ module rsmp_accum
           emit_eof = h_eof;
         end
       end else if (h_valid && s_valid) begin
-        if (index == 12'd4095) begin
-          // the run's 4096th sample
-          if (credit_ok) begin
-            zemit = 1'b1;
-            emit_last = 1'b1;
-            emit_eof = h_eof;
-            pop_h = 1'b1;
-            opened_next = 1'b0;
-            sdrop_next = 1'b1;
-            fail = 1'b1;
-          end
-        end else if (!opened && index != h_ls) begin
+        if (!opened && index != h_ls) begin
           // before the left edge
           pop_s = 1'b1;
           index_next = index + 12'd1;
@@ -595,6 +585,7 @@ module rsmp_accum
     logic opening;
     logic eof_wait;
     logic eof_wait_next;
+    logic restart;
 
     assign hc = h_ctx;
     assign sc = s_ctx;
@@ -612,6 +603,11 @@ module rsmp_accum
     assign s_fresh = fresh[sc];
     assign carried = s_fresh & (h_ls == 12'd0) & (h_lf == 12'd0) & (index != 12'd0);
     assign opening = h_open & !s_opened & !carried;
+
+    // A START after a failed run has its left edge, 0.0, in samples that
+    // the failed run consumed. Its first output is emitted as zero, and the
+    // samples up to its first right edge are skipped.
+    assign restart = opening & s_failed & (h_ls == 12'd0) & (h_lf == 12'd0) & (index != 12'd0);
     assign fin = !h_noedge & (h_es == index);
 
     // The frame ends with the lane's last segment. Where that segment's
@@ -709,7 +705,7 @@ module rsmp_accum
         seg_done_next = !s_seglast;
         open_after = s_opened & !s_failed;
       end else if (h_valid && s_valid) begin
-        if (opening && index != h_ls) begin
+        if (opening && index != h_ls && !(restart && fin)) begin
           // before the left edge
           pop_s = 1'b1;
           if (s_seglast) begin
@@ -751,6 +747,7 @@ module rsmp_accum
           end
         end else if (credit_ok) begin
           emit = 1'b1;
+          zemit = restart;
           start = opening;
           emit_last = h_last;
           emit_eof = h_eof & h_last;

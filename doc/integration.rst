@@ -143,12 +143,9 @@ synchroniser, so the chip needs no timed release in functional mode.
 Both clocks must run while either reset is asserted. A reset releases only
 through clocked synchronisers, and a domain without its clock stays in reset.
 After a ``vclk`` reset the block takes a configuration snapshot through the
-handshake before any ready rises, and that needs ``pclk``. The ``pclk`` side
-of the handshake takes its acknowledge synchroniser's reset value as the
-acknowledge being low. If ``vclk`` stops through a ``pclk`` reset, the first
-handshake after it can complete on the acknowledge left from before the reset
-and deliver a stale status snapshot. These notes give no minimum length for a
-reset beyond that.
+handshake before any ready rises, and that needs ``pclk``. Each side of
+the handshake resets into the end of a handshake and waits for the other side
+to finish it, so these notes give no minimum length for a reset.
 
 A reset of one domain alone is allowed, with the other domain running:
 

@@ -225,11 +225,7 @@ but ERROR and FRAMES, which it clears. A ``pclk`` reset alone holds
 default configuration, which then takes effect as a mode change. The frames
 that the drain finishes come out as configured before the reset.
 
-Both clocks must run while either reset is asserted. The ``pclk`` side takes
-its acknowledge synchroniser's reset value as the acknowledge being low, so
-if ``vclk`` stops through a ``pclk`` reset, the first handshake after it can
-complete on the acknowledge left from before the reset and deliver a stale
-status snapshot.
+Both clocks must run while either reset is asserted.
 
 With ``test_mode`` at 1 the reset synchronisers are bypassed, and each reset
 port drives its domain's reset pins directly. In scan test the tester drives

@@ -466,9 +466,9 @@ block takes a configuration snapshot, raises the restart outputs, and
 synchronises to frames as above before any result leaves. A ``pclk`` reset
 alone returns the registers to their defaults (ENABLE 0, BYPASS 1). The
 ``vclk`` side takes that configuration as its next mode change, so the frames
-that its drain finishes come out as configured before the reset. Each side's
-reset state is its idle state, so the configuration handshake recovers from a
-reset of either side.
+that its drain finishes come out as configured before the reset. Each side
+resets into the end of a handshake and waits for the other side to finish it,
+so the configuration handshake recovers from a reset of either side.
 
 Clocks and crossings
 --------------------

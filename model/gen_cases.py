@@ -56,6 +56,8 @@ class Frame:
         self.column_edges = column_edges
         self.pass1_fault = pass1_fault
         self.pass2_fault = pass2_fault
+        self.width = len(row_edges[0]) - 1 if row_edges else 0
+        self.height = len(row_edges)
 
 
 def uniform_frame(rng, width, height, horizontal, vertical, outputs_high, pattern="random"):
@@ -103,14 +105,18 @@ def case_workload(lanes):
     width, height = 128, 256
     half = Fraction(1, 2)
     frame_a = uniform_frame(rng, width, height, (1, half), (1, half), height - 1)
+    phases = rng.integers(1, ONE, size=height)
+    frame_a.row_edges = [positions.uniform_edges(width, 1, Fraction(int(phase), ONE)) for phase in phases]
+    frame_a.source = random_source(rng, height, source_width(frame_a.row_edges))
     frame_b = uniform_frame(rng, width, height, (1, 0), (12, 0), height // 12)
     summary = (
         "Sustained workload for throughput and power activity on a 128 x 256 "
-        "intermediate frame (4 x 8 tiles). Frame A is 1:1 with a half-sample "
-        "phase in both directions (255 output rows), so each pass-1 run sends "
-        "33 samples for 32 outputs. Frame B is 1:1 with aligned edges "
-        "horizontally (START runs, 32 samples a run) and squeezes 12:1 "
-        "vertically (21 output rows).")
+        "intermediate frame (4 x 8 tiles). Frame A is 1:1 horizontally with a "
+        "random phase on each row, so each pass-1 run opens with a FIRST word "
+        "and sends 33 samples and 33 position words for 32 outputs, as in a "
+        "pan. Vertically it is 1:1 with a half-sample phase (255 output rows). "
+        "Frame B is 1:1 with aligned edges horizontally (START runs, 32 samples "
+        "a run) and squeezes 12:1 vertically (21 output rows).")
     return Case("workload", summary, lanes, all_lanes(lanes), width, height, [frame_a, frame_b])
 
 
@@ -225,10 +231,9 @@ def case_errors(lanes):
         run = find_run(runs, 5, 0)
         run.samples = run.samples[:20]
 
-        # Row 6: LAST at 4095.5, so the run needs a 4096th sample.
+        # Row 6: an edge below the one before.
         run = find_run(runs, 6, 1)
-        run.words[-1][0] = 4095 * ONE + ONE // 2
-        run.samples = run.samples + random_samples(fault_rng, 4096 - len(run.samples))
+        run.words[8][0] = run.words[7][0] - ONE // 3
 
         # Row 7: a 33rd output, dropped at the tile buffer.
         run = find_run(runs, 7, 0)
@@ -249,8 +254,8 @@ def case_errors(lanes):
     summary = (
         "Run errors on a 64 x 64 intermediate frame at 1.5:1 and 1.25:1. Pass 1: "
         "row 4 has a right edge equal to the one before, row 5 ends its samples "
-        "at 20 while its edges go on, row 6 in tile column 1 puts LAST at 4095.5 "
-        "over 4096 samples, and row 7 has 33 outputs. Row r runs on lane r mod "
+        "at 20 while its edges go on, row 6 in tile column 1 has an edge below "
+        "the one before, and row 7 has 33 outputs. Row r runs on lane r mod "
         "LANES, so every lane gets a pass-1 run error. Each failing run ends with "
         "one zero output and leaves zeros in the rest of its row, and the 33rd "
         "output is dropped. Pass 2: column 9 gets an edge at 40.0 as the sixth "
@@ -498,6 +503,157 @@ def case_reciprocal(lanes):
     return Case("reciprocal", summary, lanes, all_lanes(lanes), width, height, [frame])
 
 
+def case_edges(lanes):
+    width, height = 4, 4
+    lasts = [0xFFF800, 0xFFF001, 0xFFFFFF, 0xFFF000]
+    row_edges = [[0, 1024 * ONE, 2048 * ONE, 3072 * ONE, last] for last in lasts]
+    source = np.full((height, 4096), model.pack_sample((4095, 4095, 4095, 4095)), dtype=np.int64)
+    column_edges = [positions.uniform_edges(height, 1, 0)] * width
+    frame = Frame(source, row_edges, column_edges)
+    summary = (
+        "Right edges in the last sample of a 4096-sample run, on a 4 x 4 "
+        "intermediate frame of samples that are 0xFFF in every component. Each "
+        "pass-1 run has four outputs, the last closing at 4095.5, 4095 + 1/4096, "
+        "4095.99976 and 4095.0 on rows 0 to 3, and every output must be "
+        "ffffffffffff with no run error. Pass 2 is 1:1.")
+    return Case("edges", summary, lanes, all_lanes(lanes), width, height, [frame])
+
+
+def short_columns(rng, width, stop, narrow, wide):
+    """Columns with a random left edge and random widths, ending at or above stop."""
+    columns = []
+    for _ in range(width):
+        left = int(rng.integers(0, ONE))
+        edges = random_edges(rng, left, stop, narrow, wide)
+        columns.append(edges)
+    return columns
+
+
+def sized_frame(rng, width, height, stop, horizontal=(Fraction(4, 5), Fraction(1, 5))):
+    row = positions.uniform_edges(width, *horizontal)
+    row_edges = [row] * height
+    source = random_source(rng, height, source_width(row_edges))
+    return Frame(source, row_edges, short_columns(rng, width, stop * ONE, ONE // 2, 2 * ONE))
+
+
+def case_sync(lanes):
+    rng = np.random.default_rng(121)
+    width, height = 40, 32
+    frames = [sized_frame(rng, width, height, height, (Fraction(5, 4), Fraction(1, 3)))
+              for _ in range(4)]
+
+    def pass1_fault(runs):
+        last = [run for run in runs if run.lane == 0][-1]
+        last.samples = last.samples + random_samples(rng, 400)
+
+    frames[0].pass1_fault = pass1_fault
+    summary = (
+        "Frame synchronisation across lanes: four frames of 40 x 32 (one tile "
+        "row) at 1.25:1. In frame 0 lane 0's last run carries 400 samples after "
+        "its LAST edge, which are taken and dropped, so the other lanes reach "
+        "frame 1 well before lane 0. The testbench holds the lanes there and "
+        "makes a mode change, a vclk reset or a switch out of bypass while the "
+        "lanes straddle the frame boundary.")
+    return Case("sync", summary, lanes, all_lanes(lanes), width, height, frames)
+
+
+def case_narrow(lanes):
+    rng = np.random.default_rng(122)
+    width, height = 65, 76
+    frames = [sized_frame(rng, width, height, TILE) for _ in range(3)]
+    summary = (
+        "Three frames of 65 x 76 in which every column's run ends in tile row 0 "
+        "(LAST at 32.0 or above). The last tile column holds column 64 alone, "
+        "on lane 0, so the other lanes have their EOF word in tile column 1, "
+        "followed by EMPTY words for tile rows 1 and 2 and by the tiles of "
+        "tile column 2, all of which belong to the frame.")
+    return Case("narrow", summary, lanes, wide_enable(lanes), width, height, frames)
+
+
+def case_sizes(lanes):
+    rng = np.random.default_rng(123)
+    frames = [sized_frame(rng, width, height, TILE) for width, height in ((32, 47), (32, 70), (9, 64))]
+    summary = (
+        "Sizes that change from frame to frame: 32 x 47, 32 x 70 and 9 x 64, "
+        "with every column's run ending in tile row 0, so each lane's EOF word "
+        "is followed by EMPTY words of the lower tile rows. The testbench "
+        "writes each next size in both size registers while the frame before "
+        "it is in its pass (sizes.hex).")
+    return Case("sizes", summary, lanes, wide_enable(lanes), 32, 47, frames)
+
+
+def case_sizes_en1(lanes):
+    rng = np.random.default_rng(124)
+    frames = [sized_frame(rng, width, height, height, (Fraction(9, 10), Fraction(1, 2)))
+              for width, height in ((45, 21), (11, 26), (43, 11))]
+    summary = (
+        "LANE_EN 0x1 with sizes that change from frame to frame: 45 x 21, 11 x 26 "
+        "and 43 x 11. The frame store sends each tile column once for each "
+        "column group, also the groups that hold no column of a narrow tile "
+        "column, after the lane's EOF word. The testbench writes each next size "
+        "while the frame before it is in its pass (sizes.hex).")
+    return Case("sizes_en1", summary, lanes, 0x1, 45, 21, frames)
+
+
+def case_groups(lanes):
+    rng = np.random.default_rng(125)
+    frames = [sized_frame(rng, 59, 11, 11) for _ in range(3)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on three frames of 59 x 11, so the frame "
+        "store sends tile (0, 0) once for each column group. The testbench "
+        "resets vclk after 15 fs_rd words of frame 0 and lets the frame store "
+        "go on, while the position source sends from frame 1. Pass 2 must "
+        "begin with frame 1 on both streams.")
+    return Case("groups", summary, lanes, 0x1, 59, 11, frames, flags=PASS2_RUNS)
+
+
+def case_order(lanes):
+    rng = np.random.default_rng(126)
+    frames = [sized_frame(rng, 40, 44, 44, (Fraction(6, 5), Fraction(1, 4))) for _ in range(4)]
+    summary = (
+        "Four frames of 40 x 44 (2 x 2 tiles) for frame-store order errors, "
+        "which the testbench makes itself by changing fs_rd addresses: word 0 "
+        "of a frame's first tile, or a word inside one tile and word 0 of the "
+        "next. Outputs that depend on a broken or skipped tile are unspecified, "
+        "every other output is exact.")
+    return Case("order", summary, lanes, all_lanes(lanes), 40, 44, frames)
+
+
+def case_recovery(lanes):
+    rng = np.random.default_rng(127)
+    width, height = 19, 117
+    frame = uniform_frame(rng, width, height, (Fraction(3, 2), Fraction(1, 4)), (1, 0), height)
+
+    def rising(start, stop):
+        edges = []
+        edge = start
+        while True:
+            edge += int(rng.integers(ONE, 3 * ONE))
+            if edge > stop:
+                return edges
+            edges.append(edge)
+
+    def pass2_fault(segments):
+        for column in range(width):
+            left = int(rng.integers(1, ONE))
+            first = [[left, model.FIRST]] + [[edge, 0] for edge in rising(left, 32 * ONE)]
+            broken = [[edge, 0] for edge in rising(32 * ONE, 50 * ONE)] + [[80 * ONE, 0]]
+            start = 64 * ONE + int(rng.integers(ONE, 3 * ONE))
+            restart = [[start, model.START]] + [[edge, 0] for edge in rising(start, 96 * ONE)]
+            tail = [[edge, 0] for edge in rising(96 * ONE, height * ONE - ONE)] + [[height * ONE, LAST]]
+            segments[column] = [first, broken, restart, tail]
+
+    frame.pass2_fault = pass2_fault
+    summary = (
+        "START after a failed pass-2 column, on a 19 x 117 intermediate frame. "
+        "Every column opens with a FIRST word in tile row 0, fails in tile row 1 "
+        "on an edge at 80.0, then gets a START in tile row 2 and rising edges "
+        "up to 117.0, the last with LAST. The failure gives a zero output with "
+        "tlast, the START a new run whose first output is zero and whose other "
+        "outputs follow the arithmetic, with tlast on its LAST.")
+    return Case("recovery", summary, lanes, all_lanes(lanes), width, height, [frame])
+
+
 def case_bypass(lanes):
     summary = (
         "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
@@ -520,6 +676,14 @@ def builders(lanes):
         "faults": case_faults,
         "wide": case_wide,
         "reciprocal": case_reciprocal,
+        "edges": case_edges,
+        "sync": case_sync,
+        "narrow": case_narrow,
+        "sizes": case_sizes,
+        "sizes_en1": case_sizes_en1,
+        "groups": case_groups,
+        "order": case_order,
+        "recovery": case_recovery,
     }
 
 
@@ -564,7 +728,7 @@ class Result:
 def run_frame(case, frame, result):
     lanes = case.lanes
     enabled = enabled_count(case.enabled)
-    width, height = case.width, case.height
+    width, height = frame.width, frame.height
 
     runs = positions.pass1_runs(frame.source, frame.row_edges, width, height, enabled)
     if frame.pass1_fault:
@@ -649,12 +813,12 @@ def error_bits(result):
 
 def case_files(case, result):
     """Every file of one case at one lane count, by name."""
-    if case.flags:
-        size = (case.height << 16) | case.width
-    else:
-        size = DEFAULT_SIZE
+    sizes = [(frame.height << 16) | frame.width for frame in case.frames]
+    size = sizes[0] if case.flags else DEFAULT_SIZE
     meta = [case.enabled, size, size, len(case.frames) or 2, case.flags, case.lanes, error_bits(result)]
     files = {"meta.hex": hex_text(meta, 8)}
+    if len(set(sizes)) > 1:
+        files["sizes.hex"] = hex_text(sizes, 8)
 
     for lane in range(case.lanes):
         files[f"vin_{lane}.hex"] = hex_text([video_entry(*entry) for entry in result.video_in[lane]], 13)

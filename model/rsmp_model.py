@@ -13,7 +13,6 @@ FRACTION_BITS = 12
 ONE = 1 << FRACTION_BITS
 TILE = 32
 TILE_WORDS = 256
-MAX_RUN_SAMPLES = 4095
 COMPONENT_MAX = 4095
 
 EDGE_MASK = (1 << 24) - 1
@@ -132,7 +131,7 @@ def pass1_run(samples, words):
     else:
         previous = 0
         rights = words
-    limit = min(len(samples), MAX_RUN_SAMPLES) * ONE
+    limit = len(samples) * ONE
 
     outputs = []
     for word in rights:
@@ -280,6 +279,7 @@ class ColumnContext:
     def __init__(self):
         self.state = "idle"
         self.previous = 0
+        self.zero_next = False
 
 
 def pass2_lane(lane, words, columns, width, height, enabled, lanes):
@@ -318,8 +318,12 @@ def pass2_lane(lane, words, columns, width, height, enabled, lanes):
                         if word & EMPTY:
                             break
 
+                        # A START after a failure opens a run whose left edge lies in samples
+                        # that the failed run consumed, so its first output is zero.
+                        restarted = False
                         if context.state == "failed" and word & (FIRST | START):
                             context.state = "idle"
+                            restarted = True
 
                         if context.state == "idle":
                             if word & FIRST:
@@ -330,13 +334,18 @@ def pass2_lane(lane, words, columns, width, height, enabled, lanes):
                             elif word & START:
                                 context.previous = 0
                                 context.state = "open"
+                                context.zero_next = restarted
 
                         if context.state == "open" and not word & FIRST:
                             if not low < edge <= high or edge <= context.previous:
                                 fail(context)
                             else:
                                 last = bool(word & LAST)
-                                outputs.append((last, output_value(samples, context.previous, edge)))
+                                value = output_value(samples, context.previous, edge)
+                                if context.zero_next:
+                                    value = 0
+                                    context.zero_next = False
+                                outputs.append((last, value))
                                 context.previous = edge
                                 if last:
                                     context.state = "idle"

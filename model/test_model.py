@@ -195,13 +195,15 @@ def test_tlast_before_last_edge():
     assert run_pass1(luma([7, 9]), words) == (luma([7, 9]) + [0], True)
 
 
-def test_run_over_4095_samples():
+def test_right_edge_in_sample_4095():
+    data = luma([4095] * 4096)
+    for last in (0xFFF800, 0xFFF001, 0xFFFFFF, 0xFFF000):
+        words = [1024 * ONE | START, 2048 * ONE, 3072 * ONE, last | LAST]
+        assert run_pass1(data, words) == (luma([4095] * 4), False)
+
     data = luma([1234] * 4096)
     words = [ONE | START, 4095 * ONE + ONE // 2 | LAST]
-    assert run_pass1(data, words) == (luma([1234]) + [0], True)
-
-    words = [4095 * ONE | START | LAST]
-    assert run_pass1(data[:4095], words) == (luma([1234]), False)
+    assert run_pass1(data, words) == (luma([1234] * 2), False)
 
 
 def test_tile_buffer_drops_extra_and_masks_short_runs():
@@ -273,6 +275,26 @@ def test_pass2_column_open_after_last_tile_row():
     assert [entry[1] for entry in video_out[2]] == [False, False, True]
     assert video_out[2][2][2] == 0
     assert [entry[1] for entry in video_out[3]] == [False, True]
+
+
+def test_pass2_start_after_failed_column():
+    tiles = frame_of_rows(luma([300, 600, 900]), 4, 3)
+    columns = [positions.uniform_edges(24, 4, 0) for _ in range(4)]
+
+    def fault(segments):
+        segments[1] = [[[ONE // 2, FIRST], [4 * ONE, 0]], [[80 * ONE, 0], [50 * ONE, 0]],
+                       [[70 * ONE, START], [80 * ONE, 0], [96 * ONE, LAST]]]
+
+    video_out, errors = pass2(tiles, columns, 4, 96, fault=fault)
+    assert errors == {1}
+    assert [entry[1:] for entry in video_out[1]] == [
+        (False, luma([300])[0]), (True, 0), (False, 0), (False, luma([900])[0]),
+        (True, luma([900])[0])]
+
+    # A START that opens a column's first run keeps its first output.
+    video_out, errors = pass2(tiles, columns, 4, 96)
+    assert not errors
+    assert video_out[1][0][2] == luma([300])[0]
 
 
 # Pass 2 order and spans
@@ -360,7 +382,8 @@ def test_lane_enable_cases():
     assert [gen_cases.wide_enable(lanes) for lanes in (2, 3, 4)] == [0x3, 0x7, 0x3]
     assert gen_cases.case_names() == ["workload", "magnify", "extreme", "tall", "errors",
                                       "lanes_en3", "lanes_en1", "bypass", "faults", "wide",
-                                      "reciprocal", "lanes_en7"]
+                                      "reciprocal", "edges", "sync", "narrow", "sizes",
+                                      "sizes_en1", "groups", "order", "recovery", "lanes_en7"]
 
 
 @pytest.mark.parametrize("lanes", [2, 3, 4])
@@ -414,3 +437,46 @@ def test_wide_case_reaches_tile_column_32():
     _, result = gen_cases.build("wide", 2)
     columns = {(address >> 8) & 0x7F for _, address, _ in result.writes}
     assert columns == set(range(33))
+
+
+@pytest.mark.parametrize("lanes", [2, 3, 4])
+def test_edge_case_outputs_are_full_scale(lanes):
+    import gen_cases
+    case, result = gen_cases.build("edges", lanes)
+    assert not result.pass1_errors and not result.pass2_errors
+    for _, address, data in result.writes:
+        word = address & 0xFF
+        inside = word >> 3 < 4 and word & 7 == 0
+        assert data == ((1 << 192) - 1 if inside else 0)
+    assert all(data == (1 << 48) - 1 for lane in result.video_out for _, _, data in lane)
+
+
+def test_sizes_change_per_frame():
+    import gen_cases
+    case, result = gen_cases.build("sizes_en1", 2)
+    files = gen_cases.case_files(case, result)
+    assert files["sizes.hex"].split() == ["00000003", "0015002d", "001a000b", "000b002b"]
+    assert len(result.reads) == 256 * 2 * (2 + 1 + 2)
+    assert "sizes.hex" not in gen_cases.case_files(*gen_cases.build("order", 2))
+
+
+@pytest.mark.parametrize("lanes", [2, 3, 4])
+def test_narrow_lanes_have_words_after_their_eof(lanes):
+    import gen_cases
+    _, result = gen_cases.build("narrow", lanes)
+    for stream in result.pass2_words[1:]:
+        if not stream:
+            continue
+        frame_end = [index for index, word in enumerate(stream) if word & model.EOF]
+        assert stream[frame_end[0] + 1] & EMPTY
+
+
+@pytest.mark.parametrize("lanes", [2, 4])
+def test_recovery_case_restarts_every_column(lanes):
+    import gen_cases
+    _, result = gen_cases.build("recovery", lanes)
+    assert result.pass2_errors == set(range(lanes))
+    for lane, outputs in enumerate(result.video_out):
+        columns = len(range(lane, 19, lanes))
+        assert sum(1 for _, _, data in outputs if data == 0) == 2 * columns
+        assert sum(1 for _, last, _ in outputs if last) == 2 * columns

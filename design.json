@@ -48,7 +48,8 @@
       "+test=resets",
       "+test=apb",
       "+test=idle",
-      "+test=faults +seed=6"
+      "+test=faults +seed=6",
+      "+test=sync +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

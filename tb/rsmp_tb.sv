@@ -202,12 +202,13 @@ module rsmp_tb;
 
   task automatic abort(string message);
     $display("BENCH FAIL t=%0.3f ns cycle=%0d: %s", $realtime, cycle, message);
+    if (errors == 0) $display("streams at the first failure: %s", progress());
     errors++;
     stop_now = 1'b1;
   endtask
 
   always @(errors) begin
-    if (errors == 1) $display("streams at the first failure: %s", progress());
+    if (errors == 1 && !stop_now) $display("streams at the first failure: %s", progress());
     if (errors >= 20) begin
       $display("BENCH FAIL too many errors, stopping");
       stop_now = 1'b1;
@@ -333,11 +334,27 @@ module rsmp_tb;
   int vout_lax_low [L];
   int vout_lax_high [L];
 
+  // Frames of the frame store: reads of [start, end) wait for fswr_ptr to reach wr_end
+  int gate_rd_start [64];
+  int gate_rd_end [64];
+  int gate_wr_end [64];
+  int gate_count = 0;
+
+  // Sources stop before these indices until the sequence moves them on
+  int vin_stop [L];
+  int fsrd_stop = FS_DEPTH;
+
+  // fs_rd words sent with a changed address, and outputs whose value is not compared
+  int fsrd_break_index [4];
+  logic [21:0] fsrd_break_xor [4];
+  bit vout_lax_bit [L][LANE_DEPTH];
+
   // Bypass latency check
   bit latency_check = 1'b0;
   int bypass_vin_base [L];
   int bypass_vout_base [L];
   longint vin_cycle [L][LANE_DEPTH];
+  longint vin_last_cycle [L];
 
   // Transfer times for the throughput figures
   longint vin_times [TIME_DEPTH];
@@ -367,6 +384,19 @@ module rsmp_tb;
   int case_flags;
   logic [31:0] case_error = '0;
 
+  // Per-frame sizes of the current case (sizes.hex, else the size in meta.hex), and where
+  // each appended frame starts in the stream memories
+  localparam int MAX_FRAMES = 16;
+  logic [31:0] case_size [MAX_FRAMES];
+  logic [31:0] size_load [MAX_FRAMES + 1];
+  bit case_sizes_vary = 1'b0;
+  int case_first = 0;
+  int loaded_frames = 0;
+  int frame_vin_start [L][MAX_FRAMES];
+  int frame_pos2_start [L][MAX_FRAMES];
+  int frame_vout_start [L][MAX_FRAMES];
+  int frame_rd_start [MAX_FRAMES];
+
   // Register shadows
   logic [31:0] shadow_ctrl = 32'h2;
   logic [31:0] shadow_lane_en = LANE_MASK;
@@ -381,7 +411,7 @@ module rsmp_tb;
   logic vin_valid_q [L];
   logic [49:0] vin_word_q [L];
 
-  for (genvar j = 0; j < L; j++) begin : g_vin
+  for (genvar j = 0; j < L; j++) begin : g_video_source
     int unsigned rng;
     bit fire;
 
@@ -400,6 +430,7 @@ module rsmp_tb;
       fire = vin_valid_q[j] && vin_tready_s[j];
       if (fire) begin
         vin_cycle[j][vin_ptr[j]] = cycle;
+        vin_last_cycle[j] = cycle;
         vin_ptr[j]++;
         last_progress = cycle;
         if (vin_word_q[j][49] && vin_frames_seen[j] < 8) begin
@@ -413,7 +444,8 @@ module rsmp_tb;
         end
       end
       if (!vin_valid_q[j] || fire) begin
-        if (vin_go && !source_hold && !sample_hold && vin_ptr[j] < vin_n[j] && !roll(rng, gap_percent)) begin
+        if (vin_go && !source_hold && !sample_hold && vin_ptr[j] < vin_n[j] && vin_ptr[j] < vin_stop[j]
+            && !roll(rng, gap_percent)) begin
           vin_valid_q[j] <= #(DRIVE_NS) 1'b1;
           vin_word_q[j] <= #(DRIVE_NS) vin_mem[j][vin_ptr[j]];
         end else begin
@@ -431,7 +463,7 @@ module rsmp_tb;
   logic pos2_valid_q [L];
   logic [31:0] pos2_word_q [L];
 
-  for (genvar j = 0; j < L; j++) begin : g_pos
+  for (genvar j = 0; j < L; j++) begin : g_position_source
     int unsigned rng;
     int pause1;
     int pause2;
@@ -510,10 +542,10 @@ module rsmp_tb;
   assign fs_wr_ready = fs_wr_ready_q;
 
   function automatic bit fs_rd_allowed(int index);
-    int frame;
     if (!fs_gated) return 1'b1;
-    frame = (index - rd_base) / rd_per_frame;
-    return (fswr_ptr - wr_base) >= (frame + 1) * wr_per_frame;
+    for (int e = gate_count - 1; e >= 0; e--)
+      if (index >= gate_rd_start[e] && index < gate_rd_end[e]) return fswr_ptr >= gate_wr_end[e];
+    return 1'b1;
   endfunction
 
   always @(posedge vclk) begin : fs_rd_source
@@ -526,10 +558,12 @@ module rsmp_tb;
       last_progress = cycle;
     end
     if (!fs_rd_valid_q || fire) begin
-      if (fs_go && !source_hold && !sample_hold && fsrd_ptr < fsrd_n && fs_rd_allowed(fsrd_ptr)
-          && !roll(fs_rng, gap_percent)) begin
+      if (fs_go && !source_hold && !sample_hold && fsrd_ptr < fsrd_n && fsrd_ptr < fsrd_stop
+          && fs_rd_allowed(fsrd_ptr) && !roll(fs_rng, gap_percent)) begin
         word = fsrd_mem[fsrd_ptr];
         if (fsrd_ptr == fsrd_bad_index) word[213:192] = word[213:192] ^ 22'h000011;
+        for (int e = 0; e < 4; e++)
+          if (fsrd_ptr == fsrd_break_index[e]) word[213:192] = word[213:192] ^ fsrd_break_xor[e];
         fs_rd_valid_q <= #(DRIVE_NS) 1'b1;
         fs_rd_word_q <= #(DRIVE_NS) word;
       end else begin
@@ -569,7 +603,7 @@ module rsmp_tb;
 
   logic vout_ready_q [L];
 
-  for (genvar j = 0; j < L; j++) begin : g_vout
+  for (genvar j = 0; j < L; j++) begin : g_video_sink
     int unsigned rng;
     logic hold;
     logic [49:0] held;
@@ -598,7 +632,7 @@ module rsmp_tb;
                            j, vout_ptr[j], word[49], word[48], word[47:0]));
           end else begin
             expected = vout_mem[j][vout_ptr[j]];
-            lax = vout_ptr[j] >= vout_lax_low[j] && vout_ptr[j] < vout_lax_high[j];
+            lax = (vout_ptr[j] >= vout_lax_low[j] && vout_ptr[j] < vout_lax_high[j]) || vout_lax_bit[j][vout_ptr[j]];
             if (lax ? (word[49:48] !== expected[49:48]) : (word !== expected))
               fail($sformatf("vout lane %0d output %0d: seen user %0d last %0d data %012h, expected user %0d last %0d data %012h",
                              j, vout_ptr[j], word[49], word[48], word[47:0], expected[49], expected[48], expected[47:0]));
@@ -737,9 +771,19 @@ module rsmp_tb;
     end
   end
 
+  // Background polling steps aside while another access waits, so that the waiting access
+  // gets the bus at the next pclk edge
+  int apb_waiting = 0;
+
+  task automatic apb_yield();
+    while (apb_waiting > 0) @(posedge pclk);
+  endtask
+
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
+    apb_waiting++;
     while (apb_lock) @(posedge pclk);
+    apb_waiting--;
     apb_lock = 1'b1;
     request_write = write;
     request_addr = addr;
@@ -840,6 +884,7 @@ module rsmp_tb;
       wait (status_watch);
       status_watch_busy = 1'b1;
       while (status_watch) begin
+        apb_yield();
         apb_read(A_STATUS, data);
         status_seen |= data;
       end
@@ -860,6 +905,7 @@ module rsmp_tb;
       wait (frames_watch);
       frames_watch_busy = 1'b1;
       while (frames_watch) begin
+        apb_yield();
         apb_read(A_FRAMES, data);
         if (data[15:8] != frames_base[15:8]) begin
           for (int j = 0; j < L; j++)
@@ -878,6 +924,7 @@ module rsmp_tb;
     forever begin
       wait (apb_live);
       while (apb_live) begin
+        apb_yield();
         check_registers_body();
         apb_live_count++;
       end
@@ -924,100 +971,185 @@ module rsmp_tb;
     if ($value$plusargs("error=%h", value)) case_error = value;
     if (int'(meta_mem[6]) != L)
       abort($sformatf("case %s was made for %0d lanes, the design has %0d", name, meta_mem[6], L));
+    for (int f = 0; f < MAX_FRAMES; f++) case_size[f] = case_p1;
+    path = case_file(name, "sizes.hex");
+    case_sizes_vary = file_exists(path);
+    if (case_sizes_vary) begin
+      $readmemh(path, size_load);
+      for (int f = 0; f < int'(size_load[0]) && f < MAX_FRAMES; f++) case_size[f] = size_load[f + 1];
+    end
     $display("case %s: LANE_EN %0h P1_SIZE %08h P2_SIZE %08h frames %0d flags %0d ERROR %08h",
              name, case_lane_en, case_p1, case_p2, case_frames, case_flags, case_error);
   endtask
 
-  // Appends frames [0, frames) of a case behind whatever the streams already hold
-  task automatic append_case_body(string name, int frames = -1);
+  function automatic int tile_count(logic [31:0] size);
+    return ((int'(size[11:0]) + 31) / 32) * ((int'(size[27:16]) + 31) / 32);
+  endfunction
+
+  // A lane has one pass-2 segment for each column that it holds and each tile row
+  localparam int CONTEXT_COUNT = (32 + L - 1) / L;
+
+  function automatic int lane_segments(int lane, logic [31:0] size, int lane_en);
+    int enabled;
+    int offset;
+    int count;
+    enabled = count_ones(lane_en);
+    count = 0;
+    for (int c = 0; c < (int'(size[11:0]) + 31) / 32; c++)
+      for (int g = 0; g < L / enabled; g++)
+        for (int k = 0; k < CONTEXT_COUNT; k++) begin
+          offset = g * enabled * CONTEXT_COUNT + lane + k * enabled;
+          if (offset < 32 && 32 * c + offset < int'(size[11:0])) count += (int'(size[27:16]) + 31) / 32;
+        end
+    return count;
+  endfunction
+
+  // Streams that an append fills: vin, pos1, pos2, vout, fs_wr, fs_rd from bit 0
+  int append_parts = 6'b111111;
+
+  // Appends frames [first, first + frames) of a case behind whatever the streams already hold
+  task automatic append_case_body(string name, int frames = -1, int first = 0);
     string path;
     int count;
     int frame;
+    int segments;
     int taken;
+    int skipped;
+    int per_frame;
     read_meta(name);
-    if (frames < 0 || frames > case_frames) frames = case_frames;
+    if (frames < 0 || first + frames > case_frames) frames = case_frames - first;
+    case_first = first;
+    loaded_frames = frames;
 
     for (int j = 0; j < L; j++) begin
       case_vin_base[j] = vin_n[j];
       case_pos1_base[j] = pos1_n[j];
       case_pos2_base[j] = pos2_n[j];
       case_vout_base[j] = vout_n[j];
+      for (int f = 0; f < MAX_FRAMES; f++) begin
+        frame_vin_start[j][f] = vin_n[j];
+        frame_pos2_start[j][f] = pos2_n[j];
+        frame_vout_start[j][f] = vout_n[j];
+      end
+
       path = case_file(name, $sformatf("vin_%0d.hex", j));
-      if ((case_flags[1] || case_flags == 0) && file_exists(path)) begin
+      if ((case_flags[1] || case_flags == 0) && append_parts[0] && file_exists(path)) begin
         $readmemh(path, load50);
         count = int'(load50[0]);
-        frame = 0;
+        frame = -1;
         for (int i = 1; i <= count; i++) begin
-          if (load50[i][49]) frame++;
-          if (frame > frames) break;
+          if (load50[i][49]) begin
+            frame++;
+            if (frame >= first && frame < first + frames) frame_vin_start[j][frame - first] = vin_n[j];
+          end
+          if (frame >= first + frames) break;
+          if (frame < first) continue;
           vin_mem[j][vin_n[j]] = load50[i];
           vin_n[j]++;
         end
       end
 
       path = case_file(name, $sformatf("pos1_%0d.hex", j));
-      if (case_flags[1] && file_exists(path)) begin
+      if (case_flags[1] && append_parts[1] && file_exists(path)) begin
         $readmemh(path, load32);
         count = int'(load32[0]);
         frame = 0;
-        for (int i = 1; i <= count && frame < frames; i++) begin
-          pos1_mem[j][pos1_n[j]] = load32[i];
-          pos1_n[j]++;
+        for (int i = 1; i <= count && frame < first + frames; i++) begin
+          if (frame >= first) begin
+            pos1_mem[j][pos1_n[j]] = load32[i];
+            pos1_n[j]++;
+          end
           if (load32[i][POS_EOF]) frame++;
         end
       end
 
+      // A pass-2 frame ends with the lane's last segment, which may follow its EOF word
       path = case_file(name, $sformatf("pos2_%0d.hex", j));
-      if (case_flags[0] && file_exists(path)) begin
+      if (case_flags[0] && append_parts[2] && file_exists(path)) begin
         $readmemh(path, load32);
         count = int'(load32[0]);
         frame = 0;
-        for (int i = 1; i <= count && frame < frames; i++) begin
-          pos2_mem[j][pos2_n[j]] = load32[i];
-          pos2_n[j]++;
-          if (load32[i][POS_EOF]) frame++;
+        segments = 0;
+        taken = 0;
+        for (int i = 1; i <= count && frame < first + frames; i++) begin
+          if (frame >= first) begin
+            if (segments == 0) frame_pos2_start[j][frame - first] = pos2_n[j];
+            pos2_mem[j][pos2_n[j]] = load32[i];
+            pos2_n[j]++;
+          end
+          taken = i;
+          if (load32[i][POS_SEGEND] || load32[i][POS_EMPTY]) begin
+            segments++;
+            if (segments == lane_segments(j, case_size[frame], case_lane_en)) begin
+              frame++;
+              segments = 0;
+            end
+          end
         end
+        if (count > 0 && first + frames == case_frames && (taken != count || frame != case_frames))
+          abort($sformatf("case %s: lane %0d has %0d pass-2 words, its segments end after %0d", name, j, count, taken));
       end
 
       path = case_file(name, $sformatf("vout_%0d.hex", j));
-      if ((case_flags[0] || case_flags == 0) && file_exists(path)) begin
+      if ((case_flags[0] || case_flags == 0) && append_parts[3] && file_exists(path)) begin
         $readmemh(path, load50);
         count = int'(load50[0]);
-        frame = 0;
+        frame = -1;
         for (int i = 1; i <= count; i++) begin
-          if (load50[i][49]) frame++;
-          if (frame > frames) break;
+          if (load50[i][49]) begin
+            frame++;
+            if (frame >= first && frame < first + frames) frame_vout_start[j][frame - first] = vout_n[j];
+          end
+          if (frame >= first + frames) break;
+          if (frame < first) continue;
+          vout_lax_bit[j][vout_n[j]] = 1'b0;
           vout_mem[j][vout_n[j]] = load50[i];
           vout_n[j]++;
         end
       end
     end
 
+    // Frame-store words by frame: TC x TR tiles written, each tile column read once per group
     wr_base = fswr_n;
     rd_base = fsrd_n;
-    fs_gated = case_flags[1] && case_flags[0];
+    fs_gated = 1'b1;
     path = case_file(name, "fswr.hex");
-    if (case_flags[1]) begin
+    if (case_flags[1] && append_parts[4]) begin
       if (!file_exists(path)) abort($sformatf("case %s has no fswr.hex", name));
       $readmemh(path, load215);
-      count = int'(load215[0]);
-      wr_per_frame = count / case_frames;
-      taken = wr_per_frame * frames;
-      for (int i = 1; i <= taken; i++) begin
+      skipped = 0;
+      for (int f = 0; f < first; f++) skipped += 256 * tile_count(case_size[f]);
+      wr_per_frame = 256 * tile_count(case_size[first]);
+      taken = 0;
+      for (int f = first; f < first + frames; f++) taken += 256 * tile_count(case_size[f]);
+      for (int i = skipped + 1; i <= skipped + taken; i++) begin
         fswr_mem[fswr_n] = load215[i];
         fswr_n++;
       end
     end
     path = case_file(name, "fsrd.hex");
-    if (case_flags[0]) begin
+    if (case_flags[0] && append_parts[5]) begin
       if (!file_exists(path)) abort($sformatf("case %s has no fsrd.hex", name));
       $readmemh(path, load215);
-      count = int'(load215[0]);
-      rd_per_frame = count / case_frames;
-      taken = rd_per_frame * frames;
-      for (int i = 1; i <= taken; i++) begin
-        fsrd_mem[fsrd_n] = load215[i];
-        fsrd_n++;
+      per_frame = 256 * (L / count_ones(case_lane_en));
+      skipped = 0;
+      for (int f = 0; f < first; f++) skipped += per_frame * tile_count(case_size[f]);
+      rd_per_frame = per_frame * tile_count(case_size[first]);
+      taken = wr_base;
+      for (int f = first; f < first + frames; f++) begin
+        frame_rd_start[f - first] = fsrd_n;
+        taken += 256 * tile_count(case_size[f]);
+        for (int i = 0; i < per_frame * tile_count(case_size[f]); i++) begin
+          fsrd_mem[fsrd_n] = load215[skipped + 1 + i];
+          fsrd_n++;
+        end
+        skipped += per_frame * tile_count(case_size[f]);
+        if (case_flags[1] && append_parts[4] && gate_count < 64) begin
+          gate_rd_start[gate_count] = frame_rd_start[f - first];
+          gate_rd_end[gate_count] = fsrd_n;
+          gate_wr_end[gate_count] = taken;
+          gate_count++;
+        end
       end
     end
   endtask
@@ -1097,6 +1229,14 @@ module rsmp_tb;
     fs_rd_valid_q = 1'b0;
     fsrd_bad_index = -1;
     fs_gated = 1'b0;
+    gate_count = 0;
+    release_stops();
+    for (int e = 0; e < 4; e++) fsrd_break_index[e] = -1;
+  endtask
+
+  task automatic release_stops();
+    for (int j = 0; j < L; j++) vin_stop[j] = LANE_DEPTH;
+    fsrd_stop = FS_DEPTH;
   endtask
 
   task automatic clear_statistics();
@@ -1175,6 +1315,7 @@ module rsmp_tb;
     if (frames < 0 || frames > case_frames) frames = case_frames;
     mark_frame0();
     frames_base = frames_before;
+    if (case_sizes_vary) write_sizes_by_frame();
     start_sources();
     restart_must_stay_low = 1'b1;
     status_seen = '0;
@@ -1194,6 +1335,112 @@ module rsmp_tb;
       fail($sformatf("STATUS while %s streamed: bits %08h seen", name, status_seen));
     expect_idle_body(STATUS_RESAMPLE, frames_before, case_flags[1] ? frames : 0, case_flags[0] ? frames : 0,
                      case_error);
+  endtask
+
+  // Each pass takes its size at its frame start. The next frame's sizes are written while
+  // each pass is held inside the frame before: every lane short of its last sample, and
+  // fs_rd short of the frame's last word, until the write has crossed to vclk.
+  bit sizes_pass1 = 1'b0;
+  bit sizes_pass2 = 1'b0;
+
+  task automatic write_sizes_by_frame();
+    if (loaded_frames < 2) return;
+    if (case_flags[1]) begin
+      for (int j = 0; j < L; j++)
+        if (case_lane_en[j]) vin_stop[j] = frame_vin_start[j][1] - 1;
+      sizes_pass1 = 1'b1;
+    end
+    if (case_flags[0]) begin
+      fsrd_stop = frame_rd_start[1] - 1;
+      sizes_pass2 = 1'b1;
+    end
+  endtask
+
+  function automatic bit lanes_at_stops();
+    for (int j = 0; j < L; j++)
+      if (case_lane_en[j] && vin_ptr[j] < vin_stop[j]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  initial begin : pass1_sizes
+    forever begin
+      wait (sizes_pass1);
+      for (int f = 0; f + 1 < loaded_frames; f++) begin
+        for (int j = 0; j < L; j++)
+          if (case_lane_en[j]) vin_stop[j] = frame_vin_start[j][f + 1] - 1;
+        while (!lanes_at_stops()) @(negedge vclk);
+        apb_write(A_P1_SIZE, case_size[case_first + f + 1]);
+        #1000;
+        for (int j = 0; j < L; j++) vin_stop[j] = LANE_DEPTH;
+      end
+      sizes_pass1 = 1'b0;
+    end
+  end
+
+  initial begin : pass2_sizes
+    forever begin
+      wait (sizes_pass2);
+      for (int f = 0; f + 1 < loaded_frames; f++) begin
+        fsrd_stop = frame_rd_start[f + 1] - 1;
+        while (fsrd_ptr < fsrd_stop) @(negedge vclk);
+        apb_write(A_P2_SIZE, case_size[case_first + f + 1]);
+        #1000;
+        fsrd_stop = FS_DEPTH;
+      end
+      sizes_pass2 = 1'b0;
+    end
+  end
+
+  // Outputs of a frame whose interval touches a tile are not compared. The walk follows each
+  // enabled lane's pass-2 words of the frame in stream order, one output for each right edge,
+  // which holds for a case without failing columns.
+  task automatic mark_unspecified(int frame, int tile_row, int tile_column);
+    int enabled;
+    int width;
+    int index;
+    int output_index;
+    int offset;
+    int column;
+    int marked;
+    logic [31:0] size;
+    logic [31:0] word;
+    logic [23:0] previous [4096];
+    size = case_size[case_first + frame];
+    width = int'(size[11:0]);
+    enabled = count_ones(case_lane_en);
+    marked = 0;
+    for (int j = 0; j < L; j++) begin
+      if (!case_lane_en[j]) continue;
+      index = frame_pos2_start[j][frame];
+      output_index = frame_vout_start[j][frame];
+      for (int c = 0; c < (width + 31) / 32; c++)
+        for (int g = 0; g < L / enabled; g++)
+          for (int t = 0; t < (int'(size[27:16]) + 31) / 32; t++)
+            for (int k = 0; k < CONTEXT_COUNT; k++) begin
+              offset = g * enabled * CONTEXT_COUNT + j + k * enabled;
+              column = 32 * c + offset;
+              if (offset >= 32 || column >= width) continue;
+              forever begin
+                word = pos2_mem[j][index];
+                index++;
+                if (word[POS_EMPTY]) break;
+                if (word[POS_FIRST]) begin
+                  previous[column] = word[23:0];
+                end else begin
+                  if (word[POS_START]) previous[column] = '0;
+                  if (c == tile_column && tile_row >= int'(previous[column] >> 17)
+                      && tile_row <= int'((word[23:0] - 24'd1) >> 17)) begin
+                    vout_lax_bit[j][output_index] = 1'b1;
+                    marked++;
+                  end
+                  output_index++;
+                  previous[column] = word[23:0];
+                end
+                if (word[POS_SEGEND]) break;
+              end
+            end
+    end
+    $display("frame %0d tile (%0d, %0d): %0d outputs not compared", frame, tile_row, tile_column, marked);
   endtask
 
   // ------------------------------------------------------------------
@@ -1408,7 +1655,7 @@ module rsmp_tb;
       wait (command != COMMAND_NONE);
       case (command)
         COMMAND_PLAY: play_case_body(command_name, int'(command_word[0]), command_long);
-        COMMAND_APPEND: append_case_body(command_name, int'(command_word[0]));
+        COMMAND_APPEND: append_case_body(command_name, int'(command_word[0]), int'(command_word[1]));
         COMMAND_ENTER: enter_resampling_body(command_word[0], command_word[1], command_word[2]);
         COMMAND_IDLE: expect_idle_body(command_word[0], command_word[1], command_word[2], command_word[3],
                                        command_word[4]);
@@ -1434,9 +1681,10 @@ module rsmp_tb;
     run_command(COMMAND_PLAY);
   endtask
 
-  task automatic append_case(string name, int frames = -1);
+  task automatic append_case(string name, int frames = -1, int first = 0);
     command_name = name;
     command_word[0] = frames;
+    command_word[1] = first;
     run_command(COMMAND_APPEND);
   endtask
 
@@ -1478,11 +1726,400 @@ module rsmp_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Steps that start from a reset of both domains. +step=NAME runs one of them alone.
+
+  string step_name = "";
+
+  function automatic bit want(string name);
+    return step_name == "" || step_name == name;
+  endfunction
+
+  task automatic fresh_start(string name);
+    $display("step %s at cycle %0d", name, cycle);
+    vin_go = 1'b0;
+    pos_go = 1'b0;
+    fs_go = 1'b0;
+    gap_percent = 0;
+    stall_percent = 0;
+    pos_pause = 0;
+    source_hold = 1'b0;
+    sample_hold = 1'b0;
+    sink_hold = 1'b0;
+    pos_wait_restart = 1'b1;
+    restart_must_stay_low = 1'b0;
+    latency_check = 1'b0;
+    stall_expected = 1'b0;
+    append_parts = 6'b111111;
+    clear_streams();
+    clear_statistics();
+    reset_both();
+    shadow_ctrl = 32'h2;
+    shadow_lane_en = LANE_MASK;
+    shadow_p1 = SIZE_RESET;
+    shadow_p2 = SIZE_RESET;
+    shadow_mask = 32'h0;
+    last_progress = cycle;
+    apb_expect(A_ID, 32'h5253_4D00 + L);
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after reset");
+  endtask
+
+  // Lane 0 stops inside the 400 samples that follow its last LAST edge of frame 0 (case
+  // sync), every other lane four samples into frame 1
+  task automatic straddle_stops(int frame0_end_lane0, int frame1_start [L]);
+    vin_stop[0] = frame0_end_lane0 - 200;
+    for (int j = 1; j < L; j++)
+      if (case_lane_en[j]) vin_stop[j] = frame1_start[j] + 4;
+  endtask
+
+  // Waits until each enabled lane has reached its stop or has not moved for 300 cycles, and
+  // checks that the other lanes have taken frame 1's vin_tuser sample while lane 0 has not
+  task automatic wait_straddle(int frame1_start [L]);
+    longint start;
+    longint since;
+    bit done;
+    start = cycle;
+    forever begin
+      @(negedge vclk);
+      done = 1'b1;
+      for (int j = 0; j < L; j++) begin
+        since = vin_last_cycle[j] > start ? vin_last_cycle[j] : start;
+        if (case_lane_en[j] && vin_ptr[j] < vin_stop[j] && cycle - since < 300) done = 1'b0;
+      end
+      if (done) break;
+      if (cycle - start > 400000) abort("lanes never reached their stops");
+    end
+    for (int j = 0; j < L; j++)
+      $display("lane %0d holds at vin word %0d, frame 1 starts at %0d", j, vin_ptr[j], frame1_start[j]);
+    if (vin_ptr[0] >= frame1_start[0]) abort("lane 0 reached frame 1 before its stop");
+    for (int j = 1; j < L; j++)
+      if (case_lane_en[j] && vin_ptr[j] <= frame1_start[j])
+        abort($sformatf("lane %0d did not take frame 1's vin_tuser sample while lane 0 was in frame 0", j));
+  endtask
+
+  // The frame that every lane must begin after a restart. Each lane drops video to its next
+  // vin_tuser and counts the runs it drops; a lane that dropped fewer runs than another by more
+  // than TC * SH / (2 L) was a frame behind and drops one frame more.
+  task automatic resync_frame(output int result);
+    int next_frame [L];
+    int dropped [L];
+    int most;
+    int index;
+    int enabled;
+    logic [31:0] size;
+    most = 0;
+    enabled = count_ones(case_lane_en);
+    for (int j = 0; j < L; j++) begin
+      if (!case_lane_en[j]) continue;
+      index = vin_ptr[j];
+      dropped[j] = 0;
+      while (index < vin_n[j] && !vin_mem[j][index][49]) begin
+        if (vin_mem[j][index][48]) dropped[j]++;
+        index++;
+      end
+      next_frame[j] = -1;
+      for (int f = 0; f < loaded_frames; f++)
+        if (frame_vin_start[j][f] == index) next_frame[j] = f;
+      if (dropped[j] > most) most = dropped[j];
+    end
+    result = -1;
+    for (int j = 0; j < L; j++) begin
+      if (!case_lane_en[j]) continue;
+      size = case_size[case_first + next_frame[j]];
+      if (2 * enabled * (most - dropped[j]) > ((int'(size[11:0]) + 31) / 32) * int'(size[27:16]))
+        next_frame[j]++;
+      $display("lane %0d drops %0d runs after the restart and begins frame %0d", j, dropped[j], next_frame[j]);
+      if (result < 0) result = next_frame[j];
+      if (next_frame[j] != result || next_frame[j] < 0)
+        abort("the lanes straddle the frames further than the resynchronisation covers");
+    end
+  endtask
+
+  // A mode change while lane 0 is in frame 0 and the others have begun frame 1: frame 1 is
+  // finished on every lane and in both passes, then bypass video flows from frame 2
+  task automatic step_change_straddle();
+    logic [31:0] frames_before;
+    int frame1_start [L];
+    fresh_start("change");
+    read_meta("sync");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case("sync", 2);
+    for (int j = 0; j < L; j++) frame1_start[j] = frame_vin_start[j][1];
+    append_bypass(1, 2, 40, 21);
+    straddle_stops(frame1_start[0], frame1_start);
+    start_sources();
+    wait_straddle(frame1_start);
+    apb_write(A_CTRL, 32'h2);
+    apb_wait_change(STATUS_BYPASS, 1'b1);
+    release_stops();
+    wait_done(300_000, "sync frames 0 and 1 across a change to bypass");
+    expect_idle(STATUS_BYPASS, frames_before, 2, 2);
+  endtask
+
+  // A vclk reset with the lanes on two frames and the video source running on: every lane
+  // begins the frame that resync_frame gives, and fs_wr and vout are exact from there
+  task automatic step_reset_straddle();
+    int frame1_start [L];
+    int first;
+    fresh_start("reset");
+    read_meta("sync");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case("sync");
+    for (int j = 0; j < L; j++) frame1_start[j] = frame_vin_start[j][1];
+    straddle_stops(frame1_start[0], frame1_start);
+    start_sources();
+    wait_straddle(frame1_start);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    resync_frame(first);
+    for (int j = 0; j < L; j++) begin
+      pos1_n[j] = 0;
+      pos1_ptr[j] = 0;
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      pos1_valid_q[j] = 1'b0;
+      pos2_valid_q[j] = 1'b0;
+    end
+    fswr_n = 0;
+    fswr_ptr = 0;
+    fsrd_n = 0;
+    fsrd_ptr = 0;
+    fs_rd_valid_q = 1'b0;
+    gate_count = 0;
+    append_parts = 6'b111110;
+    append_case("sync", -1, first);
+    append_parts = 6'b111111;
+    release_stops();
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+    wait_done(300_000, $sformatf("sync from frame %0d after a vclk reset", first));
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after vclk reset");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after vclk reset");
+  endtask
+
+  // Leaving bypass while lane 0 is in bypass frame 0 and the others have begun frame 1:
+  // frame 1 passes on every lane, and resampling begins with the frame after it
+  task automatic step_leave_bypass();
+    logic [31:0] frames_before;
+    int frame1_start [L];
+    fresh_start("bypass_exit");
+    read_meta("sync");
+    apb_write(A_LANE_EN, case_lane_en);
+    apb_write(A_P1_SIZE, case_p1);
+    apb_write(A_P2_SIZE, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_bypass(2, 2, 40, 22);
+    for (int j = 0; j < L; j++) frame1_start[j] = bypass_vin_base[j] + 80;
+    append_case("sync", 2);
+    vin_stop[0] = frame1_start[0] - 10;
+    for (int j = 1; j < L; j++) vin_stop[j] = frame1_start[j] + 4;
+    vin_go = 1'b1;
+    pos_go = 1'b1;
+    fs_go = 1'b1;
+    wait_straddle(frame1_start);
+    apb_write(A_CTRL, 32'h1);
+    #2000;
+    apb_expect(A_STATUS, 32'h14, 32'h1C);
+    release_stops();
+    wait_done(300_000, "bypass frames 0 and 1, then sync frames 0 and 1");
+    expect_idle(STATUS_RESAMPLE, frames_before, 2, 2);
+  endtask
+
+  // A pclk reset early in pass 1's frame 1 while pass 2 is in frame 0: both frames come out
+  // as configured before the reset, then the default bypass takes over
+  task automatic step_pclk_drain();
+    fresh_start("drain");
+    read_meta("magnify");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case("magnify");
+    append_bypass(1, 2, 30, 23);
+    start_sources();
+    for (int j = 0; j < L; j++)
+      if (case_lane_en[j]) wait (vin_ptr[j] > frame_vin_start[j][1] + 20);
+    if (fsrd_ptr >= frame_rd_start[1]) abort("pass 2 had left frame 0 before the pclk reset");
+    $display("pclk reset with fs_rd at word %0d of frame 0", fsrd_ptr - frame_rd_start[0]);
+    #3.3;
+    prst_n = 1'b0;
+    shadow_ctrl = 32'h2;
+    shadow_lane_en = LANE_MASK;
+    shadow_p1 = SIZE_RESET;
+    shadow_p2 = SIZE_RESET;
+    shadow_mask = 32'h0;
+    repeat (5) @(posedge pclk);
+    #2.2;
+    prst_n = 1'b1;
+    check_registers();
+    wait_done(300_000, "magnify frames 0 and 1 across a pclk reset, then bypass");
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after the drain");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after the drain");
+  endtask
+
+  // A vclk reset inside group 0 of frame 0 with one lane of several: the frame store goes on
+  // with frame 0, the position source sends from frame 1, and pass 2 begins with frame 1
+  task automatic step_group_restart();
+    fresh_start("groups");
+    read_meta("groups");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case("groups");
+    fsrd_stop = 15;
+    start_sources();
+    wait (fsrd_ptr >= 15);
+    repeat (5) @(negedge vclk);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    for (int j = 0; j < L; j++) begin
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      pos2_valid_q[j] = 1'b0;
+    end
+    append_parts = 6'b001100;
+    append_case("groups", -1, 1);
+    append_parts = 6'b111111;
+    release_stops();
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+    wait_done(300_000, "groups frames 1 and 2 after a vclk reset in frame 0");
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'h1E, 20000, "status after vclk reset");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after vclk reset");
+  endtask
+
+  // pclk reset pulses swept across the configuration handshake in bypass, with video
+  // streaming and every sink ready: the mode in force never leaves bypass, so vin_tready
+  // never falls. Each trial starts the handshake afresh with a first pulse and sweeps the
+  // second pulse across it, then leaves 500 ns for the handshake to settle. Frames of eight
+  // samples let a mode change take effect within eight cycles.
+  localparam int HANDSHAKE_TRIALS = 240;
+  localparam real HANDSHAKE_STEP_NS = 1.3;
+  bit handshake_watch = 1'b0;
+  int handshake_trial = 0;
+  int handshake_missed = -1;
+
+  always @(posedge vclk) begin
+    if (handshake_watch && vrst_n && vin_tready_s !== LANE_MASK[L-1:0] && handshake_missed != handshake_trial) begin
+      handshake_missed = handshake_trial;
+      fail($sformatf("bypass video stopped (vin_tready %b) in trial %0d, second pclk reset %.1f ns after the first",
+                     vin_tready_s, handshake_trial, 1.0 + HANDSHAKE_STEP_NS * handshake_trial));
+    end
+  end
+
+  task automatic step_handshake();
+    fresh_start("handshake");
+    @(negedge vclk);
+    append_bypass(4000, 1, 8, 24);
+    vin_go = 1'b1;
+    wait (vout_ptr[0] > 16);
+    handshake_watch = 1'b1;
+    for (int trial = 0; trial < HANDSHAKE_TRIALS; trial++) begin
+      handshake_trial = trial;
+      @(posedge pclk);
+      #3.0;
+      prst_n = 1'b0;
+      repeat (3) @(posedge pclk);
+      #2.2;
+      prst_n = 1'b1;
+      @(posedge pclk);
+      #(1.0 + HANDSHAKE_STEP_NS * trial);
+      prst_n = 1'b0;
+      repeat (3) @(posedge pclk);
+      #2.2;
+      prst_n = 1'b1;
+      #500;
+    end
+    handshake_watch = 1'b0;
+    if (vin_ptr[0] >= vin_n[0]) fail("the bypass stream ran out before the sweep ended");
+    wait_done(200_000, "bypass through the pclk reset sweep");
+    apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after the sweep");
+  endtask
+
+  // Frame-store order errors in case order: outputs that depend on a broken or skipped tile
+  // keep only their count, tuser and tlast; every other output is exact
+  task automatic step_order(string name, bit skip);
+    logic [31:0] frames_before;
+    int frames;
+    fresh_start(name);
+    read_meta("order");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    frames = skip ? 4 : 3;
+    append_case("order", frames);
+    if (!skip) begin
+      fsrd_break_index[0] = frame_rd_start[1];
+      fsrd_break_xor[0] = 22'h000011;
+      mark_unspecified(1, 0, 0);
+    end else begin
+      // Tile (1, 0) breaks at word 100, and word 0 of tile (0, 1) names tile (1, 0)
+      fsrd_break_index[0] = frame_rd_start[1] + 256 + 100;
+      fsrd_break_xor[0] = 22'h000011;
+      fsrd_break_index[1] = frame_rd_start[1] + 512;
+      fsrd_break_xor[1] = 22'h008100;
+      mark_unspecified(1, 1, 0);
+      mark_unspecified(1, 0, 1);
+    end
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, {name, ": order with fs_rd words out of order"});
+    gap_percent = 0;
+    stall_percent = 0;
+    expect_idle(STATUS_RESAMPLE, frames_before, frames, frames, 32'h0001_0000);
+  endtask
+
+  task automatic step_case(string name);
+    fresh_start(name);
+    run_random_case(name);
+  endtask
+
+  // Sizes below the number of enabled lanes are refused, and so is LANE_EN above the sizes
+  task automatic step_refused_sizes();
+    for (int lanes = 2; lanes <= L; lanes++) begin
+      logic [31:0] mask;
+      if (L % lanes != 0) continue;
+      mask = (32'd1 << lanes) - 1;
+      apb_write(A_P1_SIZE, 32'h0040_0040);
+      apb_write(A_P2_SIZE, 32'h0040_0040);
+      apb_write(A_LANE_EN, mask);
+      apb_write(A_P1_SIZE, {4'h0, 12'(lanes - 1), 16'h0040}, 1'b1);
+      apb_write(A_P2_SIZE, {16'h0040, 4'h0, 12'(lanes - 1)}, 1'b1);
+      apb_write(A_P1_SIZE, {4'h0, 12'(lanes), 16'h0040});
+      apb_write(A_P2_SIZE, {16'h0040, 4'h0, 12'(lanes)});
+      check_registers();
+      apb_write(A_LANE_EN, 32'h1);
+      apb_write(A_P1_SIZE, 32'h0001_0040);
+      apb_write(A_LANE_EN, mask, 1'b1);
+      apb_write(A_P1_SIZE, 32'h0040_0040);
+      apb_write(A_P2_SIZE, 32'h0040_0001);
+      apb_write(A_LANE_EN, mask, 1'b1);
+      check_registers();
+      apb_write(A_P2_SIZE, 32'h0040_0040);
+      apb_write(A_LANE_EN, mask);
+      check_registers();
+    end
+    apb_write(A_LANE_EN, LANE_MASK);
+  endtask
+
+  // ------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
     play_case("workload", -1, 3_000_000);
     report_sustained();
+    check_lane_rate();
   endtask
 
   task automatic run_magnify();
@@ -1520,11 +2157,14 @@ module rsmp_tb;
   endtask
 
   task automatic run_extreme();
-    run_random_case("extreme");
-    leave_resampling();
-    run_random_case("wide");
-    leave_resampling();
-    run_random_case("reciprocal");
+    if (want("base")) begin
+      run_random_case("extreme");
+      leave_resampling();
+      run_random_case("wide");
+      leave_resampling();
+      run_random_case("reciprocal");
+    end
+    if (want("edges")) step_case("edges");
   endtask
 
   // Sizes written after each pass has started its frame must wait for the next frame
@@ -1541,12 +2181,17 @@ module rsmp_tb;
   endtask
 
   task automatic run_errors();
-    gap_percent = 10;
-    stall_percent = 15;
-    play_case_errors("errors");
-    fs_order_error("magnify");
-    gap_percent = 0;
-    stall_percent = 0;
+    if (want("base")) begin
+      gap_percent = 10;
+      stall_percent = 15;
+      play_case_errors("errors");
+      fs_order_error("magnify");
+      gap_percent = 0;
+      stall_percent = 0;
+    end
+    if (want("order_first")) step_order("order_first", 1'b0);
+    if (want("order_skip")) step_order("order_skip", 1'b1);
+    if (want("recovery")) step_case("recovery");
   endtask
 
   task automatic play_case_errors(string name);
@@ -1633,12 +2278,23 @@ module rsmp_tb;
   endfunction
 
   task automatic run_lanes();
-    gap_percent = 10;
-    stall_percent = 15;
-    play_case(wide_lanes_case());
-    play_case("lanes_en1");
-    gap_percent = 0;
-    stall_percent = 0;
+    if (want("base")) begin
+      gap_percent = 10;
+      stall_percent = 15;
+      play_case(wide_lanes_case());
+      play_case("lanes_en1");
+      gap_percent = 0;
+      stall_percent = 0;
+    end
+    if (want("narrow")) step_case("narrow");
+    if (want("sizes")) step_case("sizes");
+    if (want("sizes_en1")) step_case("sizes_en1");
+  endtask
+
+  task automatic run_sync();
+    if (want("change")) step_change_straddle();
+    if (want("reset")) step_reset_straddle();
+    if (want("bypass_exit")) step_leave_bypass();
   endtask
 
   task automatic run_modes();
@@ -1726,6 +2382,13 @@ module rsmp_tb;
   endtask
 
   task automatic run_resets();
+    if (want("base")) resets_base();
+    if (want("drain")) step_pclk_drain();
+    if (want("groups")) step_group_restart();
+    if (want("handshake")) step_handshake();
+  endtask
+
+  task automatic resets_base();
     logic [31:0] data;
     string name;
     name = "magnify";
@@ -1812,6 +2475,14 @@ module rsmp_tb;
   endtask
 
   task automatic run_apb();
+    if (want("base")) apb_base();
+    if (want("refused")) begin
+      if (step_name != "") fresh_start("refused");
+      step_refused_sizes();
+    end
+  endtask
+
+  task automatic apb_base();
     logic [31:0] data;
 
     // Reset values
@@ -1832,10 +2503,12 @@ module rsmp_tb;
     apb_expect(A_IRQ_MASK, 32'h0);
     apb_write(A_P1_SIZE, 32'hFFFF_FFFF);
     apb_expect(A_P1_SIZE, 32'h0FFF_0FFF);
+    apb_write(A_LANE_EN, 32'h1);
     apb_write(A_P2_SIZE, 32'h0001_0001);
     apb_expect(A_P2_SIZE, 32'h0001_0001);
     apb_write(A_P1_SIZE, 32'h0A5A_05A5);
     apb_write(A_P2_SIZE, 32'h05A5_0A5A);
+    apb_write(A_LANE_EN, LANE_MASK);
     check_registers();
 
     // Refused values leave the register as it was
@@ -2030,6 +2703,9 @@ module rsmp_tb;
   initial begin
     int unsigned value;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("step=%s", step_name));
+    release_stops();
+    for (int e = 0; e < 4; e++) fsrd_break_index[e] = -1;
     if ($value$plusargs("seed=%d", value)) seed = value;
     for (int j = 0; j < L; j++) begin
       vin_n[j] = 0;
@@ -2065,6 +2741,7 @@ module rsmp_tb;
       "apb": run_apb();
       "idle": run_idle();
       "faults": run_faults();
+      "sync": run_sync();
       "case": run_case();
       default: abort($sformatf("unknown test %s", test_name));
     endcase

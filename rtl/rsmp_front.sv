@@ -66,7 +66,6 @@ module rsmp_front
   logic park;
   logic frame_end;
   logic last_segment;
-  logic absorb;
 
   assign word_ready = !w_valid | w_used;
 
@@ -138,10 +137,7 @@ module rsmp_front
     end
   end
 
-  // A FIRST word goes to the left-edge registers, so it can be taken while a
-  // LAST or segment-end entry still waits for a credit. Otherwise the FIRST
-  // would cost the run a cycle.
-  assign w_used = w_valid & (!h1_valid | issue | (absorb & h1_alone)) & !seek & !park;
+  assign w_used = w_valid & (!h1_valid | issue) & !seek & !park;
 
   assign ent_valid = issue;
   assign ent_width = h1_width;
@@ -173,6 +169,7 @@ module rsmp_front
   logic [EDGE_W-1:0] prev_edge;
   logic opening;
   logic bad_segment;
+  logic absorb;
 
   always_comb begin
     prev_edge = prev[column];
@@ -193,7 +190,7 @@ module rsmp_front
       left_bad <= 1'b0;
     end else begin
       if (w_used) begin
-        h1_valid <= !absorb | (h1_valid & !issue);
+        h1_valid <= !absorb;
         left_pending <= absorb;
         left_bad <= absorb & (PASS == 2) & (w_edge[23:17] != tile_row);
       end else if (issue) begin
@@ -203,7 +200,7 @@ module rsmp_front
   end
 
   always_ff @(posedge clk) begin
-    if (w_used && !absorb) begin
+    if (w_used) begin
       h1_ctx <= 4'(column);
       h1_eof <= (PASS == 1) ? w_eof : ((w_segend | w_empty) & last_segment);
       h1_segend <= w_segend | w_empty;

@@ -40,9 +40,12 @@ module rsmp_lane
   output logic frame_done
 );
 
-  // The entry queue covers the divider and the credit return. The output
-  // queue covers the engine's three stages, the normalizer and the return.
-  localparam int ENTRY_DEPTH = SRT_LATENCY + 2;
+  // The entry queue covers the divider and the credit return, and one entry
+  // more for the cycle in which a run's first entry waits at the head while
+  // its first sample is taken whole or primed. Without it a run opened by
+  // FIRST loses a cycle. The output queue covers the engine's three stages,
+  // the normalizer and the return.
+  localparam int ENTRY_DEPTH = SRT_LATENCY + 3;
   localparam int OUT_DEPTH = NORM_LATENCY + 5;
 
   // ---------------------------------------------------------------------------

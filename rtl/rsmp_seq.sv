@@ -89,6 +89,11 @@ module rsmp_seq
   logic             p2_open;
   logic             p2_frame_done;
   logic [2:0]       p2_owed_q;
+  logic [1:0]       begun_q [LANES];
+  logic [1:0]       pass_begun_q;
+  logic [LANES-1:0] begin_now;
+  logic [LANES-1:0] fresh_frame;
+  logic [LANES-1:0] seen_q;
   logic [LANES-1:0] drop_q;
   logic [LANES-1:0] dropping;
   logic [LANES-1:0] align_hold;
@@ -127,11 +132,12 @@ module rsmp_seq
   assign p1_busy = p1_open_q || (|lane_ahead) || !wr_idle;
   assign p2_busy = p2_open || !rd_idle || ((p2_owed_q != 3'd0) && !p2_owed_q[2]);
 
-  // A bypass lane is between frames when it holds its next vin_tuser sample,
-  // or when its input has been idle for 31 cycles, so that a short gap in a
-  // frame does not end it. An idle lane is closed (vin_tready low) while a
-  // change waits, and counts only once its ready is low, so no sample can
-  // enter the bypass stages after the switch.
+  // A bypass lane is between frames when it holds the vin_tuser sample of a
+  // frame that no lane has begun, or when its input has been idle for 31
+  // cycles (see below), so that a short gap in a frame does not end it. Such
+  // an idle lane is closed (vin_tready low) while a change waits, and counts
+  // only once its ready is low, so no sample can enter the bypass stages
+  // after the switch.
   localparam int IDLE_W = 5;
 
   logic [IDLE_W-1:0] idle_q [LANES];
@@ -162,8 +168,16 @@ module rsmp_seq
     assign lane_idle[lane] = !vin_valid[lane] && (idle_q[lane] == '1);
   end
 
-  assign vin_close = (pending_q && (mode_q == MODE_BYPASS)) ? lane_idle : '0;
-  assign lane_between = (vin_valid & vin_user & fresh_frame) | (lane_idle & ~vin_port_ready);
+  // An idle lane counts only if it has carried no frame since the last
+  // change, or if every lane is idle and none is a frame ahead of it. A lane
+  // that pauses inside a frame while others stream must finish that frame.
+  logic             all_idle;
+  logic [LANES-1:0] idle_between;
+
+  assign all_idle = &lane_idle;
+  assign idle_between = lane_idle & (~seen_q | (fresh_frame & {LANES{all_idle}}));
+  assign vin_close = (pending_q && (mode_q == MODE_BYPASS)) ? idle_between : '0;
+  assign lane_between = (vin_valid & vin_user & fresh_frame) | (idle_between & ~vin_port_ready);
 
   // The lane conditions come from the port slices at both edges of the die,
   // so we register them before they combine, and the change waits a cycle
@@ -265,10 +279,6 @@ module rsmp_seq
   // frame at most, so a lane whose count equals the pass count stands at a
   // frame that no lane has begun. While a change waits, only such a lane
   // holds, and a frame that another lane has begun is finished first.
-  logic [1:0]       begun_q [LANES];
-  logic [1:0]       pass_begun_q;
-  logic [LANES-1:0] begin_now;
-  logic [LANES-1:0] fresh_frame;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_fresh
     assign fresh_frame[lane] = begun_q[lane] == pass_begun_q;
@@ -286,15 +296,18 @@ module rsmp_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_begun_q <= '0;
+      seen_q <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         begun_q[lane] <= '0;
       end
     end else if (change) begin
       pass_begun_q <= '0;
+      seen_q <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         begun_q[lane] <= '0;
       end
     end else begin
+      seen_q <= seen_q | begin_now;
       if (|(begin_now & fresh_frame)) begin
         pass_begun_q <= pass_begun_q + 2'd1;
       end

@@ -409,8 +409,12 @@ lane holds ``vin_tready`` low on the ``vin_tuser`` sample of a frame that no
 lane has begun yet, and a frame that some lane has already begun is finished
 on every lane. For example, if lane 1 has taken the first sample of frame 5
 while lane 0 is still in frame 4, both lanes finish frame 5 and stop at the
-start of frame 6. In resampling, pass 1 then finishes the frames begun and
-pass 2 every frame that pass 1 has written. Leaving bypass, the two bypass
+start of frame 6. In bypass a lane whose input has been idle for 31 cycles
+also counts as stopped, if it has carried no frame since the last change or if
+every lane is idle and none is a frame ahead of it, so that a lane without
+video never holds a change. A lane that pauses inside a frame while another
+lane streams finishes its frame. In resampling, pass 1 then finishes the
+frames begun and pass 2 every frame that pass 1 has written. Leaving bypass, the two bypass
 register stages empty, so no bypass sample is lost. The sequencer then
 switches and raises ready again. While a change waits, neither pass takes a
 new size, so the frames that the drain finishes keep the sizes in force. A

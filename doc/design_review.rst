@@ -141,8 +141,11 @@ First review
    * - 15
      - a late ``vin_tlast`` wraps the 24-bit edge
      - minor
-     - a run's 4096th sample is an error with a defined output
-     - bench ``errors`` and ``faults``; model error tests
+     - an edge is at most 0xFFFFFF, so a run's LAST edge lies in its first
+       4096 samples, and the samples after it are dropped up to
+       ``vin_tlast``; no run needs a sample index past 4095
+     - bench ``extreme`` (runs of 4096 samples whose last edge falls in
+       sample 4095) and ``errors``; model tests
    * - 16
      - a FIFO holding one entry can read the address written in the same
        cycle
@@ -179,9 +182,10 @@ Second review
        hold the next frame's first words
      - serious
      - ``pos1_restart`` and ``pos2_restart``: position sources restart at the
-       first word of the next frame, video is dropped to ``vin_tuser`` and
-       ``fs_rd`` to word 0 of tile (0, 0)
-     - bench ``resets`` and ``modes``
+       first word of the next frame, video is dropped on every lane to the
+       ``vin_tuser`` of one frame (a lane found a frame behind drops one
+       more), and ``fs_rd`` to word 0 of a tile (0, 0) that begins a frame
+     - bench ``resets``, ``modes`` and ``sync``
    * - 19
      - sizes changed mid-frame reach both passes at once, though they work on
        different frames

@@ -413,7 +413,9 @@ start of frame 6. In bypass a lane whose input has been idle for 31 cycles
 also counts as stopped, if it has carried no frame since the last change or if
 every lane is idle and none is a frame ahead of it, so that a lane without
 video never holds a change. A lane that pauses inside a frame while another
-lane streams finishes its frame. In resampling, pass 1 then finishes the
+lane streams finishes its frame, and a change waits while a stopped source
+leaves one lane a frame behind another, since the lanes of a source carry the
+same frames. In resampling, pass 1 then finishes the
 frames begun and pass 2 every frame that pass 1 has written. Leaving bypass, the two bypass
 register stages empty, so no bypass sample is lost. The sequencer then
 switches and raises ready again. While a change waits, neither pass takes a

@@ -303,18 +303,21 @@ module top_smoke_tb;
       fail("position or frame-store ready high in bypass");
     end
 
-    // Bypass: one sample through two register stages
+    // Bypass: a frame of one sample on every lane, through two register
+    // stages. The lanes carry the same frames, as a source's lanes do.
     vout_tready <= '1;
     streaming = 1'b1;
     @(posedge vclk);
-    vin_tvalid[0] <= 1'b1;
-    vin_tdata[47:0] <= 48'h0123_4567_89AB;
-    vin_tlast[0] <= 1'b0;
-    vin_tuser[0] <= 1'b1;
+    vin_tvalid <= '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      vin_tdata[48*lane +: 48] <= 48'h0123_4567_89AB + 48'(lane);
+    end
+    vin_tlast <= '0;
+    vin_tuser <= '1;
     do begin
       @(posedge vclk);
-    end while (!vin_tready[0]);
-    vin_tvalid[0] <= 1'b0;
+    end while (vin_tready !== '1);
+    vin_tvalid <= '0;
     repeat (4) @(posedge vclk);
     if (received[0] != 1) begin
       fail("bypass sample did not arrive");

@@ -1013,6 +1013,7 @@ module rsmp_tb;
     int count;
     int frame;
     int segments;
+    bit frame_begun;
     int taken;
     int skipped;
     int per_frame;
@@ -1070,10 +1071,12 @@ module rsmp_tb;
         count = int'(load32[0]);
         frame = 0;
         segments = 0;
+        frame_begun = 1'b0;
         taken = 0;
         for (int i = 1; i <= count && frame < first + frames; i++) begin
           if (frame >= first) begin
-            if (segments == 0) frame_pos2_start[j][frame - first] = pos2_n[j];
+            if (!frame_begun) frame_pos2_start[j][frame - first] = pos2_n[j];
+            frame_begun = 1'b1;
             pos2_mem[j][pos2_n[j]] = load32[i];
             pos2_n[j]++;
           end
@@ -1083,6 +1086,7 @@ module rsmp_tb;
             if (segments == lane_segments(j, case_size[frame], case_lane_en)) begin
               frame++;
               segments = 0;
+              frame_begun = 1'b0;
             end
           end
         end
@@ -1402,15 +1406,17 @@ module rsmp_tb;
     int offset;
     int column;
     int marked;
+    string counts;
     logic [31:0] size;
     logic [31:0] word;
     logic [23:0] previous [4096];
     size = case_size[case_first + frame];
     width = int'(size[11:0]);
     enabled = count_ones(case_lane_en);
-    marked = 0;
+    counts = "";
     for (int j = 0; j < L; j++) begin
       if (!case_lane_en[j]) continue;
+      marked = 0;
       index = frame_pos2_start[j][frame];
       output_index = frame_vout_start[j][frame];
       for (int c = 0; c < (width + 31) / 32; c++)
@@ -1439,8 +1445,9 @@ module rsmp_tb;
                 if (word[POS_SEGEND]) break;
               end
             end
+      counts = {counts, $sformatf(" lane %0d %0d", j, marked)};
     end
-    $display("frame %0d tile (%0d, %0d): %0d outputs not compared", frame, tile_row, tile_column, marked);
+    $display("frame %0d tile (%0d, %0d), outputs not compared:%s", frame, tile_row, tile_column, counts);
   endtask
 
   // ------------------------------------------------------------------
@@ -1567,7 +1574,7 @@ module rsmp_tb;
         runs1[j][run_frame[r]]++;
       end
 
-      // Pass 2: a segment of 32 samples ends at SEGEND or EMPTY
+      // Pass 2: a segment of 32 samples ends at SEGEND or EMPTY, a frame with the lane's last segment
       outputs = 0;
       frame = 0;
       for (int i = case_pos2_base[j]; i < pos2_n[j] && frame < 8; i++) begin
@@ -1577,8 +1584,8 @@ module rsmp_tb;
           need2[j][frame] += outputs > 32 ? outputs : 32;
           runs2[j][frame]++;
           outputs = 0;
+          if (runs2[j][frame] == lane_segments(j, case_size[case_first + frame], case_lane_en)) frame++;
         end
-        if (word[POS_EOF]) frame++;
       end
 
       for (int f = 0; f < 8; f++) begin

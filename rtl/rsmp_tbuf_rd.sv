@@ -242,7 +242,9 @@ module rsmp_tbuf_rd
   logic fill_complete;
 
   assign fill_complete = fill_full_q || completing;
-  assign swap = fill_complete && drain_free && (!fill_first || (fill_epoch_q == frame_epoch));
+  // A broken first word starts the frame with tile (0, 0) taken as complete;
+  // its swap waits a cycle, until the fill side names that tile.
+  assign swap = fill_complete && drain_free && !broken_start && (!fill_first || (fill_epoch_q == frame_epoch));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

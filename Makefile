@@ -152,16 +152,27 @@ $(ROUTE_DIR)/rsmp_route.png: $(ROUTE_DIR)/done flow/picture.tcl
 # Hold repair on the routed database, with the changed nets routed again
 FIX_DIR := $(FLOW)/8_fix
 
+# Sign-off's capacitance factors of the kit's nominal extraction rules, and
+# the copies of a SPEF file that they make. $(1): SPEF, $(2): folder
+SPEF_SLOW_FACTOR := 1.12
+SPEF_FAST_FACTOR := 0.88
+spef_corners = $(PYTHON) scripts/spef_scale.py --spef $(1) --out $(2)/start_slow.spef --factor $(SPEF_SLOW_FACTOR) && \
+	$(PYTHON) scripts/spef_scale.py --spef $(1) --out $(2)/start_fast.spef --factor $(SPEF_FAST_FACTOR)
+
 .PHONY: fix
 
 fix: $(FIX_DIR)/done
 
 $(FIX_DIR)/inputs.sha256: $(ROUTE_DIR)/done FORCE
-	$(call hash,$(ROUTE_DIR)/7_route.odb $(ROUTE_DIR)/7_route.spef flow/fix.tcl $(TIMED_TCL) $(SDC),$(VCLK_PERIOD) $(STEP2_PERIOD))
+	$(call hash,$(ROUTE_DIR)/7_route.odb $(ROUTE_DIR)/7_route.spef flow/fix.tcl $(TIMED_TCL) $(SDC) \
+		scripts/spef_scale.py,$(VCLK_PERIOD) $(STEP2_PERIOD) $(SPEF_SLOW_FACTOR) $(SPEF_FAST_FACTOR))
 
 $(FIX_DIR)/done: $(FIX_DIR)/inputs.sha256
 	@rm -f $@
-	$(call timed,$(call STAGE_ENV,$(@D),$(ROUTE_DIR)) $(call PNR_RUN,flow/fix.tcl,$(@D)/fix.log))
+	$(call spef_corners,$(ROUTE_DIR)/7_route.spef,$(@D))
+	$(call timed,$(call STAGE_ENV,$(@D),$(ROUTE_DIR)) SPEF_SLOW=$(abspath $(@D))/start_slow.spef \
+		SPEF_FAST=$(abspath $(@D))/start_fast.spef $(call PNR_RUN,flow/fix.tcl,$(@D)/fix.log))
+	rm -f $(@D)/start_slow.spef $(@D)/start_fast.spef
 	touch $@
 
 # GDS of the routed layout, with the kit's cell and SRAM layouts in place of

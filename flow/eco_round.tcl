@@ -13,7 +13,9 @@ set clock_tree_built 1
 # timed wrongly until the file is read again.
 read_db $env(PREVIOUS_DB)
 read_constraints $env(VCLK_PERIOD)
-foreach corner {slow fast} { read_spef -corner $corner $env(PREVIOUS_SPEF) }
+# Capacitance scaled as sign-off times each corner (see the routed repair)
+read_spef -corner slow $env(SPEF_SLOW)
+read_spef -corner fast $env(SPEF_FAST)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25

@@ -8,7 +8,12 @@ set reports $results/reports
 
 read_db $env(PREVIOUS_DIR)/7_route.odb
 read_constraints $env(VCLK_PERIOD)
-foreach corner {slow fast} { read_spef -corner $corner $env(PREVIOUS_DIR)/7_route.spef }
+# The repairs read the extraction as sign-off times it: the kit's rules are
+# nominal, and sign-off takes their capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one. With the nominal wires, run 038's routed repair saw
+# +0.43 ns of setup where sign-off read +0.16 ns, on a gate driving 0.14 pF.
+read_spef -corner slow $env(SPEF_SLOW)
+read_spef -corner fast $env(SPEF_FAST)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
@@ -42,6 +47,31 @@ report_worst_slack -min -digits 3
 # (runs 017 and 019), too little for the ECO rounds of stepping 2, whose
 # upsized cells and buffers speed up short paths too.
 global_route -start_incremental
+
+# Sign-off wants a buffer between every switching input port and its logic.
+# The timing repairs of placement and the tree can take a port's buffer out
+# again (apb_pwdata[2] and [3] in run 038), so a new one drives those loads,
+# and the port's antenna diode stays on the port's own net.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_antenna* [$master getName]]} continue
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} { set logic 1 }
+    }
+    if {!$logic} continue
+    puts "fix: buffer for port [$bterm getName]"
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name port_buffer -net_name port_net
+}
+
+# Slew and load with the extracted wires: an SRAM data pin of the write tile
+# buffer read 0.84 ns against 0.595 ns at sign-off (run 038)
+repair_design
 repair_timing -setup -setup_margin 0.35
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 

@@ -20,13 +20,16 @@ eco_frozen_cells = $(if $(filter 1,$(1)),,$(abspath $(FLOW)/eco_1/frozen_cells.t
 # changed nets routed again, then its GDS
 $(FLOW)/eco_%/inputs.sha256: $$(call eco_previous,$$*)/done FORCE
 	$(call hash,$(call eco_start,$*).odb $(call eco_start,$*).spef flow/eco_round.tcl $(TIMED_TCL) $(SDC) \
-		scripts/def2gds.py,$(STEP2_PERIOD) $(SRAMS))
+		scripts/def2gds.py scripts/spef_scale.py,$(STEP2_PERIOD) $(SRAMS) $(SPEF_SLOW_FACTOR) $(SPEF_FAST_FACTOR))
 
 $(FLOW)/eco_%/done: $(FLOW)/eco_%/inputs.sha256
 	@rm -f $@
+	$(call spef_corners,$(call eco_start,$*).spef,$(@D))
 	$(call timed,$(call STAGE_ENV,$(@D),$(call eco_previous,$*)) VCLK_PERIOD=$(STEP2_PERIOD) \
-		PREVIOUS_DB=$(abspath $(call eco_start,$*).odb) PREVIOUS_SPEF=$(abspath $(call eco_start,$*).spef) \
+		PREVIOUS_DB=$(abspath $(call eco_start,$*).odb) \
+		SPEF_SLOW=$(abspath $(@D))/start_slow.spef SPEF_FAST=$(abspath $(@D))/start_fast.spef \
 		FROZEN_CELLS=$(call eco_frozen_cells,$*) $(call PNR_RUN,flow/eco_round.tcl,$(@D)/eco.log))
+	rm -f $(@D)/start_slow.spef $(@D)/start_fast.spef
 	$(PYTHON) scripts/def2gds.py --def $(@D)/eco_$*.def --gds $(@D)/eco_$*.gds.new \
 		$(foreach sram,$(SRAMS),--macro $(sram)) > $(@D)/gds.log 2>&1
 	mv $(@D)/eco_$*.gds.new $(@D)/eco_$*.gds

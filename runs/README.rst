@@ -51,6 +51,11 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 035  2026-12-22  c3dc545 (clean checkout)    sign-off      +0.346    0.0       +0.141     n/a       0    make signoff; stepping 1 PASS, 30 checks
 035  2026-12-22  c3dc545 (clean checkout)    sign-off      +0.076    0.0       +0.141     n/a       0    at 6.4646 ns; OPEN (frozen, goals: tool rows)
 036  2026-12-22  c3dc545, flow trials        global route  n/a       n/a       n/a        75 edges  n/a  Metal2 held back by region; not taken
+037  2026-12-23  35943dc, ffb65bd (trials)   global route  +0.480    0.0       n/a        3 edges   n/a  mended RTL on its way; 22 and 3 edges
+037  2026-12-23  36f9f3f (trial)             hold fix      +0.452    0.0       +0.116     21 edges  0    mended RTL with its entry slot
+038  2026-12-23  f3dc6bf                     hold fix      +0.432    0.0       +0.138     10 edges  0    die 6.678; cells 146,658 synthesised
+038  2026-12-23  f3dc6bf (run 038)           sign-off      +0.158    0.0       n/a        n/a       0    FAIL (electrical, record)
+038  2026-12-23  5b224b5                     hold fix      +0.500    0.0       +0.138     10 edges  0    repair at sign-off's capacitance
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -88,3 +93,6 @@ Records
 - 034: make signoff as one command, both revisions one after the other
 - 035: make signoff from a clean checkout, in one piece
 - 036: global route with Metal2 held back by region, not as a layer (trials)
+- 037: the mended RTL, its bench runs and three trial layouts
+- 038: the layout of the mended RTL, and the routed repair at sign-off's
+  capacitance

@@ -19,7 +19,9 @@ round is redone whenever the layout it starts from changes, so a rebuilt
 stepping-1 layout redoes every round. A round:
 
 1. reads the layout and the constraints at ``VCLK_PERIOD=6.4646``, then the
-   extracted parasitics at the slow and fast corners;
+   extracted parasitics with their capacitance taken as sign-off takes the
+   kit's nominal rules, times 1.12 at the slow corner and 0.88 at the fast
+   one (``scripts/spef_scale.py`` writes the two copies);
 2. holds every clock net and every cell that drives one (buffers and clock
    gates) as they are and where they are;
 3. repairs setup by sizing and buffering alone (no pin swaps, cloned gates

@@ -9,7 +9,7 @@ reset behaviour in the specification (:doc:`plan`).
 
 The block is built with two lanes a pass. Each lane takes one sample a cycle,
 so a pass carries 297 Msample/s at 148.5 MHz (297.0 Msample/s measured by the
-bench's workload in sign-off run 025) and 309.4 Msample/s at stepping 2's
+bench's workload in sign-off run 039) and 309.4 Msample/s at stepping 2's
 154.6875 MHz. That covers 4K30 (248.8 Msample/s of active picture) but not
 4K60, which needs the four-lane derivative. At two lanes ``vin_tdata`` and
 ``vout_tdata`` are 96 bits wide, ``pos1_data`` and ``pos2_data`` 64 bits, and
@@ -100,12 +100,12 @@ TopMetal2 is the top metal of the kit, so nothing can reach the straps from
 above and the strap ends are the only connection.
 
 The block's own static drop is held to 2.5% per rail, analysed with its
-sources at the strap ends. Sign-off run 025 read 0.182% (2.19 mV) on ``VDD``
-and 0.120% (1.45 mV) on ``VSS``. The chip's drop up to the strap ends adds to
+sources at the strap ends. Sign-off run 039 read 0.198% (2.37 mV) on ``VDD``
+and 0.169% (2.03 mV) on ``VSS``. The chip's drop up to the strap ends adds to
 the block's and must fit the rest of the chip's budget. The grid meets the
 technology LEF's DC current limits, with the worst wire, a Metal1 rail of
-``VSS``, at 19.27% of its limit (``make current-density`` on the IR results
-of sign-off run 025).
+``VSS``, at 25.17% of its limit (``make current-density`` on the IR results
+of sign-off run 039).
 
 Clocks and resets
 -----------------
@@ -124,12 +124,12 @@ and 0.05 ns of hold uncertainty and 5% derates, and the jitter of the clocks
 that the chip delivers must fit in that uncertainty.
 
 The clock root lies at the foot of the middle column, next to the clock pins,
-and the tree reaches the registers well after the pin. In run 026, after
-routing, ``vclk`` reached its registers at a mean of 1.944 ns at the slow
-corner and 0.846 ns at the fast corner, with 0.513 ns of skew at the slow
-corner. ``pclk`` arrived at 1.004 and 0.438 ns. Sign-off run 025, on run 024's
-layout, read 2.051, 1.301 and 0.867 ns for ``vclk`` at the slow, typical and
-fast corners, with the port registers' clocks within 0.125 ns of the mean. So
+and the tree reaches the registers well after the pin. In run 038, after
+routing, ``vclk`` reached its registers at a mean of 2.048 ns at the slow
+corner and 0.898 ns at the fast corner, with 0.356 ns of skew at the slow
+corner. ``pclk`` arrived at 1.242 and 0.535 ns. Sign-off run 039, on that
+layout, read 2.184, 1.390 and 0.936 ns for the port registers' ``vclk`` at the
+slow, typical and fast corners, each within 0.154 ns of the mean. So
 the chip balances its own interface flops to the latency that the timing
 views give, not to the pin.
 
@@ -231,7 +231,7 @@ gains the late arrival of the reference register's clock and its minimum the
 early one, and an output's maximum delay loses the early arrival and its
 minimum the late one. For example, video in at stepping 1 and the slow corner
 gets the 2.69 ns budget plus the late clock arrival at a port register, about
-2 ns (the mean was 1.944 ns in run 026). The chip's timer should read those
+2 ns (the mean was 2.048 ns in run 038). The chip's timer should read those
 numbers, or the Liberty views, which are written from them, rather than
 recompute them.
 
@@ -315,9 +315,9 @@ Scan test
 Full scan uses 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
 
 =======  ========  =====================  ===================================
-chain    clock     flops (run 026)        shift at 25 MHz
+chain    clock     flops (run 038)        shift at 25 MHz
 =======  ========  =====================  ===================================
-0 to 14  ``vclk``  1,580 or 1,581 each    1,581 cycles, 63.24 us a load
+0 to 14  ``vclk``  1,606 or 1,607 each    1,607 cycles, 64.28 us a load
 15       ``pclk``  258                    within the same load
 =======  ========  =====================  ===================================
 
@@ -327,12 +327,12 @@ reset port drives its domain's reset pins directly. The tester therefore
 drives ``vrst_n`` and ``prst_n`` on the test clock like any other input and
 holds them high (inactive) while ``scan_en`` is 1, so that shifting loses no
 bit. ``scan_en`` also opens the test enable of every clock gate, 35 of them in
-run 026. No chain mixes the two clocks, and none ends on a synchroniser's
+run 038. No chain mixes the two clocks, and none ends on a synchroniser's
 first stage. The chains begin and end near the south pins.
 
 The shift path is proven by ``make scan-shift``, a four-state simulation of
 the routed netlist in which all 16 chains passed a pattern through unchanged
-(run 024). These notes give no test patterns and no fault coverage. Those
+(run 038, 3,222 shifts). These notes give no test patterns and no fault coverage. Those
 belong to the chip's test flow. With two instances the chip has 32 chains to
 connect or multiplex.
 
@@ -350,14 +350,14 @@ their enable flops, the leaf-gated port slices, the sequencer and the
 =================================  =====================  =====================  ==============
 window                             stepping 1, 6.734 ns   stepping 2, 6.4646 ns  limit
 =================================  =====================  =====================  ==============
-full load (workload)               233.2 mW               242.9 mW
-inputs stalled, APB live           24.96 mW, 10.70%       25.92 mW, 10.67%       at most 15%
-outputs stalled, APB live          24.92 mW, 10.69%       25.95 mW, 10.68%       at most 15%
+full load (workload)               237.0 mW               246.9 mW
+inputs stalled, APB live           25.68 mW, 10.84%       26.67 mW, 10.80%       at most 15%
+outputs stalled, APB live          25.68 mW, 10.84%       26.70 mW, 10.82%       at most 15%
 =================================  =====================  =====================  ==============
 
 These are the standard-cell power of the routed netlist at the typical
-corner, from ``make idle-power`` (run 026) and ``make idle-power-s2`` (run
-029). The SRAMs are not in them.
+corner, from ``make idle-power`` and ``make idle-power-s2`` on run 038's
+layout (beside sign-off runs 039 and 040). The SRAMs are not in them.
 
 The chip's power management can therefore leave both clocks running on an
 idle channel and simply stop its streams, and the block keeps its standard
@@ -406,8 +406,8 @@ and sign-off holds each committed file to the one that the build makes
 committed and are handed over from ``build/views/``.
 
 The views of both revisions were written by ``make views`` at commit
-be2cbea, from run 026's layout (stepping 1, signed off by sign-off run
-028) and from ECO round 1 (stepping 2, sign-off run 029). ECO round 1 changed
+5b224b5, from run 038's layout (stepping 1, signed off by sign-off run 039)
+and from its ECO round 1 (stepping 2, sign-off run 040). ECO round 1 changed
 no cell, so both revisions have the same netlist, parasitics and abstract.
 Their numeric SDC files differ by the period and the budgets that follow
 from it, and their timing views are equal but for one table entry of the
@@ -418,29 +418,27 @@ Checksums
 
 The files that are not committed are identified by their SHA-256 sums. The
 three SPEF files of a revision are equal, since they carry one extraction.
-The GDS is written without dates, so both revisions' files are equal
-(rebuilt for run 034, and again from a clean checkout in run 035).
+The GDS is written without dates, so both revisions' files are equal (run
+038's layout, commit 5b224b5).
 
 ======================  ==================================================================
 file                    SHA-256
 ======================  ==================================================================
-``s1/rsmp.gds``         ``e7a948740e15d9a521a6208ec2f38127c8d47544f89e3bc1ddf36907ba27ca0c``
-``s2/rsmp.gds``         ``e7a948740e15d9a521a6208ec2f38127c8d47544f89e3bc1ddf36907ba27ca0c``
-``rsmp.v`` (both)       ``cf5cc4f64752b59f893849507e937b2bc1f5cbf69b8c9a6bfffdba7ccdc65693``
-``rsmp_CORNER.spef``    ``178635dc61064bb8ec25e531dd179d9f8e45a1702096932478088b684c465be4``
+``s1/rsmp.gds``         ``e75bc738e4038dc286e5401898a83249f09c83c9df94728c0be2ee1b32384cc9``
+``s2/rsmp.gds``         ``e75bc738e4038dc286e5401898a83249f09c83c9df94728c0be2ee1b32384cc9``
+``rsmp.v`` (both)       ``e8b8e18155e56249d735d6a68c0ffd072cf877469143e2265f02685ae0c2e92d``
+``rsmp_CORNER.spef``    ``749af2da9be9300e6fbb85092e2d1a9a93b321188e55a1e6eeaa8c988a69a946``
 (both, every corner)
 ======================  ==================================================================
 
 Open items
 ----------
 
-Stepping 1 is signed off: the whole sign-off run 028 of run 026's layout
+Stepping 1 is signed off: the whole sign-off run 039 of run 038's layout
 ended SIGNOFF PASS. Stepping 2 is the same layout judged at 6.4646 ns, since
-ECO round 1 found nothing to repair: the whole sign-off run 031 ended SIGNOFF
-OPEN, with every check of the layout passed (+0.076 ns of setup at the slow
-corner) and only the frozen check and its goal open, as listed below.
-``make signoff`` from a clean checkout of commit c3dc545 rebuilt both
-revisions to the same files and gave the same two verdicts (run 035). These
+ECO round 1 found nothing to repair: the whole sign-off run 040 ended SIGNOFF
+OPEN, with every check of the layout passed (+0.252 ns of setup at the slow
+corner) and only the frozen check and its goal open, as listed below. These
 items stay open:
 
 .. list-table::
@@ -451,15 +449,15 @@ items stay open:
      - figure
      - run
    * - global route overflow
-     - Two gcell edges are one track over capacity at the east inner bank
-       column on the pair channel. Detailed routing ends with no violation,
-       and the sign-off routing check passes. Four further placement and
-       layer trials left one edge at best, and holding Metal2 back by region
-       lost capacity instead.
-     - runs 026, 032 and 036
+     - Ten gcell edges are one track over capacity, nine beside the east
+       inner bank column and one in the centre channel. Detailed routing
+       ends with no violation, and the sign-off routing check passes. Release
+       1.0's layout had two such edges, and its placement and layer trials
+       left one at best.
+     - runs 037 and 038 (026, 032 and 036 before)
    * - stepping 2's frozen check
      - The sign-off command will not compare a layout with an unchanged copy
        of itself, so its frozen check and the 3% goal on changed instances
        could not run. ``make eco-unchanged`` stands in: the two DEFs are equal
-       and the round changed 0 of 170,485 instances.
-     - sign-off runs 029, 031 and 035
+       and the round changed 0 of 172,963 instances.
+     - sign-off run 040 (029, 031 and 035 before)

@@ -74,13 +74,14 @@ the worst slack and the total, before and after the round.
 Round 1
 ~~~~~~~
 
-Round 1 on the signed-off stepping-1 layout (run 026, sign-off run 028)
-found every endpoint above its 0.05 ns targets, with +0.113 ns of setup at
-the slow corner and +0.126 ns of hold at the fast corner, and changed no
-instance. Its layout is stepping 1's, byte for byte, and sign-off run 029
-judged it at 6.4646 ns with +0.076 ns of setup at the slow corner and
-+0.141 ns of hold at the fast corner. No second round is needed. The record
-is run 029.
+Round 1 on the signed-off stepping-1 layout of the mended RTL (run 038,
+sign-off run 039) found every endpoint above its 0.05 ns targets, with
++0.151 ns of setup at the slow corner and +0.127 ns of hold at the fast
+corner (read with sign-off's capacitance factors), and changed no instance.
+Its layout is stepping 1's, byte for byte, and sign-off run 040 judged it at
+6.4646 ns with +0.252 ns of setup at the slow corner and +0.135 ns of hold
+at the fast corner. No second round is needed. Release 1.0's layout went the
+same way (run 029, +0.076 ns of setup at sign-off).
 
 What stays frozen
 -----------------

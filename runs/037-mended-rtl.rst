@@ -1,5 +1,5 @@
 037: the mended RTL, its bench runs and three trial layouts
-==========================================================
+===========================================================
 
 Release 1.0 was checked from its ports against the specification at two,
 three and four lanes, and ten RTL faults were found: lanes left on different
@@ -23,13 +23,13 @@ The bench got a check of each fault (bench README, runs ``sync``, ``lanes``,
 ``apb``, ``resets``, ``errors``, ``extreme`` and the workload's lane rate
 check), written from the specification without the RTL. In Verilator:
 
-=====  ===========================  ====================================
+=====  ============================  ====================================
 lanes  release 1.0 (commit abdcf33)  mended RTL (commit 7222808)
-=====  ===========================  ====================================
+=====  ============================  ====================================
 2      5 of 12 runs pass             12 of 12, 297.0 Msample/s sustained
 3      5 of 12                       12 of 12, 431.7
 4      5 of 12                       12 of 12, 594.0
-=====  ===========================  ====================================
+=====  ============================  ====================================
 
 The same twelve runs pass at each lane count in the project's simulator on
 the mended RTL. On the way, the bench found two faults of the first mends:

@@ -15,7 +15,7 @@ detailed route      +0.431        +0.190        0 violations
 routed repair       +0.432        +0.201        hold +0.138 fast
 ECO round 1         n/a           n/a           0 instances changed
 repair, second      +0.500        +0.230        hold +0.138 fast, 0 violations
-ECO round 1, again  n/a           +0.151 scaled 0 instances changed
+ECO round 1, again  n/a           +0.151        0 instances changed (scaled)
 ==================  ============  ============  =============================
 
 The flow's slacks here are read with the nominal extraction, but for the

@@ -56,6 +56,8 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 038  2026-12-23  f3dc6bf                     hold fix      +0.432    0.0       +0.138     10 edges  0    die 6.678; cells 146,658 synthesised
 038  2026-12-23  f3dc6bf (run 038)           sign-off      +0.158    0.0       n/a        n/a       0    FAIL (electrical, record)
 038  2026-12-23  5b224b5                     hold fix      +0.500    0.0       +0.138     10 edges  0    repair at sign-off's capacitance
+039  2026-12-23  5b224b5 (run 038)           sign-off      +0.521    0.0       +0.135     n/a       0    die 6.678; PASS, 30 checks
+040  2026-12-23  5b224b5 (ECO round 1)       sign-off      +0.252    0.0       +0.135     n/a       0    at 6.4646 ns; OPEN (frozen, goals: tool rows)
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -96,3 +98,4 @@ Records
 - 037: the mended RTL, its bench runs and three trial layouts
 - 038: the layout of the mended RTL, and the routed repair at sign-off's
   capacitance
+- 039: the whole sign-off runs of the mended RTL's layout (runs 039 and 040)

@@ -312,13 +312,17 @@ word 0 of tile (0, 0).
 A word whose address is not the one expected, or whose ``fs_rd_last`` does not
 match its word index, sets the frame-store order error. The tile being filled
 is then taken as complete, and the block drops words up to the next word 0
-whose tile comes later in the frame's order, or up to word 0 of the next
-frame's tile (0, 0). Because the address carries no group, a word 0 is taken at
-its tile's first place in the order after the break. The tiles skipped on the
-way are taken as complete as well, and places that a broken or skipped tile did
-not receive hold unspecified values. The dropped words do not set the error
-again. The number and flags of the outputs do not change, and the frames after
-the broken one are exact.
+whose tile comes later in the frame's order. Because the address carries no
+group, a word 0 is taken at its tile's first place in the order after the
+break. The tiles skipped on the way are taken as complete as well, and places
+that a broken or skipped tile did not receive hold unspecified values. Once the
+frame's last tile has been taken as complete, words are dropped up to word 0 of
+tile (0, 0), which begins the next frame. A word that names tile (0, 0) inside
+a frame is therefore dropped like any other, and never ends the frame early.
+The dropped words do not set the error again. The number and flags of the
+outputs do not change, and where the frame store has sent every word of the
+broken frame, with only addresses or ``fs_rd_last`` wrong, the frames after it
+are exact.
 
 Tile buffer, pass 2
 ~~~~~~~~~~~~~~~~~~~
@@ -409,13 +413,18 @@ lane holds ``vin_tready`` low on the ``vin_tuser`` sample of a frame that no
 lane has begun yet, and a frame that some lane has already begun is finished
 on every lane. For example, if lane 1 has taken the first sample of frame 5
 while lane 0 is still in frame 4, both lanes finish frame 5 and stop at the
-start of frame 6. In bypass a lane whose input has been idle for 31 cycles
-also counts as stopped, if it has carried no frame since the last change or if
-every lane is idle and none is a frame ahead of it, so that a lane without
-video never holds a change. A lane that pauses inside a frame while another
-lane streams finishes its frame, and a change waits while a stopped source
-leaves one lane a frame behind another, since the lanes of a source carry the
-same frames. In resampling, pass 1 then finishes the
+start of frame 6. In bypass each lane also counts the lines (``vin_tlast``
+samples) of its frame, and keeps the count of the last frame that it carried
+whole. A lane whose input has been idle for 31 cycles counts as stopped if it
+has carried no frame since the last change, or if no lane is a frame ahead of
+it and it has carried as many lines of its frame as of the last one, so that a
+lane without video never holds a change and a rest between rows never ends a
+frame. A lane that has been idle for 65,536 cycles (0.44 ms) counts as stopped
+too, if no lane is a frame ahead of it, so that a source that stops inside a
+frame does not hold a change for ever. A lane that pauses inside a frame
+finishes its frame, and a change waits while a stopped source leaves one lane a
+frame behind another, since the lanes of a source carry the same frames.
+In resampling, pass 1 then finishes the
 frames begun and pass 2 every frame that pass 1 has written. Leaving bypass, the two bypass
 register stages empty, so no bypass sample is lost. The sequencer then
 switches and raises ready again. While a change waits, neither pass takes a
@@ -443,27 +452,38 @@ the current frame. After it falls, the source sends from the first word of the
 next frame. A block that drops positions up to an EOF cannot do this, because
 its FIFO may already hold the next frame's first words when the reset comes.
 
-Video in and ``fs_rd`` need no such hold, because the block finds the frame
-start in each stream itself. Each enabled lane drops video in up to its next
-``vin_tuser`` sample and holds that sample, counting the runs (``vin_tlast``
-samples) that it drops on the way. Once the restart has ended and every
-enabled lane holds a ``vin_tuser`` sample, a lane that has dropped fewer runs
-than another lane by more than half a lane's runs in a frame (``TC SH / 2L``
-from P1_SIZE, 64,800 at 3840 x 2160 on two lanes) was a frame behind at the
-restart. It drops one more frame, up to its next ``vin_tuser`` sample, and
-holds that. Every lane then begins the same frame, and at worst one frame is
-lost beyond those that the restart drops anyway. The video source's lanes must
-therefore stay within half a frame of each other.
+The frame store's read stream restarts with ``pos2_restart`` in the same way.
+While ``pos2_restart`` is high ``fs_rd_ready`` is low, and the first word that
+the block takes after it falls must be word 0 of tile (0, 0) of the next
+frame. The block cannot find that word in the stream by itself, because with
+fewer lanes than built each tile column is sent ``G`` times and every group's
+copy begins with the same addresses. Any other first word sets the frame-store
+order error, and the block then drops words up to word 0 of a tile (0, 0) that
+follows word 255 of tile (``TR-1``, ``TC-1``). With every lane enabled, or with
+more than one tile column, that word begins a frame. With fewer lanes than built
+and a single tile column, every group's copy ends on that tile, so the frame
+that follows can be paired with the wrong positions until the next restart.
 
-``fs_rd`` is dropped up to word 0 of a tile (0, 0) that begins a frame, which
-is either the first word offered after the restart or a word that follows
-word 255 of tile (``TR-1``, ``TC-1``). With fewer lanes than built each tile
-column is sent ``G`` times, and only the last group's copy of the frame's last
-tile is followed by the next frame. Both streams of each pass therefore begin
-with the same frame. The one exception is a pass-2 frame of a single tile
-column (``TC = 1``) with fewer lanes than built enabled. There every group ends
-on the frame's last tile, so after a ``vclk`` reset inside such a frame the
-block can take a later group's tile (0, 0) as a frame start.
+Video in needs no such hold, because the block finds the frame start there
+itself. Each enabled lane drops video in up to its next ``vin_tuser`` sample
+and holds that sample, counting the runs (``vin_tlast`` samples) that it drops
+on the way. Once the restart has ended and every enabled lane holds a
+``vin_tuser`` sample, a lane was a frame behind at the restart if another lane
+has dropped more runs than it by over half a lane's runs in a frame of P1_SIZE
+(``TC SH / 2L``, 64,800 at 3840 x 2160 on two lanes), and that other lane has
+dropped no more runs than a lane has in such a frame (``TC`` times ``SH / L``
+rounded up). A lane a frame ahead drops only the rest of the frame after the
+one under way, whose size a zoom has written to P1_SIZE by then, so a lane that
+dropped more than a frame of P1_SIZE was in a larger frame and never counts as
+ahead. A lane that was a frame behind drops one more frame, up to its next
+``vin_tuser`` sample, and holds that. Every lane then begins the first frame
+that no lane had begun at the restart, which is the frame that the pass-1
+position source sends first, and at worst one frame is lost beyond those that
+the restart drops anyway. The video source's lanes must therefore stay within
+half a frame of each other, counted in the frame under way and in the next.
+Where the frame under way is larger than the next and every lane has fewer runs
+of it left than the next frame holds, a skew of more than half the next frame
+is taken for a frame.
 
 A ``vclk`` reset alone clears every lane, both tile buffers and the sequencer,
 holds every ready and valid of the ``vclk`` ports low while it lasts, and keeps

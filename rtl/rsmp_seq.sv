@@ -138,10 +138,12 @@ module rsmp_seq
   // an idle lane is closed (vin_tready low) while a change waits, and counts
   // only once its ready is low, so no sample can enter the bypass stages
   // after the switch.
-  localparam int IDLE_W = 5;
+  localparam int IDLE_W = 16;
+  localparam int LINES_W = 12;
 
   logic [IDLE_W-1:0] idle_q [LANES];
   logic [LANES-1:0]  lane_idle;
+  logic [LANES-1:0]  lane_stopped;
   logic [LANES-1:0]  lane_between;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,17 +167,58 @@ module rsmp_seq
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_idle
-    assign lane_idle[lane] = !vin_valid[lane] && (idle_q[lane] == '1);
+    assign lane_idle[lane] = !vin_valid[lane] && (idle_q[lane][4:0] == '1);
+    assign lane_stopped[lane] = !vin_valid[lane] && (idle_q[lane] == '1);
   end
 
-  // An idle lane counts only if it has carried no frame since the last
-  // change, or if every lane is idle and none is a frame ahead of it. A lane
-  // that pauses inside a frame while others stream must finish that frame.
-  logic             all_idle;
+  // Lines of the bypass frame under way, and of the last frame carried whole
+  logic [LINES_W-1:0] lines_q [LANES];
+  logic [LINES_W-1:0] frame_lines_q [LANES];
+  logic [LANES-1:0]   lines_known_q;
+  logic [LANES-1:0]   frame_whole;
+  logic [LANES-1:0]   line_end;
+
+  assign line_end = vin_valid & vin_ready & vin_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_known_q <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lines_q[lane] <= '0;
+        frame_lines_q[lane] <= '0;
+      end
+    end else if ((mode_q != MODE_BYPASS) || change) begin
+      lines_known_q <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lines_q[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (begin_now[lane]) begin
+          lines_q[lane] <= LINES_W'(line_end[lane]);
+          if (seen_q[lane]) begin
+            frame_lines_q[lane] <= lines_q[lane];
+            lines_known_q[lane] <= 1'b1;
+          end
+        end else if (line_end[lane] && (lines_q[lane] != '1)) begin
+          lines_q[lane] <= lines_q[lane] + 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_whole
+    assign frame_whole[lane] = lines_known_q[lane] && (lines_q[lane] == frame_lines_q[lane]);
+  end
+
+  // An idle lane counts if it has carried no frame since the last change, or
+  // if no lane is a frame ahead of it and its frame has as many lines as the
+  // last one. A rest between rows therefore never ends a frame, and a lane
+  // idle for 2^16 cycles counts anyway, so that a source that stops inside a
+  // frame cannot hold a change for ever.
   logic [LANES-1:0] idle_between;
 
-  assign all_idle = &lane_idle;
-  assign idle_between = lane_idle & (~seen_q | (fresh_frame & {LANES{all_idle}}));
+  assign idle_between = (lane_idle & ~seen_q) | (fresh_frame & ((lane_idle & frame_whole) | lane_stopped));
   assign vin_close = (pending_q && (mode_q == MODE_BYPASS)) ? idle_between : '0;
   assign lane_between = (vin_valid & vin_user & fresh_frame) | (idle_between & ~vin_port_ready);
 
@@ -363,6 +406,9 @@ module rsmp_seq
   // counting the runs it drops. A lane that dropped fewer runs than another by
   // more than half a lane's runs in a frame (TC SH / 2L) was a frame behind
   // when the restart began, so it drops one frame more. Then every lane begins.
+  // A lane ahead drops at most a frame of P1_SIZE, the size a zoom has written
+  // for the frame after the one under way. More runs than that (TC times SH / L
+  // rounded up) come from a larger frame under way, so then no lane is behind.
   localparam int RUNS_W = 18;
 
   logic [RUNS_W-1:0] runs_q [LANES];
@@ -377,7 +423,10 @@ module rsmp_seq
   logic              summing_q;
   logic [6:0]        columns_left_q;
   logic [18:0]       frame_runs_q;
+  logic [19:0]       lane_runs_q;
   logic [21:0]       gap_scaled [LANES];
+  logic [19:0]       most_scaled;
+  logic              most_fits;
 
   assign dropping = vin_valid & drop_q & (~vin_user | skip_q);
   assign found = ~drop_q & frame_start;
@@ -407,15 +456,28 @@ module rsmp_seq
       endcase
     end
 
-    assign behind[lane] = lane_mask_q[lane] && (gap_scaled[lane] > 22'(frame_runs_q));
+    assign behind[lane] = lane_mask_q[lane] && (gap_scaled[lane] > 22'(frame_runs_q)) && most_fits;
   end
 
-  // TC SH, summed one tile column a cycle once the restart has taken the sizes
+  always_comb begin
+    case (lanes_on_q)
+      3'd1: most_scaled = 20'(runs_most);
+      3'd2: most_scaled = 20'(runs_most) << 1;
+      3'd3: most_scaled = (20'(runs_most) << 1) + 20'(runs_most);
+      default: most_scaled = 20'(runs_most) << 2;
+    endcase
+  end
+
+  assign most_fits = most_scaled <= lane_runs_q;
+
+  // TC SH, and TC (SH + L - 1) for the lane with the most rows scaled by L,
+  // summed one tile column a cycle once the restart has taken the sizes
   assign sized = summing_q && (columns_left_q == '0);
 
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
       frame_runs_q <= '0;
+      lane_runs_q <= '0;
       columns_left_q <= '0;
       summing_q <= 1'b0;
     end else if (!summing_q) begin
@@ -425,6 +487,7 @@ module rsmp_seq
       end
     end else if (columns_left_q != '0) begin
       frame_runs_q <= frame_runs_q + 19'(p1_height_q);
+      lane_runs_q <= lane_runs_q + 20'(p1_height_q) + 20'(lanes_on_q) - 20'd1;
       columns_left_q <= columns_left_q - 7'd1;
     end
   end

@@ -3,8 +3,9 @@
 // word a cycle to a lane with room, each lane taking its columns in context
 // order. The fill side checks every address against the expected sequence
 // (tile column, group, tile row, word). On a mismatch it takes the tile as
-// complete and drops words up to a word 0 of a later tile of the frame, or of
-// the next frame's first tile, taking the tiles in between as complete too.
+// complete and drops words up to a word 0 of a later tile of the frame, taking
+// the tiles in between as complete too, and after the frame's last tile up to
+// the next frame's first word.
 // The halves swap in the cycle of the last write or the last read, whichever
 // is later.
 
@@ -52,7 +53,8 @@ module rsmp_tbuf_rd
   typedef enum logic [1:0] {
     SEEK_START,
     FILL,
-    SEEK_NEXT
+    SEEK_NEXT,
+    SEEK_FRAME
   } fill_mode_t;
 
   typedef struct packed {
@@ -149,6 +151,8 @@ module rsmp_tbuf_rd
   logic       skip;
   logic       mismatch;
   logic       broken_start;
+  logic       restart_error;
+  logic       broken_end;
   logic       completing;
   logic       write_word;
   logic [1:0] restart_q;
@@ -171,11 +175,11 @@ module rsmp_tbuf_rd
                          && ((fs_addr[21:15] > fill_tile_q.row) || (fill_tile_q.group != group_last))));
 
   // After a restart the sizes reach this copy two cycles after the restart
-  // ends, so the port waits that long. A frame then starts at the first word
-  // offered, if it is word 0 of tile (0, 0), or at such a word that follows
-  // word 255 of the frame's last tile. With fewer lanes than built, other
-  // groups also begin at tile (0, 0), but only the last group's copy of the
-  // last tile is followed by a new frame.
+  // ends, so the port waits that long. The frame store restarts with us, so
+  // the first word must be word 0 of tile (0, 0). Any other first word is an
+  // order error, and we drop up to a word 0 of tile (0, 0) that follows word
+  // 255 of the frame's last tile. With fewer lanes than built and one tile
+  // column that can be a later group's copy, which the address cannot show.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_q <= '1;
@@ -190,12 +194,14 @@ module rsmp_tbuf_rd
     skip = 1'b0;
     mismatch = 1'b0;
     broken_start = 1'b0;
+    restart_error = 1'b0;
     if (fs_valid && (restart_q == 2'b00)) begin
       case (fill_mode_q)
         SEEK_START: begin
           if (restarted_q) begin
             accept = start_match && (first_q || after_end_q) && !fill_full_q && !hold_start;
             drop = !(start_match && (first_q || after_end_q));
+            restart_error = first_q && !start_match;
           end else if (!fill_full_q && !hold_start) begin
             accept = start_match;
             mismatch = !start_match;
@@ -206,13 +212,18 @@ module rsmp_tbuf_rd
           accept = match && !fill_full_q;
           mismatch = !match && !fill_full_q;
         end
-        default: begin
+        SEEK_NEXT: begin
           // Skipped tiles are taken as complete one by one while the word
-          // waits; a word 0 of tile (0, 0) that the frame does not hold
-          // again skips the rest of the frame.
+          // waits. A word that names tile (0, 0) is dropped here, so a broken
+          // address never ends the frame early.
           accept = match && !fill_full_q;
-          skip = !match && !fill_full_q && (later || start_match);
-          drop = !match && !fill_full_q && !later && !start_match;
+          skip = !match && !fill_full_q && later;
+          drop = !match && !fill_full_q && !later;
+        end
+        default: begin
+          // After a broken last tile: the next frame's first word
+          accept = start_match && !fill_full_q && !hold_start;
+          drop = !start_match;
         end
       endcase
     end
@@ -230,8 +241,9 @@ module rsmp_tbuf_rd
 
   assign fs_ready = accept || drop;
   assign write_word = accept;
-  assign frame_start = (accept || broken_start) && (fill_mode_q == SEEK_START);
-  assign order_error = mismatch;
+  assign frame_start = (accept || broken_start) && ((fill_mode_q == SEEK_START) || (fill_mode_q == SEEK_FRAME));
+  assign order_error = mismatch || restart_error;
+  assign broken_end = (fill_mode_q == SEEK_NEXT) || mismatch;
   assign completing = (accept && (fill_mode_q == FILL) && (fill_word_q == 8'd255)) || (mismatch && (fill_mode_q == FILL))
                       || broken_start || skip;
 
@@ -280,7 +292,7 @@ module rsmp_tbuf_rd
         fill_word_q <= '0;
         fill_tile_q <= next_tile;
         if (fill_now.last) begin
-          fill_mode_q <= SEEK_START;
+          fill_mode_q <= broken_end ? SEEK_FRAME : SEEK_START;
         end
       end
     end
@@ -590,6 +602,6 @@ module rsmp_tbuf_rd
     assign buffer_empty[lane] = credit_q[lane] == 2'd2;
   end
 
-  assign idle = (fill_mode_q == SEEK_START) && !fill_full_q && !drain_active_q && (&buffer_empty);
+  assign idle = ((fill_mode_q == SEEK_START) || (fill_mode_q == SEEK_FRAME)) && !fill_full_q && !drain_active_q && (&buffer_empty);
 
 endmodule

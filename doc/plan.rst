@@ -413,17 +413,16 @@ lane holds ``vin_tready`` low on the ``vin_tuser`` sample of a frame that no
 lane has begun yet, and a frame that some lane has already begun is finished
 on every lane. For example, if lane 1 has taken the first sample of frame 5
 while lane 0 is still in frame 4, both lanes finish frame 5 and stop at the
-start of frame 6. In bypass each lane also counts the lines (``vin_tlast``
-samples) of its frame, and keeps the count of the last frame that it carried
-whole. A lane whose input has been idle for 31 cycles counts as stopped if it
-has carried no frame since the last change, or if no lane is a frame ahead of
-it and it has carried as many lines of its frame as of the last one, so that a
-lane without video never holds a change and a rest between rows never ends a
-frame. A lane that has been idle for 65,536 cycles (0.44 ms) counts as stopped
-too, if no lane is a frame ahead of it, so that a source that stops inside a
-frame does not hold a change for ever. A lane that pauses inside a frame
-finishes its frame, and a change waits while a stopped source leaves one lane a
-frame behind another, since the lanes of a source carry the same frames.
+start of frame 6. In bypass a lane whose input has been idle for 31 cycles
+also counts as stopped if it has carried no frame since the last change, so
+that a lane without video never holds a change. A lane that has carried a
+frame counts as stopped only once its input has been idle for 16,383 cycles
+(110 us), and only if no lane is a frame ahead of it, because a rest between
+rows and the end of a frame look the same at video in. A rest inside a bypass
+frame must therefore be shorter than that, as line blanking is, and a source
+that stops for good holds a change for no longer. A lane that pauses inside a
+frame finishes its frame, and a change waits while a stopped source leaves one
+lane a frame behind another, since the lanes of a source carry the same frames.
 In resampling, pass 1 then finishes the
 frames begun and pass 2 every frame that pass 1 has written. Leaving bypass, the two bypass
 register stages empty, so no bypass sample is lost. The sequencer then

@@ -138,8 +138,7 @@ module rsmp_seq
   // an idle lane is closed (vin_tready low) while a change waits, and counts
   // only once its ready is low, so no sample can enter the bypass stages
   // after the switch.
-  localparam int IDLE_W = 16;
-  localparam int LINES_W = 12;
+  localparam int IDLE_W = 14;
 
   logic [IDLE_W-1:0] idle_q [LANES];
   logic [LANES-1:0]  lane_idle;
@@ -167,58 +166,18 @@ module rsmp_seq
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_idle
-    assign lane_idle[lane] = !vin_valid[lane] && (idle_q[lane][4:0] == '1);
+    assign lane_idle[lane] = !vin_valid[lane] && ((idle_q[lane][IDLE_W-1:5] != '0) || (idle_q[lane][4:0] == '1));
     assign lane_stopped[lane] = !vin_valid[lane] && (idle_q[lane] == '1);
   end
 
-  // Lines of the bypass frame under way, and of the last frame carried whole
-  logic [LINES_W-1:0] lines_q [LANES];
-  logic [LINES_W-1:0] frame_lines_q [LANES];
-  logic [LANES-1:0]   lines_known_q;
-  logic [LANES-1:0]   frame_whole;
-  logic [LANES-1:0]   line_end;
-
-  assign line_end = vin_valid & vin_ready & vin_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lines_known_q <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lines_q[lane] <= '0;
-        frame_lines_q[lane] <= '0;
-      end
-    end else if ((mode_q != MODE_BYPASS) || change) begin
-      lines_known_q <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lines_q[lane] <= '0;
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (begin_now[lane]) begin
-          lines_q[lane] <= LINES_W'(line_end[lane]);
-          if (seen_q[lane]) begin
-            frame_lines_q[lane] <= lines_q[lane];
-            lines_known_q[lane] <= 1'b1;
-          end
-        end else if (line_end[lane] && (lines_q[lane] != '1)) begin
-          lines_q[lane] <= lines_q[lane] + 1'b1;
-        end
-      end
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_whole
-    assign frame_whole[lane] = lines_known_q[lane] && (lines_q[lane] == frame_lines_q[lane]);
-  end
-
-  // An idle lane counts if it has carried no frame since the last change, or
-  // if no lane is a frame ahead of it and its frame has as many lines as the
-  // last one. A rest between rows therefore never ends a frame, and a lane
-  // idle for 2^16 cycles counts anyway, so that a source that stops inside a
-  // frame cannot hold a change for ever.
+  // An idle lane counts after 31 cycles if it has carried no frame since the
+  // last change. One that has carried a frame counts only after 16,383 cycles,
+  // and only if no lane is a frame ahead of it, because a rest between rows
+  // looks the same as the end of a frame. A lane that pauses inside a frame
+  // while others stream must finish that frame.
   logic [LANES-1:0] idle_between;
 
-  assign idle_between = (lane_idle & ~seen_q) | (fresh_frame & ((lane_idle & frame_whole) | lane_stopped));
+  assign idle_between = (lane_idle & ~seen_q) | (lane_stopped & fresh_frame);
   assign vin_close = (pending_q && (mode_q == MODE_BYPASS)) ? idle_between : '0;
   assign lane_between = (vin_valid & vin_user & fresh_frame) | (idle_between & ~vin_port_ready);
 

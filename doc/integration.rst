@@ -154,11 +154,12 @@ reset        while asserted                      after release
 ===========  ==================================  ===========================================
 ``vrst_n``   every ready and valid of the        the block takes a configuration snapshot,
              ``vclk`` ports low, lanes, tile     raises ``pos1_restart`` and
-             buffers and sequencer cleared,      ``pos2_restart``, and drops video in and
-             registers kept but ERROR and        ``fs_rd`` up to the start of the same
-             FRAMES, which are cleared           frame on every lane (:doc:`plan`, Reset,
-                                                 modes and frame synchronisation, gives
-                                                 the rule and its one exception)
+             buffers and sequencer cleared,      ``pos2_restart``, drops video in up to
+             registers kept but ERROR and        the start of the same frame on every
+             FRAMES, which are cleared           lane, and takes ``fs_rd`` from the first
+                                                 word that the frame store sends after
+                                                 ``pos2_restart`` falls (:doc:`plan`,
+                                                 Reset, modes and frame synchronisation)
 ``prst_n``   ``apb_pready`` low, registers at    the ``vclk`` side goes on in its mode until
              their defaults (ENABLE 0,           the handshake brings the defaults, then
              BYPASS 1)                           drains, with the frames of the drain as
@@ -268,9 +269,11 @@ Before streaming, the chip's position generators wait for ``pos1_restart`` and
 resampling, and they fall only after two more configuration handshakes have
 completed in the new mode, so size registers written just after CTRL are in
 force for the first frame. After a restart falls, its generator sends from the
-first word of the next frame. The input formatter and the frame store need no
-such hold, since the block drops video in and ``fs_rd`` up to a frame start
-itself.
+first word of the next frame. The frame-store controller restarts its read
+stream with ``pos2_restart`` in the same way, because with fewer lanes than
+built the tile address cannot show which column group, and so which frame
+start, a word belongs to. The input formatter needs no such hold, since the
+block drops video in up to a frame start itself.
 
 BYPASS, ENABLE and LANE_EN take effect only when both passes are idle. On a
 change every lane stops at the start of the same frame, both passes drain, and
@@ -302,7 +305,9 @@ the keyer are outside the block and sit in the same ``vclk`` domain.
   and frame synchronisation).
 - The frame-store controller stores ``fs_wr`` words at their addresses and
   answers pass 2 in tile-column order, once per column group when fewer lanes
-  are enabled than built. A word holds four samples and the two lanes of a
+  are enabled than built. While ``pos2_restart`` is high it discards the rest
+  of the frame that it is reading, and after it falls it sends from word 0 of
+  tile (0, 0) of the next frame. A word holds four samples and the two lanes of a
   pass handle at most two samples a cycle, so in steady streaming each
   frame-store port carries one word every other cycle at most, on average.
 - The keyer places ``vout`` outputs by the same geometry that fed the pass-2

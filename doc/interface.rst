@@ -66,6 +66,10 @@ port                dir  width  meaning
 ``fs_rd_last``      in   1      word 255 of a tile
 ==================  ===  =====  ===============================================
 
+``fs_rd`` restarts with ``pos2_restart``. While it is high, ``fs_rd_ready`` is
+low, and the first word that the block takes after it falls must be word 0 of
+tile (0, 0) of a frame. Any other first word sets the frame-store order error.
+
 Video out (``vclk``, east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -189,8 +193,9 @@ or ``fs_rd_last``                           being filled is taken as complete,
                                             and words are dropped, without
                                             setting the error again, up to
                                             word 0 of a later tile of the
-                                            frame or of the next frame's
-                                            tile (0, 0)
+                                            frame, and after the frame's last
+                                            tile up to word 0 of the next
+                                            frame's tile (0, 0)
 APB write to CTRL or LANE_EN during a       the register takes the value at
 mode change                                 once; the ``vclk`` side applies
                                             the newest snapshot at its next

@@ -311,15 +311,18 @@ word 0 of tile (0, 0).
 
 A word whose address is not the one expected, or whose ``fs_rd_last`` does not
 match its word index, sets the frame-store order error. The tile being filled
-is then taken as complete, and the block drops words up to the next word 0
-whose tile comes later in the frame's order. Because the address carries no
-group, a word 0 is taken at its tile's first place in the order after the
-break. The tiles skipped on the way are taken as complete as well, and places
-that a broken or skipped tile did not receive hold unspecified values. Once the
-frame's last tile has been taken as complete, words are dropped up to word 0 of
-tile (0, 0), which begins the next frame. A word that names tile (0, 0) inside
-a frame is therefore dropped like any other, and never ends the frame early.
-The dropped words do not set the error again. The number and flags of the
+is then taken as complete, and the block drops words, the failing one first,
+up to the next word 0 whose tile comes later in the frame's order. Because the
+address carries no group, a word 0 is taken at its tile's first place in the
+order after the break. The tiles skipped on the way are taken as complete as
+well, and places that a broken or skipped tile did not receive hold
+unspecified values. Once the frame's last tile has been taken as complete,
+words are dropped up to word 0 of tile (0, 0), which begins the next frame. A
+word 0 of tile (0, 0) ends the frame under way only where it follows word 255
+of tile (``TR-1``, ``TC-1``), so the frame's remaining tiles are then taken as
+complete. Any other word that names tile (0, 0) inside a frame is dropped like
+the rest, so one broken address never ends a frame early. The dropped words do
+not set the error again. The number and flags of the
 outputs do not change, and where the frame store has sent every word of the
 broken frame, with only addresses or ``fs_rd_last`` wrong, the frames after it
 are exact.
@@ -448,13 +451,15 @@ after two further configuration handshakes have completed in the new mode, so
 that size registers written just after the mode register are in force for the
 first frame. While a restart is high the source discards whatever it has of
 the current frame. After it falls, the source sends from the first word of the
-next frame. A block that drops positions up to an EOF cannot do this, because
+frame that the pass begins, which the next two paragraphs name for each pass. A block that drops positions up to an EOF cannot do this, because
 its FIFO may already hold the next frame's first words when the reset comes.
 
 The frame store's read stream restarts with ``pos2_restart`` in the same way.
 While ``pos2_restart`` is high ``fs_rd_ready`` is low, and the first word that
-the block takes after it falls must be word 0 of tile (0, 0) of the next
-frame. The block cannot find that word in the stream by itself, because with
+the block takes after it falls must be word 0 of tile (0, 0) of the frame after
+the one that the frame store was sending when the restart rose (or of the next
+frame, if it was between frames). Every pass-2 position source sends that
+same frame first, whichever frame its own lane had reached. The block cannot find that word in the stream by itself, because with
 fewer lanes than built each tile column is sent ``G`` times and every group's
 copy begins with the same addresses. Any other first word sets the frame-store
 order error, and the block then drops words up to word 0 of a tile (0, 0) that

@@ -214,11 +214,12 @@ module rsmp_tbuf_rd
         end
         SEEK_NEXT: begin
           // Skipped tiles are taken as complete one by one while the word
-          // waits. A word that names tile (0, 0) is dropped here, so a broken
-          // address never ends the frame early.
+          // waits. A word that names tile (0, 0) ends the frame only after
+          // word 255 of the frame's last tile, so one broken address never
+          // ends it early.
           accept = match && !fill_full_q;
-          skip = !match && !fill_full_q && later;
-          drop = !match && !fill_full_q && !later;
+          skip = !match && !fill_full_q && (later || (start_match && after_end_q));
+          drop = !match && !fill_full_q && !later && !(start_match && after_end_q);
         end
         default: begin
           // After a broken last tile: the next frame's first word
@@ -233,9 +234,13 @@ module rsmp_tbuf_rd
     if (!rst_n) begin
       first_q <= 1'b1;
       after_end_q <= 1'b0;
-    end else if (drop && (fill_mode_q == SEEK_START)) begin
-      first_q <= 1'b0;
-      after_end_q <= frame_end_word;
+    end else begin
+      if (drop && (fill_mode_q == SEEK_START)) begin
+        first_q <= 1'b0;
+      end
+      if (fs_ready) begin
+        after_end_q <= frame_end_word;
+      end
     end
   end
 

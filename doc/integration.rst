@@ -269,7 +269,7 @@ Before streaming, the chip's position generators wait for ``pos1_restart`` and
 resampling, and they fall only after two more configuration handshakes have
 completed in the new mode, so size registers written just after CTRL are in
 force for the first frame. After a restart falls, its generator sends from the
-first word of the next frame. The frame-store controller restarts its read
+first word of the frame that the pass begins. The frame-store controller restarts its read
 stream with ``pos2_restart`` in the same way, because with fewer lanes than
 built the tile address cannot show which column group, and so which frame
 start, a word belongs to. The input formatter needs no such hold, since the
@@ -297,7 +297,10 @@ the keyer are outside the block and sit in the same ``vclk`` domain.
 
 - The position generators watch ``pos1_restart`` and ``pos2_restart``. While
   one is high, its generator discards its current frame. After it falls, the
-  generator starts from the first word of the next frame.
+  generator starts from the first word of the frame that the pass begins: for
+  pass 1 the first frame that no video-in lane had begun, for pass 2 the frame
+  that the frame-store controller sends first (:doc:`plan`, Reset, modes and
+  frame synchronisation).
 - The input formatter cuts each source row into tile-row segments, resends a
   straddling sample at the start of the next segment and marks each segment's
   last sample with ``vin_tlast``. Its lanes are separate streams, and the
@@ -307,7 +310,8 @@ the keyer are outside the block and sit in the same ``vclk`` domain.
   answers pass 2 in tile-column order, once per column group when fewer lanes
   are enabled than built. While ``pos2_restart`` is high it discards the rest
   of the frame that it is reading, and after it falls it sends from word 0 of
-  tile (0, 0) of the next frame. A word holds four samples and the two lanes of a
+  tile (0, 0) of the next whole frame (a frame that pass 1 was writing when
+  ``vrst_n`` came is not whole). A word holds four samples and the two lanes of a
   pass handle at most two samples a cycle, so in steady streaming each
   frame-store port carries one word every other cycle at most, on average.
 - The keyer places ``vout`` outputs by the same geometry that fed the pass-2

@@ -68,7 +68,10 @@ port                dir  width  meaning
 
 ``fs_rd`` restarts with ``pos2_restart``. While it is high, ``fs_rd_ready`` is
 low, and the first word that the block takes after it falls must be word 0 of
-tile (0, 0) of a frame. Any other first word sets the frame-store order error.
+tile (0, 0) of the first whole frame after the one that the frame store was
+sending when the restart rose. Every pass-2 position source sends that frame
+first. Any other first word is a broken first word of that frame (see Requests
+that meet).
 
 Video out (``vclk``, east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,12 +192,20 @@ cycle (``LANES`` = 3)                       holds its output one cycle or
                                             more; outputs are never lost or
                                             reordered within a lane
 ``fs_rd`` word with an unexpected address   order error, set once; the tile
-or ``fs_rd_last``                           being filled is taken as complete,
-                                            and words are dropped, without
-                                            setting the error again, up to
-                                            word 0 of a later tile of the
-                                            frame, and after the frame's last
-                                            tile up to word 0 of the next
+or ``fs_rd_last``                           being filled is taken as complete
+                                            (for a frame's first word, tile
+                                            (0, 0), and the frame starts), and
+                                            words are dropped, the failing one
+                                            first and without setting the
+                                            error again, up to word 0 of a
+                                            later tile of the frame, taken at
+                                            that tile's next place in the
+                                            order; a word 0 of tile (0, 0)
+                                            with no place left ends the frame
+                                            only after word 255 of tile
+                                            (``TR-1``, ``TC-1``); after the
+                                            frame's last tile, words are
+                                            dropped up to word 0 of the next
                                             frame's tile (0, 0)
 APB write to CTRL or LANE_EN during a       the register takes the value at
 mode change                                 once; the ``vclk`` side applies

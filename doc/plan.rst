@@ -316,16 +316,20 @@ up to the next word 0 whose tile comes later in the frame's order. Because the
 address carries no group, a word 0 is taken at its tile's first place in the
 order after the break. The tiles skipped on the way are taken as complete as
 well, and places that a broken or skipped tile did not receive hold
-unspecified values. Once the frame's last tile has been taken as complete,
-words are dropped up to word 0 of tile (0, 0), which begins the next frame. A
-word 0 of tile (0, 0) ends the frame under way only where it follows word 255
-of tile (``TR-1``, ``TC-1``), so the frame's remaining tiles are then taken as
-complete. Any other word that names tile (0, 0) inside a frame is dropped like
-the rest, so one broken address never ends a frame early. The dropped words do
-not set the error again. The number and flags of the
+unspecified values. A word 0 of tile (0, 0) is such a word where the frame
+still has a place for that tile (a later group's copy of tile column 0). Where
+it has none, the word ends the frame under way only if it follows word 255 of
+tile (``TR-1``, ``TC-1``), and the frame's remaining tiles are then taken as
+complete. Otherwise it is dropped like the rest, so one broken address never
+ends a frame early. Once the frame's last tile has been taken as complete,
+words are dropped up to word 0 of tile (0, 0), which begins the next frame.
+The dropped words do not set the error again. The number and flags of the
 outputs do not change, and where the frame store has sent every word of the
 broken frame, with only addresses or ``fs_rd_last`` wrong, the frames after it
-are exact.
+are exact. One case escapes this: with fewer lanes than built and a single
+tile column, a broken word that names a tile of a later group's copy can make
+the block take that copy as its own, and the frames that follow are then a
+group off, without a further error, until the next restart.
 
 Tile buffer, pass 2
 ~~~~~~~~~~~~~~~~~~~
@@ -416,16 +420,16 @@ lane holds ``vin_tready`` low on the ``vin_tuser`` sample of a frame that no
 lane has begun yet, and a frame that some lane has already begun is finished
 on every lane. For example, if lane 1 has taken the first sample of frame 5
 while lane 0 is still in frame 4, both lanes finish frame 5 and stop at the
-start of frame 6. In bypass a lane whose input has been idle for 31 cycles
-also counts as stopped if it has carried no frame since the last change, so
-that a lane without video never holds a change. A lane that has carried a
-frame counts as stopped only once its input has been idle for 16,383 cycles
-(110 us), and only if no lane is a frame ahead of it, because a rest between
-rows and the end of a frame look the same at video in. A rest inside a bypass
-frame must therefore be shorter than that, as line blanking is, and a source
-that stops for good holds a change for no longer. A lane that pauses inside a
-frame finishes its frame, and a change waits while a stopped source leaves one
-lane a frame behind another, since the lanes of a source carry the same frames.
+start of frame 6. In bypass a lane is idle in a cycle in which its
+``vin_tvalid`` is low. A lane that has been idle for 31 cycles also counts as
+stopped if it has carried no frame since the last change, so that a lane
+without video never holds a change. A lane that has carried a frame counts as
+stopped only once it has been idle for 16,383 cycles (110 us), because a rest
+between rows and the end of a frame look the same at video in, and then
+whatever frames the other lanes have begun. A rest inside a bypass frame must
+therefore be shorter than that, as line blanking is, a lane that pauses that
+long inside a frame ends it there, and a source that stops for good, or a lane
+that loses its video, holds a change for no longer.
 In resampling, pass 1 then finishes the
 frames begun and pass 2 every frame that pass 1 has written. Leaving bypass, the two bypass
 register stages empty, so no bypass sample is lost. The sequencer then
@@ -456,17 +460,21 @@ its FIFO may already hold the next frame's first words when the reset comes.
 
 The frame store's read stream restarts with ``pos2_restart`` in the same way.
 While ``pos2_restart`` is high ``fs_rd_ready`` is low, and the first word that
-the block takes after it falls must be word 0 of tile (0, 0) of the frame after
-the one that the frame store was sending when the restart rose (or of the next
-frame, if it was between frames). Every pass-2 position source sends that
-same frame first, whichever frame its own lane had reached. The block cannot find that word in the stream by itself, because with
-fewer lanes than built each tile column is sent ``G`` times and every group's
-copy begins with the same addresses. Any other first word sets the frame-store
-order error, and the block then drops words up to word 0 of a tile (0, 0) that
-follows word 255 of tile (``TR-1``, ``TC-1``). With every lane enabled, or with
-more than one tile column, that word begins a frame. With fewer lanes than built
-and a single tile column, every group's copy ends on that tile, so the frame
-that follows can be paired with the wrong positions until the next restart.
+the block takes after it falls must be word 0 of tile (0, 0) of the first whole
+frame after the one that the frame store was sending when the restart rose
+(or of the next whole frame, if it was between frames). A frame that pass 1 was
+writing when a ``vclk`` reset came is not whole, since its last tiles were never
+written. Every pass-2 position source sends that same frame first, whichever
+frame its own lane had reached. The block cannot find the frame start in the
+stream by itself, because with fewer lanes than built each tile column is sent
+``G`` times and every group's copy begins with the same addresses. So the
+block takes the first word after the restart as a frame's first word, and any
+other word there is a broken first word (Tile order and column groups): it
+sets the order error, tile (0, 0) is taken as complete, and the frame goes on
+with the positions that the sources send. A frame store that goes on with the
+frame that it was sending breaks this rule. The order error then shows it, and
+the frames that follow can be paired with the wrong positions until the next
+restart.
 
 Video in needs no such hold, because the block finds the frame start there
 itself. Each enabled lane drops video in up to its next ``vin_tuser`` sample
@@ -475,19 +483,27 @@ on the way. Once the restart has ended and every enabled lane holds a
 ``vin_tuser`` sample, a lane was a frame behind at the restart if another lane
 has dropped more runs than it by over half a lane's runs in a frame of P1_SIZE
 (``TC SH / 2L``, 64,800 at 3840 x 2160 on two lanes), and that other lane has
-dropped no more runs than a lane has in such a frame (``TC`` times ``SH / L``
-rounded up). A lane a frame ahead drops only the rest of the frame after the
+dropped no more runs than lane 0 has in such a frame. Lane 0 has the most,
+``TC`` times the sum over the tile rows of each tile row's rows divided by
+``L`` and rounded up (129,600 at 3840 x 2160 on two lanes, 89,160 on
+three). A lane a frame ahead drops only the rest of the frame after the
 one under way, whose size a zoom has written to P1_SIZE by then, so a lane that
-dropped more than a frame of P1_SIZE was in a larger frame and never counts as
-ahead. A lane that was a frame behind drops one more frame, up to its next
-``vin_tuser`` sample, and holds that. Every lane then begins the first frame
-that no lane had begun at the restart, which is the frame that the pass-1
-position source sends first, and at worst one frame is lost beyond those that
-the restart drops anyway. The video source's lanes must therefore stay within
-half a frame of each other, counted in the frame under way and in the next.
-Where the frame under way is larger than the next and every lane has fewer runs
-of it left than the next frame holds, a skew of more than half the next frame
-is taken for a frame.
+dropped more than that was in a larger frame and never counts as ahead. A lane
+that was a frame behind drops one more frame, up to its next ``vin_tuser``
+sample, and holds that. Every lane then begins the first frame that no lane
+had begun at the restart, which is the frame that the pass-1 position source
+sends first, and at worst one frame is lost beyond those that the restart
+drops anyway. The video source's lanes must therefore stay within half a frame
+of each other, counted in the frame under way and in the next.
+
+The rule has three limits. Where the frame under way is larger than the next
+and every lane has fewer runs of it left than the next frame holds, a skew of
+more than half the next frame is taken for a frame. Runs are counted whole and
+the lanes' shares of a frame differ by up to ``TC`` runs, so in frames of a few
+rows (``SH`` of 4 or less) a skew of a few samples can be. And the first frame
+takes P1_SIZE as it stands at the end of the restart, so where a lane had
+already begun the next frame during a zoom, the frame begun is one frame later
+than the size written for it.
 
 A ``vclk`` reset alone clears every lane, both tile buffers and the sequencer,
 holds every ready and valid of the ``vclk`` ports low while it lasts, and keeps

@@ -172,12 +172,12 @@ module rsmp_seq
 
   // An idle lane counts after 31 cycles if it has carried no frame since the
   // last change. One that has carried a frame counts only after 16,383 cycles,
-  // and only if no lane is a frame ahead of it, because a rest between rows
-  // looks the same as the end of a frame. A lane that pauses inside a frame
-  // while others stream must finish that frame.
+  // because a rest between rows looks the same as the end of a frame, but
+  // then whatever the other lanes carry, so that a source that has stopped
+  // never holds a change.
   logic [LANES-1:0] idle_between;
 
-  assign idle_between = (lane_idle & ~seen_q) | (lane_stopped & fresh_frame);
+  assign idle_between = (lane_idle & ~seen_q) | lane_stopped;
   assign vin_close = (pending_q && (mode_q == MODE_BYPASS)) ? idle_between : '0;
   assign lane_between = (vin_valid & vin_user & fresh_frame) | (idle_between & ~vin_port_ready);
 
@@ -366,8 +366,9 @@ module rsmp_seq
   // more than half a lane's runs in a frame (TC SH / 2L) was a frame behind
   // when the restart began, so it drops one frame more. Then every lane begins.
   // A lane ahead drops at most a frame of P1_SIZE, the size a zoom has written
-  // for the frame after the one under way. More runs than that (TC times SH / L
-  // rounded up) come from a larger frame under way, so then no lane is behind.
+  // for the frame after the one under way. More runs than the lane with the
+  // most rows has in such a frame come from a larger frame under way, so then
+  // no lane is behind.
   localparam int RUNS_W = 18;
 
   logic [RUNS_W-1:0] runs_q [LANES];
@@ -384,8 +385,10 @@ module rsmp_seq
   logic [18:0]       frame_runs_q;
   logic [19:0]       lane_runs_q;
   logic [21:0]       gap_scaled [LANES];
-  logic [19:0]       most_scaled;
   logic              most_fits;
+  logic [6:0]        full_rows;
+  logic [5:0]        last_rows;
+  logic [12:0]       lane_rows;
 
   assign dropping = vin_valid & drop_q & (~vin_user | skip_q);
   assign found = ~drop_q & frame_start;
@@ -418,19 +421,24 @@ module rsmp_seq
     assign behind[lane] = lane_mask_q[lane] && (gap_scaled[lane] > 22'(frame_runs_q)) && most_fits;
   end
 
+  assign most_fits = 20'(runs_most) <= lane_runs_q;
+
+  // Rows of the lane with the most in a frame of P1_SIZE: rows go to lanes
+  // in turn within each tile row, so every tile row rounds up on its own
+  assign full_rows = 7'((p1_height_q - 12'd1) >> 5);
+  assign last_rows = 6'(p1_height_q - {full_rows, 5'd0});
+
   always_comb begin
     case (lanes_on_q)
-      3'd1: most_scaled = 20'(runs_most);
-      3'd2: most_scaled = 20'(runs_most) << 1;
-      3'd3: most_scaled = (20'(runs_most) << 1) + 20'(runs_most);
-      default: most_scaled = 20'(runs_most) << 2;
+      3'd1: lane_rows = {full_rows, 5'd0} + 13'(last_rows);
+      3'd2: lane_rows = {1'b0, full_rows, 4'd0} + 13'((7'(last_rows) + 7'd1) >> 1);
+      3'd3: lane_rows = 13'(full_rows) * 13'd11 + 13'((13'(last_rows) + 13'd2) * 13'd43 >> 7);
+      default: lane_rows = {2'b0, full_rows, 3'd0} + 13'((7'(last_rows) + 7'd3) >> 2);
     endcase
   end
 
-  assign most_fits = most_scaled <= lane_runs_q;
-
-  // TC SH, and TC (SH + L - 1) for the lane with the most rows scaled by L,
-  // summed one tile column a cycle once the restart has taken the sizes
+  // TC SH, and TC times the most rows of a lane, summed one tile column a
+  // cycle once the restart has taken the sizes
   assign sized = summing_q && (columns_left_q == '0);
 
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
@@ -446,7 +454,7 @@ module rsmp_seq
       end
     end else if (columns_left_q != '0) begin
       frame_runs_q <= frame_runs_q + 19'(p1_height_q);
-      lane_runs_q <= lane_runs_q + 20'(p1_height_q) + 20'(lanes_on_q) - 20'd1;
+      lane_runs_q <= lane_runs_q + 20'(lane_rows);
       columns_left_q <= columns_left_q - 7'd1;
     end
   end

@@ -151,12 +151,10 @@ module rsmp_tbuf_rd
   logic       skip;
   logic       mismatch;
   logic       broken_start;
-  logic       restart_error;
   logic       broken_end;
   logic       completing;
   logic       write_word;
   logic [1:0] restart_q;
-  logic       first_q;
   logic       after_end_q;
 
   assign expect_tile = fill_full_q ? next_tile : fill_tile_q;
@@ -176,10 +174,9 @@ module rsmp_tbuf_rd
 
   // After a restart the sizes reach this copy two cycles after the restart
   // ends, so the port waits that long. The frame store restarts with us, so
-  // the first word must be word 0 of tile (0, 0). Any other first word is an
-  // order error, and we drop up to a word 0 of tile (0, 0) that follows word
-  // 255 of the frame's last tile. With fewer lanes than built and one tile
-  // column that can be a later group's copy, which the address cannot show.
+  // its first word is a frame's first word, and any other first word is a
+  // broken one like that of any frame. The positions then stay paired with
+  // the frame that the store has begun.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_q <= '1;
@@ -194,15 +191,10 @@ module rsmp_tbuf_rd
     skip = 1'b0;
     mismatch = 1'b0;
     broken_start = 1'b0;
-    restart_error = 1'b0;
     if (fs_valid && (restart_q == 2'b00)) begin
       case (fill_mode_q)
         SEEK_START: begin
-          if (restarted_q) begin
-            accept = start_match && (first_q || after_end_q) && !fill_full_q && !hold_start;
-            drop = !(start_match && (first_q || after_end_q));
-            restart_error = first_q && !start_match;
-          end else if (!fill_full_q && !hold_start) begin
+          if (!fill_full_q && !hold_start) begin
             accept = start_match;
             mismatch = !start_match;
             broken_start = !start_match;
@@ -232,22 +224,16 @@ module rsmp_tbuf_rd
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_q <= 1'b1;
       after_end_q <= 1'b0;
-    end else begin
-      if (drop && (fill_mode_q == SEEK_START)) begin
-        first_q <= 1'b0;
-      end
-      if (fs_ready) begin
-        after_end_q <= frame_end_word;
-      end
+    end else if (fs_ready) begin
+      after_end_q <= frame_end_word;
     end
   end
 
   assign fs_ready = accept || drop;
   assign write_word = accept;
   assign frame_start = (accept || broken_start) && ((fill_mode_q == SEEK_START) || (fill_mode_q == SEEK_FRAME));
-  assign order_error = mismatch || restart_error;
+  assign order_error = mismatch;
   assign broken_end = (fill_mode_q == SEEK_NEXT) || mismatch;
   assign completing = (accept && (fill_mode_q == FILL) && (fill_word_q == 8'd255)) || (mismatch && (fill_mode_q == FILL))
                       || broken_start || skip;

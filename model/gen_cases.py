@@ -597,14 +597,90 @@ def case_sizes_en1(lanes):
 
 def case_groups(lanes):
     rng = np.random.default_rng(125)
-    frames = [sized_frame(rng, 59, 11, 11) for _ in range(3)]
+    frames = [sized_frame(rng, 49, 38, 38) for _ in range(3)]
     summary = (
-        "Pass 2 alone with LANE_EN 0x1 on three frames of 59 x 11, so the frame "
-        "store sends tile (0, 0) once for each column group. The testbench "
-        "resets vclk after 15 fs_rd words of frame 0 and lets the frame store "
-        "go on, while the position source sends from frame 1. Pass 2 must "
-        "begin with frame 1 on both streams.")
-    return Case("groups", summary, lanes, 0x1, 59, 11, frames, flags=PASS2_RUNS)
+        "Pass 2 alone with LANE_EN 0x1 on three frames of 49 x 38 (two tile "
+        "columns, two tile rows), so the frame store sends each tile column once "
+        "for each column group. The testbench resets vclk inside group 0 of "
+        "frame 0. The frame store restarts with pos2_restart and sends from word "
+        "0 of frame 1's tile (0, 0), the position source from frame 1, and "
+        "frames 1 and 2 must come out exactly.")
+    return Case("groups", summary, lanes, 0x1, 49, 38, frames, flags=PASS2_RUNS)
+
+
+def case_groups_narrow(lanes):
+    rng = np.random.default_rng(128)
+    frames = [sized_frame(rng, 6, 8, 8) for _ in range(3)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on three frames of 6 x 8, one tile "
+        "column, so every column group's copy of the frame begins and ends on "
+        "tile (0, 0). The testbench resets vclk inside group 0 of frame 0. A "
+        "frame store that restarts with pos2_restart and sends from frame 1 "
+        "gives frames 1 and 2 exactly. One that goes on with frame 0 sets the "
+        "frame-store order error.")
+    return Case("groups_narrow", summary, lanes, 0x1, 6, 8, frames, flags=PASS2_RUNS)
+
+
+def case_zoom(lanes):
+    rng = np.random.default_rng(129)
+    small = max(2, lanes)
+    frames = [sized_frame(rng, 143, 32, 32)]
+    for _ in range(3):
+        frames.append(uniform_frame(rng, 17, small, (Fraction(4, 5), Fraction(1, 5)),
+                                    (Fraction(1, 2), Fraction(1, 4)), 2 * small - 1))
+    summary = (
+        "A zoom that shrinks the frame: frame 0 is 143 x 32 (five tile columns), "
+        "frames 1 to 3 are 17 x 2 at two lanes, 17 x 3 at three and 17 x 4 at four, "
+        "one run a lane. The testbench writes the "
+        "small size early in frame 0, holds each lane two to four runs short of "
+        "the end of frame 0 and resets vclk. The video source then goes on with "
+        "the rest of frame 0, and every lane must begin frame 1 (sizes.hex).")
+    return Case("zoom", summary, lanes, all_lanes(lanes), 143, 32, frames)
+
+
+def case_rest(lanes):
+    rng = np.random.default_rng(130)
+    frames = [sized_frame(rng, 34, 23, 23)]
+    summary = (
+        "One frame of 34 x 23, played after bypass frames of 23 lines of 34 "
+        "samples in which the video source rests between lines. The testbench "
+        "writes CTRL = 0x1 in such a rest, and resampling must begin with this "
+        "frame once the bypass frame under way has passed whole.")
+    return Case("rest", summary, lanes, all_lanes(lanes), 34, 23, frames)
+
+
+def case_order_last(lanes):
+    rng = np.random.default_rng(131)
+    frames = [sized_frame(rng, 50, 13, 13) for _ in range(4)]
+    summary = (
+        "Pass 2 alone on four frames of 50 x 13 (two tiles, the last one "
+        "tile (0, 1)) for frame-store order errors in a frame's last tile, "
+        "which the testbench makes itself: fs_rd_last on word 20, a wrong word "
+        "index, or no fs_rd_last on word 255. The block drops the rest of the "
+        "tile and begins the next frame at its first word.")
+    return Case("order_last", summary, lanes, all_lanes(lanes), 50, 13, frames, flags=PASS2_RUNS)
+
+
+def case_order_one(lanes):
+    rng = np.random.default_rng(132)
+    frames = [sized_frame(rng, 20, 13, 13) for _ in range(4)]
+    summary = (
+        "Pass 2 alone on four frames of 20 x 13, one tile each, for a "
+        "frame-store order error in the frame's only tile, which the testbench "
+        "makes itself.")
+    return Case("order_one", summary, lanes, all_lanes(lanes), 20, 13, frames, flags=PASS2_RUNS)
+
+
+def case_order_mid(lanes):
+    rng = np.random.default_rng(133)
+    frames = [sized_frame(rng, 36, 38, 38) for _ in range(4)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on four frames of 36 x 38 (2 x 2 tiles, "
+        "each tile column sent once for each column group). The testbench "
+        "sends one word of frame 1, in group 0 of tile column 1, with the "
+        "address of word 0 of tile (0, 0). The block must drop it like any "
+        "other broken word, and not end the frame there.")
+    return Case("order_mid", summary, lanes, 0x1, 36, 38, frames, flags=PASS2_RUNS)
 
 
 def case_order(lanes):
@@ -684,6 +760,12 @@ def builders(lanes):
         "groups": case_groups,
         "order": case_order,
         "recovery": case_recovery,
+        "groups_narrow": case_groups_narrow,
+        "zoom": case_zoom,
+        "rest": case_rest,
+        "order_last": case_order_last,
+        "order_one": case_order_one,
+        "order_mid": case_order_mid,
     }
 
 

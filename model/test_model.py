@@ -383,7 +383,9 @@ def test_lane_enable_cases():
     assert gen_cases.case_names() == ["workload", "magnify", "extreme", "tall", "errors",
                                       "lanes_en3", "lanes_en1", "bypass", "faults", "wide",
                                       "reciprocal", "edges", "sync", "narrow", "sizes",
-                                      "sizes_en1", "groups", "order", "recovery", "lanes_en7"]
+                                      "sizes_en1", "groups", "order", "recovery", "groups_narrow",
+                                      "zoom", "rest", "order_last", "order_one", "order_mid",
+                                      "lanes_en7"]
 
 
 @pytest.mark.parametrize("lanes", [2, 3, 4])

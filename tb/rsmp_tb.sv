@@ -344,10 +344,21 @@ module rsmp_tb;
   int vin_stop [L];
   int fsrd_stop = FS_DEPTH;
 
-  // fs_rd words sent with a changed address, and outputs whose value is not compared
+  // fs_rd words sent with a changed fs_rd_last and address ({last, addr} XOR), and outputs
+  // whose value is not compared
   int fsrd_break_index [4];
-  logic [21:0] fsrd_break_xor [4];
+  logic [22:0] fsrd_break_xor [4];
   bit vout_lax_bit [L][LANE_DEPTH];
+
+  // vout taken and counted but not compared, where the specification leaves the outputs open
+  bit vout_free = 1'b0;
+
+  // The frame store sends frame k + 1 only once every enabled lane has sent frame k's outputs
+  bit fs_wait_vout = 1'b0;
+
+  // Video sources rest after each line below rest_end
+  int rest_cycles = 0;
+  int rest_end [L];
 
   // Bypass latency check
   bit latency_check = 1'b0;
@@ -413,6 +424,7 @@ module rsmp_tb;
 
   for (genvar j = 0; j < L; j++) begin : g_video_source
     int unsigned rng;
+    int rest;
     bit fire;
 
     assign vin_tvalid[j] = vin_valid_q[j];
@@ -423,6 +435,7 @@ module rsmp_tb;
     initial begin
       vin_valid_q[j] = 1'b0;
       vin_word_q[j] = '0;
+      rest = 0;
       rng = seed_from_args(32'h9E37_79B9 ^ (32'd7919 * (j + 1)));
     end
 
@@ -442,10 +455,13 @@ module rsmp_tb;
           vin_times[vin_time_count] = cycle;
           vin_time_count++;
         end
+        if (vin_word_q[j][48] && vin_ptr[j] <= rest_end[j]) rest = rest_cycles;
+      end else if (rest > 0) begin
+        rest--;
       end
       if (!vin_valid_q[j] || fire) begin
         if (vin_go && !source_hold && !sample_hold && vin_ptr[j] < vin_n[j] && vin_ptr[j] < vin_stop[j]
-            && !roll(rng, gap_percent)) begin
+            && rest == 0 && !roll(rng, gap_percent)) begin
           vin_valid_q[j] <= #(DRIVE_NS) 1'b1;
           vin_word_q[j] <= #(DRIVE_NS) vin_mem[j][vin_ptr[j]];
         end else begin
@@ -542,6 +558,13 @@ module rsmp_tb;
   assign fs_wr_ready = fs_wr_ready_q;
 
   function automatic bit fs_rd_allowed(int index);
+    if (fs_wait_vout)
+      for (int f = loaded_frames - 1; f > 0; f--)
+        if (index >= frame_rd_start[f]) begin
+          for (int j = 0; j < L; j++)
+            if (case_lane_en[j] && vout_ptr[j] < frame_vout_start[j][f]) return 1'b0;
+          break;
+        end
     if (!fs_gated) return 1'b1;
     for (int e = gate_count - 1; e >= 0; e--)
       if (index >= gate_rd_start[e] && index < gate_rd_end[e]) return fswr_ptr >= gate_wr_end[e];
@@ -558,12 +581,12 @@ module rsmp_tb;
       last_progress = cycle;
     end
     if (!fs_rd_valid_q || fire) begin
-      if (fs_go && !source_hold && !sample_hold && fsrd_ptr < fsrd_n && fsrd_ptr < fsrd_stop
-          && fs_rd_allowed(fsrd_ptr) && !roll(fs_rng, gap_percent)) begin
+      if (fs_go && !source_hold && !sample_hold && !(pos_wait_restart && pos2_restart_s)
+          && fsrd_ptr < fsrd_n && fsrd_ptr < fsrd_stop && fs_rd_allowed(fsrd_ptr) && !roll(fs_rng, gap_percent)) begin
         word = fsrd_mem[fsrd_ptr];
         if (fsrd_ptr == fsrd_bad_index) word[213:192] = word[213:192] ^ 22'h000011;
         for (int e = 0; e < 4; e++)
-          if (fsrd_ptr == fsrd_break_index[e]) word[213:192] = word[213:192] ^ fsrd_break_xor[e];
+          if (fsrd_ptr == fsrd_break_index[e]) word[214:192] = word[214:192] ^ fsrd_break_xor[e];
         fs_rd_valid_q <= #(DRIVE_NS) 1'b1;
         fs_rd_word_q <= #(DRIVE_NS) word;
       end else begin
@@ -602,6 +625,7 @@ module rsmp_tb;
   // Video out sinks
 
   logic vout_ready_q [L];
+  int vout_free_count [L];
 
   for (genvar j = 0; j < L; j++) begin : g_video_sink
     int unsigned rng;
@@ -626,7 +650,10 @@ module rsmp_tb;
         if ($isunknown(vout_tvalid_s[j])) fail($sformatf("vout_tvalid[%0d] unknown", j));
         if (hold && (vout_tvalid_s[j] !== 1'b1 || word !== held))
           fail($sformatf("vout lane %0d dropped or changed an output that was not taken", j));
-        if (vout_tvalid_s[j] && vout_ready_q[j]) begin
+        if (vout_tvalid_s[j] && vout_ready_q[j] && vout_free) begin
+          vout_free_count[j]++;
+          last_progress = cycle;
+        end else if (vout_tvalid_s[j] && vout_ready_q[j]) begin
           if (vout_ptr[j] >= vout_n[j]) begin
             fail($sformatf("vout lane %0d output %0d not expected: user %0d last %0d data %012h",
                            j, vout_ptr[j], word[49], word[48], word[47:0]));
@@ -693,6 +720,7 @@ module rsmp_tb;
         fail("ready or restart unknown");
       if (pos1_restart_s && pos1_ready_s !== '0) fail("pos1_ready high while pos1_restart is high");
       if (pos2_restart_s && pos2_ready_s !== '0) fail("pos2_ready high while pos2_restart is high");
+      if (pos2_restart_s && fs_rd_ready_s !== 1'b0) fail("fs_rd_ready high while pos2_restart is high");
       if (restart_must_stay_low && (pos1_restart_s || pos2_restart_s))
         fail($sformatf("restart rose in mid-frame: pos1 %b pos2 %b", pos1_restart_s, pos2_restart_s));
       if (pos1_restart_s || pos2_restart_s) restart_seen_high = 1'b1;
@@ -1239,7 +1267,10 @@ module rsmp_tb;
   endtask
 
   task automatic release_stops();
-    for (int j = 0; j < L; j++) vin_stop[j] = LANE_DEPTH;
+    for (int j = 0; j < L; j++) begin
+      vin_stop[j] = LANE_DEPTH;
+      rest_end[j] = -1;
+    end
     fsrd_stop = FS_DEPTH;
   endtask
 
@@ -1398,7 +1429,7 @@ module rsmp_tb;
   // Outputs of a frame whose interval touches a tile are not compared. The walk follows each
   // enabled lane's pass-2 words of the frame in stream order, one output for each right edge,
   // which holds for a case without failing columns.
-  task automatic mark_unspecified(int frame, int tile_row, int tile_column);
+  task automatic mark_unspecified(int frame, int tile_row, int tile_column, int group = -1);
     int enabled;
     int width;
     int index;
@@ -1434,7 +1465,7 @@ module rsmp_tb;
                   previous[column] = word[23:0];
                 end else begin
                   if (word[POS_START]) previous[column] = '0;
-                  if (c == tile_column && tile_row >= int'(previous[column] >> 17)
+                  if (c == tile_column && (group < 0 || g == group) && tile_row >= int'(previous[column] >> 17)
                       && tile_row <= int'((word[23:0] - 24'd1) >> 17)) begin
                     vout_lax_bit[j][output_index] = 1'b1;
                     marked++;
@@ -1447,7 +1478,7 @@ module rsmp_tb;
             end
       counts = {counts, $sformatf(" lane %0d %0d", j, marked)};
     end
-    $display("frame %0d tile (%0d, %0d), outputs not compared:%s", frame, tile_row, tile_column, counts);
+    $display("frame %0d tile (%0d, %0d) group %0d, outputs not compared:%s", frame, tile_row, tile_column, group, counts);
   endtask
 
   // ------------------------------------------------------------------
@@ -1736,8 +1767,10 @@ module rsmp_tb;
   // Steps that start from a reset of both domains. +step=NAME runs one of them alone.
 
   string step_name = "";
+  bit step_matched = 1'b0;
 
   function automatic bit want(string name);
+    if (step_name == name) step_matched = 1'b1;
     return step_name == "" || step_name == name;
   endfunction
 
@@ -1757,6 +1790,9 @@ module rsmp_tb;
     latency_check = 1'b0;
     stall_expected = 1'b0;
     append_parts = 6'b111111;
+    vout_free = 1'b0;
+    fs_wait_vout = 1'b0;
+    rest_cycles = 0;
     clear_streams();
     clear_statistics();
     reset_both();
@@ -1804,18 +1840,26 @@ module rsmp_tb;
   endtask
 
   // The frame that every lane must begin after a restart. Each lane drops video to its next
-  // vin_tuser and counts the runs it drops; a lane that dropped fewer runs than another by more
-  // than TC * SH / (2 L) was a frame behind and drops one frame more.
+  // vin_tuser and counts the runs it drops. A lane was a frame behind if another lane dropped
+  // more runs than it by over TC * SH / (2 L) of P1_SIZE, and that lane dropped no more runs
+  // than lane 0 has in a frame of P1_SIZE (TC times the sum over the tile rows of each tile
+  // row's rows divided by L, rounded up). A lane behind drops one frame more.
   task automatic resync_frame(output int result);
     int next_frame [L];
     int dropped [L];
-    int most;
-    int index;
     int enabled;
-    logic [31:0] size;
-    most = 0;
+    int tile_columns;
+    int height;
+    int lane0_runs;
+    bit behind;
     enabled = count_ones(case_lane_en);
+    tile_columns = (int'(shadow_p1[11:0]) + 31) / 32;
+    height = int'(shadow_p1[27:16]);
+    lane0_runs = 0;
+    for (int row = 0; row < height; row += 32)
+      lane0_runs += tile_columns * (((height - row < 32 ? height - row : 32) + enabled - 1) / enabled);
     for (int j = 0; j < L; j++) begin
+      int index;
       if (!case_lane_en[j]) continue;
       index = vin_ptr[j];
       dropped[j] = 0;
@@ -1826,14 +1870,16 @@ module rsmp_tb;
       next_frame[j] = -1;
       for (int f = 0; f < loaded_frames; f++)
         if (frame_vin_start[j][f] == index) next_frame[j] = f;
-      if (dropped[j] > most) most = dropped[j];
     end
     result = -1;
     for (int j = 0; j < L; j++) begin
       if (!case_lane_en[j]) continue;
-      size = case_size[case_first + next_frame[j]];
-      if (2 * enabled * (most - dropped[j]) > ((int'(size[11:0]) + 31) / 32) * int'(size[27:16]))
-        next_frame[j]++;
+      behind = 1'b0;
+      for (int k = 0; k < L; k++)
+        if (case_lane_en[k] && 2 * enabled * (dropped[k] - dropped[j]) > tile_columns * height
+            && dropped[k] <= lane0_runs)
+          behind = 1'b1;
+      if (behind) next_frame[j]++;
       $display("lane %0d drops %0d runs after the restart and begins frame %0d", j, dropped[j], next_frame[j]);
       if (result < 0) result = next_frame[j];
       if (next_frame[j] != result || next_frame[j] < 0)
@@ -1970,17 +2016,20 @@ module rsmp_tb;
     apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after the drain");
   endtask
 
-  // A vclk reset inside group 0 of frame 0 with one lane of several: the frame store goes on
-  // with frame 0, the position source sends from frame 1, and pass 2 begins with frame 1
-  task automatic step_group_restart();
-    fresh_start("groups");
-    read_meta("groups");
+  // A vclk reset inside group 0 of frame 0 with one lane of several. The frame store restarts
+  // with pos2_restart and sends from word 0 of frame 1's tile (0, 0), the position source from
+  // frame 1, and pass 2 gives frames 1 and 2 exactly.
+  localparam int GROUP_RESET_WORDS = 92;
+
+  task automatic step_group_restart(string name, string source_case);
+    fresh_start(name);
+    read_meta(source_case);
     enter_resampling(case_lane_en, case_p1, case_p2);
     @(negedge vclk);
-    append_case("groups");
-    fsrd_stop = 15;
+    append_case(source_case);
+    fsrd_stop = GROUP_RESET_WORDS;
     start_sources();
-    wait (fsrd_ptr >= 15);
+    wait (fsrd_ptr >= GROUP_RESET_WORDS);
     repeat (5) @(negedge vclk);
     #1.7;
     vrst_n = 1'b0;
@@ -1992,17 +2041,238 @@ module rsmp_tb;
       vout_ptr[j] = 0;
       pos2_valid_q[j] = 1'b0;
     end
-    append_parts = 6'b001100;
-    append_case("groups", -1, 1);
+    fsrd_n = 0;
+    fsrd_ptr = 0;
+    fs_rd_valid_q = 1'b0;
+    append_parts = 6'b101100;
+    append_case(source_case, -1, 1);
     append_parts = 6'b111111;
     release_stops();
     repeat (10) @(negedge vclk);
     @(posedge vclk);
     #1.3;
     vrst_n = 1'b1;
-    wait_done(300_000, "groups frames 1 and 2 after a vclk reset in frame 0");
+    wait_done(300_000, $sformatf("%s frames 1 and 2 after a vclk reset in frame 0", source_case));
     apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'h1E, 20000, "status after vclk reset");
     apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after vclk reset");
+  endtask
+
+  // The same reset in a frame of one tile column, with a frame store that goes on with the rest
+  // of frame 0. The first word taken after the restart is not word 0 of tile (0, 0), so the
+  // order error must be set. The outputs that follow are left open: the sources send all they
+  // have, then a second vclk reset starts the case again, which must come out exactly.
+  task automatic step_group_broken();
+    longint start;
+    fresh_start("groups_bad");
+    read_meta("groups_narrow");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case("groups_narrow");
+    fsrd_stop = GROUP_RESET_WORDS;
+    start_sources();
+    wait (fsrd_ptr >= GROUP_RESET_WORDS);
+    repeat (5) @(negedge vclk);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    for (int j = 0; j < L; j++) begin
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      pos2_valid_q[j] = 1'b0;
+      vout_free_count[j] = 0;
+    end
+    append_parts = 6'b000100;
+    append_case("groups_narrow", -1, 1);
+    append_parts = 6'b111111;
+    vout_free = 1'b1;
+    stall_expected = 1'b1;
+    release_stops();
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+
+    // Until every source has sent all it has, or no port has moved for 2000 cycles
+    start = cycle;
+    forever begin
+      @(negedge vclk);
+      if (work_done() || cycle - last_progress > 2000) break;
+      if (cycle - start > 200_000) abort("the sources never finished after the frame store went on with frame 0");
+    end
+    $display("frame store went on with frame 0: %s, outputs taken unchecked: %0d on lane 0",
+             progress(), vout_free_count[0]);
+    apb_wait_for(A_ERROR, 32'h0001_0000, 32'h0001_0000, 20000, "order error after fs_rd went on with frame 0");
+
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    clear_streams();
+    vout_free = 1'b0;
+    stall_expected = 1'b0;
+    append_case("groups_narrow");
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+    last_progress = cycle;
+    wait_done(300_000, "groups_narrow after a second vclk reset");
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the second vclk reset");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after the second vclk reset");
+  endtask
+
+  // Lanes held two to four runs short of the end of frame 0 (143 x 32), with P1_SIZE and
+  // P2_SIZE already at the small size of the frames after it, then a vclk reset. Every lane
+  // must begin frame 1, the first frame that no lane had begun, and fs_wr and vout are exact
+  // from there.
+  task automatic step_zoom();
+    int first;
+    int count;
+    int short_runs [4];
+    longint start;
+    short_runs = '{4, 2, 3, 2};
+    fresh_start("zoom");
+    read_meta("zoom");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case("zoom");
+    for (int j = 0; j < L; j++) begin
+      if (!case_lane_en[j]) continue;
+      count = 0;
+      for (int i = frame_vin_start[j][1] - 1; i >= frame_vin_start[j][0]; i--)
+        if (vin_mem[j][i][48]) begin
+          if (count == short_runs[j]) begin
+            vin_stop[j] = i + 1;
+            break;
+          end
+          count++;
+        end
+    end
+    start_sources();
+    wait (vin_ptr[0] > case_vin_base[0] + 64);
+    apb_write(A_P1_SIZE, case_size[1]);
+    apb_write(A_P2_SIZE, case_size[1]);
+    start = cycle;
+    while (!lanes_at_stops()) begin
+      @(negedge vclk);
+      if (cycle - start > 200_000) abort("lanes never reached their stops in frame 0");
+    end
+    repeat (20) @(negedge vclk);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    resync_frame(first);
+    if (first != 1) fail($sformatf("the restart rule gives frame %0d as the first frame, expected 1", first));
+    for (int j = 0; j < L; j++) begin
+      pos1_n[j] = 0;
+      pos1_ptr[j] = 0;
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      pos1_valid_q[j] = 1'b0;
+      pos2_valid_q[j] = 1'b0;
+    end
+    fswr_n = 0;
+    fswr_ptr = 0;
+    fsrd_n = 0;
+    fsrd_ptr = 0;
+    fs_rd_valid_q = 1'b0;
+    gate_count = 0;
+    append_parts = 6'b111110;
+    append_case("zoom", -1, first);
+    append_parts = 6'b111111;
+    release_stops();
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+    wait_done(300_000, $sformatf("zoom from frame %0d after a vclk reset", first));
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after vclk reset");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after vclk reset");
+  endtask
+
+  // Bypass frames of 23 lines of 34 samples, and the configuration of case rest
+  localparam int REST_LINES = 23;
+  localparam int REST_SAMPLES = 34;
+
+  task automatic bypass_for_rest(output logic [31:0] frames_before);
+    read_meta("rest");
+    apb_write(A_LANE_EN, case_lane_en);
+    apb_write(A_P1_SIZE, case_p1);
+    apb_write(A_P2_SIZE, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+  endtask
+
+  // The video source rests 200 cycles after every line. CTRL = 0x1 comes in a rest ten lines
+  // into bypass frame 1, which must still pass whole; resampling begins with the next frame.
+  task automatic step_rest();
+    logic [31:0] frames_before;
+    int frame1_start;
+    fresh_start("rest");
+    bypass_for_rest(frames_before);
+    append_bypass(2, REST_LINES, REST_SAMPLES, 25);
+    for (int j = 0; j < L; j++) rest_end[j] = vin_n[j];
+    rest_cycles = 200;
+    frame1_start = bypass_vin_base[0] + REST_LINES * REST_SAMPLES;
+    append_case("rest");
+    vin_go = 1'b1;
+    pos_go = 1'b1;
+    fs_go = 1'b1;
+    wait (vin_ptr[0] >= frame1_start + 10 * REST_SAMPLES);
+    apb_write(A_CTRL, 32'h1);
+    #2000;
+    if (vin_ptr[0] >= frame1_start + REST_LINES * REST_SAMPLES) fail("bypass frame 1 ended before STATUS was read");
+    apb_expect(A_STATUS, 32'h14, 32'h1C);
+    wait_done(300_000, "bypass frames 0 and 1 with rests, then case rest");
+    expect_idle(STATUS_RESAMPLE, frames_before, 1, 1);
+  endtask
+
+  // Every lane's source stops in bypass, lane j 5 j cycles after lane 0, either after frame 1
+  // or five lines into it. A lane that has carried a frame counts as stopped only after 16,383
+  // idle cycles, so the change must stay pending until then and take effect soon after.
+  localparam int STOP_LIMIT = 16383;
+
+  task automatic step_bypass_stop(string name, bit whole);
+    logic [31:0] frames_before;
+    logic [31:0] data;
+    longint idle_from;
+    fresh_start(name);
+    bypass_for_rest(frames_before);
+    append_bypass(1, REST_LINES, REST_SAMPLES, 26);
+    append_bypass(1, whole ? REST_LINES : 5, REST_SAMPLES, 27);
+    for (int j = 1; j < L; j++) vin_stop[j] = 0;
+    vin_go = 1'b1;
+    for (int j = 1; j < L; j++) begin
+      repeat (5) @(negedge vclk);
+      vin_stop[j] = LANE_DEPTH;
+    end
+    wait_done(20000, whole ? "bypass frames 0 and 1" : "bypass frame 0 and five lines of frame 1");
+    idle_from = 0;
+    for (int j = 0; j < L; j++)
+      if (vin_last_cycle[j] > idle_from) idle_from = vin_last_cycle[j];
+    apb_write(A_CTRL, 32'h1);
+    apb_wait_change(STATUS_RESAMPLE, 1'b1);
+    while (cycle < idle_from + STOP_LIMIT - 200) begin
+      apb_read(A_STATUS, data);
+      if ((data & 32'h1C) != 32'h14) begin
+        fail($sformatf("STATUS %08h %0d cycles after the last sample, expected the change pending", data,
+                       cycle - idle_from));
+        break;
+      end
+      #2000;
+    end
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'h1C, 20000, "resampling after 16,383 idle cycles");
+    $display("resampling seen %0d cycles after the last sample", cycle - idle_from);
+    @(negedge vclk);
+    last_progress = cycle;
+    append_case("rest");
+    pos_go = 1'b1;
+    fs_go = 1'b1;
+    wait_done(300_000, "case rest after the source stopped in bypass");
+    expect_idle(STATUS_RESAMPLE, frames_before, 1, 1);
   endtask
 
   // pclk reset pulses swept across the configuration handshake in bypass, with video
@@ -2067,14 +2337,14 @@ module rsmp_tb;
     append_case("order", frames);
     if (!skip) begin
       fsrd_break_index[0] = frame_rd_start[1];
-      fsrd_break_xor[0] = 22'h000011;
+      fsrd_break_xor[0] = 23'h000011;
       mark_unspecified(1, 0, 0);
     end else begin
       // Tile (1, 0) breaks at word 100, and word 0 of tile (0, 1) names tile (1, 0)
       fsrd_break_index[0] = frame_rd_start[1] + 256 + 100;
-      fsrd_break_xor[0] = 22'h000011;
+      fsrd_break_xor[0] = 23'h000011;
       fsrd_break_index[1] = frame_rd_start[1] + 512;
-      fsrd_break_xor[1] = 22'h008100;
+      fsrd_break_xor[1] = 23'h008100;
       mark_unspecified(1, 1, 0);
       mark_unspecified(1, 0, 1);
     end
@@ -2085,6 +2355,75 @@ module rsmp_tb;
     gap_percent = 0;
     stall_percent = 0;
     expect_idle(STATUS_RESAMPLE, frames_before, frames, frames, 32'h0001_0000);
+  endtask
+
+  // Frame 1's last tile broken, one kind at a time: fs_rd_last on word 20, a wrong word index
+  // on word 20, no fs_rd_last on word 255, and fs_rd_last on word 20 with a frame store that
+  // sends a frame only once the outputs of the frame before have left. Frames 0, 2 and 3 exact.
+  task automatic step_order_last(string name, string source_case, int kinds);
+    logic [31:0] frames_before;
+    logic [22:0] flips [4];
+    int words [4];
+    int groups;
+    int last_tile;
+    logic [31:0] size;
+    flips = '{23'h400000, 23'h000011, 23'h400000, 23'h400000};
+    words = '{20, 20, 255, 20};
+    fresh_start(name);
+    read_meta(source_case);
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    for (int kind = 0; kind < 4; kind++) begin
+      if (!kinds[kind]) continue;
+      apb_read(A_FRAMES, frames_before);
+      @(negedge vclk);
+      append_case(source_case);
+      size = case_size[1];
+      groups = L / count_ones(case_lane_en);
+      last_tile = tile_count(size) * groups - 1;
+      fsrd_break_index[0] = frame_rd_start[1] + 256 * last_tile + words[kind];
+      fsrd_break_xor[0] = flips[kind];
+      mark_unspecified(1, (int'(size[27:16]) + 31) / 32 - 1, (int'(size[11:0]) + 31) / 32 - 1, groups - 1);
+      fs_wait_vout = kind == 3;
+      gap_percent = 10;
+      stall_percent = 15;
+      start_sources();
+      wait_done(300_000, $sformatf("%s: frame 1 broken at word %0d of its last tile", source_case, words[kind]));
+      gap_percent = 0;
+      stall_percent = 0;
+      fs_wait_vout = 1'b0;
+      fsrd_break_index[0] = -1;
+      expect_idle(STATUS_RESAMPLE, frames_before, 0, case_frames, 32'h0001_0000);
+      apb_write(A_ERROR, 32'h0001_0000);
+      apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "order error after write-1-to-clear");
+    end
+  endtask
+
+  // Word 72 of frame 1's tile (1, 1) in group 0, in tile column 1, sent with address 0 (word 0
+  // of tile (0, 0)) and fs_rd_last low. It must not end the frame: frames 0, 2 and 3 are exact.
+  task automatic step_order_mid();
+    logic [31:0] frames_before;
+    int groups;
+    int index;
+    fresh_start("order_mid");
+    read_meta("order_mid");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case("order_mid");
+    groups = L / count_ones(case_lane_en);
+    index = frame_rd_start[1] + 256 * (groups * ((int'(case_size[1][27:16]) + 31) / 32) + 1) + 72;
+    if (fsrd_mem[index][213:192] !== {7'd1, 7'd1, 8'd72}) abort("order_mid: the chosen word is not word 72 of tile (1, 1)");
+    fsrd_break_index[0] = index;
+    fsrd_break_xor[0] = {1'b0, fsrd_mem[index][213:192]};
+    mark_unspecified(1, 1, 1, 0);
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, "order_mid: a word of frame 1 naming tile (0, 0)");
+    gap_percent = 0;
+    stall_percent = 0;
+    fsrd_break_index[0] = -1;
+    expect_idle(STATUS_RESAMPLE, frames_before, 0, case_frames, 32'h0001_0000);
   endtask
 
   task automatic step_case(string name);
@@ -2198,6 +2537,9 @@ module rsmp_tb;
     end
     if (want("order_first")) step_order("order_first", 1'b0);
     if (want("order_skip")) step_order("order_skip", 1'b1);
+    if (want("order_last")) step_order_last("order_last", "order_last", 4'b1111);
+    if (want("order_one")) step_order_last("order_one", "order_one", 4'b1001);
+    if (want("order_mid")) step_order_mid();
     if (want("recovery")) step_case("recovery");
   endtask
 
@@ -2302,9 +2644,17 @@ module rsmp_tb;
     if (want("change")) step_change_straddle();
     if (want("reset")) step_reset_straddle();
     if (want("bypass_exit")) step_leave_bypass();
+    if (want("zoom")) step_zoom();
+    if (want("bypass_stop")) step_bypass_stop("bypass_stop", 1'b0);
   endtask
 
   task automatic run_modes();
+    if (want("base")) modes_base();
+    if (want("rest")) step_rest();
+    if (want("rest_whole")) step_bypass_stop("rest_whole", 1'b1);
+  endtask
+
+  task automatic modes_base();
     logic [31:0] frames_before;
 
     // Bypass, first with no backpressure and the latency checked
@@ -2359,10 +2709,11 @@ module rsmp_tb;
     wait_done(2_000_000, "magnify frame 0, then bypass");
     apb_wait_for(A_STATUS, STATUS_BYPASS, 32'hFFFF_FFFF, 20000, "bypass after resampling");
 
-    // Off: nothing moves, then BYPASS wins over ENABLE
+    // Off: nothing moves, then BYPASS wins over ENABLE. The bypass lanes have carried frames, so
+    // the change waits until they have been idle for 16,383 cycles.
     apb_write(A_CTRL, 32'h0);
     #1500;
-    apb_wait_for(A_STATUS, STATUS_OFF, 32'hFFFF_FFFF, 20000, "off");
+    apb_wait_for(A_STATUS, STATUS_OFF, 32'hFFFF_FFFF, int'(real'(STOP_LIMIT + 3000) * vclk_period), "off");
     @(negedge vclk);
     append_bypass(1, 2, 20, 5);
     stall_expected = 1'b1;
@@ -2391,7 +2742,9 @@ module rsmp_tb;
   task automatic run_resets();
     if (want("base")) resets_base();
     if (want("drain")) step_pclk_drain();
-    if (want("groups")) step_group_restart();
+    if (want("groups")) step_group_restart("groups", "groups");
+    if (want("groups_one")) step_group_restart("groups_one", "groups_narrow");
+    if (want("groups_bad")) step_group_broken();
     if (want("handshake")) step_handshake();
   endtask
 
@@ -2753,6 +3106,7 @@ module rsmp_tb;
       default: abort($sformatf("unknown test %s", test_name));
     endcase
 
+    if (step_name != "" && !step_matched) abort($sformatf("run %s has no step %s", test_name, step_name));
     check_registers();
     $display("FIGURE cycles %0d", cycle);
     if (errors != 0) begin

@@ -730,6 +730,48 @@ def case_recovery(lanes):
     return Case("recovery", summary, lanes, all_lanes(lanes), width, height, [frame])
 
 
+def case_order_en1(lanes):
+    rng = np.random.default_rng(128)
+    frames = [sized_frame(rng, 40, 44, 44, (Fraction(6, 5), Fraction(1, 4))) for _ in range(4)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on four frames of 40 x 44 (2 x 2 tiles, "
+        "each tile column sent once for each column group). The testbench resets "
+        "vclk inside frame 0, and the frame store then sends from word 0 of "
+        "frame 1's tile (0, 0) with one address bit of that word wrong, while "
+        "the position source sends from frame 1. Outputs that depend on tile "
+        "(0, 0) of frame 1 are unspecified, frames 2 and 3 are exact.")
+    return Case("order_en1", summary, lanes, 0x1, 40, 44, frames, flags=PASS2_RUNS)
+
+
+def case_ahead(lanes):
+    rng = np.random.default_rng(129)
+    width, height = TILE, TILE * lanes
+    frames = [sized_frame(rng, width, height, height, (Fraction(5, 4), Fraction(1, 3)))
+              for _ in range(4)]
+    summary = (
+        f"Frame synchronisation with one lane a frame ahead: four frames of {width} x "
+        f"{height} (one tile column, one tile row for each lane) at 1.25:1. At "
+        "three lanes lane 0 holds 11 rows of each tile row and lane 2 holds 10, "
+        "so lane 0 has 33 runs in a frame. The testbench resets vclk once lane 0 "
+        "has taken frame 1's vin_tuser sample while every other lane has two runs "
+        "of frame 0 left, and the video source runs on. Every lane must begin "
+        "frame 2.")
+    return Case("ahead", summary, lanes, all_lanes(lanes), width, height, frames)
+
+
+def case_order_row(lanes):
+    rng = np.random.default_rng(130)
+    frames = [sized_frame(rng, 64, 32, 32, (Fraction(6, 5), Fraction(1, 4))) for _ in range(4)]
+    summary = (
+        "Four frames of 64 x 32 (two tile columns, one tile row) for a frame-store "
+        "order error that lasts to the end of the frame. The testbench changes the "
+        "addresses of word 5 of frame 1's tile (0, 0) and of word 0 of its tile "
+        "(0, 1), so no word 0 of a later tile comes before frame 2's first word. "
+        "Every output of frame 1 is unspecified but for its count, tuser and "
+        "tlast, and frames 0, 2 and 3 are exact.")
+    return Case("order_row", summary, lanes, all_lanes(lanes), 64, 32, frames)
+
+
 def case_bypass(lanes):
     summary = (
         "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
@@ -766,6 +808,9 @@ def builders(lanes):
         "order_last": case_order_last,
         "order_one": case_order_one,
         "order_mid": case_order_mid,
+        "order_en1": case_order_en1,
+        "ahead": case_ahead,
+        "order_row": case_order_row,
     }
 
 

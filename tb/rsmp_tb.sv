@@ -2459,6 +2459,260 @@ module rsmp_tb;
     apb_write(A_LANE_EN, LANE_MASK);
   endtask
 
+  // A vclk reset inside pass 2's frame 0. The frame store then sends frame 1 from word 0 of
+  // tile (0, 0), as the restart asks, but with that word broken: fs_rd_last set on it with
+  // every lane enabled, and word index bit 4 wrong with LANE_EN 0x1. The block must take it
+  // as frame 1's first word, with tile (0, 0) taken as complete.
+  task automatic step_first_word();
+    string names [2];
+    names[0] = "order";
+    names[1] = "order_en1";
+    for (int variant = 0; variant < 2; variant++) begin
+      fresh_start("first_word");
+      read_meta(names[variant]);
+      enter_resampling(case_lane_en, case_p1, case_p2);
+      @(negedge vclk);
+      append_parts = 6'b101100;
+      append_case(names[variant]);
+      fsrd_stop = 300;
+      start_sources();
+      wait (fsrd_ptr >= fsrd_stop);
+      repeat (5) @(negedge vclk);
+      #1.7;
+      vrst_n = 1'b0;
+      @(negedge vclk);
+
+      // Frame store and position sources start again from frame 1
+      for (int j = 0; j < L; j++) begin
+        pos2_n[j] = 0;
+        pos2_ptr[j] = 0;
+        vout_n[j] = 0;
+        vout_ptr[j] = 0;
+        pos2_valid_q[j] = 1'b0;
+      end
+      fsrd_n = 0;
+      fsrd_ptr = 0;
+      fs_rd_valid_q = 1'b0;
+      append_case(names[variant], -1, 1);
+      append_parts = 6'b111111;
+      if (variant == 0) fsrd_mem[0][214] = 1'b1;
+      else fsrd_mem[0][196] = 1'b1;
+      mark_unspecified(0, 0, 0);
+      release_stops();
+      repeat (10) @(negedge vclk);
+      @(posedge vclk);
+      #1.3;
+      vrst_n = 1'b1;
+
+      // The broken word is offered all through the restart and must wait for its end
+      while (pos2_restart_s !== 1'b0) begin
+        @(negedge vclk);
+        if (fs_rd_ready_s === 1'b1 && pos2_restart_s === 1'b1) fail("fs_rd_ready high while pos2_restart is high");
+      end
+      wait_done(300_000, $sformatf("%s frames 1 to 3 after a vclk reset, first word broken", names[variant]));
+      apb_wait_for(A_FRAMES, 32'h0000_0300, 32'hFFFF_FFFF, 20000, "frames after the broken first word");
+      apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the broken first word");
+      apb_wait_for(A_ERROR, 32'h0001_0000, 32'hFFFF_FFFF, 20000, "error bits after the broken first word");
+    end
+  endtask
+
+  // A vclk reset with lane 0 one sample into frame 1 and every other lane two runs short of
+  // the end of frame 0, while the video source runs on. Lane 0 then drops all of frame 1,
+  // which is the most runs that a lane has in a frame of this size (33 at three lanes), and
+  // the others drop two, over half a lane's runs in a frame fewer. So the others were a frame
+  // behind, drop frame 1 as well, and every lane begins frame 2.
+  task automatic step_lane_ahead();
+    int index;
+    int runs;
+    bit held;
+    longint start;
+    fresh_start("ahead");
+    read_meta("ahead");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case("ahead");
+    vin_stop[0] = frame_vin_start[0][1] + 1;
+    for (int j = 1; j < L; j++) begin
+      index = frame_vin_start[j][1];
+      runs = 0;
+      while (runs < 3) begin
+        index--;
+        if (vin_mem[j][index][48]) runs++;
+      end
+      vin_stop[j] = index + 1;
+    end
+    start_sources();
+    start = cycle;
+    forever begin
+      @(negedge vclk);
+      held = 1'b1;
+      for (int j = 0; j < L; j++)
+        if (vin_ptr[j] != vin_stop[j]) held = 1'b0;
+      if (held) break;
+      if (cycle - start > 100000) abort("lanes never reached their stops around frame 1");
+    end
+    for (int j = 0; j < L; j++)
+      $display("lane %0d holds at vin word %0d, frame 1 starts at %0d", j, vin_ptr[j], frame_vin_start[j][1]);
+    repeat (20) @(negedge vclk);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+
+    for (int j = 0; j < L; j++) begin
+      pos1_n[j] = 0;
+      pos1_ptr[j] = 0;
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      pos1_valid_q[j] = 1'b0;
+      pos2_valid_q[j] = 1'b0;
+    end
+    fswr_n = 0;
+    fswr_ptr = 0;
+    fsrd_n = 0;
+    fsrd_ptr = 0;
+    fs_rd_valid_q = 1'b0;
+    gate_count = 0;
+    append_parts = 6'b111110;
+    append_case("ahead", -1, 2);
+    append_parts = 6'b111111;
+    release_stops();
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+    wait_done(300_000, "ahead from frame 2 after a vclk reset");
+    apb_wait_for(A_FRAMES, 32'h0000_0202, 32'hFFFF_FFFF, 20000, "frames after the lane ahead");
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the lane ahead");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after the lane ahead");
+  endtask
+
+  // A change from bypass must wait 16,383 idle cycles for a lane that has carried a frame and
+  // then stopped, and no longer. The change must not show before the last of those lanes has
+  // been idle 16,000 cycles, which leaves room for the age of the STATUS copy, and must show
+  // within 1,000 cycles after 16,383.
+  localparam longint STOPPED_IDLE = 16383;
+
+  task automatic wait_stopped_change(longint idle_from, logic [31:0] mode, string what);
+    logic [31:0] data;
+    while (cycle < idle_from + 16000) @(negedge vclk);
+    apb_read(A_STATUS, data);
+    if (data[4:2] != 3'b101)
+      fail($sformatf("%s: STATUS %08h %0d cycles after the last lane went idle, expected bypass with the change pending",
+                     what, data, cycle - idle_from));
+    forever begin
+      apb_read(A_STATUS, data);
+      if (data[4:2] == {1'b0, mode[3:2]}) break;
+      if (cycle > idle_from + STOPPED_IDLE + 1000) begin
+        fail($sformatf("%s: STATUS %08h %0d cycles after the last lane went idle", what, data, cycle - idle_from));
+        break;
+      end
+    end
+  endtask
+
+  // Bypass lanes that lose their video. First lane 1 stops for good after bypass frame 0
+  // while lane 0 carries frames 1 to 3 (and every other lane with it, then stops), and
+  // CTRL = 0x1 is written inside frame 3 with LANE_EN 0x1: frame 3 passes, and case
+  // lanes_en1 follows in resampling. Then the source is cut once lane 1 has passed frame 1's
+  // vin_tuser sample, with lane 0 200 samples short of the end of frame 0, and CTRL = 0x0
+  // must still reach off.
+  task automatic step_bypass_lost();
+    logic [31:0] frames_before;
+    longint start;
+    longint idle_from;
+    bit held;
+    fresh_start("bypass_lost");
+    read_meta("lanes_en1");
+    apb_write(A_LANE_EN, case_lane_en);
+    apb_write(A_P1_SIZE, case_p1);
+    apb_write(A_P2_SIZE, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_bypass(4, 4, 40, 25);
+    vin_n[1] = bypass_vin_base[1] + 160;
+    vout_n[1] = bypass_vout_base[1] + 160;
+    append_case("lanes_en1");
+    for (int j = 0; j < L; j++)
+      if (j != 1) vin_stop[j] = bypass_vin_base[j] + 3 * 160 + 70;
+    vin_go = 1'b1;
+    pos_go = 1'b1;
+    fs_go = 1'b1;
+    start = cycle;
+    forever begin
+      @(negedge vclk);
+      held = vin_ptr[1] == vin_n[1];
+      for (int j = 0; j < L; j++)
+        if (j != 1 && vin_ptr[j] != vin_stop[j]) held = 1'b0;
+      if (held) break;
+      if (cycle - start > 100000) abort("bypass lanes never reached frame 3");
+    end
+    apb_write(A_CTRL, 32'h1);
+    apb_wait_change(STATUS_RESAMPLE, 1'b1);
+    release_stops();
+    idle_from = 0;
+    for (int j = 1; j < L; j++) begin
+      wait (vin_ptr[j] == vin_n[j]);
+      if (vin_last_cycle[j] > idle_from) idle_from = vin_last_cycle[j];
+    end
+    wait_stopped_change(idle_from, STATUS_RESAMPLE, "leaving bypass with lane 1 stopped");
+    wait_done(300_000, "bypass frames 0 to 3 with lane 1 stopped, then lanes_en1");
+    expect_idle(STATUS_RESAMPLE, frames_before, 1, 1);
+
+    fresh_start("bypass_lost");
+    @(negedge vclk);
+    append_bypass(2, 4, 80, 26);
+    vin_stop[0] = bypass_vin_base[0] + 320 - 200;
+    for (int j = 1; j < L; j++) vin_stop[j] = bypass_vin_base[j] + 320 + 1;
+    vin_go = 1'b1;
+    start = cycle;
+    forever begin
+      @(negedge vclk);
+      held = 1'b1;
+      for (int j = 0; j < L; j++)
+        if (vin_ptr[j] != vin_stop[j]) held = 1'b0;
+      if (held) break;
+      if (cycle - start > 100000) abort("bypass lanes never reached their cut");
+    end
+    idle_from = 0;
+    for (int j = 0; j < L; j++) begin
+      vin_n[j] = vin_stop[j];
+      vout_n[j] = bypass_vout_base[j] + vin_stop[j] - bypass_vin_base[j];
+      if (vin_last_cycle[j] > idle_from) idle_from = vin_last_cycle[j];
+    end
+    apb_write(A_CTRL, 32'h0);
+    apb_wait_change(STATUS_OFF, 1'b1);
+    wait_stopped_change(idle_from, STATUS_OFF, "off with the bypass source cut");
+    wait_done(20000, "bypass frames up to the cut");
+    apb_wait_for(A_STATUS, STATUS_OFF, 32'hFFFF_FFFF, 20000, "off after the cut");
+  endtask
+
+  // Frame 1 breaks at word 5 of tile (0, 0) and at word 0 of tile (0, 1), so no word 0 of a
+  // later tile comes before frame 2's first word. That word follows word 255 of the frame's
+  // last tile, so it ends frame 1 and begins frame 2.
+  task automatic step_order_end();
+    logic [31:0] frames_before;
+    fresh_start("order_end");
+    read_meta("order_row");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case("order_row");
+    fsrd_break_index[0] = frame_rd_start[1] + 5;
+    fsrd_break_xor[0] = 22'h000011;
+    fsrd_break_index[1] = frame_rd_start[1] + 256;
+    fsrd_break_xor[1] = 22'h000011;
+    mark_unspecified(1, 0, 0);
+    mark_unspecified(1, 0, 1);
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, "order_row with frame 1 broken to its end");
+    gap_percent = 0;
+    stall_percent = 0;
+    expect_idle(STATUS_RESAMPLE, frames_before, 4, 4, 32'h0001_0000);
+  endtask
+
   // ------------------------------------------------------------------
   // Runs
 
@@ -2541,6 +2795,8 @@ module rsmp_tb;
     if (want("order_one")) step_order_last("order_one", "order_one", 4'b1001);
     if (want("order_mid")) step_order_mid();
     if (want("recovery")) step_case("recovery");
+    if (want("first_word")) step_first_word();
+    if (want("order_end")) step_order_end();
   endtask
 
   task automatic play_case_errors(string name);
@@ -2646,6 +2902,8 @@ module rsmp_tb;
     if (want("bypass_exit")) step_leave_bypass();
     if (want("zoom")) step_zoom();
     if (want("bypass_stop")) step_bypass_stop("bypass_stop", 1'b0);
+    if (want("ahead")) step_lane_ahead();
+    if (want("bypass_lost")) step_bypass_lost();
   endtask
 
   task automatic run_modes();

@@ -193,15 +193,19 @@ module rsmp_tbuf_rd
     broken_start = 1'b0;
     if (fs_valid && (restart_q == 2'b00)) begin
       case (fill_mode_q)
+        // The failing word is dropped with the error, so a broken address
+        // that names the next tile's word 0 cannot take that tile's place
         SEEK_START: begin
           if (!fill_full_q && !hold_start) begin
             accept = start_match;
+            drop = !start_match;
             mismatch = !start_match;
             broken_start = !start_match;
           end
         end
         FILL: begin
           accept = match && !fill_full_q;
+          drop = !match && !fill_full_q;
           mismatch = !match && !fill_full_q;
         end
         SEEK_NEXT: begin

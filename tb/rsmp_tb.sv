@@ -2460,60 +2460,62 @@ module rsmp_tb;
   endtask
 
   // A vclk reset inside pass 2's frame 0. The frame store then sends frame 1 from word 0 of
-  // tile (0, 0), as the restart asks, but with that word broken: fs_rd_last set on it with
-  // every lane enabled, and word index bit 4 wrong with LANE_EN 0x1. The block must take it
-  // as frame 1's first word, with tile (0, 0) taken as complete.
-  task automatic step_first_word();
-    string names [2];
-    names[0] = "order";
-    names[1] = "order_en1";
-    for (int variant = 0; variant < 2; variant++) begin
-      fresh_start("first_word");
-      read_meta(names[variant]);
-      enter_resampling(case_lane_en, case_p1, case_p2);
-      @(negedge vclk);
-      append_parts = 6'b101100;
-      append_case(names[variant]);
-      fsrd_stop = 300;
-      start_sources();
-      wait (fsrd_ptr >= fsrd_stop);
-      repeat (5) @(negedge vclk);
-      #1.7;
-      vrst_n = 1'b0;
-      @(negedge vclk);
+  // tile (0, 0), as the restart asks, but with flip applied to that word's fs_rd_last and
+  // address. The block must take it as frame 1's first word, with tile (0, 0) taken as
+  // complete and unspecified, and frames 2 and 3 exact.
+  task automatic restart_broken_first(string step, string name, logic [22:0] flip);
+    fresh_start(step);
+    read_meta(name);
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_parts = 6'b101100;
+    append_case(name);
+    fsrd_stop = 300;
+    start_sources();
+    wait (fsrd_ptr >= fsrd_stop);
+    repeat (5) @(negedge vclk);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
 
-      // Frame store and position sources start again from frame 1
-      for (int j = 0; j < L; j++) begin
-        pos2_n[j] = 0;
-        pos2_ptr[j] = 0;
-        vout_n[j] = 0;
-        vout_ptr[j] = 0;
-        pos2_valid_q[j] = 1'b0;
-      end
-      fsrd_n = 0;
-      fsrd_ptr = 0;
-      fs_rd_valid_q = 1'b0;
-      append_case(names[variant], -1, 1);
-      append_parts = 6'b111111;
-      if (variant == 0) fsrd_mem[0][214] = 1'b1;
-      else fsrd_mem[0][196] = 1'b1;
-      mark_unspecified(0, 0, 0);
-      release_stops();
-      repeat (10) @(negedge vclk);
-      @(posedge vclk);
-      #1.3;
-      vrst_n = 1'b1;
-
-      // The broken word is offered all through the restart and must wait for its end
-      while (pos2_restart_s !== 1'b0) begin
-        @(negedge vclk);
-        if (fs_rd_ready_s === 1'b1 && pos2_restart_s === 1'b1) fail("fs_rd_ready high while pos2_restart is high");
-      end
-      wait_done(300_000, $sformatf("%s frames 1 to 3 after a vclk reset, first word broken", names[variant]));
-      apb_wait_for(A_FRAMES, 32'h0000_0300, 32'hFFFF_FFFF, 20000, "frames after the broken first word");
-      apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the broken first word");
-      apb_wait_for(A_ERROR, 32'h0001_0000, 32'hFFFF_FFFF, 20000, "error bits after the broken first word");
+    // Frame store and position sources start again from frame 1
+    for (int j = 0; j < L; j++) begin
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      pos2_valid_q[j] = 1'b0;
     end
+    fsrd_n = 0;
+    fsrd_ptr = 0;
+    fs_rd_valid_q = 1'b0;
+    append_case(name, -1, 1);
+    append_parts = 6'b111111;
+    if (fsrd_mem[0][214:192] !== 23'h0) abort({step, ": frame 1 does not begin with word 0 of tile (0, 0)"});
+    fsrd_mem[0][214:192] = fsrd_mem[0][214:192] ^ flip;
+    mark_unspecified(0, 0, 0);
+    release_stops();
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+
+    // The broken word is offered all through the restart and must wait for its end
+    while (pos2_restart_s !== 1'b0) begin
+      @(negedge vclk);
+      if (fs_rd_ready_s === 1'b1 && pos2_restart_s === 1'b1) fail("fs_rd_ready high while pos2_restart is high");
+    end
+    wait_done(300_000, $sformatf("%s frames 1 to 3 after a vclk reset, first word broken", name));
+    apb_wait_for(A_FRAMES, 32'h0000_0300, 32'hFFFF_FFFF, 20000, "frames after the broken first word");
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the broken first word");
+    apb_wait_for(A_ERROR, 32'h0001_0000, 32'hFFFF_FFFF, 20000, "error bits after the broken first word");
+  endtask
+
+  // fs_rd_last set on the first word with every lane enabled, word index bit 4 wrong with
+  // LANE_EN 0x1
+  task automatic step_first_word();
+    restart_broken_first("first_word", "order", 23'h400000);
+    restart_broken_first("first_word", "order_en1", 23'h000010);
   endtask
 
   // A vclk reset with lane 0 one sample into frame 1 and every other lane two runs short of
@@ -2713,6 +2715,36 @@ module rsmp_tb;
     expect_idle(STATUS_RESAMPLE, frames_before, 4, 4, 32'h0001_0000);
   endtask
 
+  // Case order with every lane enabled, so the tiles come as (0, 0), (1, 0), (0, 1), (1, 1) at
+  // every lane count. Word 100 of frame 1's tile (0, 0) is sent with the address of word 0 of
+  // tile (1, 0), and then, after a vclk reset, so is frame 1's first word. The failing word is
+  // dropped each time, so only tile (0, 0) of frame 1 is unspecified and tile (1, 0) is exact.
+  task automatic step_failed_word();
+    logic [31:0] frames_before;
+    int index;
+    fresh_start("failed_word");
+    read_meta("order");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case("order");
+    index = frame_rd_start[1] + 100;
+    if (fsrd_mem[index][214:192] !== 23'd100) abort("failed_word: the chosen word is not word 100 of tile (0, 0)");
+    fsrd_break_index[0] = index;
+    fsrd_break_xor[0] = 23'h008000 ^ 23'd100;
+    mark_unspecified(1, 0, 0);
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, "order with word 100 of frame 1 naming word 0 of tile (1, 0)");
+    gap_percent = 0;
+    stall_percent = 0;
+    fsrd_break_index[0] = -1;
+    expect_idle(STATUS_RESAMPLE, frames_before, case_frames, case_frames, 32'h0001_0000);
+
+    restart_broken_first("failed_word", "order", 23'h008000);
+  endtask
+
   // ------------------------------------------------------------------
   // Runs
 
@@ -2797,6 +2829,7 @@ module rsmp_tb;
     if (want("recovery")) step_case("recovery");
     if (want("first_word")) step_first_word();
     if (want("order_end")) step_order_end();
+    if (want("failed_word")) step_failed_word();
   endtask
 
   task automatic play_case_errors(string name);

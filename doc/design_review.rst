@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by working concrete
-cases through it. The table keeps each
+The plan was reviewed twice before design work, and its rules for frame
+synchronisation and frame-store order recovery once more when they were
+changed, each time by working concrete cases through it. The table keeps each
 fault that they showed, what the plan or the specification now does about it,
 and the test or run that covers it. Bench runs are named by their ``+test``
 argument; model tests by their function in the model's test file.
@@ -184,7 +185,8 @@ Second review
      - ``pos1_restart`` and ``pos2_restart``: position sources restart at the
        first word of the next frame, video is dropped on every lane to the
        ``vin_tuser`` of one frame (a lane found a frame behind drops one
-       more), and ``fs_rd`` to word 0 of a tile (0, 0) that begins a frame
+       more), and the frame store's read stream restarts with
+       ``pos2_restart`` (rows 26 and 30)
      - bench ``resets``, ``modes`` and ``sync``
    * - 19
      - sizes changed mid-frame reach both passes at once, though they work on
@@ -263,3 +265,149 @@ rule now.
      - minor
      - ``A`` is 36 bits and wraps
      - lane bench (every output bit for bit against an exact reference)
+
+Frame synchronisation and order recovery
+----------------------------------------
+
+The rules for restarts, mode changes from bypass and frame-store order errors
+were changed after the ports were seen to break them, and the changed text was
+reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - a ``vclk`` reset inside group 0 of a one-column frame at LANE_EN 0x1,
+       with the frame store going on: every group's copy begins at tile
+       (0, 0) and ends on tile (``TR-1``, ``TC-1``), so no word shows the
+       frame start, and the block began on group 1's copy
+     - serious
+     - the frame store restarts with ``pos2_restart``, and the first word
+       after the restart is taken as a frame's first word; a store that goes
+       on sets the order error
+     - bench ``resets`` (steps ``groups``, ``groups_one`` and
+       ``groups_bad``)
+   * - 27
+     - after a restart, one broken first word made the block drop that whole
+       frame while the positions sent it, so the tiles ran a frame ahead of
+       the positions until the next restart
+     - serious
+     - that word is a broken first word of the frame: tile (0, 0) is taken as
+       complete and the frame goes on
+     - bench ``errors`` (step ``first_word``)
+   * - 28
+     - two broken words in one frame with no word 0 of a later tile after
+       them: the next frame's tile (0, 0) was dropped and ``fs_rd`` ran a frame
+       ahead
+     - minor
+     - a word 0 of tile (0, 0) that follows word 255 of tile (``TR-1``,
+       ``TC-1``) ends the broken frame
+     - bench ``errors`` (step ``order_end``)
+   * - 29
+     - a word in mid-frame that names tile (0, 0) ended the frame early and
+       cost the next two frames; with two groups the text did not say whether
+       a later group's tile (0, 0) is taken
+     - serious
+     - such a word is taken at its tile's next place in the frame, if any,
+       and is dropped otherwise
+     - bench ``errors`` (step ``order_mid``)
+   * - 30
+     - the frame that each source sends first after a restart was not named,
+       though the pass-2 lanes and the frame store can be on different frames
+     - minor
+     - pass 1: the first frame that no video-in lane had begun; pass 2: the
+       frame store's first whole frame after the one that it was sending
+     - bench ``resets`` (steps ``groups``, ``groups_one`` and
+       ``groups_bad``); bench ``resets`` and ``sync`` (``vclk`` resets with the
+       lanes on two frames)
+   * - 31
+     - a ``vclk`` reset while pass 1 writes frame K leaves K torn in the
+       frame store, and pass 2 could read it first
+     - serious
+     - the frame store's first frame after a restart is a whole one; a rule
+       for the frame-store controller in the integration notes
+     - not testable at the ports (the bench's frame store sends whole frames)
+   * - 32
+     - a zoom from 143x32 to 17x2: lanes 4 and 2 runs short of frame 0's end
+       were taken to be a frame apart, since the runs were judged against the
+       next frame's size, and the lanes began different frames
+     - serious
+     - a lane that dropped more runs than lane 0 has in a frame of P1_SIZE
+       never counts as ahead
+     - bench ``sync`` (step ``zoom``)
+   * - 33
+     - at three lanes lanes 0 and 1 take 11 of every 32 rows, so the bound of
+       ``TC`` times ``SH/L`` rounded up was short and a lane a frame ahead was
+       never found
+     - serious (three lanes)
+     - lane 0's share rounded up tile row by tile row
+     - bench ``sync`` (step ``ahead``, at three lanes)
+   * - 34
+     - during a zoom, with a lane already in the next frame at the restart,
+       the frame begun is one frame later than the size that P1_SIZE holds
+     - serious
+     - none in the RTL; stated in the specification as a limit of the rule
+     - none
+   * - 35
+     - frames of four rows or fewer: whole runs and the lanes' unequal shares
+       can turn a skew of a few samples into a frame
+     - minor
+     - none; stated in the specification as a limit
+     - none
+   * - 36
+     - a bypass source resting 200 cycles between rows: a change completed in
+       the rest and cut the frame under way
+     - serious
+     - a lane that has carried a frame counts as stopped only after 16,383
+       idle cycles
+     - bench ``modes`` (steps ``rest`` and ``rest_whole``) and
+       ``sync`` (step ``bypass_stop``)
+   * - 37
+     - a bypass lane that loses its video while another goes on, or a source
+       cut as one lane crosses a frame start, held a change for ever and
+       stalled the other lanes
+     - serious
+     - the 16,383-cycle rule holds whatever frames the other lanes have begun
+     - bench ``sync`` (step ``bypass_lost``)
+   * - 38
+     - "idle" was not defined for a bypass lane; counted as cycles without a
+       transfer, a long ``vout`` stall could end a frame at a change
+     - minor
+     - idle is ``vin_tvalid`` low
+     - not tested beyond the bench's bypass runs with ``vout`` stalls
+   * - 39
+     - with fewer lanes than built and one tile column, a broken word that
+       names a tile of a later group's copy leaves the fill side a group off
+       with no further error
+     - minor
+     - none possible, since the address carries no group; stated in the
+       specification as a limit
+     - none
+   * - 40
+     - the interface description did not name the first frame after a
+       restart or the new drop rules, so a bench written from it could not
+       check them
+     - minor
+     - stated there
+     - the bench checks above
+   * - 41
+     - a broken word in a frame's last tile: the rest of that tile was taken
+       as a broken first word of the next frame, which set the error again
+       and lost that frame and the pairing of the ones after it
+     - serious
+     - after a broken last tile, words are dropped up to the next frame's
+       first word without a new error
+     - bench ``errors`` (steps ``order_last`` and ``order_one``)
+   * - 42
+     - a broken word whose address names the next tile's word 0 was judged
+       again after the error and taken as that word, so the real word 0 was
+       dropped and the next tile was lost as well
+     - minor
+     - the failing word is dropped with the error
+     - bench ``errors`` (step ``failed_word``)

@@ -58,6 +58,10 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 038  2026-12-23  5b224b5                     hold fix      +0.500    0.0       +0.138     10 edges  0    repair at sign-off's capacitance
 039  2026-12-23  5b224b5 (run 038)           sign-off      +0.521    0.0       +0.135     n/a       0    die 6.678; PASS, 30 checks
 040  2026-12-23  5b224b5 (ECO round 1)       sign-off      +0.252    0.0       +0.135     n/a       0    at 6.4646 ns; OPEN (frozen, goals: tool rows)
+041  2026-12-23  d20cf0e, 0e54cd5, c4f6a37   global route  n/a       n/a       n/a        15 to 25  n/a  RTL on its way (15, 25 and 21 edges)
+042  2026-12-23  45afd9a                     hold fix      +0.445    0.0       +0.136     9 edges   0    die 6.678; cells 147,081 synthesised
+043  2026-12-23  45afd9a (run 042)           sign-off      +0.432    0.0       +0.134     n/a       0    die 6.678; PASS, 30 checks
+044  2026-12-23  45afd9a (ECO round 1)       sign-off      +0.311    0.0       +0.134     n/a       0    at 6.4646 ns; PASS, 31 checks
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -99,3 +103,7 @@ Records
 - 038: the layout of the mended RTL, and the routed repair at sign-off's
   capacitance
 - 039: the whole sign-off runs of the mended RTL's layout (runs 039 and 040)
+- 041: frame synchronisation and order recovery mended, with their bench
+  checks
+- 042: the layout of the RTL of run 041
+- 043: the whole sign-off runs of run 042's layout (runs 043 and 044)

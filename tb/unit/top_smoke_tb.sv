@@ -168,6 +168,8 @@ module top_smoke_tb;
     end
   endtask
 
+  // A change from bypass waits up to 16,383 idle cycles once the lanes have
+  // carried video, so a poll allows 4,000 STATUS reads
   task automatic wait_mode(input logic [1:0] mode);
     logic [31:0] rdata;
     logic        slverr;
@@ -176,8 +178,8 @@ module top_smoke_tb;
     do begin
       apb_access(1'b0, ADDR_STATUS, 32'd0, rdata, slverr);
       polls++;
-    end while ((rdata[3:2] !== mode || rdata[4] !== 1'b0) && polls < 100);
-    if (polls >= 100) begin
+    end while ((rdata[3:2] !== mode || rdata[4] !== 1'b0) && polls < 4000);
+    if (polls >= 4000) begin
       fail($sformatf("mode %0d not reached, STATUS 0x%08h", mode, rdata));
     end
   endtask

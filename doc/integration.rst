@@ -9,7 +9,7 @@ reset behaviour in the specification (:doc:`plan`).
 
 The block is built with two lanes a pass. Each lane takes one sample a cycle,
 so a pass carries 297 Msample/s at 148.5 MHz (297.0 Msample/s measured by the
-bench's workload in sign-off run 039) and 309.4 Msample/s at stepping 2's
+bench's workload in sign-off run 043) and 309.4 Msample/s at stepping 2's
 154.6875 MHz. That covers 4K30 (248.8 Msample/s of active picture) but not
 4K60, which needs the four-lane derivative. At two lanes ``vin_tdata`` and
 ``vout_tdata`` are 96 bits wide, ``pos1_data`` and ``pos2_data`` 64 bits, and
@@ -100,12 +100,12 @@ TopMetal2 is the top metal of the kit, so nothing can reach the straps from
 above and the strap ends are the only connection.
 
 The block's own static drop is held to 2.5% per rail, analysed with its
-sources at the strap ends. Sign-off run 039 read 0.198% (2.37 mV) on ``VDD``
-and 0.169% (2.03 mV) on ``VSS``. The chip's drop up to the strap ends adds to
+sources at the strap ends. Sign-off run 043 read 0.174% (2.08 mV) on ``VDD``
+and 0.117% (1.40 mV) on ``VSS``. The chip's drop up to the strap ends adds to
 the block's and must fit the rest of the chip's budget. The grid meets the
 technology LEF's DC current limits, with the worst wire, a Metal1 rail of
-``VSS``, at 25.17% of its limit (``make current-density`` on the IR results
-of sign-off run 039).
+``VSS``, at 21.24% of its limit (``make current-density`` on the IR results
+of sign-off run 043).
 
 Clocks and resets
 -----------------
@@ -124,12 +124,13 @@ and 0.05 ns of hold uncertainty and 5% derates, and the jitter of the clocks
 that the chip delivers must fit in that uncertainty.
 
 The clock root lies at the foot of the middle column, next to the clock pins,
-and the tree reaches the registers well after the pin. In run 038, after
-routing, ``vclk`` reached its registers at a mean of 2.048 ns at the slow
-corner and 0.898 ns at the fast corner, with 0.356 ns of skew at the slow
-corner. ``pclk`` arrived at 1.242 and 0.535 ns. Sign-off run 039, on that
-layout, read 2.184, 1.390 and 0.936 ns for the port registers' ``vclk`` at the
-slow, typical and fast corners, each within 0.154 ns of the mean. So
+and the tree reaches the registers well after the pin. In run 042, after
+routing, ``vclk`` reached its registers at a mean of 1.931 ns at the slow
+corner and 0.838 ns at the fast corner, with 0.349 ns of skew at the slow
+corner. ``pclk`` arrived at 1.171 and 0.532 ns. Sign-off run 043, on that
+layout, read means of 2.059, 1.307 and 0.873 ns for the port registers'
+``vclk`` at the slow, typical and fast corners, each register within 0.140 ns
+of its mean. So
 the chip balances its own interface flops to the latency that the timing
 views give, not to the pin.
 
@@ -232,7 +233,7 @@ gains the late arrival of the reference register's clock and its minimum the
 early one, and an output's maximum delay loses the early arrival and its
 minimum the late one. For example, video in at stepping 1 and the slow corner
 gets the 2.69 ns budget plus the late clock arrival at a port register, about
-2 ns (the mean was 2.048 ns in run 038). The chip's timer should read those
+2 ns (the mean at the port registers was 2.059 ns in sign-off run 043). The chip's timer should read those
 numbers, or the Liberty views, which are written from them, rather than
 recompute them.
 
@@ -324,9 +325,9 @@ Scan test
 Full scan uses 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
 
 =======  ========  =====================  ===================================
-chain    clock     flops (run 038)        shift at 25 MHz
+chain    clock     flops (run 042)        shift at 25 MHz
 =======  ========  =====================  ===================================
-0 to 14  ``vclk``  1,606 or 1,607 each    1,607 cycles, 64.28 us a load
+0 to 14  ``vclk``  1,608 or 1,609 each    1,609 cycles, 64.36 us a load
 15       ``pclk``  258                    within the same load
 =======  ========  =====================  ===================================
 
@@ -335,13 +336,13 @@ clocks at 25 MHz. ``test_mode`` bypasses every reset synchroniser, so each
 reset port drives its domain's reset pins directly. The tester therefore
 drives ``vrst_n`` and ``prst_n`` on the test clock like any other input and
 holds them high (inactive) while ``scan_en`` is 1, so that shifting loses no
-bit. ``scan_en`` also opens the test enable of every clock gate, 35 of them in
-run 038. No chain mixes the two clocks, and none ends on a synchroniser's
+bit. ``scan_en`` also opens the test enable of every clock gate, 42 of them in
+run 042. No chain mixes the two clocks, and none ends on a synchroniser's
 first stage. The chains begin and end near the south pins.
 
 The shift path is proven by ``make scan-shift``, a four-state simulation of
 the routed netlist in which all 16 chains passed a pattern through unchanged
-(run 038, 3,222 shifts). These notes give no test patterns and no fault coverage. Those
+(run 042, 3,226 shifts). These notes give no test patterns and no fault coverage. Those
 belong to the chip's test flow. With two instances the chip has 32 chains to
 connect or multiplex.
 
@@ -359,14 +360,14 @@ their enable flops, the leaf-gated port slices, the sequencer and the
 =================================  =====================  =====================  ==============
 window                             stepping 1, 6.734 ns   stepping 2, 6.4646 ns  limit
 =================================  =====================  =====================  ==============
-full load (workload)               237.0 mW               246.9 mW
-inputs stalled, APB live           25.68 mW, 10.84%       26.67 mW, 10.80%       at most 15%
-outputs stalled, APB live          25.68 mW, 10.84%       26.70 mW, 10.82%       at most 15%
+full load (workload)               238.5 mW               248.4 mW
+inputs stalled, APB live           26.03 mW, 10.91%       27.03 mW, 10.88%       at most 15%
+outputs stalled, APB live          26.03 mW, 10.91%       27.07 mW, 10.89%       at most 15%
 =================================  =====================  =====================  ==============
 
 These are the standard-cell power of the routed netlist at the typical
-corner, from ``make idle-power`` and ``make idle-power-s2`` on run 038's
-layout (beside sign-off runs 039 and 040). The SRAMs are not in them.
+corner, from ``make idle-power`` and ``make idle-power-s2`` on run 042's
+layout (beside sign-off runs 043 and 044). The SRAMs are not in them.
 
 The chip's power management can therefore leave both clocks running on an
 idle channel and simply stop its streams, and the block keeps its standard
@@ -415,40 +416,37 @@ and sign-off holds each committed file to the one that the build makes
 committed and are handed over from ``build/views/``.
 
 The views of both revisions were written by ``make views`` at commit
-5b224b5, from run 038's layout (stepping 1, signed off by sign-off run 039)
-and from its ECO round 1 (stepping 2, sign-off run 040). ECO round 1 changed
-no cell, so both revisions have the same netlist, parasitics and abstract.
-Their numeric SDC files differ by the period and the budgets that follow
-from it, and their timing views are equal but for one table entry of the
-slow view that differs in the last digit (0.71772 against 0.71771 ns).
+88c1fd1, from run 042's layout (stepping 1, sign-off run 043) and from its ECO
+round 1 (stepping 2, sign-off run 044). ECO round 1 added one hold buffer, so
+the two revisions differ in their netlist, parasitics, GDS and timing views
+by that cell and its two rerouted nets.
 
 Checksums
 ~~~~~~~~~
 
 The files that are not committed are identified by their SHA-256 sums. The
 three SPEF files of a revision are equal, since they carry one extraction.
-The GDS is written without dates, so both revisions' files are equal (run
-038's layout, commit 5b224b5).
+The GDS is written without dates, so a rebuild of the same commit gives the
+same sums.
 
-======================  ==================================================================
-file                    SHA-256
-======================  ==================================================================
-``s1/rsmp.gds``         ``e75bc738e4038dc286e5401898a83249f09c83c9df94728c0be2ee1b32384cc9``
-``s2/rsmp.gds``         ``e75bc738e4038dc286e5401898a83249f09c83c9df94728c0be2ee1b32384cc9``
-``rsmp.v`` (both)       ``e8b8e18155e56249d735d6a68c0ffd072cf877469143e2265f02685ae0c2e92d``
-``rsmp_CORNER.spef``    ``749af2da9be9300e6fbb85092e2d1a9a93b321188e55a1e6eeaa8c988a69a946``
-(both, every corner)
-======================  ==================================================================
+=======================  ==================================================================
+file                     SHA-256
+=======================  ==================================================================
+``s1/rsmp.gds``          ``8d9a62a0555908c13d93de95e63adfc1fbb17d79ff95a90e164d8547bc4bc7ab``
+``s2/rsmp.gds``          ``e0504b2f33f4a6eec5c88c5568accb1e5fcb8b83f9632723fef61fb3d7963809``
+``s1/rsmp.v``            ``0ec8ab5c5b4475ae03c66bcccd72b4b2903f8409b5707368aac326f5a5a59ef7``
+``s2/rsmp.v``            ``662014a33c0f29d8273632ec2f66bda1b22459e79693560264ca3a732918c508``
+``s1/rsmp_CORNER.spef``  ``dbfa5bacec7e64408469f8caa6dde2e5d20dac32ffb69dc1c476c6fba5153f8e``
+``s2/rsmp_CORNER.spef``  ``1ae617d972c53e422b955301199e0aa39b2f8171eec472651bde0e7e0d90b83e``
+=======================  ==================================================================
 
 Open items
 ----------
 
-Stepping 1 is signed off: the whole sign-off run 039 of run 038's layout
-ended SIGNOFF PASS. Stepping 2 is the same layout judged at 6.4646 ns, since
-ECO round 1 found nothing to repair: the whole sign-off run 040 ended SIGNOFF
-OPEN, with every check of the layout passed (+0.252 ns of setup at the slow
-corner) and only the frozen check and its goal open, as listed below. These
-items stay open:
+Both revisions are signed off: the whole sign-off runs 043 (stepping 1, 30
+checks) and 044 (stepping 2 at 6.4646 ns after ECO round 1, 31 checks, among
+them the frozen check against stepping 1) ended SIGNOFF PASS on run 042's
+layout. These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -458,15 +456,24 @@ items stay open:
      - figure
      - run
    * - global route overflow
-     - Ten gcell edges are one track over capacity, nine beside the east
-       inner bank column and one in the centre channel. Detailed routing
-       ends with no violation, and the sign-off routing check passes. Release
-       1.0's layout had two such edges, and its placement and layer trials
-       left one at best.
-     - runs 037 and 038 (026, 032 and 036 before)
-   * - stepping 2's frozen check
-     - The sign-off command will not compare a layout with an unchanged copy
-       of itself, so its frozen check and the 3% goal on changed instances
-       could not run. ``make eco-unchanged`` stands in: the two DEFs are equal
-       and the round changed 0 of 172,963 instances.
-     - sign-off run 040 (029, 031 and 035 before)
+     - Nine gcell edges are one track over capacity, all in the centre
+       channel where the read tile buffer's lane-buffer outputs cross toward
+       pass-2 lane 1. Detailed routing ends with no violation, and the
+       sign-off routing check passes. The count and place move with each
+       placement (9 to 25 edges on this session's RTL commits), and earlier
+       placement and layer trials left one edge at best.
+     - run 042 (026, 032, 036 and 038 before)
+   * - limits of the frame rules
+     - The specification (Reset, modes and frame synchronisation; Tile order
+       and column groups) states what the restart and order-recovery rules
+       cannot do: the first frame's size after a ``vclk`` reset during a zoom
+       with a lane already a frame ahead, frames of four rows or fewer, a
+       frame store that goes on after a restart, and a broken word that names
+       a later group's tile with one tile column and fewer lanes than built.
+       The frame-store controller must send a whole frame first after a
+       restart.
+     - design review rows 31, 34, 35 and 39
+   * - one-piece rebuild
+     - ``make signoff`` was not run in one piece from a clean checkout on
+       this RTL; runs 043 and 044 used its commands after its layouts.
+     - runs 043 and 044

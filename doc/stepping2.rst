@@ -74,14 +74,15 @@ the worst slack and the total, before and after the round.
 Round 1
 ~~~~~~~
 
-Round 1 on the signed-off stepping-1 layout of the mended RTL (run 038,
-sign-off run 039) found every endpoint above its 0.05 ns targets, with
-+0.151 ns of setup at the slow corner and +0.127 ns of hold at the fast
-corner (read with sign-off's capacitance factors), and changed no instance.
-Its layout is stepping 1's, byte for byte, and sign-off run 040 judged it at
-6.4646 ns with +0.252 ns of setup at the slow corner and +0.135 ns of hold
-at the fast corner. No second round is needed. Release 1.0's layout went the
-same way (run 029, +0.076 ns of setup at sign-off).
+Round 1 on the signed-off stepping-1 layout (run 042, sign-off run 043)
+found two endpoints whose hold slack at the fast corner lay inside the
+0.05 ns margin and put one hold buffer on them, rerouting two nets: 1 of
+173,648 instances added (0.001%). After the round the flow read +0.199 ns of
+setup at the slow corner and +0.136 ns of hold at the fast corner, both with
+sign-off's capacitance factors. Sign-off run 044 judged the round at
+6.4646 ns: SIGNOFF PASS, with +0.311 ns of setup at the slow corner, +0.134 ns
+of hold at the fast corner, and the frozen check and its goal passed (0 frozen
+items changed, 0.00058% of instances). No second round is needed.
 
 What stays frozen
 -----------------
@@ -113,10 +114,10 @@ grid above Metal5      never routed                ``layers``: TopVia1, TopMetal
 After a round that changes nothing the check cannot run: the last round's
 DEF is then stepping 1's byte for byte, and the check stops, since it will not
 compare a layout with itself (and it cannot read the flow's newer database
-as a start). Its goal then has no figures either. ``make eco-unchanged`` takes
-its place for such a round: it proves the two DEFs equal and the round's
-record at no change, which holds every frozen item. Both are listed in
-``signoff/pending`` as rows of the sign-off command's limits.
+as a start). ``make eco-unchanged`` is kept for such a round: it proves the
+two DEFs equal and the round's record at no change, which holds every frozen
+item. Round 1 of run 042 changed one cell, so the check ran, and
+``make eco-unchanged`` fails there, as it must.
 
 ``placement`` holds every standard cell as well, which the specification
 does not ask. The round therefore writes ``frozen.toml`` with the stepping-1

@@ -75,10 +75,11 @@ The steps groups and groups_one, whose frame store follows the restart rule,
 pass on release 1.1 as well. On the final RTL (commit 45afd9a) with the final
 bench (commit 0c1606b) the twelve runs pass at two, three and four lanes in
 Verilator, 297.0, 431.7 and 594.0 Msample/s sustained, in 15.6 s of
-Verilator time for the twelve at two lanes. In the project's simulator the
-twelve pass at two lanes with the final bench, and at three and four lanes
-with the bench of commit cec6968, which lacks only the step failed_word. The
-model's 48 tests pass.
+Verilator time for the twelve at two lanes, and in the project's simulator
+at each lane count. The model's 48 tests pass. The unit benches pass; the
+smoke bench of the top level needed a longer wait for a mode change, since a
+change from bypass now waits up to 16,383 idle cycles (``make unit`` failed
+with the old limit before that).
 
 Not checked by the bench: the frame-store controller's part of the restart
 rule (a frame that pass 1 was writing at a ``vclk`` reset is not whole), which

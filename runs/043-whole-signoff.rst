@@ -1,8 +1,9 @@
 043 and 044: whole sign-off runs of run 042's layout
 ====================================================
 
-Run 042's layout (RTL of commit 45afd9a, views committed at 88c1fd1, open
-items at 01e62b9) was judged by both revisions' whole runs with the commands
+Run 042's layout (RTL of commit 45afd9a, views committed at 88c1fd1) was
+judged, at commit 0c1606b for stepping 1 and at 01e62b9 (stepping 2's rows of
+``signoff/pending`` taken out) for stepping 2, by both revisions' whole runs with the commands
 of ``make signoff`` after its layouts, started by a script so that each could
 take ``--record``: stepping 1's run (``signoff/rsmp.toml``, ``-j 8``), then
 stepping 2's (``signoff/rsmp_s2.toml``) with stepping 1's own checks beside

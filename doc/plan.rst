@@ -455,8 +455,9 @@ after two further configuration handshakes have completed in the new mode, so
 that size registers written just after the mode register are in force for the
 first frame. While a restart is high the source discards whatever it has of
 the current frame. After it falls, the source sends from the first word of the
-frame that the pass begins, which the next two paragraphs name for each pass. A block that drops positions up to an EOF cannot do this, because
-its FIFO may already hold the next frame's first words when the reset comes.
+frame that the pass begins, which the next two paragraphs name for each pass.
+A block that drops positions up to an EOF cannot do this, because its FIFO may
+already hold the next frame's first words when the reset comes.
 
 The frame store's read stream restarts with ``pos2_restart`` in the same way.
 While ``pos2_restart`` is high ``fs_rd_ready`` is low, and the first word that
@@ -500,7 +501,8 @@ The rule has three limits. Where the frame under way is larger than the next
 and every lane has fewer runs of it left than the next frame holds, a skew of
 more than half the next frame is taken for a frame. Runs are counted whole and
 the lanes' shares of a frame differ by up to ``TC`` runs, so in frames of a few
-rows (``SH`` of 4 or less) a skew of a few samples can be. And the first frame
+rows (``SH`` of 4 or less) a skew of a few samples can be taken for a frame.
+And the first frame
 takes P1_SIZE as it stands at the end of the restart, so where a lane had
 already begun the next frame during a zoom, the frame begun is one frame later
 than the size written for it.

@@ -473,7 +473,3 @@ layout. These items stay open:
        The frame-store controller must send a whole frame first after a
        restart.
      - design review rows 31, 34, 35 and 39
-   * - one-piece rebuild
-     - ``make signoff`` was not run in one piece from a clean checkout on
-       this RTL; runs 043 and 044 used its commands after its layouts.
-     - runs 043 and 044

@@ -58,5 +58,11 @@ survived as in run 039, which the bench README explains. The equivalence
 check's notes say that 288 of 78,258 compare points of the ``rtl`` check rest
 on 20,000 random cycles rather than a proof.
 
-Not done: ``make signoff`` was not run in one piece from a clean checkout on
-this RTL.
+Run 045: ``make signoff`` in one piece from a clean checkout of commit
+111fba7 (its own build folder, 10:05 to 11:28, 5,009 s, exit 0). The layouts
+came out byte for byte equal (GDS and routed DEF), both whole runs ended
+**SIGNOFF PASS** (rsmp: 30 passed; rsmp_s2: 31 passed), their record checks
+passed against the figures that runs 043 and 044 wrote (23 and 25 items),
+and every own check passed. The lock check was not applicable there, since a
+checkout elsewhere has no locked limits beside it. The system's used memory
+peaked at 40,559 MB.

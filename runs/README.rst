@@ -62,6 +62,7 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 042  2026-12-23  45afd9a                     hold fix      +0.445    0.0       +0.136     9 edges   0    die 6.678; cells 147,081 synthesised
 043  2026-12-23  45afd9a (run 042)           sign-off      +0.432    0.0       +0.134     n/a       0    die 6.678; PASS, 30 checks
 044  2026-12-23  45afd9a (ECO round 1)       sign-off      +0.311    0.0       +0.134     n/a       0    at 6.4646 ns; PASS, 31 checks
+045  2026-12-23  111fba7 (clean checkout)    sign-off      +0.432    0.0       +0.134     n/a       0    make signoff; both PASS, records equal
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -106,4 +107,5 @@ Records
 - 041: frame synchronisation and order recovery mended, with their bench
   checks
 - 042: the layout of the RTL of run 041
-- 043: the whole sign-off runs of run 042's layout (runs 043 and 044)
+- 043: the whole sign-off runs of run 042's layout (runs 043 and 044), and
+  make signoff from a clean checkout (run 045)

@@ -282,7 +282,13 @@ the sequencer switches and raises ready again, so a change costs up to two
 frames. The sizes are
 separate. Each pass takes its own size register at its own frame start, so a
 zoom may change them frame by frame, but no pass takes a new size while a
-change waits. With LANE_EN at 0x1 the frame store must send each tile column
+change waits. A zoom writes each frame's size after the pass's previous frame
+start and before its own: for pass 1 after the last video-in lane has begun
+the previous frame and at least two configuration handshakes before the first
+lane begins this one, and for pass 2 before its lanes finish the previous
+frame. After a restart pass 1 takes the size when its lanes are released to
+begin the first frame and pass 2 with the frame store's first word
+(:doc:`plan`, Reset, modes and frame synchronisation). With LANE_EN at 0x1 the frame store must send each tile column
 twice, once for each group of columns (:doc:`plan`, Tile order and column
 groups).
 
@@ -466,10 +472,11 @@ layout. These items stay open:
    * - limits of the frame rules
      - The specification (Reset, modes and frame synchronisation; Tile order
        and column groups) states what the restart and order-recovery rules
-       cannot do: the first frame's size after a ``vclk`` reset during a zoom
-       with a lane already a frame ahead, frames of four rows or fewer, a
-       frame store that goes on after a restart, and a broken word that names
-       a later group's tile with one tile column and fewer lanes than built.
-       The frame-store controller must send a whole frame first after a
-       restart.
-     - design review rows 31, 34, 35 and 39
+       ask of the chip and cannot do: the video source's lanes within half a
+       frame less one run of the smallest lane share (in frames of few rows a
+       run is a large part of it), each size written in its pass's window, a
+       frame-store controller that sends a whole frame first after a restart
+       and does not go on with the frame that it was sending, and, with
+       column groups, a frame cut short inside tile column 0, which pairs the
+       frames after it with the wrong positions until the next restart.
+     - design review rows 31, 48, 49 and 53

@@ -195,18 +195,10 @@ cycle (``LANES`` = 3)                       holds its output one cycle or
 or ``fs_rd_last``                           being filled is taken as complete
                                             (for a frame's first word, tile
                                             (0, 0), and the frame starts), and
-                                            words are dropped, the failing one
-                                            first and without setting the
-                                            error again, up to word 0 of a
-                                            later tile of the frame, taken at
-                                            that tile's next place in the
-                                            order; a word 0 of tile (0, 0)
-                                            with no place left ends the frame
-                                            only after word 255 of tile
-                                            (``TR-1``, ``TC-1``); after the
-                                            frame's last tile, words are
-                                            dropped up to word 0 of the next
-                                            frame's tile (0, 0)
+                                            words are dropped up to the next
+                                            tile of the frame or the next
+                                            frame's start (:doc:`plan`, Tile
+                                            order and column groups)
 APB write to CTRL or LANE_EN during a       the register takes the value at
 mode change                                 once; the ``vclk`` side applies
                                             the newest snapshot at its next

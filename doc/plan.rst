@@ -312,24 +312,46 @@ word 0 of tile (0, 0).
 A word whose address is not the one expected, or whose ``fs_rd_last`` does not
 match its word index, sets the frame-store order error. The tile being filled
 is then taken as complete, and the block drops words, the failing one first,
-up to the next word 0 whose tile comes later in the frame's order. Because the
-address carries no group, a word 0 is taken at its tile's first place in the
-order after the break. The tiles skipped on the way are taken as complete as
-well, and places that a broken or skipped tile did not receive hold
-unspecified values. A word 0 of tile (0, 0) is such a word where the frame
-still has a place for that tile (a later group's copy of tile column 0). Where
-it has none, the word ends the frame under way only if it follows word 255 of
-tile (``TR-1``, ``TC-1``), and the frame's remaining tiles are then taken as
-complete. Otherwise it is dropped like the rest, so one broken address never
-ends a frame early. Once the frame's last tile has been taken as complete,
-words are dropped up to word 0 of tile (0, 0), which begins the next frame.
-The dropped words do not set the error again. The number and flags of the
-outputs do not change, and where the frame store has sent every word of the
-broken frame, with only addresses or ``fs_rd_last`` wrong, the frames after it
-are exact. One case escapes this: with fewer lanes than built and a single
-tile column, a broken word that names a tile of a later group's copy can make
-the block take that copy as its own, and the frames that follow are then a
-group off, without a further error, until the next restart.
+up to the next word 0 whose tile comes later in the frame's order. The tiles
+skipped on the way are taken as complete as well, and places that a broken or
+skipped tile did not receive hold unspecified values. The dropped words do not
+set the error again, and the number and flags of the outputs do not change.
+Because the address carries no group, a word 0 is taken at its tile's first
+place in the order after the break. A later group's copy of tile column ``c``
+begins only with a word 0 of tile (0, ``c``) that follows word 255 of tile
+(``TR-1``, ``c``), so a single broken address inside a copy does not put the
+block a group off. In tile column 0 such a word begins the next copy while the
+frame has one left. Otherwise a word 0 of tile (0, 0) ends the frame under way
+only if it follows word 255 of tile (``TR-1``, ``TC-1``), and the frame's
+remaining tiles are then taken as complete. A word 255 that fails its own check
+(a repeated one, for example) counts as no such word.
+
+Any other word 0 of tile (0, 0) is dropped, so one broken address never ends a
+frame early. If word 1 of tile (0, 0) follows it at once, the frame store has
+cut the frame short and gone on with the next one. The block then takes the
+frame's remaining tiles as complete and begins the next frame with word 1 as a
+broken first word (below), without setting the error again. This needs a frame
+that has taken a word since its first, because after a broken first word the
+two words may be the frame's real start, and it does not apply in tile column
+0 with column groups, where they may begin a group's copy of tile (0, 0) that
+the block has already passed.
+
+Once the frame's last tile has been taken as complete after a break, the block
+looks for the next frame's first word. The word that follows word 255 of tile
+(``TR-1``, ``TC-1``) is that word. A wrong one is a broken first word: it sets
+the error, tile (0, 0) of the new frame is taken as complete, and the frame
+goes on. Elsewhere a word 0 of tile (0, 0) is held and begins the next frame
+only if word 1 of tile (0, 0) follows it. A later word 0 of tile (0, 0) takes
+the place of a held one, and other words are dropped. A word 0 of tile (0, 0)
+that fails inside the frame's last tile, where the frame store has cut that
+tile short, is judged in the same way and not dropped with the error.
+
+The frames after a broken one are exact where the frame store sends them
+intact. The cost of a fault is the broken tile, the tiles that it skips and, at
+a frame's end, the next frame's tile (0, 0). Two faults can cost more. With
+column groups, a frame cut short inside tile column 0 is not found, so the block takes the next frame's words as the rest of the broken
+frame, and the frames that follow are paired with the wrong positions until
+the next restart.
 
 Tile buffer, pass 2
 ~~~~~~~~~~~~~~~~~~~
@@ -424,7 +446,8 @@ start of frame 6. In bypass a lane is idle in a cycle in which its
 ``vin_tvalid`` is low. A lane that has been idle for 31 cycles also counts as
 stopped if it has carried no frame since the last change, so that a lane
 without video never holds a change. A lane that has carried a frame counts as
-stopped only once it has been idle for 16,383 cycles (110 us), because a rest
+stopped only once it has been idle for 16,383 cycles (110 us at 148.5 MHz,
+106 us at 154.69 MHz), because a rest
 between rows and the end of a frame look the same at video in, and then
 whatever frames the other lanes have begun. A rest inside a bypass frame must
 therefore be shorter than that, as line blanking is, a lane that pauses that
@@ -439,15 +462,22 @@ change costs up to two frames.
 
 The frame sizes are separate. Each pass takes its own size register at its
 own frame start, so a zoom can change sizes frame by frame while the two
-passes work on different frames. A pass's frame start is the cycle in which
-every enabled lane of the pass has finished the previous frame, or the end of
-a restart. A pass-1 lane finishes a frame with its EOF run. A pass-2 lane
-finishes it with its last segment of the frame (its last context in the
-frame's last tile row, in the last group and tile column in which it has a
-column). Pass 2 ends frames by this order and not by EOF, so the EMPTY words
-and tiles that follow a lane's EOF word belong to the frame, and the next
-frame, with its size, starts after them. A lane that finishes early holds the
-next frame's position words until then.
+passes work on different frames. Pass 1's frame start is the cycle in which
+every enabled lane has finished the previous frame with its EOF run. Pass 2's
+is the cycle in which every enabled lane has finished its last segment of the
+frame (its last context in the frame's last tile row, in the last group and
+tile column in which it has a column) and the tile buffer has taken the
+frame's last tile, the last group's copy of tile (``TR-1``, ``TC-1``). Pass 2
+ends frames by this order and not by EOF, so the EMPTY words and tiles that
+follow a lane's EOF word belong to the frame, and the next frame, with its
+size, starts after them. A lane that finishes early holds the next frame's
+position words until then. After a restart, pass 1's first frame starts in
+the cycle in which its lanes are released to begin it (see below), and pass
+2's when the block takes the frame store's first word. A zoom must therefore
+write each frame's size for a pass after that pass's previous frame start and
+before its own. For pass 1 that is after the last video-in lane has begun the
+previous frame, and before the first lane begins this one, with two
+configuration handshakes to spare.
 
 Position sources restart on request. ``pos1_restart`` and ``pos2_restart`` are
 high from reset and while the block enters resampling mode. They fall only
@@ -472,40 +502,46 @@ stream by itself, because with fewer lanes than built each tile column is sent
 block takes the first word after the restart as a frame's first word, and any
 other word there is a broken first word (Tile order and column groups): it
 sets the order error, tile (0, 0) is taken as complete, and the frame goes on
-with the positions that the sources send. A frame store that goes on with the
-frame that it was sending breaks this rule. The order error then shows it, and
-the frames that follow can be paired with the wrong positions until the next
-restart.
+with the positions that the sources send. The frame that the store was
+sending is the one of which the block had taken a word. A frame store that
+goes on with that frame breaks this rule. The order error then shows it,
+except in a frame one tile column wide, with fewer lanes than built, where the
+store goes on at the start of a group's copy. The frames that follow are then
+paired with the wrong positions, or a group off, until the next restart.
 
 Video in needs no such hold, because the block finds the frame start there
 itself. Each enabled lane drops video in up to its next ``vin_tuser`` sample
-and holds that sample, counting the runs (``vin_tlast`` samples) that it drops
-on the way. Once the restart has ended and every enabled lane holds a
-``vin_tuser`` sample, a lane was a frame behind at the restart if another lane
-has dropped more runs than it by over half a lane's runs in a frame of P1_SIZE
-(``TC SH / 2L``, 64,800 at 3840 x 2160 on two lanes), and that other lane has
-dropped no more runs than lane 0 has in such a frame. Lane 0 has the most,
-``TC`` times the sum over the tile rows of each tile row's rows divided by
-``L`` and rounded up (129,600 at 3840 x 2160 on two lanes, 89,160 on
-three). A lane a frame ahead drops only the rest of the frame after the
-one under way, whose size a zoom has written to P1_SIZE by then, so a lane that
-dropped more than that was in a larger frame and never counts as ahead. A lane
-that was a frame behind drops one more frame, up to its next ``vin_tuser``
-sample, and holds that. Every lane then begins the first frame that no lane
-had begun at the restart, which is the frame that the pass-1 position source
-sends first, and at worst one frame is lost beyond those that the restart
-drops anyway. The video source's lanes must therefore stay within half a frame
-of each other, counted in the frame under way and in the next.
+and holds it, counting the runs (``vin_tlast`` samples) that it drops on the
+way. Each count ``d`` is judged against the lane's own share ``n`` of a frame
+of P1_SIZE as it stands at the end of the restart. Lane ``l``'s share is
+``TC`` times the sum over the tile rows of the rows ``r`` of each tile row with
+``r mod L = l`` (at 3840 x 2160 on two lanes, 129,600 runs for each lane; at
+64 x 3 on two lanes, four for lane 0 and two for lane 1). The lane's part is
+``floor(1024 d / n)``, or more than 1024 where ``d`` exceeds ``n``. Once the
+restart has ended and every enabled lane holds a ``vin_tuser`` sample, a lane
+was a frame behind at the restart if the largest part of any lane exceeds
+this lane's part by 513 or more and is itself 1024 or less. A lane a frame
+ahead drops only the rest of the frame after the one under way,
+whose size a zoom has written to P1_SIZE by then, so a lane that dropped more
+than its share was in a larger frame and never counts as ahead. A lane that
+was a frame behind drops one more frame, up to its next ``vin_tuser`` sample,
+and holds that. Every lane then begins the first frame that no lane had begun
+at the restart, which is the frame that the pass-1 position source sends
+first, and at worst one frame is lost beyond those that the restart drops
+anyway. That frame takes P1_SIZE as it stands when the lanes are released, so
+a zoom that writes each frame's size in the window above gives the same frames
+with or without a reset.
 
-The rule has three limits. Where the frame under way is larger than the next
-and every lane has fewer runs of it left than the next frame holds, a skew of
-more than half the next frame is taken for a frame. Runs are counted whole and
-the lanes' shares of a frame differ by up to ``TC`` runs, so in frames of a few
-rows (``SH`` of 4 or less) a skew of a few samples can be taken for a frame.
-And the first frame
-takes P1_SIZE as it stands at the end of the restart, so where a lane had
-already begun the next frame during a zoom, the frame begun is one frame later
-than the size written for it.
+The video source's lanes must therefore stay within half a frame of each
+other, counted in each lane's share of the frame under way and of the next.
+Runs are counted whole, so a lane inside a run counts it as dropped, and the
+bound is half a frame less ``1/n`` of the smallest share ``n`` (less a step of
+1/1024). In frames of few rows a run is a large part of a share. At 32 x 3 on
+two lanes (shares of two runs and one), lane 1 at the next frame's
+``vin_tuser`` sample while lane 0 is still in row 0 is taken for a frame
+behind. Where the frame under way is larger than the
+next and every lane has less of it left than its share of the next frame, a
+skew of more than half the next frame is taken for a frame as well.
 
 A ``vclk`` reset alone clears every lane, both tile buffers and the sequencer,
 holds every ready and valid of the ``vclk`` ports low while it lasts, and keeps

@@ -282,13 +282,14 @@ the sequencer switches and raises ready again, so a change costs up to two
 frames. The sizes are
 separate. Each pass takes its own size register at its own frame start, so a
 zoom may change them frame by frame, but no pass takes a new size while a
-change waits. A zoom writes each frame's size after the pass's previous frame
-start and before its own: for pass 1 after the last video-in lane has begun
-the previous frame and at least two configuration handshakes before the first
-lane begins this one, and for pass 2 before its lanes finish the previous
-frame. After a restart pass 1 takes the size when its lanes are released to
-begin the first frame and pass 2 with the frame store's first word
-(:doc:`plan`, Reset, modes and frame synchronisation). With LANE_EN at 0x1 the frame store must send each tile column
+change waits. A zoom writes each frame's size while the frame before it is
+under way in its pass, with two configuration handshakes to spare at each end:
+for pass 1 after the last video-in lane has begun the previous frame and
+before the last lane finishes it, and for pass 2 before its lanes finish the
+previous frame. After a ``vclk`` reset, which clears FRAMES, pass 2 takes
+P2_SIZE with the frame store's first word, which can be two frames after the
+one that pass 2 was reading (:doc:`plan`, Reset, modes and frame
+synchronisation). With LANE_EN at 0x1 the frame store must send each tile column
 twice, once for each group of columns (:doc:`plan`, Tile order and column
 groups).
 

@@ -309,13 +309,18 @@ tile ``(t, c)`` in word order, with ``fs_rd_last`` on word 255 and
 ``fs_rd_addr`` as on the write port. Between frames the word expected is
 word 0 of tile (0, 0).
 
-A word whose address is not the one expected, or whose ``fs_rd_last`` does not
-match its word index, sets the frame-store order error. The tile being filled
-is then taken as complete, and the block drops words, the failing one first,
-up to the next word 0 whose tile comes later in the frame's order. The tiles
-skipped on the way are taken as complete as well, and places that a broken or
-skipped tile did not receive hold unspecified values. The dropped words do not
-set the error again, and the number and flags of the outputs do not change.
+Between frames any word is the next frame's first word. A wrong one is a
+broken first word: it sets the frame-store order error, tile (0, 0) of the new
+frame is taken as complete, and the frame goes on. Within a frame, a word whose
+address is not the one expected, or whose ``fs_rd_last`` does not match its
+word index, sets the error. The tile being filled, which at a tile boundary is
+the tile expected next, is then taken as complete, and the block drops words,
+the failing one first, up to the next word 0 whose tile comes later in the
+frame's order. The tiles skipped on the way are taken as complete as well, and
+places that a broken or skipped tile did not receive hold unspecified values.
+Dropped words are not checked and do not set the error again, and the number
+and flags of the outputs do not change.
+
 Because the address carries no group, a word 0 is taken at its tile's first
 place in the order after the break. A later group's copy of tile column ``c``
 begins only with a word 0 of tile (0, ``c``) that follows word 255 of tile
@@ -323,35 +328,46 @@ begins only with a word 0 of tile (0, ``c``) that follows word 255 of tile
 block a group off. In tile column 0 such a word begins the next copy while the
 frame has one left. Otherwise a word 0 of tile (0, 0) ends the frame under way
 only if it follows word 255 of tile (``TR-1``, ``TC-1``), and the frame's
-remaining tiles are then taken as complete. A word 255 that fails its own check
-(a repeated one, for example) counts as no such word.
+remaining tiles are then taken as complete. A word 255 that was checked and
+failed (a repeated one, for example) counts as no such word.
 
 Any other word 0 of tile (0, 0) is dropped, so one broken address never ends a
-frame early. If word 1 of tile (0, 0) follows it at once, the frame store has
-cut the frame short and gone on with the next one. The block then takes the
-frame's remaining tiles as complete and begins the next frame with word 1 as a
-broken first word (below), without setting the error again. This needs a frame
-that has taken a word since its first, because after a broken first word the
-two words may be the frame's real start, and it does not apply in tile column
-0 with column groups, where they may begin a group's copy of tile (0, 0) that
-the block has already passed.
+frame early, except inside the frame's last tile (below). If word 1 of tile
+(0, 0) follows the dropped word at once, the frame store has cut the frame
+short and gone on with the next one. The block then takes the frame's
+remaining tiles as complete and begins the next frame with word 1 as a broken
+first word, without setting the error again. This needs a frame that has taken
+a word in order after its first word, because before that the two words may be
+the frame's real start after a broken first word, or a repeated word 0. It
+does not apply in tile column 0 with column groups, where the two words may
+begin a group's copy of tile (0, 0) that the block has not reached yet.
 
 Once the frame's last tile has been taken as complete after a break, the block
 looks for the next frame's first word. The word that follows word 255 of tile
-(``TR-1``, ``TC-1``) is that word. A wrong one is a broken first word: it sets
-the error, tile (0, 0) of the new frame is taken as complete, and the frame
-goes on. Elsewhere a word 0 of tile (0, 0) is held and begins the next frame
-only if word 1 of tile (0, 0) follows it. A later word 0 of tile (0, 0) takes
-the place of a held one, and other words are dropped. A word 0 of tile (0, 0)
-that fails inside the frame's last tile, where the frame store has cut that
-tile short, is judged in the same way and not dropped with the error.
+(``TR-1``, ``TC-1``) is that word, and a wrong one is a broken first word.
+Elsewhere a word 0 of tile (0, 0) is held and begins the next frame only if
+word 1 of tile (0, 0) follows it. A later word 0 of tile (0, 0) takes the
+place of a held one, and other words are dropped. A word 0 of tile (0, 0) that
+fails inside the frame's last tile, where the frame store has cut that tile
+short, is judged in the same way and not dropped with the error. A frame that
+has taken no word in order after its first (a one-tile frame begun by a stray
+word, for example) holds no word 0: its words are dropped up to the word after
+word 255 of tile (``TR-1``, ``TC-1``), so that the frames after it stay paired
+with their positions.
+
+The next frame's first tile can fill before pass 2's frame start, since that
+needs no size. Once it is full, ``fs_rd_ready`` stays low until the frame
+start, when the tile buffer has the new frame's size.
 
 The frames after a broken one are exact where the frame store sends them
-intact. The cost of a fault is the broken tile, the tiles that it skips and, at
-a frame's end, the next frame's tile (0, 0). Two faults can cost more. With
-column groups, a frame cut short inside tile column 0 is not found, so the block takes the next frame's words as the rest of the broken
-frame, and the frames that follow are paired with the wrong positions until
-the next restart.
+intact. The cost of one fault is the broken tile, the tiles that it skips and,
+at a frame's end, the next frame's tile (0, 0), or the next frame where the
+broken one had taken nothing after its first word. Two faults can cost more.
+Some faults are not found: a frame cut short right after its first word, and,
+with column groups, a frame cut short inside tile column 0 before its last
+tile. The block then takes the next frame's words as the rest of the broken
+frame, and the frames that follow are paired with the wrong positions, or a
+group off, until the next restart.
 
 Tile buffer, pass 2
 ~~~~~~~~~~~~~~~~~~~
@@ -474,10 +490,16 @@ size, starts after them. A lane that finishes early holds the next frame's
 position words until then. After a restart, pass 1's first frame starts in
 the cycle in which its lanes are released to begin it (see below), and pass
 2's when the block takes the frame store's first word. A zoom must therefore
-write each frame's size for a pass after that pass's previous frame start and
-before its own. For pass 1 that is after the last video-in lane has begun the
-previous frame, and before the first lane begins this one, with two
-configuration handshakes to spare.
+write each frame's size while the frame before it is under way in its pass,
+with two configuration handshakes to spare at each end. For pass 1 that is
+after the last video-in lane has begun the previous frame and before the last
+lane finishes it, which also covers a take at the release after a restart.
+For pass 2 it is after the previous frame start and before the lanes finish
+that frame. After a ``vclk`` reset, pass 2's first frame can be two frames
+after the one that it was reading (below), and it takes P2_SIZE as it stands
+at the frame store's first word, so software that paces the zoom by frames
+must have written that frame's size by then. The reset clears FRAMES, which
+shows it.
 
 Position sources restart on request. ``pos1_restart`` and ``pos2_restart`` are
 high from reset and while the block enters resampling mode. They fall only
@@ -504,10 +526,12 @@ other word there is a broken first word (Tile order and column groups): it
 sets the order error, tile (0, 0) is taken as complete, and the frame goes on
 with the positions that the sources send. The frame that the store was
 sending is the one of which the block had taken a word. A frame store that
-goes on with that frame breaks this rule. The order error then shows it,
-except in a frame one tile column wide, with fewer lanes than built, where the
-store goes on at the start of a group's copy. The frames that follow are then
-paired with the wrong positions, or a group off, until the next restart.
+goes on with that frame, or sends it again from its first word, breaks this
+rule. The order error shows a store that goes on, except in a frame one tile
+column wide, with fewer lanes than built, where it goes on at the start of a
+group's copy, and it never shows a store that sends the frame again. The
+frames that follow are then paired with the wrong positions, or a group off,
+until the next restart.
 
 Video in needs no such hold, because the block finds the frame start there
 itself. Each enabled lane drops video in up to its next ``vin_tuser`` sample
@@ -533,15 +557,16 @@ a zoom that writes each frame's size in the window above gives the same frames
 with or without a reset.
 
 The video source's lanes must therefore stay within half a frame of each
-other, counted in each lane's share of the frame under way and of the next.
-Runs are counted whole, so a lane inside a run counts it as dropped, and the
-bound is half a frame less ``1/n`` of the smallest share ``n`` (less a step of
-1/1024). In frames of few rows a run is a large part of a share. At 32 x 3 on
-two lanes (shares of two runs and one), lane 1 at the next frame's
-``vin_tuser`` sample while lane 0 is still in row 0 is taken for a frame
-behind. Where the frame under way is larger than the
-next and every lane has less of it left than its share of the next frame, a
-skew of more than half the next frame is taken for a frame as well.
+other, counted in each lane's share of the next frame (the size that P1_SIZE
+holds), for the rest of the frame under way as for the next. Runs are counted
+whole, so a lane inside a run counts it as dropped, and the bound is half a
+frame less ``1/n`` of the smallest share ``n``, less a step of 1/1024. That
+holds where the smallest share is three runs or more. Below that the lanes
+must be within a run of the same place. In frames of few rows a run is a large
+part of a share. At 32 x 3 on two lanes (shares of two runs and one), lane 1
+at the next frame's ``vin_tuser`` sample while lane 0 is still in row 0 is
+taken for a frame behind. A lane that is misjudged begins a frame other than
+the rest, and the video is wrong until the next restart.
 
 A ``vclk`` reset alone clears every lane, both tile buffers and the sequencer,
 holds every ready and valid of the ``vclk`` ports low while it lasts, and keeps

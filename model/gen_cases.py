@@ -772,6 +772,36 @@ def case_order_row(lanes):
     return Case("order_row", summary, lanes, all_lanes(lanes), 64, 32, frames)
 
 
+def case_few_rows(lanes):
+    rng = np.random.default_rng(134)
+    width, height = {2: (64, 3), 3: (30, 4), 4: (29, 7)}[lanes]
+    frames = [sized_frame(rng, width, height, height, (Fraction(5, 4), Fraction(1, 3)))
+              for _ in range(4)]
+    summary = (
+        "Frame synchronisation in frames of few rows: four frames of 64 x 3 at "
+        "two lanes, 30 x 4 at three and 29 x 7 at four, at 1.25:1, so lane 0 "
+        "carries twice the runs of the lane with the fewest. The testbench holds "
+        "every lane on the first sample of frame 1, its vin_tuser sample, and "
+        "resets vclk. The video source then goes on with the rest of frame 1, "
+        "and every lane must begin frame 2.")
+    return Case("few_rows", summary, lanes, all_lanes(lanes), width, height, frames)
+
+
+def case_zoom_behind(lanes):
+    rng = np.random.default_rng(135)
+    sizes = ((43, 32), (84, 39), (53, 42), (68, 59))
+    frames = [sized_frame(rng, width, height, height, (Fraction(5, 4), Fraction(1, 3)))
+              for width, height in sizes]
+    summary = (
+        "A zoom with frames of 43 x 32, 84 x 39, 53 x 42 and 68 x 59, each size "
+        "written during the frame before it (sizes.hex). The testbench holds "
+        "lane 0 four runs short of the end of frame 0 and the other lanes on "
+        "frame 1's vin_tuser sample, and resets vclk. Lane 0 is then a frame "
+        "behind and drops frame 1, during which 53 x 42 is written. Frames 2 "
+        "and 3 must come out at their own sizes, as without the reset.")
+    return Case("zoom_behind", summary, lanes, wide_enable(lanes), 43, 32, frames)
+
+
 def case_bypass(lanes):
     summary = (
         "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
@@ -811,6 +841,8 @@ def builders(lanes):
         "order_en1": case_order_en1,
         "ahead": case_ahead,
         "order_row": case_order_row,
+        "few_rows": case_few_rows,
+        "zoom_behind": case_zoom_behind,
     }
 
 

@@ -385,7 +385,8 @@ def test_lane_enable_cases():
                                       "reciprocal", "edges", "sync", "narrow", "sizes",
                                       "sizes_en1", "groups", "order", "recovery", "groups_narrow",
                                       "zoom", "rest", "order_last", "order_one", "order_mid",
-                                      "order_en1", "ahead", "order_row", "lanes_en7"]
+                                      "order_en1", "ahead", "order_row", "few_rows", "zoom_behind",
+                                      "lanes_en7"]
 
 
 @pytest.mark.parametrize("lanes", [2, 3, 4])

@@ -1840,27 +1840,30 @@ module rsmp_tb;
   endtask
 
   // The frame that every lane must begin after a restart. Each lane drops video to its next
-  // vin_tuser and counts the runs it drops. A lane was a frame behind if another lane dropped
-  // more runs than it by over TC * SH / (2 L) of P1_SIZE, and that lane dropped no more runs
-  // than lane 0 has in a frame of P1_SIZE (TC times the sum over the tile rows of each tile
-  // row's rows divided by L, rounded up). A lane behind drops one frame more.
+  // vin_tuser and counts the runs it drops, as a part of its own share of a frame of P1_SIZE:
+  // TC times the rows that it carries in each tile row (row r goes to lane r mod L). A lane
+  // was a frame behind if another lane dropped a part larger than its own by over one half,
+  // and that other lane dropped no more than its share. A lane behind drops one frame more.
   task automatic resync_frame(output int result);
     int next_frame [L];
     int dropped [L];
+    int share [L];
     int enabled;
     int tile_columns;
     int height;
-    int lane0_runs;
+    int rows;
     bit behind;
     enabled = count_ones(case_lane_en);
     tile_columns = (int'(shadow_p1[11:0]) + 31) / 32;
     height = int'(shadow_p1[27:16]);
-    lane0_runs = 0;
-    for (int row = 0; row < height; row += 32)
-      lane0_runs += tile_columns * (((height - row < 32 ? height - row : 32) + enabled - 1) / enabled);
     for (int j = 0; j < L; j++) begin
       int index;
+      share[j] = 0;
       if (!case_lane_en[j]) continue;
+      for (int row = 0; row < height; row += 32) begin
+        rows = height - row < 32 ? height - row : 32;
+        if (j < rows) share[j] += tile_columns * ((rows - j + enabled - 1) / enabled);
+      end
       index = vin_ptr[j];
       dropped[j] = 0;
       while (index < vin_n[j] && !vin_mem[j][index][49]) begin
@@ -1876,11 +1879,12 @@ module rsmp_tb;
       if (!case_lane_en[j]) continue;
       behind = 1'b0;
       for (int k = 0; k < L; k++)
-        if (case_lane_en[k] && 2 * enabled * (dropped[k] - dropped[j]) > tile_columns * height
-            && dropped[k] <= lane0_runs)
+        if (case_lane_en[k] && share[j] > 0 && dropped[k] <= share[k]
+            && 2 * (longint'(dropped[k]) * share[j] - longint'(dropped[j]) * share[k]) > longint'(share[j]) * share[k])
           behind = 1'b1;
       if (behind) next_frame[j]++;
-      $display("lane %0d drops %0d runs after the restart and begins frame %0d", j, dropped[j], next_frame[j]);
+      $display("lane %0d drops %0d of its %0d runs of a frame after the restart and begins frame %0d",
+               j, dropped[j], share[j], next_frame[j]);
       if (result < 0) result = next_frame[j];
       if (next_frame[j] != result || next_frame[j] < 0)
         abort("the lanes straddle the frames further than the resynchronisation covers");
@@ -2519,10 +2523,10 @@ module rsmp_tb;
   endtask
 
   // A vclk reset with lane 0 one sample into frame 1 and every other lane two runs short of
-  // the end of frame 0, while the video source runs on. Lane 0 then drops all of frame 1,
-  // which is the most runs that a lane has in a frame of this size (33 at three lanes), and
-  // the others drop two, over half a lane's runs in a frame fewer. So the others were a frame
-  // behind, drop frame 1 as well, and every lane begins frame 2.
+  // the end of frame 0, while the video source runs on. Lane 0 then drops the whole of its
+  // own share of frame 1 (33 runs at three lanes), and the others drop two runs of theirs,
+  // well under half. So the others were a frame behind, drop frame 1 as well, and every lane
+  // begins frame 2.
   task automatic step_lane_ahead();
     int index;
     int runs;
@@ -2588,6 +2592,169 @@ module rsmp_tb;
     apb_wait_for(A_FRAMES, 32'h0000_0202, 32'hFFFF_FFFF, 20000, "frames after the lane ahead");
     apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the lane ahead");
     apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after the lane ahead");
+  endtask
+
+  // After a vclk reset the positions, the frame store and video out start again from frame
+  // first of the case, while the video source goes on from where it stands
+  task automatic restart_streams(string name, int first);
+    for (int j = 0; j < L; j++) begin
+      pos1_n[j] = 0;
+      pos1_ptr[j] = 0;
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      pos1_valid_q[j] = 1'b0;
+      pos2_valid_q[j] = 1'b0;
+    end
+    fswr_n = 0;
+    fswr_ptr = 0;
+    fsrd_n = 0;
+    fsrd_ptr = 0;
+    fs_rd_valid_q = 1'b0;
+    gate_count = 0;
+    append_parts = 6'b111110;
+    append_case(name, -1, first);
+    append_parts = 6'b111111;
+  endtask
+
+  // Waits until every enabled lane has reached its stop
+  task automatic wait_lanes_at_stops(string what);
+    longint start;
+    start = cycle;
+    while (!lanes_at_stops()) begin
+      @(negedge vclk);
+      if (cycle - start > 100_000) abort($sformatf("lanes never reached their stops: %s", progress()));
+    end
+    for (int j = 0; j < L; j++)
+      if (case_lane_en[j]) $display("lane %0d holds at vin word %0d %s", j, vin_ptr[j], what);
+  endtask
+
+  // Frames of 64 x 3 at two lanes (30 x 4 at three, 29 x 7 at four), where lane 0 carries
+  // twice the runs of the lane with the fewest. A vclk reset comes 20 to 200 cycles after
+  // every lane has taken frame 1's vin_tuser sample and no more. Each lane then drops the
+  // whole of its own share of frame 1, so none was behind and every lane begins frame 2.
+  task automatic step_few_rows();
+    int first;
+    int pause;
+    int unsigned state;
+    fresh_start("few_rows");
+    read_meta("few_rows");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case("few_rows");
+    for (int j = 0; j < L; j++)
+      if (case_lane_en[j]) vin_stop[j] = frame_vin_start[j][1] + 1;
+    start_sources();
+    wait_lanes_at_stops("on frame 1's vin_tuser sample");
+    state = seed_from_args(32'h51ED_270B);
+    void'(roll(state, 0));
+    pause = 20 + int'(state % 181);
+    repeat (pause) @(negedge vclk);
+    $display("vclk reset %0d cycles after the last lane took frame 1's vin_tuser sample", pause);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    resync_frame(first);
+    if (first != 2) fail($sformatf("the restart rule gives frame %0d as the first frame, expected 2", first));
+    restart_streams("few_rows", 2);
+    release_stops();
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+    wait_done(100_000, "few_rows from frame 2 after a vclk reset");
+    apb_wait_for(A_FRAMES, 32'h0000_0202, 32'hFFFF_FFFF, 20000, "frames after the reset in frame 1");
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the reset in frame 1");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after the reset in frame 1");
+  endtask
+
+  // A zoom of 43 x 32, 84 x 39, 53 x 42 and 68 x 59, each size written during the frame
+  // before. Lane 0 is held four runs short of the end of frame 0 and the other lanes on frame
+  // 1's vin_tuser sample, then vclk is reset. Lane 0 was a frame behind and drops frame 1,
+  // and 53 x 42 is written half-way through that, after the restart has ended. Frame 2 must
+  // take that size and frame 3 the next, as without the reset.
+  task automatic step_zoom_behind();
+    int first;
+    int count;
+    int runs;
+    int frame1_start [L];
+    int frame2_start [L];
+    longint start;
+    fresh_start("zoom_behind");
+    read_meta("zoom_behind");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case("zoom_behind");
+    for (int j = 0; j < L; j++) begin
+      frame1_start[j] = frame_vin_start[j][1];
+      frame2_start[j] = frame_vin_start[j][2];
+      if (j > 0 && case_lane_en[j]) vin_stop[j] = frame1_start[j] + 1;
+    end
+    count = 0;
+    for (int i = frame1_start[0] - 1; i >= frame_vin_start[0][0]; i--)
+      if (vin_mem[0][i][48]) begin
+        if (count == 4) begin
+          vin_stop[0] = i + 1;
+          break;
+        end
+        count++;
+      end
+    start_sources();
+    wait (vin_ptr[0] >= case_vin_base[0] + 10);
+    apb_write(A_P1_SIZE, case_size[1]);
+    wait_lanes_at_stops("around the start of frame 1");
+
+    // Reset, with pass 2 sent from frame 2 at its size
+    apb_write(A_P2_SIZE, case_size[2]);
+    #1000;
+    @(negedge vclk);
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    resync_frame(first);
+    if (first != 2) fail($sformatf("the restart rule gives frame %0d as the first frame, expected 2", first));
+    restart_streams("zoom_behind", 2);
+    release_stops();
+    sizes_pass2 = 1'b1;
+
+    // Lane 0 stops half-way through its runs of frame 1
+    runs = 0;
+    for (int i = frame1_start[0]; i < frame2_start[0]; i++) runs += vin_mem[0][i][48];
+    count = 0;
+    for (int i = frame1_start[0]; i < frame2_start[0]; i++)
+      if (vin_mem[0][i][48]) begin
+        count++;
+        if (count == runs / 2) begin
+          vin_stop[0] = i + 1;
+          break;
+        end
+      end
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+
+    // Sizes of frames 2 and 3 while lane 0 drops frame 1 and once frame 2 has begun
+    wait_restart_low();
+    start = cycle;
+    while (vin_ptr[0] < vin_stop[0]) begin
+      @(negedge vclk);
+      if (cycle - start > 100_000) abort($sformatf("lane 0 never dropped half of frame 1: %s", progress()));
+    end
+    apb_write(A_P1_SIZE, case_size[2]);
+    #1000;
+    for (int j = 0; j < L; j++)
+      if (case_lane_en[j]) vin_stop[j] = frame2_start[j] + 10;
+    wait_lanes_at_stops("ten samples into frame 2");
+    apb_write(A_P1_SIZE, case_size[3]);
+    #1000;
+    for (int j = 0; j < L; j++) vin_stop[j] = LANE_DEPTH;
+
+    wait_done(100_000, "zoom_behind from frame 2 after a vclk reset");
+    apb_wait_for(A_FRAMES, 32'h0000_0202, 32'hFFFF_FFFF, 20000, "frames after the reset in the zoom");
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the reset in the zoom");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after the reset in the zoom");
   endtask
 
   // A change from bypass must wait 16,383 idle cycles for a lane that has carried a frame and
@@ -2937,6 +3104,8 @@ module rsmp_tb;
     if (want("bypass_stop")) step_bypass_stop("bypass_stop", 1'b0);
     if (want("ahead")) step_lane_ahead();
     if (want("bypass_lost")) step_bypass_lost();
+    if (want("few_rows")) step_few_rows();
+    if (want("zoom_behind")) step_zoom_behind();
   endtask
 
   task automatic run_modes();

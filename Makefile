@@ -365,7 +365,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_S2_CONFIG := signoff/rsmp_s2.toml
 OWN_CHECKS_S1 := check-floorplan check-scan scan-shift xcheck check-route equiv idle-power current-density outline \
 	clock-corners
-OWN_CHECKS_S2 := eco-equiv idle-power-s2 current-density-s2 clock-corners-s2
+# ECO round 1 changes no cell on this layout, so the sign-off command's frozen
+# check refuses to run and eco-unchanged stands in for it (signoff/pending)
+OWN_CHECKS_S2 := eco-equiv eco-unchanged eco-unchanged-test idle-power-s2 current-density-s2 clock-corners-s2
 
 # $(1): configuration, $(2): log name under build/signoff
 # A run passes only on SIGNOFF PASS: the command exits 0 on SIGNOFF OPEN too (run 034).

@@ -772,6 +772,41 @@ def case_order_row(lanes):
     return Case("order_row", summary, lanes, all_lanes(lanes), 64, 32, frames)
 
 
+def case_order_cut(lanes):
+    rng = np.random.default_rng(134)
+    frames = [sized_frame(rng, 63, 4, 4) for _ in range(4)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on four frames of 63 x 4 (two tile "
+        "columns in one tile row, each sent once for each column group). The "
+        "testbench sends frame 1's last tile only up to word 103 and goes on "
+        "with word 0 of frame 2's tile (0, 0), which must begin frame 2.")
+    return Case("order_cut", summary, lanes, 0x1, 63, 4, frames, flags=PASS2_RUNS)
+
+
+def case_order_next(lanes):
+    rng = np.random.default_rng(135)
+    frames = [sized_frame(rng, 11, 61, 61) for _ in range(5)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on five frames of 11 x 61 (one tile "
+        "column, two tile rows, sent once for each column group). The testbench "
+        "gives word 221 of frame 1's last tile and word 0 of frame 2's tile "
+        "(0, 0) wrong word indices. The word after frame 1's last word 255 is "
+        "frame 2's broken first word, so frame 2 goes on from group 0.")
+    return Case("order_next", summary, lanes, 0x1, 11, 61, frames, flags=PASS2_RUNS)
+
+
+def case_order_group(lanes):
+    rng = np.random.default_rng(136)
+    frames = [sized_frame(rng, 13, 106, 106) for _ in range(4)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on four frames of 13 x 106 (one tile "
+        "column, four tile rows, sent once for each column group). The testbench "
+        "breaks group 0's tile (0, 0) of frame 1 at word 150 and then sends its "
+        "word 241 with the address of word 0 of tile (0, 0), which must not be "
+        "taken as group 1's copy.")
+    return Case("order_group", summary, lanes, 0x1, 13, 106, frames, flags=PASS2_RUNS)
+
+
 def case_bypass(lanes):
     summary = (
         "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
@@ -811,6 +846,9 @@ def builders(lanes):
         "order_en1": case_order_en1,
         "ahead": case_ahead,
         "order_row": case_order_row,
+        "order_cut": case_order_cut,
+        "order_next": case_order_next,
+        "order_group": case_order_group,
     }
 
 

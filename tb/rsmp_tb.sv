@@ -2745,6 +2745,110 @@ module rsmp_tb;
     restart_broken_first("failed_word", "order", 23'h008000);
   endtask
 
+  // Frame 1's last tile stops after word 103 and the frame store goes on with word 0 of frame
+  // 2's tile (0, 0). That word fails inside the last tile but must begin frame 2, because word 1
+  // of tile (0, 0) follows it.
+  localparam int CUT_WORD = 104;
+
+  task automatic step_order_cut();
+    logic [31:0] frames_before;
+    int groups;
+    int index;
+    int cut;
+    fresh_start("order_cut");
+    read_meta("order_cut");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case("order_cut");
+    groups = L / count_ones(case_lane_en);
+    index = frame_rd_start[1] + 256 * (tile_count(case_size[1]) * groups - 1) + CUT_WORD;
+    if (fsrd_mem[index][214:192] !== {8'd0, 7'd1, 8'(CUT_WORD)})
+      abort("order_cut: the chosen word is not in frame 1's last tile, (0, 1)");
+    cut = 256 - CUT_WORD;
+    for (int i = index; i + cut < fsrd_n; i++) fsrd_mem[i] = fsrd_mem[i + cut];
+    fsrd_n -= cut;
+    for (int f = 2; f < loaded_frames; f++) frame_rd_start[f] -= cut;
+    mark_unspecified(1, 0, 1, groups - 1);
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, "order_cut: frame 1's last tile cut after word 103");
+    gap_percent = 0;
+    stall_percent = 0;
+    expect_idle(STATUS_RESAMPLE, frames_before, 0, case_frames, 32'h0001_0000);
+  endtask
+
+  // Word 221 of frame 1's last tile and word 0 of frame 2's tile (0, 0) have wrong word indices.
+  // The word after word 255 of the last tile is frame 2's first word, broken, so only group 0's
+  // copy of frame 2's tile (0, 0) is lost and the frames after it are exact.
+  task automatic step_order_next();
+    logic [31:0] frames_before;
+    int groups;
+    int tile_rows;
+    int index;
+    fresh_start("order_next");
+    read_meta("order_next");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case("order_next");
+    groups = L / count_ones(case_lane_en);
+    tile_rows = (int'(case_size[1][27:16]) + 31) / 32;
+    index = frame_rd_start[1] + 256 * (tile_count(case_size[1]) * groups - 1) + 221;
+    if (fsrd_mem[index][214:192] !== {1'b0, 7'(tile_rows - 1), 7'd0, 8'd221})
+      abort("order_next: the chosen word is not word 221 of frame 1's last tile");
+    if (fsrd_mem[frame_rd_start[2]][214:192] !== 23'h0)
+      abort("order_next: frame 2 does not begin with word 0 of tile (0, 0)");
+    fsrd_break_index[0] = index;
+    fsrd_break_xor[0] = 23'h000011;
+    fsrd_break_index[1] = frame_rd_start[2];
+    fsrd_break_xor[1] = 23'h000011;
+    mark_unspecified(1, tile_rows - 1, 0, groups - 1);
+    mark_unspecified(2, 0, 0, 0);
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, "order_next: frame 1's last tile and frame 2's first word broken");
+    gap_percent = 0;
+    stall_percent = 0;
+    fsrd_break_index[0] = -1;
+    fsrd_break_index[1] = -1;
+    expect_idle(STATUS_RESAMPLE, frames_before, 0, case_frames, 32'h0001_0000);
+  endtask
+
+  // Group 0's tile (0, 0) of frame 1, in a frame of one tile column, breaks at word 150 (sent as
+  // word 216). Its word 241 then comes with address 0 and fs_rd_last low, which names word 0 of
+  // tile (0, 0) but does not follow word 255 of the column's last tile, so it must be dropped
+  // rather than begin group 1's copy.
+  task automatic step_order_group();
+    logic [31:0] frames_before;
+    int index;
+    fresh_start("order_group");
+    read_meta("order_group");
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case("order_group");
+    index = frame_rd_start[1];
+    if (fsrd_mem[index + 150][214:192] !== 23'd150 || fsrd_mem[index + 241][214:192] !== 23'd241)
+      abort("order_group: words 150 and 241 of frame 1 are not in tile (0, 0)");
+    fsrd_break_index[0] = index + 150;
+    fsrd_break_xor[0] = 23'd150 ^ 23'd216;
+    fsrd_break_index[1] = index + 241;
+    fsrd_break_xor[1] = 23'd241;
+    mark_unspecified(1, 0, 0, 0);
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, "order_group: a word naming tile (0, 0) after a break in group 0");
+    gap_percent = 0;
+    stall_percent = 0;
+    fsrd_break_index[0] = -1;
+    fsrd_break_index[1] = -1;
+    expect_idle(STATUS_RESAMPLE, frames_before, 0, case_frames, 32'h0001_0000);
+  endtask
+
   // ------------------------------------------------------------------
   // Runs
 
@@ -2830,6 +2934,9 @@ module rsmp_tb;
     if (want("first_word")) step_first_word();
     if (want("order_end")) step_order_end();
     if (want("failed_word")) step_failed_word();
+    if (want("order_cut")) step_order_cut();
+    if (want("order_next")) step_order_next();
+    if (want("order_group")) step_order_group();
   endtask
 
   task automatic play_case_errors(string name);

@@ -362,102 +362,168 @@ module rsmp_seq
   );
 
   // After a restart each lane drops up to its next vin_tuser and holds it,
-  // counting the runs it drops. A lane that dropped fewer runs than another by
-  // more than half a lane's runs in a frame (TC SH / 2L) was a frame behind
-  // when the restart began, so it drops one frame more. Then every lane begins.
-  // A lane ahead drops at most a frame of P1_SIZE, the size a zoom has written
-  // for the frame after the one under way. More runs than the lane with the
-  // most rows has in such a frame come from a larger frame under way, so then
-  // no lane is behind.
+  // counting the runs it drops. Lanes carry shares of a frame that differ by
+  // up to a run a tile, which in frames of few rows is more than half a share,
+  // so each count is first turned into a part of the lane's own share of a
+  // frame of P1_SIZE, in steps of 1/1024. A lane whose part is smaller than
+  // another's by more than a half was a frame behind when the restart began,
+  // so it drops one frame more. Then every lane begins. A lane ahead drops at
+  // most its share of a frame of P1_SIZE, the size a zoom has written for the
+  // frame after the one under way. A lane that dropped more was in a larger
+  // frame, so then no lane is behind.
   localparam int RUNS_W = 18;
+  localparam int PART_W = 10;
 
   logic [RUNS_W-1:0] runs_q [LANES];
-  logic [RUNS_W-1:0] runs_most;
   logic [LANES-1:0]  skip_q;
   logic [LANES-1:0]  found;
   logic [LANES-1:0]  behind;
   logic              aligning_q;
   logic              judged_q;
   logic              all_found;
+  logic              judge;
+  logic              align_end;
   logic              sized;
   logic              summing_q;
   logic [6:0]        columns_left_q;
-  logic [18:0]       frame_runs_q;
-  logic [19:0]       lane_runs_q;
-  logic [21:0]       gap_scaled [LANES];
-  logic              most_fits;
   logic [6:0]        full_rows;
   logic [5:0]        last_rows;
-  logic [12:0]       lane_rows;
+  logic [19:0]       share_q [LANES];
+  logic [12:0]       lane_rows [LANES];
+  logic              dividing_q;
+  logic              divided_q;
+  logic [3:0]        steps_left_q;
+  logic [20:0]       rest_q [LANES];
+  logic [PART_W+1:0] part_q [LANES];
+  logic [PART_W+1:0] part_most;
 
   assign dropping = vin_valid & drop_q & (~vin_user | skip_q);
   assign found = ~drop_q & frame_start;
   assign all_found = ((found | ~lane_mask_q) == '1) && sized;
   assign align_hold = (aligning_q && (mode_q == MODE_RESAMPLE)) ? '1 : '0;
 
-  always_comb begin
-    runs_most = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_mask_q[lane] && (runs_q[lane] > runs_most)) begin
-        runs_most = runs_q[lane];
-      end
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_behind
-    logic [21:0] gap;
-
-    assign gap = 22'(runs_most - runs_q[lane]);
-
-    always_comb begin
-      case (lanes_on_q)
-        3'd1: gap_scaled[lane] = gap << 1;
-        3'd2: gap_scaled[lane] = gap << 2;
-        3'd3: gap_scaled[lane] = (gap << 2) + (gap << 1);
-        default: gap_scaled[lane] = gap << 3;
-      endcase
-    end
-
-    assign behind[lane] = lane_mask_q[lane] && (gap_scaled[lane] > 22'(frame_runs_q)) && most_fits;
-  end
-
-  assign most_fits = 20'(runs_most) <= lane_runs_q;
-
-  // Rows of the lane with the most in a frame of P1_SIZE: rows go to lanes
-  // in turn within each tile row, so every tile row rounds up on its own
+  // Rows of each lane in a frame of P1_SIZE: rows go to lanes in turn within
+  // each tile row, so every tile row rounds on its own
   assign full_rows = 7'((p1_height_q - 12'd1) >> 5);
   assign last_rows = 6'(p1_height_q - {full_rows, 5'd0});
 
-  always_comb begin
-    case (lanes_on_q)
-      3'd1: lane_rows = {full_rows, 5'd0} + 13'(last_rows);
-      3'd2: lane_rows = {1'b0, full_rows, 4'd0} + 13'((7'(last_rows) + 7'd1) >> 1);
-      3'd3: lane_rows = 13'(full_rows) * 13'd11 + 13'((13'(last_rows) + 13'd2) * 13'd43 >> 7);
-      default: lane_rows = {2'b0, full_rows, 3'd0} + 13'((7'(last_rows) + 7'd3) >> 2);
-    endcase
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rows
+    logic [6:0] full_left;
+    logic [6:0] last_left;
+    logic [5:0] full_share;
+    logic [5:0] last_share;
+
+    // rows at or after this lane's first row of a tile row, rounded up
+    assign full_left = 7'd32 - 7'(lane);
+    assign last_left = (7'(last_rows) > 7'(lane)) ? 7'(last_rows) - 7'(lane) : 7'd0;
+
+    always_comb begin
+      case (lanes_on_q)
+        3'd1: begin
+          full_share = 6'(full_left);
+          last_share = 6'(last_left);
+        end
+        3'd2: begin
+          full_share = 6'((full_left + 7'd1) >> 1);
+          last_share = 6'((last_left + 7'd1) >> 1);
+        end
+        3'd3: begin
+          full_share = 6'((13'(full_left) + 13'd2) * 13'd43 >> 7);
+          last_share = 6'((13'(last_left) + 13'd2) * 13'd43 >> 7);
+        end
+        default: begin
+          full_share = 6'((full_left + 7'd3) >> 2);
+          last_share = 6'((last_left + 7'd3) >> 2);
+        end
+      endcase
+    end
+
+    assign lane_rows[lane] = 13'(full_rows) * 13'(full_share) + 13'(last_share);
   end
 
-  // TC SH, and TC times the most rows of a lane, summed one tile column a
-  // cycle once the restart has taken the sizes
+  // Each lane's share of a frame, summed one tile column a cycle once the
+  // restart has taken the sizes
   assign sized = summing_q && (columns_left_q == '0);
 
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
-      frame_runs_q <= '0;
-      lane_runs_q <= '0;
       columns_left_q <= '0;
       summing_q <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        share_q[lane] <= '0;
+      end
     end else if (!summing_q) begin
       if (!pos1_restart_q) begin
         summing_q <= 1'b1;
         columns_left_q <= 7'((13'(p1_width_q) + 13'd31) >> 5);
       end
     end else if (columns_left_q != '0) begin
-      frame_runs_q <= frame_runs_q + 19'(p1_height_q);
-      lane_runs_q <= lane_runs_q + 20'(lane_rows);
       columns_left_q <= columns_left_q - 7'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        share_q[lane] <= share_q[lane] + 20'(lane_rows[lane]);
+      end
     end
   end
+
+  // Part of its share that each lane dropped, by restoring division once
+  // every lane holds a vin_tuser sample. A count above the share reads as
+  // the largest part.
+  always_ff @(posedge frame_clk or negedge run_rst_n) begin
+    if (!run_rst_n) begin
+      dividing_q <= 1'b0;
+      divided_q <= 1'b0;
+      steps_left_q <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rest_q[lane] <= '0;
+        part_q[lane] <= '0;
+      end
+    end else if (!dividing_q) begin
+      if (aligning_q && all_found && !judged_q && !divided_q) begin
+        dividing_q <= 1'b1;
+        steps_left_q <= 4'(PART_W + 1);
+        for (int lane = 0; lane < LANES; lane++) begin
+          rest_q[lane] <= 21'(runs_q[lane]);
+          part_q[lane] <= (20'(runs_q[lane]) > share_q[lane]) ? '1 : '0;
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (part_q[lane] != '1) begin
+          if (rest_q[lane] >= 21'(share_q[lane])) begin
+            rest_q[lane] <= (rest_q[lane] - 21'(share_q[lane])) << 1;
+            part_q[lane] <= {part_q[lane][PART_W:0], 1'b1};
+          end else begin
+            rest_q[lane] <= rest_q[lane] << 1;
+            part_q[lane] <= {part_q[lane][PART_W:0], 1'b0};
+          end
+        end
+      end
+      steps_left_q <= steps_left_q - 4'd1;
+      if (steps_left_q == 4'd1) begin
+        dividing_q <= 1'b0;
+        divided_q <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    part_most = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_mask_q[lane] && (part_q[lane] > part_most)) begin
+        part_most = part_q[lane];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_behind
+    assign behind[lane] = lane_mask_q[lane] && ((part_most - part_q[lane]) > (PART_W + 2)'(1 << (PART_W - 1)))
+                          && (part_most <= (PART_W + 2)'(1 << PART_W));
+  end
+
+  // The lanes are judged once their parts are known, and again, without
+  // parts, once the lanes found behind hold their next vin_tuser sample
+  assign judge = aligning_q && all_found && (judged_q || divided_q);
+  assign align_end = judge && (judged_q || (behind == '0));
 
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
@@ -476,12 +542,12 @@ module rsmp_seq
           runs_q[lane] <= runs_q[lane] + 1'b1;
         end
       end
-      if (aligning_q && all_found) begin
-        if (!judged_q && (behind != '0)) begin
+      if (judge) begin
+        if (align_end) begin
+          aligning_q <= 1'b0;
+        end else begin
           drop_q <= behind;
           skip_q <= behind;
-        end else begin
-          aligning_q <= 1'b0;
         end
         judged_q <= 1'b1;
       end
@@ -502,8 +568,10 @@ module rsmp_seq
 
   // Pass-1 frame: open from its first run until every enabled lane is done.
   // The next frame starts, and takes its sizes, when every enabled lane has
-  // finished, or at the end of a restart. The tile buffer can set up the new
-  // frame's first tile in that same cycle, so it is given the size being
+  // finished. After a restart the sizes are taken at its end, for the lanes'
+  // shares, and again when the lanes begin their first frame, since a lane
+  // found behind drops a frame more. The tile buffer can set up the new
+  // frame's first tile in the cycle of a take, so it is given the size being
   // taken.
   logic [LANES-1:0] p1_done_q;
   logic [LANES-1:0] p1_done_next;
@@ -514,7 +582,7 @@ module rsmp_seq
   assign p1_close = p1_open_q && ((p1_done_next & lane_mask_q) == lane_mask_q);
   // While a change waits the passes keep their sizes, so that the frames of
   // the drain finish as configured
-  assign p1_take = restart_end_q || (p1_close && !pending_q);
+  assign p1_take = restart_end_q || align_end || (p1_close && !pending_q);
   assign p1_width = p1_take ? cfg_p1_size[11:0] : p1_width_q;
   assign p1_height = p1_take ? cfg_p1_size[27:16] : p1_height_q;
 

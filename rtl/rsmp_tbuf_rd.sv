@@ -5,7 +5,8 @@
 // (tile column, group, tile row, word). On a mismatch it takes the tile as
 // complete and drops words up to a word 0 of a later tile of the frame, taking
 // the tiles in between as complete too, and after the frame's last tile up to
-// the next frame's first word.
+// the next frame's first word, which word 255 of the last tile or word 1 of
+// tile (0, 0) after it marks.
 // The halves swap in the cycle of the last write or the last read, whichever
 // is later.
 
@@ -156,21 +157,32 @@ module rsmp_tbuf_rd
   logic       write_word;
   logic [1:0] restart_q;
   logic       after_end_q;
+  logic       column_end_q;
+  logic [6:0] end_column_q;
+  logic       held_q;
+  logic       hold_first;
+  logic       confirm;
+  logic       second_match;
 
   assign expect_tile = fill_full_q ? next_tile : fill_tile_q;
-  assign expect_word = (fill_mode_q == FILL) ? fill_word_q : 8'd0;
+  assign expect_word = (fill_mode_q == FILL) ? fill_word_q : {7'd0, confirm};
   // fs_last must sit on word 255 alone
   assign match = (fs_addr == {expect_tile.row, expect_tile.col, expect_word}) && (fs_last == (expect_word == 8'd255));
   assign start_match = (fs_addr == 22'd0) && !fs_last;
+  assign second_match = (fs_addr == 22'd1) && !fs_last;
   assign word0 = (fs_addr[7:0] == 8'd0) && !fs_last;
   assign frame_end_word = (fs_addr == {rows_last, cols_last, 8'd255}) && fs_last;
 
   // A word 0 of a tile still to come in this frame: a later tile column, a
-  // later row of this tile column, or any row of a later group
+  // later row of this tile column, or a later group's copy of it. A copy
+  // begins only after word 255 of the column's last tile, so that a broken
+  // address inside a copy cannot put the fill side a group off.
   assign later = word0 && (fs_addr[21:15] <= rows_last) && (fs_addr[14:8] <= cols_last)
                  && ((fs_addr[14:8] > fill_tile_q.col)
                      || ((fs_addr[14:8] == fill_tile_q.col)
-                         && ((fs_addr[21:15] > fill_tile_q.row) || (fill_tile_q.group != group_last))));
+                         && ((fs_addr[21:15] > fill_tile_q.row)
+                             || ((fill_tile_q.group != group_last) && column_end_q
+                                 && (end_column_q == fill_tile_q.col)))));
 
   // After a restart the sizes reach this copy two cycles after the restart
   // ends, so the port waits that long. The frame store restarts with us, so
@@ -191,6 +203,8 @@ module rsmp_tbuf_rd
     skip = 1'b0;
     mismatch = 1'b0;
     broken_start = 1'b0;
+    hold_first = 1'b0;
+    confirm = 1'b0;
     if (fs_valid && (restart_q == 2'b00)) begin
       case (fill_mode_q)
         // The failing word is dropped with the error, so a broken address
@@ -203,9 +217,11 @@ module rsmp_tbuf_rd
             broken_start = !start_match;
           end
         end
+        // A word 0 of tile (0, 0) that fails in the frame's last tile may
+        // begin the next frame, so it waits for the search that follows
         FILL: begin
           accept = match && !fill_full_q;
-          drop = !match && !fill_full_q;
+          drop = !match && !fill_full_q && !(fill_now.last && start_match);
           mismatch = !match && !fill_full_q;
         end
         SEEK_NEXT: begin
@@ -217,10 +233,24 @@ module rsmp_tbuf_rd
           skip = !match && !fill_full_q && (later || (start_match && after_end_q));
           drop = !match && !fill_full_q && !later && !(start_match && after_end_q);
         end
+        // After a broken last tile: the word after word 255 of the last tile
+        // is the next frame's first word, broken or not. Elsewhere a word 0
+        // of tile (0, 0) is written ahead and begins the frame only if word 1
+        // follows it.
         default: begin
-          // After a broken last tile: the next frame's first word
-          accept = start_match && !fill_full_q && !hold_start;
-          drop = !start_match;
+          if (!fill_full_q) begin
+            if (after_end_q && !held_q) begin
+              accept = start_match && !hold_start;
+              broken_start = !start_match && !hold_start;
+              drop = broken_start;
+              mismatch = broken_start;
+            end else begin
+              confirm = held_q && second_match && !hold_start;
+              hold_first = !(held_q && second_match) && start_match && !hold_start;
+              accept = confirm || hold_first;
+              drop = !(held_q && second_match) && !start_match;
+            end
+          end
         end
       endcase
     end
@@ -229,14 +259,20 @@ module rsmp_tbuf_rd
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       after_end_q <= 1'b0;
+      column_end_q <= 1'b0;
+      end_column_q <= '0;
+      held_q <= 1'b0;
     end else if (fs_ready) begin
       after_end_q <= frame_end_word;
+      column_end_q <= (fs_addr[21:15] == rows_last) && (fs_addr[7:0] == 8'd255) && fs_last;
+      end_column_q <= fs_addr[14:8];
+      held_q <= hold_first;
     end
   end
 
   assign fs_ready = accept || drop;
   assign write_word = accept;
-  assign frame_start = (accept || broken_start) && ((fill_mode_q == SEEK_START) || (fill_mode_q == SEEK_FRAME));
+  assign frame_start = ((accept && !hold_first) || broken_start) && ((fill_mode_q == SEEK_START) || (fill_mode_q == SEEK_FRAME));
   assign order_error = mismatch;
   assign broken_end = (fill_mode_q == SEEK_NEXT) || mismatch;
   assign completing = (accept && (fill_mode_q == FILL) && (fill_word_q == 8'd255)) || (mismatch && (fill_mode_q == FILL))
@@ -268,8 +304,8 @@ module rsmp_tbuf_rd
         fill_epoch_q <= restarted_q ? 1'b0 : !fill_epoch_q;
         fill_tile_q <= '0;
         fill_mode_q <= broken_start ? SEEK_NEXT : FILL;
-        fill_word_q <= 8'd1;
-      end else if (accept) begin
+        fill_word_q <= confirm ? 8'd2 : 8'd1;
+      end else if (accept && !hold_first) begin
         fill_mode_q <= FILL;
         fill_word_q <= fill_word_q + 8'd1;
       end

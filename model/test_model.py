@@ -386,6 +386,7 @@ def test_lane_enable_cases():
                                       "sizes_en1", "groups", "order", "recovery", "groups_narrow",
                                       "zoom", "rest", "order_last", "order_one", "order_mid",
                                       "order_en1", "ahead", "order_row", "few_rows", "zoom_behind",
+                                      "order_cut", "order_next", "order_group",
                                       "lanes_en7"]
 
 

@@ -643,23 +643,30 @@ module rsmp_seq
     end
   end
 
-  // Pass-2 frame start: every enabled lane done, or the end of a restart.
-  // The lanes and the tile buffer take the last tile row and column from
-  // registers here, and each keeps its own copy, so the new values need two
-  // cycles to reach them. The epoch is delayed by the same two cycles.
+  // Pass-2 frame start: every enabled lane done, or after a restart the
+  // first word that the tile buffer takes, since the frame store then skips
+  // to its next whole frame. The lanes and the tile buffer take the last tile
+  // row and column from registers here, and each keeps its own copy, so the
+  // new values need two cycles to reach them. The epoch is delayed by the
+  // same two cycles, and after a restart the tile buffer waits as long.
   logic [11:0] p2_height_q;
   logic [1:0]  p2_flip_q;
+  logic        p2_first_q;
 
   always_ff @(posedge frame_clk or negedge run_rst_n) begin
     if (!run_rst_n) begin
       p2_epoch_q <= 1'b0;
       p2_flip_q <= '0;
+      p2_first_q <= 1'b1;
       p2_width_q <= '0;
       p2_height_q <= '0;
       p2_rows_last_q <= '1;
       p2_cols_last_q <= '1;
     end else begin
-      if (restart_end_q || (p2_frame_done && !pending_q)) begin
+      if (rd_frame_start) begin
+        p2_first_q <= 1'b0;
+      end
+      if (restart_end_q || (p2_first_q && rd_frame_start) || (p2_frame_done && !pending_q)) begin
         p2_width_q <= cfg_p2_size[11:0];
         p2_height_q <= cfg_p2_size[27:16];
       end

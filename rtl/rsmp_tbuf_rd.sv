@@ -163,6 +163,12 @@ module rsmp_tbuf_rd
   logic       hold_first;
   logic       confirm;
   logic       second_match;
+  logic       start_dropped_q;
+  logic       taken_q;
+  logic       place_left;
+  logic       cut;
+  logic       cut_start;
+  logic [1:0] settle_q;
 
   assign expect_tile = fill_full_q ? next_tile : fill_tile_q;
   assign expect_word = (fill_mode_q == FILL) ? fill_word_q : {7'd0, confirm};
@@ -184,8 +190,19 @@ module rsmp_tbuf_rd
                              || ((fill_tile_q.group != group_last) && column_end_q
                                  && (end_column_q == fill_tile_q.col)))));
 
+  // A frame cut short: a dropped word 0 of tile (0, 0) followed by word 1,
+  // where the frame has taken a word since its start, begins the next frame
+  // with word 1 as a broken first word. A frame whose own first word was
+  // broken is not cut this way, since those two words may be its real start.
+  // Nor is tile column 0 with column groups, where they may begin a group's
+  // copy of tile (0, 0) whose place the fill side has passed.
+  assign place_left = (fill_tile_q.col == 7'd0) && ((group_last != 2'd0) || (fill_tile_q.row == 7'd0));
+  assign cut = second_match && start_dropped_q && taken_q && !place_left;
+
   // After a restart the sizes reach this copy two cycles after the restart
-  // ends, so the port waits that long. The frame store restarts with us, so
+  // ends, so the port waits that long. The sequencer takes them again with
+  // the first word, so the port and the swap wait another two cycles after
+  // it (settle_q). The frame store restarts with us, so
   // its first word is a frame's first word, and any other first word is a
   // broken one like that of any frame. The positions then stay paired with
   // the frame that the store has begun.
@@ -205,7 +222,8 @@ module rsmp_tbuf_rd
     broken_start = 1'b0;
     hold_first = 1'b0;
     confirm = 1'b0;
-    if (fs_valid && (restart_q == 2'b00)) begin
+    cut_start = 1'b0;
+    if (fs_valid && (restart_q == 2'b00) && (settle_q == 2'd0)) begin
       case (fill_mode_q)
         // The failing word is dropped with the error, so a broken address
         // that names the next tile's word 0 cannot take that tile's place
@@ -230,8 +248,8 @@ module rsmp_tbuf_rd
           // word 255 of the frame's last tile, so one broken address never
           // ends it early.
           accept = match && !fill_full_q;
-          skip = !match && !fill_full_q && (later || (start_match && after_end_q));
-          drop = !match && !fill_full_q && !later && !(start_match && after_end_q);
+          skip = !match && !fill_full_q && (later || (start_match && after_end_q) || cut);
+          drop = !match && !fill_full_q && !later && !(start_match && after_end_q) && !cut;
         end
         // After a broken last tile: the word after word 255 of the last tile
         // is the next frame's first word, broken or not. Elsewhere a word 0
@@ -239,7 +257,11 @@ module rsmp_tbuf_rd
         // follows it.
         default: begin
           if (!fill_full_q) begin
-            if (after_end_q && !held_q) begin
+            if (second_match && start_dropped_q && !held_q) begin
+              cut_start = !hold_start;
+              broken_start = !hold_start;
+              drop = !hold_start;
+            end else if (after_end_q && !held_q) begin
               accept = start_match && !hold_start;
               broken_start = !start_match && !hold_start;
               drop = broken_start;
@@ -262,8 +284,11 @@ module rsmp_tbuf_rd
       column_end_q <= 1'b0;
       end_column_q <= '0;
       held_q <= 1'b0;
+      start_dropped_q <= 1'b0;
     end else if (fs_ready) begin
-      after_end_q <= frame_end_word;
+      // a failing word 255 is no frame end
+      after_end_q <= frame_end_word && !mismatch;
+      start_dropped_q <= drop && start_match;
       column_end_q <= (fs_addr[21:15] == rows_last) && (fs_addr[7:0] == 8'd255) && fs_last;
       end_column_q <= fs_addr[14:8];
       held_q <= hold_first;
@@ -287,25 +312,37 @@ module rsmp_tbuf_rd
   assign fill_complete = fill_full_q || completing;
   // A broken first word starts the frame with tile (0, 0) taken as complete;
   // its swap waits a cycle, until the fill side names that tile.
-  assign swap = fill_complete && drain_free && !broken_start && (!fill_first || (fill_epoch_q == frame_epoch));
+  assign swap = fill_complete && drain_free && !broken_start && (!fill_first || (fill_epoch_q == frame_epoch))
+                && (settle_q == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_mode_q <= SEEK_START;
       restarted_q <= 1'b1;
+      taken_q <= 1'b0;
+      settle_q <= '0;
       fill_epoch_q <= 1'b0;
       fill_half_q <= 1'b0;
       fill_full_q <= 1'b0;
       fill_word_q <= '0;
       fill_tile_q <= '0;
     end else begin
+      if (settle_q != 2'd0) begin
+        settle_q <= settle_q - 2'd1;
+      end
+
       if (frame_start) begin
         restarted_q <= 1'b0;
+        taken_q <= !broken_start;
+        if (restarted_q) begin
+          settle_q <= 2'd2;
+        end
         fill_epoch_q <= restarted_q ? 1'b0 : !fill_epoch_q;
         fill_tile_q <= '0;
         fill_mode_q <= broken_start ? SEEK_NEXT : FILL;
         fill_word_q <= confirm ? 8'd2 : 8'd1;
       end else if (accept && !hold_first) begin
+        taken_q <= 1'b1;
         fill_mode_q <= FILL;
         fill_word_q <= fill_word_q + 8'd1;
       end

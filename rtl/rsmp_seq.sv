@@ -582,7 +582,7 @@ module rsmp_seq
   assign p1_close = p1_open_q && ((p1_done_next & lane_mask_q) == lane_mask_q);
   // While a change waits the passes keep their sizes, so that the frames of
   // the drain finish as configured
-  assign p1_take = restart_end_q || align_end || (p1_close && !pending_q);
+  assign p1_take = restart_end_q || ((align_end || p1_close) && !pending_q);
   assign p1_width = p1_take ? cfg_p1_size[11:0] : p1_width_q;
   assign p1_height = p1_take ? cfg_p1_size[27:16] : p1_height_q;
 
@@ -666,7 +666,7 @@ module rsmp_seq
       if (rd_frame_start) begin
         p2_first_q <= 1'b0;
       end
-      if (restart_end_q || (p2_first_q && rd_frame_start) || (p2_frame_done && !pending_q)) begin
+      if (restart_end_q || (((p2_first_q && rd_frame_start) || p2_frame_done) && !pending_q)) begin
         p2_width_q <= cfg_p2_size[11:0];
         p2_height_q <= cfg_p2_size[27:16];
       end

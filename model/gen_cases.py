@@ -688,10 +688,11 @@ def case_order(lanes):
     frames = [sized_frame(rng, 40, 44, 44, (Fraction(6, 5), Fraction(1, 4))) for _ in range(4)]
     summary = (
         "Four frames of 40 x 44 (2 x 2 tiles) for frame-store order errors, "
-        "which the testbench makes itself by changing fs_rd addresses: word 0 "
+        "which the testbench makes itself by changing fs_rd addresses (word 0 "
         "of a frame's first tile, or a word inside one tile and word 0 of the "
-        "next. Outputs that depend on a broken or skipped tile are unspecified, "
-        "every other output is exact.")
+        "next), by sending frame 1's last word twice, or by cutting frame 1 "
+        "short inside a tile. Outputs that depend on a broken or skipped tile "
+        "are unspecified, every other output is exact.")
     return Case("order", summary, lanes, all_lanes(lanes), 40, 44, frames)
 
 
@@ -807,6 +808,64 @@ def case_order_group(lanes):
     return Case("order_group", summary, lanes, 0x1, 13, 106, frames, flags=PASS2_RUNS)
 
 
+def case_order_twice(lanes):
+    rng = np.random.default_rng(138)
+    frames = [sized_frame(rng, 32, 36, 36) for _ in range(4)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on four frames of 32 x 36 (one full tile "
+        "column in two tile rows, sent once for each column group, so every "
+        "group holds columns). The testbench sends word 255 of the next-to-last "
+        "group's copy of frame 1's tile (1, 0) twice (group 0 at two lanes). "
+        "Only the last group's copy of tile (0, 0) of that frame is lost.")
+    return Case("order_twice", summary, lanes, 0x1, 32, 36, frames, flags=PASS2_RUNS)
+
+
+def case_order_short(lanes):
+    rng = np.random.default_rng(139)
+    frames = [sized_frame(rng, 64, 24, 24) for _ in range(4)]
+    summary = (
+        "Pass 2 alone with LANE_EN 0x1 on four frames of 64 x 24 (two full tile "
+        "columns in one tile row, each sent once for each column group). The "
+        "testbench sends group 0's copy of frame 1's tile (0, 1) only up to word "
+        "100 and goes on with word 0 of frame 2's tile (0, 0). Frame 1 ends "
+        "there, and frame 2 begins with a broken first word.")
+    return Case("order_short", summary, lanes, 0x1, 64, 24, frames, flags=PASS2_RUNS)
+
+
+ZOOM_SIZES = ((96, 40), (64, 70), (120, 36), (40, 50), (80, 44))
+
+
+def case_zoom_pass2(lanes):
+    rng = np.random.default_rng(137)
+    frames = [sized_frame(rng, width, height, height) for width, height in ZOOM_SIZES]
+    summary = (
+        "Pass 2 alone on five frames of 96 x 40, 64 x 70, 120 x 36, 40 x 50 and "
+        "80 x 44 (3, 2, 4, 2 and 3 tile columns), each size written during the "
+        "frame before it. The testbench resets vclk while the frame store sends "
+        "frame 1, after frame 2's size was written. The frame store and the "
+        "position sources then send from frame 3, whose size is written after "
+        "pos2_restart falls and before the frame store's first word, and frames "
+        "3 and 4 must come out exactly (sizes.hex).")
+    return Case("zoom_pass2", summary, lanes, all_lanes(lanes), 96, 40, frames, flags=PASS2_RUNS)
+
+
+def case_zoom_groups(lanes):
+    enabled = wide_enable(lanes)
+    if enabled == all_lanes(lanes):
+        enabled = 0x1
+    rng = np.random.default_rng(140)
+    sizes = ((96, 20), (64, 28), (120, 16), (40, 24), (80, 30))
+    frames = [sized_frame(rng, width, height, height) for width, height in sizes]
+    summary = (
+        "Case zoom_pass2 with column groups: LANE_EN 0x1 at two and three "
+        "lanes and 0x3 at four, so the frame store sends each tile column once "
+        "for each group, on frames as wide as there but in one tile row (96 x "
+        "20, 64 x 28, 120 x 16, 40 x 24 and 80 x 30). The testbench resets vclk "
+        "at the same place, and frames 3 and 4 must come out exactly "
+        "(sizes.hex).")
+    return Case("zoom_groups", summary, lanes, enabled, 96, 20, frames, flags=PASS2_RUNS)
+
+
 def case_bypass(lanes):
     summary = (
         "Bypass: CTRL.BYPASS set, neither pass runs. Each lane carries two frames "
@@ -849,6 +908,10 @@ def builders(lanes):
         "order_cut": case_order_cut,
         "order_next": case_order_next,
         "order_group": case_order_group,
+        "order_twice": case_order_twice,
+        "order_short": case_order_short,
+        "zoom_pass2": case_zoom_pass2,
+        "zoom_groups": case_zoom_groups,
     }
 
 

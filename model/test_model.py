@@ -385,7 +385,9 @@ def test_lane_enable_cases():
                                       "reciprocal", "edges", "sync", "narrow", "sizes",
                                       "sizes_en1", "groups", "order", "recovery", "groups_narrow",
                                       "zoom", "rest", "order_last", "order_one", "order_mid",
-                                      "order_en1", "ahead", "order_row", "lanes_en7"]
+                                      "order_en1", "ahead", "order_row", "order_cut",
+                                      "order_next", "order_group", "order_twice", "order_short",
+                                      "zoom_pass2", "zoom_groups", "lanes_en7"]
 
 
 @pytest.mark.parametrize("lanes", [2, 3, 4])

@@ -2849,6 +2849,198 @@ module rsmp_tb;
     expect_idle(STATUS_RESAMPLE, frames_before, 0, case_frames, 32'h0001_0000);
   endtask
 
+  // fs_rd words taken out of the replay or sent twice. Frame starts and frame-store gates behind
+  // the change move with it.
+  task automatic fsrd_cut(int index, int count);
+    for (int i = index; i + count < fsrd_n; i++) fsrd_mem[i] = fsrd_mem[i + count];
+    fsrd_n -= count;
+    for (int f = 0; f < loaded_frames; f++)
+      if (frame_rd_start[f] > index) frame_rd_start[f] -= count;
+    for (int e = 0; e < gate_count; e++) begin
+      if (gate_rd_start[e] > index) gate_rd_start[e] -= count;
+      if (gate_rd_end[e] > index) gate_rd_end[e] -= count;
+    end
+  endtask
+
+  task automatic fsrd_repeat(int index);
+    for (int i = fsrd_n; i > index; i--) fsrd_mem[i] = fsrd_mem[i - 1];
+    fsrd_n++;
+    for (int f = 0; f < loaded_frames; f++)
+      if (frame_rd_start[f] > index) frame_rd_start[f]++;
+    for (int e = 0; e < gate_count; e++) begin
+      if (gate_rd_start[e] > index) gate_rd_start[e]++;
+      if (gate_rd_end[e] > index) gate_rd_end[e]++;
+    end
+  endtask
+
+  // Word 255 of tile (row, column) in frame 1 sent twice, that tile being the one at
+  // tile_index in fs_rd order. The repeat fails where the next tile's word 0 is expected and
+  // is no frame end, so only that next tile is lost: lost_frame's tile (0, 0) in lost_group.
+  task automatic repeat_last_word(string step, string name, int tile_index, int row, int column,
+                                  int lost_frame, int lost_group);
+    logic [31:0] frames_before;
+    int index;
+    fresh_start(step);
+    read_meta(name);
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case(name);
+    index = frame_rd_start[1] + 256 * tile_index + 255;
+    if (fsrd_mem[index][214:192] !== {1'b1, 7'(row), 7'(column), 8'd255})
+      abort($sformatf("%s: frame 1's tile %0d in fs_rd order is not tile (%0d, %0d)", step, tile_index, row, column));
+    fsrd_repeat(index);
+    mark_unspecified(lost_frame, 0, 0, lost_group);
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, $sformatf("%s: word 255 of frame 1's tile (%0d, %0d) sent twice", name, row, column));
+    gap_percent = 0;
+    stall_percent = 0;
+    expect_idle(STATUS_RESAMPLE, frames_before, case_flags[1] ? case_frames : 0, case_frames, 32'h0001_0000);
+  endtask
+
+  // Every lane enabled, the repeat after frame 1's last tile (1, 1): frame 2 loses tile (0, 0)
+  // and frame 3 is exact. LANE_EN 0x1 in frames of one tile column, the repeat after the
+  // next-to-last group's copy of tile (1, 0): the last group's copy of tile (0, 0) is lost.
+  // An earlier group's copy is avoided with three or more groups. There the repeated word
+  // names a tile of a later group's copy, and the frames that follow may then be a group off.
+  task automatic step_order_twice();
+    repeat_last_word("order_twice", "order", 3, 1, 1, 2, 0);
+    repeat_last_word("order_twice", "order_twice", 2 * L - 3, 1, 0, 1, L - 1);
+  endtask
+
+  // Frame 1 cut after word 100 of the tile at tile_index in fs_rd order, a tile before the
+  // last, and the frame store going on with word 0 of frame 2's tile (0, 0). That word fails
+  // and is dropped, but word 1 of tile (0, 0) follows it, so frame 1 ends there and frame 2
+  // begins with a broken first word. Frame 1's tiles from the cut on and group 0's copy of
+  // frame 2's tile (0, 0) are unspecified, frame 3 is exact.
+  localparam int SHORT_WORDS = 101;
+
+  task automatic cut_short(string step, string name, int tile_index, int row, int column);
+    logic [31:0] frames_before;
+    logic [31:0] size;
+    int index;
+    int groups;
+    int order;
+    fresh_start(step);
+    read_meta(name);
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    apb_read(A_FRAMES, frames_before);
+    @(negedge vclk);
+    append_case(name);
+    index = frame_rd_start[1] + 256 * tile_index + SHORT_WORDS;
+    if (fsrd_mem[index][214:192] !== {1'b0, 7'(row), 7'(column), 8'(SHORT_WORDS)})
+      abort($sformatf("%s: frame 1's tile %0d in fs_rd order is not tile (%0d, %0d)", step, tile_index, row, column));
+    fsrd_cut(index, frame_rd_start[2] - index);
+    $display("%s: frame 1 cut after word %0d of tile (%0d, %0d)", step, SHORT_WORDS - 1, row, column);
+    size = case_size[1];
+    groups = L / count_ones(case_lane_en);
+    order = 0;
+    for (int c = 0; c < (int'(size[11:0]) + 31) / 32; c++)
+      for (int g = 0; g < groups; g++)
+        for (int t = 0; t < (int'(size[27:16]) + 31) / 32; t++) begin
+          if (order >= tile_index) mark_unspecified(1, t, c, g);
+          order++;
+        end
+    mark_unspecified(2, 0, 0, 0);
+    gap_percent = 10;
+    stall_percent = 15;
+    start_sources();
+    wait_done(300_000, $sformatf("%s: frame 1 cut after word %0d of tile (%0d, %0d)", name, SHORT_WORDS - 1, row,
+                                 column));
+    gap_percent = 0;
+    stall_percent = 0;
+    expect_idle(STATUS_RESAMPLE, frames_before, case_flags[1] ? case_frames : 0, case_frames, 32'h0001_0000);
+  endtask
+
+  // Every lane enabled, tiles in the order (0, 0), (1, 0), (0, 1), (1, 1): the cut in tile (0, 1),
+  // then in tile (0, 0). LANE_EN 0x1 in frames of one tile row: the cut in group 0's copy of
+  // tile (0, 1), which follows every group's copy of tile (0, 0).
+  task automatic step_order_short();
+    cut_short("order_short", "order", 2, 0, 1);
+    cut_short("order_short", "order", 0, 0, 0);
+    cut_short("order_short", "order_short", L, 0, 1);
+  endtask
+
+  // Pass 2 alone on frames whose sizes differ, each written during the frame before. vrst_n
+  // comes while the frame store sends frame 1, after frame 2's size was written. The store and
+  // the position sources then send from frame 3, and the store holds its first word until
+  // frame 3's size, written after pos2_restart falls, has crossed to vclk. Frames 3 and 4 must
+  // come out exactly at their own sizes, with every lane enabled and with column groups.
+  localparam int ZOOM_RESET_WORDS = 300;
+
+  task automatic pass2_zoom_reset(string name);
+    longint start;
+    bit done;
+    fresh_start("zoom_pass2");
+    read_meta(name);
+    enter_resampling(case_lane_en, case_p1, case_p2);
+    @(negedge vclk);
+    append_case(name);
+    fsrd_stop = frame_rd_start[1] - 1;
+    start_sources();
+    wait (fsrd_ptr >= fsrd_stop);
+    apb_write(A_P2_SIZE, case_size[1]);
+    #1000;
+    fsrd_stop = frame_rd_start[1] + ZOOM_RESET_WORDS;
+    wait (fsrd_ptr >= fsrd_stop);
+    apb_write(A_P2_SIZE, case_size[2]);
+    #1000;
+
+    // Frame 0 complete before the reset
+    start = cycle;
+    forever begin
+      @(negedge vclk);
+      done = 1'b1;
+      for (int j = 0; j < L; j++)
+        if (case_lane_en[j] && vout_ptr[j] < frame_vout_start[j][1]) done = 1'b0;
+      if (done) break;
+      if (cycle - start > 100000) abort({name, ": frame 0 never completed"});
+    end
+    #1.7;
+    vrst_n = 1'b0;
+    @(negedge vclk);
+
+    for (int j = 0; j < L; j++) begin
+      pos2_n[j] = 0;
+      pos2_ptr[j] = 0;
+      vout_n[j] = 0;
+      vout_ptr[j] = 0;
+      pos2_valid_q[j] = 1'b0;
+    end
+    fsrd_n = 0;
+    fsrd_ptr = 0;
+    fs_rd_valid_q = 1'b0;
+    append_parts = 6'b101100;
+    append_case(name, -1, 3);
+    append_parts = 6'b111111;
+    release_stops();
+    fsrd_stop = 0;
+    repeat (10) @(negedge vclk);
+    @(posedge vclk);
+    #1.3;
+    vrst_n = 1'b1;
+
+    start = cycle;
+    while (pos2_restart_s !== 1'b0) begin
+      @(negedge vclk);
+      if (cycle - start > 100000) abort({name, ": pos2_restart never fell"});
+    end
+    apb_write(A_P2_SIZE, case_size[3]);
+    #1000;
+    sizes_pass2 = 1'b1;
+    wait_done(300_000, {name, " frames 3 and 4 after a vclk reset in frame 1"});
+    apb_wait_for(A_FRAMES, 32'h0000_0200, 32'hFFFF_FFFF, 20000, "frames after the reset in a pass-2 zoom");
+    apb_wait_for(A_STATUS, STATUS_RESAMPLE, 32'hFFFF_FFFF, 20000, "status after the reset in a pass-2 zoom");
+    apb_wait_for(A_ERROR, 32'h0, 32'hFFFF_FFFF, 20000, "error bits after the reset in a pass-2 zoom");
+  endtask
+
+  task automatic step_zoom_pass2();
+    pass2_zoom_reset("zoom_pass2");
+    pass2_zoom_reset("zoom_groups");
+  endtask
+
   // ------------------------------------------------------------------
   // Runs
 
@@ -2937,6 +3129,8 @@ module rsmp_tb;
     if (want("order_cut")) step_order_cut();
     if (want("order_next")) step_order_next();
     if (want("order_group")) step_order_group();
+    if (want("order_twice")) step_order_twice();
+    if (want("order_short")) step_order_short();
   endtask
 
   task automatic play_case_errors(string name);
@@ -3041,6 +3235,7 @@ module rsmp_tb;
     if (want("reset")) step_reset_straddle();
     if (want("bypass_exit")) step_leave_bypass();
     if (want("zoom")) step_zoom();
+    if (want("zoom_pass2")) step_zoom_pass2();
     if (want("bypass_stop")) step_bypass_stop("bypass_stop", 1'b0);
     if (want("ahead")) step_lane_ahead();
     if (want("bypass_lost")) step_bypass_lost();

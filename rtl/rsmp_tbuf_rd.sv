@@ -191,9 +191,10 @@ module rsmp_tbuf_rd
                                  && (end_column_q == fill_tile_q.col)))));
 
   // A frame cut short: a dropped word 0 of tile (0, 0) followed by word 1,
-  // where the frame has taken a word since its start, begins the next frame
-  // with word 1 as a broken first word. A frame whose own first word was
-  // broken is not cut this way, since those two words may be its real start.
+  // where the frame has taken a word in order after its first, begins the
+  // next frame with word 1 as a broken first word. Before that, the two
+  // words may be the frame's real start after a broken first word, or a
+  // repeated word 0.
   // Nor is tile column 0 with column groups, where they may begin a group's
   // copy of tile (0, 0) whose place the fill side has passed.
   assign place_left = (fill_tile_q.col == 7'd0) && ((group_last != 2'd0) || (fill_tile_q.row == 7'd0));
@@ -254,7 +255,8 @@ module rsmp_tbuf_rd
         // After a broken last tile: the word after word 255 of the last tile
         // is the next frame's first word, broken or not. Elsewhere a word 0
         // of tile (0, 0) is written ahead and begins the frame only if word 1
-        // follows it.
+        // follows it, unless the frame took nothing after its first word, as
+        // in a one-tile frame begun by a stray word.
         default: begin
           if (!fill_full_q) begin
             if (second_match && start_dropped_q && !held_q) begin
@@ -266,11 +268,13 @@ module rsmp_tbuf_rd
               broken_start = !start_match && !hold_start;
               drop = broken_start;
               mismatch = broken_start;
-            end else begin
+            end else if (taken_q) begin
               confirm = held_q && second_match && !hold_start;
               hold_first = !(held_q && second_match) && start_match && !hold_start;
               accept = confirm || hold_first;
               drop = !(held_q && second_match) && !start_match;
+            end else begin
+              drop = 1'b1;
             end
           end
         end
@@ -333,7 +337,7 @@ module rsmp_tbuf_rd
 
       if (frame_start) begin
         restarted_q <= 1'b0;
-        taken_q <= !broken_start;
+        taken_q <= 1'b0;
         if (restarted_q) begin
           settle_q <= 2'd2;
         end

@@ -386,8 +386,8 @@ def test_lane_enable_cases():
                                       "sizes_en1", "groups", "order", "recovery", "groups_narrow",
                                       "zoom", "rest", "order_last", "order_one", "order_mid",
                                       "order_en1", "ahead", "order_row", "few_rows", "zoom_behind",
-                                      "order_cut", "order_next", "order_group",
-                                      "lanes_en7"]
+                                      "order_cut", "order_next", "order_group", "order_twice",
+                                      "order_short", "zoom_pass2", "zoom_groups", "lanes_en7"]
 
 
 @pytest.mark.parametrize("lanes", [2, 3, 4])

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice before design work, and its rules for frame
-synchronisation and frame-store order recovery once more when they were
+synchronisation and frame-store order recovery twice more when they were
 changed, each time by working concrete cases through it. The table keeps each
 fault that they showed, what the plan or the specification now does about it,
 and the test or run that covers it. Bench runs are named by their ``+test``
@@ -338,8 +338,8 @@ reviewed again in the same way.
        were taken to be a frame apart, since the runs were judged against the
        next frame's size, and the lanes began different frames
      - serious
-     - a lane that dropped more runs than lane 0 has in a frame of P1_SIZE
-       never counts as ahead
+     - a lane that dropped more runs than its share of a frame of P1_SIZE
+       never counts as ahead (lane 0's share until row 43)
      - bench ``sync`` (step ``zoom``)
    * - 33
      - at three lanes lanes 0 and 1 take 11 of every 32 rows, so the bound of
@@ -352,14 +352,15 @@ reviewed again in the same way.
      - during a zoom, with a lane already in the next frame at the restart,
        the frame begun is one frame later than the size that P1_SIZE holds
      - serious
-     - none in the RTL; stated in the specification as a limit of the rule
-     - none
+     - mended in the RTL (row 44)
+     - bench ``sync`` (step ``zoom_behind``)
    * - 35
      - frames of four rows or fewer: whole runs and the lanes' unequal shares
        can turn a skew of a few samples into a frame
      - minor
-     - none; stated in the specification as a limit
-     - none
+     - mended in part (row 43); the rest is a bound stated for the source
+       (row 48)
+     - bench ``sync`` (step ``few_rows``)
    * - 36
      - a bypass source resting 200 cycles between rows: a change completed in
        the rest and cut the frame under way
@@ -386,9 +387,8 @@ reviewed again in the same way.
        names a tile of a later group's copy leaves the fill side a group off
        with no further error
      - minor
-     - none possible, since the address carries no group; stated in the
-       specification as a limit
-     - none
+     - mended in the RTL (row 46)
+     - bench ``errors`` (step ``order_group``)
    * - 40
      - the interface description did not name the first frame after a
        restart or the new drop rules, so a bench written from it could not
@@ -411,3 +411,225 @@ reviewed again in the same way.
      - minor
      - the failing word is dropped with the error
      - bench ``errors`` (step ``failed_word``)
+
+Restart alignment and order recovery, second round
+--------------------------------------------------
+
+Four more cases of the same causes were seen at the ports, at 2, 3 and 4 lanes,
+and mended in the RTL. The changed text was then reviewed twice more by
+working cases through it, which showed the faults of rows 47 to 59 and, on the
+text that followed, those from row 60 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 43
+     - frames of few rows after a ``vclk`` reset (64 x 3 on two lanes, each
+       lane one sample into frame 1): lane 0 drops 4 runs and lane 1 drops 2,
+       a raw difference above ``TC SH / 2L``, so lane 1 was taken to be a
+       frame behind and pass 1 stalled
+     - serious
+     - each lane's count is judged as a part of its own share of a frame
+     - bench ``sync`` (step ``few_rows``, at 64 x 3, 30 x 4 and 29 x 7)
+   * - 44
+     - a reset during a zoom with lane 1 one sample into frame 1 and lane 0
+       four runs short of frame 0's end: lane 0 was rightly found behind, but
+       frame 2 was built at frame 1's size
+     - serious
+     - pass 1 takes P1_SIZE again when its lanes are released to begin the
+       first frame
+     - bench ``sync`` (step ``zoom_behind``)
+   * - 45
+     - the frame store cuts a frame's last tile short and goes on with the
+       next frame, or sends a broken first word after a broken last tile: the
+       next frame was lost and the ones after it paired with the wrong tiles
+     - minor
+     - the word after word 255 of the last tile is the next frame's first
+       word; elsewhere a word 0 of tile (0, 0) followed by word 1 begins it
+     - bench ``errors`` (steps ``order_cut`` and ``order_next``)
+   * - 46
+     - one tile column with fewer lanes than built: a broken word 0 of tile
+       (0, 0) inside group 0's copy was taken as group 1's copy, and the
+       block stayed a group off
+     - minor
+     - a later group's copy begins only after word 255 of the column's last
+       tile
+     - bench ``errors`` (step ``order_group``)
+   * - 47
+     - pass 2's first frame after a ``vclk`` reset during a zoom took
+       P2_SIZE at the end of the restart, which holds an earlier frame's size
+       because the store skips to its next whole frame; with a narrower
+       frame the block waited for tile columns that never came
+     - serious
+     - pass 2 takes P2_SIZE with the frame store's first word after the
+       restart; the zoom's window is stated
+     - bench ``sync`` (step ``zoom_pass2``)
+   * - 48
+     - in frames of few rows, a lane inside a run counts it as dropped, so
+       lanes a run apart can still be taken for a frame apart (32 x 3 on two
+       lanes)
+     - serious (frames of few rows)
+     - none possible from whole runs; the bound on the source's skew (half a
+       frame less one run of the smallest share) is stated
+     - bench ``sync`` (step ``few_rows`` checks the lanes in step at the
+       frame start); the bound itself is not tested
+   * - 49
+     - "during the frame before" was undefined while the source's lanes are
+       on different frames, so a size written late in one lane's frame came
+       after the other lane had begun the frame
+     - serious (text)
+     - the window for a size write is stated for each pass
+     - none (a rule for software)
+   * - 50
+     - pass 2's frame start was given by the lanes alone, though trailing
+       group copies that hold no column still belong to the frame
+     - minor (text)
+     - the frame start also waits for the frame's last tile, as the RTL does
+     - not tested on its own
+   * - 51
+     - with one tile column and column groups, word 255 of tile
+       (``TR-1``, 0) is also that of (``TR-1``, ``TC-1``): the text did not
+       say whether a following word 0 begins the next copy or ends the frame
+     - minor (text)
+     - it begins the next copy while the frame has one left
+     - bench ``errors`` (step ``order_group``) and ``resets`` (step
+       ``groups_one``)
+   * - 52
+     - word 255 of the last tile sent twice: the repeat was taken as the next
+       frame's broken first word and the real word 0 then ended that frame,
+       so every later frame was one off
+     - minor
+     - a word 255 that fails its own check is no frame end
+     - bench ``errors`` (step ``order_twice``)
+   * - 53
+     - a tile cut short before the frame's last: the block took the next
+       frame's words as the rest of the broken frame, and the frames after it
+       were paired with the wrong positions until a restart
+     - minor
+     - a dropped word 0 of tile (0, 0) followed by word 1 ends the frame and
+       begins the next one, except in tile column 0 with column groups, which
+       is stated
+     - bench ``errors`` (step ``order_short``)
+   * - 54
+     - a failing word 0 is dropped, so a tile cut short at a copy's boundary
+       also costs the next copy's tile (0, 0)
+     - minor
+     - none; the cost of a fault is stated (one tile, not the copy)
+     - none
+   * - 55
+     - the rounding of the parts, the bar of "more than one half" and the
+       unit of the whole-share check were not given
+     - minor (text)
+     - ``floor(1024 d / n)``, a difference of 513 or more, and more than the
+       share in runs
+     - bench ``sync`` (steps ``few_rows``, ``zoom``, ``zoom_behind`` and
+       ``ahead``); the bar of 513 itself is not tested
+   * - 56
+     - the cycle in which pass 1's first frame takes its size after a restart
+       was not pinned
+     - minor (text)
+     - the cycle in which the lanes are released
+     - bench ``sync`` (step ``zoom_behind``)
+   * - 57
+     - whether a second word 0 of tile (0, 0) replaces a held one was not
+       said
+     - minor (text)
+     - it does
+     - none
+   * - 58
+     - the restart paragraph's exception lacked "fewer lanes than built",
+       its effect (a group off), and what "the frame that the store was
+       sending" means at a frame boundary
+     - minor (text)
+     - stated: the frame of which the block had taken a word
+     - bench ``resets`` (step ``groups_bad``)
+   * - 59
+     - the 64 x 3 example named no lane count
+     - minor (text)
+     - "on two lanes"
+     - none
+   * - 60
+     - pass 1 takes a frame's size when every lane has finished the frame
+       before, so a size written in the blanking after it, inside the window
+       as then written, came too late without a reset and in time with one
+     - serious (text)
+     - the window ends before the last lane finishes the frame before
+     - none (a rule for software)
+   * - 61
+     - after a ``vclk`` reset with pass 1 inside a frame, pass 2's first frame
+       is two frames after the one that it was reading, whose size a zoom
+       paced by pass-2 frames never wrote
+     - serious (text)
+     - stated: the frame takes P2_SIZE with the store's first word, and the
+       reset clears FRAMES, which software can read
+     - bench ``sync`` (step ``zoom_pass2``, with the size written before the
+       store's first word)
+   * - 62
+     - one-tile frames: a repeated word 255 began a frame, whose search then
+       held the next frame's word 0 and began a frame too many, so every
+       later frame was one off
+     - serious (after a fault)
+     - a frame that has taken nothing after its first word holds no word 0;
+       its words are dropped up to the word after word 255
+     - none (no bench step yet)
+   * - 63
+     - "taken a word since its first" was ambiguous: counting word 0, a
+       repeated word 0 was taken for a frame cut short
+     - minor
+     - a word taken in order after the first word; a frame cut right after
+       its first word is stated as not found
+     - none (no bench step yet)
+   * - 64
+     - two rules claimed a failing word 0 of tile (0, 0) in the frame's last
+       tile; "the tile being filled" was undefined at a tile boundary; a
+       wrong word between frames was not said to be a broken first word
+     - minor (text)
+     - the last tile is named as the exception; the tile being filled is the
+       one expected next; the rule between frames is stated
+     - bench ``errors`` (steps ``order_cut`` and ``first_word``)
+   * - 65
+     - "fails its own check" was undefined for words that arrive while words
+       are dropped
+     - minor (text)
+     - dropped words are not checked; a word 255 that was checked and failed
+       is no frame end
+     - bench ``errors`` (step ``order_twice``)
+   * - 66
+     - the cases that are not found were stated too broadly (a cut in the
+       last tile is found) and the reason misworded
+     - minor (text)
+     - "inside tile column 0 before its last tile"; "a copy that the block
+       has not reached yet"
+     - none
+   * - 67
+     - the bound on the source's skew is negative for shares of one or two
+       runs, and the effect of a misjudged lane was not stated
+     - minor (text)
+     - the bound holds from three runs; below that the lanes must be within
+       a run; the effect is stated
+     - none
+   * - 68
+     - with a larger frame under way, the unit of the bound was ambiguous
+     - minor (text)
+     - counted in shares of the next frame, for the frame under way as for
+       the next
+     - bench ``sync`` (step ``zoom``)
+   * - 69
+     - the size used for the next frame's words before pass 2's frame start
+       was not stated
+     - minor (text)
+     - the first tile fills, which needs no size, and the port then waits for
+       the frame start
+     - not tested on its own
+   * - 70
+     - a frame store that sends the interrupted frame again from its first
+       word after a restart is never shown by the order error
+     - minor (text)
+     - stated with the other case
+     - none

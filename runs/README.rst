@@ -63,6 +63,10 @@ run  date        commit                      stage         WNS (ns)  TNS (ns)  h
 043  2026-12-23  45afd9a (run 042)           sign-off      +0.432    0.0       +0.134     n/a       0    die 6.678; PASS, 30 checks
 044  2026-12-23  45afd9a (ECO round 1)       sign-off      +0.311    0.0       +0.134     n/a       0    at 6.4646 ns; PASS, 31 checks
 045  2026-12-23  111fba7 (clean checkout)    sign-off      +0.432    0.0       +0.134     n/a       0    make signoff; both PASS, records equal
+046  2026-12-23  2cc66f6, cc13f2d, a6f5c90    hold fix      +0.453    0.0       +0.120     1 to 6    0    RTL on its way (3, 6 and 1 edges)
+047  2026-12-23  8ef7241                     hold fix      +0.456    0.0       +0.138     20 edges  0    die 6.678; cells 147,637 synthesised
+048  2026-12-23  8ef7241 (run 047)           sign-off      +0.620    0.0       +0.142     n/a       0    die 6.678; PASS, 30 checks
+049  2026-12-23  8ef7241 (ECO round 1)       sign-off      +0.351    0.0       +0.142     n/a       0    at 6.4646 ns; OPEN (frozen, goals: tool rows)
 ===  ==========  ==========================  ============  ========  ========  =========  ========  ===  =================================================
 
 Records
@@ -109,3 +113,7 @@ Records
 - 042: the layout of the RTL of run 041
 - 043: the whole sign-off runs of run 042's layout (runs 043 and 044), and
   make signoff from a clean checkout (run 045)
+- 046: restart alignment and order recovery mended again, with their bench
+  checks and trial layouts
+- 047: the layout of the RTL of run 046
+- 048: the whole sign-off runs of run 047's layout (runs 048 and 049)

@@ -9,7 +9,7 @@ reset behaviour in the specification (:doc:`plan`).
 
 The block is built with two lanes a pass. Each lane takes one sample a cycle,
 so a pass carries 297 Msample/s at 148.5 MHz (297.0 Msample/s measured by the
-bench's workload in sign-off run 043) and 309.4 Msample/s at stepping 2's
+bench's workload in sign-off run 048) and 309.4 Msample/s at stepping 2's
 154.6875 MHz. That covers 4K30 (248.8 Msample/s of active picture) but not
 4K60, which needs the four-lane derivative. At two lanes ``vin_tdata`` and
 ``vout_tdata`` are 96 bits wide, ``pos1_data`` and ``pos2_data`` 64 bits, and
@@ -100,12 +100,12 @@ TopMetal2 is the top metal of the kit, so nothing can reach the straps from
 above and the strap ends are the only connection.
 
 The block's own static drop is held to 2.5% per rail, analysed with its
-sources at the strap ends. Sign-off run 043 read 0.174% (2.08 mV) on ``VDD``
-and 0.117% (1.40 mV) on ``VSS``. The chip's drop up to the strap ends adds to
+sources at the strap ends. Sign-off run 048 read 0.172% (2.07 mV) on ``VDD``
+and 0.171% (2.05 mV) on ``VSS``. The chip's drop up to the strap ends adds to
 the block's and must fit the rest of the chip's budget. The grid meets the
 technology LEF's DC current limits, with the worst wire, a Metal1 rail of
-``VSS``, at 21.24% of its limit (``make current-density`` on the IR results
-of sign-off run 043).
+``VDD``, at 21.63% of its limit (``make current-density`` on the IR results
+of sign-off run 048).
 
 Clocks and resets
 -----------------
@@ -124,12 +124,12 @@ and 0.05 ns of hold uncertainty and 5% derates, and the jitter of the clocks
 that the chip delivers must fit in that uncertainty.
 
 The clock root lies at the foot of the middle column, next to the clock pins,
-and the tree reaches the registers well after the pin. In run 042, after
-routing, ``vclk`` reached its registers at a mean of 1.931 ns at the slow
-corner and 0.838 ns at the fast corner, with 0.349 ns of skew at the slow
-corner. ``pclk`` arrived at 1.171 and 0.532 ns. Sign-off run 043, on that
-layout, read means of 2.059, 1.307 and 0.873 ns for the port registers'
-``vclk`` at the slow, typical and fast corners, each register within 0.140 ns
+and the tree reaches the registers well after the pin. In run 047, after
+routing, ``vclk`` reached its registers at a mean of 1.753 ns at the slow
+corner and 0.792 ns at the fast corner, with 0.375 ns of skew at the slow
+corner. ``pclk`` arrived at 1.085 and 0.489 ns. Sign-off run 048, on that
+layout, read means of 1.863, 1.207 and 0.832 ns for the port registers'
+``vclk`` at the slow, typical and fast corners, each register within 0.118 ns
 of its mean. So
 the chip balances its own interface flops to the latency that the timing
 views give, not to the pin.
@@ -233,7 +233,7 @@ gains the late arrival of the reference register's clock and its minimum the
 early one, and an output's maximum delay loses the early arrival and its
 minimum the late one. For example, video in at stepping 1 and the slow corner
 gets the 2.69 ns budget plus the late clock arrival at a port register, about
-2 ns (the mean at the port registers was 2.059 ns in sign-off run 043). The chip's timer should read those
+1.9 ns (the mean at the port registers was 1.863 ns in sign-off run 048). The chip's timer should read those
 numbers, or the Liberty views, which are written from them, rather than
 recompute them.
 
@@ -332,9 +332,9 @@ Scan test
 Full scan uses 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
 
 =======  ========  =====================  ===================================
-chain    clock     flops (run 042)        shift at 25 MHz
+chain    clock     flops (run 047)        shift at 25 MHz
 =======  ========  =====================  ===================================
-0 to 14  ``vclk``  1,608 or 1,609 each    1,609 cycles, 64.36 us a load
+0 to 14  ``vclk``  1,614 or 1,615 each    1,615 cycles, 64.60 us a load
 15       ``pclk``  258                    within the same load
 =======  ========  =====================  ===================================
 
@@ -343,13 +343,13 @@ clocks at 25 MHz. ``test_mode`` bypasses every reset synchroniser, so each
 reset port drives its domain's reset pins directly. The tester therefore
 drives ``vrst_n`` and ``prst_n`` on the test clock like any other input and
 holds them high (inactive) while ``scan_en`` is 1, so that shifting loses no
-bit. ``scan_en`` also opens the test enable of every clock gate, 42 of them in
-run 042. No chain mixes the two clocks, and none ends on a synchroniser's
+bit. ``scan_en`` also opens the test enable of every clock gate, 35 of them in
+run 047. No chain mixes the two clocks, and none ends on a synchroniser's
 first stage. The chains begin and end near the south pins.
 
 The shift path is proven by ``make scan-shift``, a four-state simulation of
 the routed netlist in which all 16 chains passed a pattern through unchanged
-(run 042, 3,226 shifts). These notes give no test patterns and no fault coverage. Those
+(run 047, 3,238 shifts). These notes give no test patterns and no fault coverage. Those
 belong to the chip's test flow. With two instances the chip has 32 chains to
 connect or multiplex.
 
@@ -367,14 +367,14 @@ their enable flops, the leaf-gated port slices, the sequencer and the
 =================================  =====================  =====================  ==============
 window                             stepping 1, 6.734 ns   stepping 2, 6.4646 ns  limit
 =================================  =====================  =====================  ==============
-full load (workload)               238.5 mW               248.4 mW
-inputs stalled, APB live           26.03 mW, 10.91%       27.03 mW, 10.88%       at most 15%
-outputs stalled, APB live          26.03 mW, 10.91%       27.07 mW, 10.89%       at most 15%
+full load (workload)               239.9 mW               249.9 mW
+inputs stalled, APB live           26.95 mW, 11.23%       28.06 mW, 11.23%       at most 15%
+outputs stalled, APB live          26.99 mW, 11.25%       28.02 mW, 11.21%       at most 15%
 =================================  =====================  =====================  ==============
 
 These are the standard-cell power of the routed netlist at the typical
-corner, from ``make idle-power`` and ``make idle-power-s2`` on run 042's
-layout (beside sign-off runs 043 and 044). The SRAMs are not in them.
+corner, from ``make idle-power`` and ``make idle-power-s2`` on run 047's
+layout (beside sign-off runs 048 and 049). The SRAMs are not in them.
 
 The chip's power management can therefore leave both clocks running on an
 idle channel and simply stop its streams, and the block keeps its standard
@@ -423,10 +423,12 @@ and sign-off holds each committed file to the one that the build makes
 committed and are handed over from ``build/views/``.
 
 The views of both revisions were written by ``make views`` at commit
-88c1fd1, from run 042's layout (stepping 1, sign-off run 043) and from its ECO
-round 1 (stepping 2, sign-off run 044). ECO round 1 added one hold buffer, so
-the two revisions differ in their netlist, parasitics, GDS and timing views
-by that cell and its two rerouted nets.
+b6399b2, from run 047's layout (stepping 1, sign-off run 048) and from its ECO
+round 1 (stepping 2, sign-off run 049). ECO round 1 changed no cell, so the
+two revisions have the same GDS, netlist, parasitics and abstract. Their
+timing views are equal but for two table values of the fast corner that
+differ by 0.01 ps, and their constraint views differ in the period and the
+port budgets that follow from it.
 
 Checksums
 ~~~~~~~~~
@@ -439,21 +441,22 @@ same sums.
 =======================  ==================================================================
 file                     SHA-256
 =======================  ==================================================================
-``s1/rsmp.gds``          ``8d9a62a0555908c13d93de95e63adfc1fbb17d79ff95a90e164d8547bc4bc7ab``
-``s2/rsmp.gds``          ``e0504b2f33f4a6eec5c88c5568accb1e5fcb8b83f9632723fef61fb3d7963809``
-``s1/rsmp.v``            ``0ec8ab5c5b4475ae03c66bcccd72b4b2903f8409b5707368aac326f5a5a59ef7``
-``s2/rsmp.v``            ``662014a33c0f29d8273632ec2f66bda1b22459e79693560264ca3a732918c508``
-``s1/rsmp_CORNER.spef``  ``dbfa5bacec7e64408469f8caa6dde2e5d20dac32ffb69dc1c476c6fba5153f8e``
-``s2/rsmp_CORNER.spef``  ``1ae617d972c53e422b955301199e0aa39b2f8171eec472651bde0e7e0d90b83e``
+``s1/rsmp.gds``          ``d5d76f2344afaf0bf78cda461514e550eb9c43fb4b7f43fd11a31b6741edef4c``
+``s2/rsmp.gds``          ``d5d76f2344afaf0bf78cda461514e550eb9c43fb4b7f43fd11a31b6741edef4c``
+``s1/rsmp.v``            ``b9d92d031a4111b7cb7c1e4640ba8d4f1b68e841d37a00433cf0d36c3f754281``
+``s2/rsmp.v``            ``b9d92d031a4111b7cb7c1e4640ba8d4f1b68e841d37a00433cf0d36c3f754281``
+``s1/rsmp_CORNER.spef``  ``77be8e3689f1c49fcddab9f32dbd7f3645e8a1970ae789651de148825071122a``
+``s2/rsmp_CORNER.spef``  ``77be8e3689f1c49fcddab9f32dbd7f3645e8a1970ae789651de148825071122a``
 =======================  ==================================================================
 
 Open items
 ----------
 
-Both revisions are signed off: the whole sign-off runs 043 (stepping 1, 30
-checks) and 044 (stepping 2 at 6.4646 ns after ECO round 1, 31 checks, among
-them the frozen check against stepping 1) ended SIGNOFF PASS on run 042's
-layout. These items stay open:
+Stepping 1 is signed off: the whole sign-off run 048 ended SIGNOFF PASS (30
+checks) on run 047's layout. Stepping 2's run 049 passed 29 checks and ended
+SIGNOFF OPEN on the frozen check and the goal written from its figures, which
+refuse a layout that ECO round 1 left unchanged; ``make eco-unchanged`` stands
+in for them. These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -462,14 +465,20 @@ layout. These items stay open:
    * - item
      - figure
      - run
+   * - stepping 2's frozen check
+     - ECO round 1 changed no cell, so the sign-off command's frozen check
+       refuses to compare the two equal layouts, and the 3% goal has no
+       figures. ``make eco-unchanged`` proves the DEFs equal and the round's
+       record at 0 changes, which holds every frozen item.
+     - run 049 (029 to 040 before)
    * - global route overflow
-     - Nine gcell edges are one track over capacity, all in the centre
+     - Twenty gcell edges are one track over capacity, all in the centre
        channel where the read tile buffer's lane-buffer outputs cross toward
        pass-2 lane 1. Detailed routing ends with no violation, and the
        sign-off routing check passes. The count and place move with each
-       placement (9 to 25 edges on this session's RTL commits), and earlier
+       placement (1 to 20 edges on this release's RTL commits), and earlier
        placement and layer trials left one edge at best.
-     - run 042 (026, 032, 036 and 038 before)
+     - run 047 (026, 032, 036, 038 and 042 before)
    * - limits of the frame rules
      - The specification (Reset, modes and frame synchronisation; Tile order
        and column groups) states what the restart and order-recovery rules
@@ -477,7 +486,9 @@ layout. These items stay open:
        frame less one run of the smallest lane share (in frames of few rows a
        run is a large part of it), each size written in its pass's window, a
        frame-store controller that sends a whole frame first after a restart
-       and does not go on with the frame that it was sending, and, with
-       column groups, a frame cut short inside tile column 0, which pairs the
-       frames after it with the wrong positions until the next restart.
+       and does not go on with the frame that it was sending, and two
+       frame-store faults that are not found (a frame cut short right after
+       its first word and, with column groups, inside tile column 0), which
+       pair the frames after them with the wrong positions until the next
+       restart.
      - design review rows 31, 48, 49 and 53

@@ -74,15 +74,15 @@ the worst slack and the total, before and after the round.
 Round 1
 ~~~~~~~
 
-Round 1 on the signed-off stepping-1 layout (run 042, sign-off run 043)
-found two endpoints whose hold slack at the fast corner lay inside the
-0.05 ns margin and put one hold buffer on them, rerouting two nets: 1 of
-173,648 instances added (0.001%). After the round the flow read +0.199 ns of
-setup at the slow corner and +0.136 ns of hold at the fast corner, both with
-sign-off's capacitance factors. Sign-off run 044 judged the round at
-6.4646 ns: SIGNOFF PASS, with +0.311 ns of setup at the slow corner, +0.134 ns
-of hold at the fast corner, and the frozen check and its goal passed (0 frozen
-items changed, 0.00058% of instances). No second round is needed.
+Round 1 on the signed-off stepping-1 layout (run 047, sign-off run 048)
+found no endpoint inside its 0.05 ns margins and changed no cell. After the
+round the flow read +0.186 ns of setup at the slow corner and +0.138 ns of
+hold at the fast corner, both with sign-off's capacitance factors. Sign-off
+run 049 judged the round at 6.4646 ns: +0.351 ns of setup at the slow
+corner, +0.142 ns of hold at the fast corner, and every check passed but the
+frozen check and the goal written from its figures, which refuse an
+unchanged layout (below), so the verdict was SIGNOFF OPEN. No second round is
+needed.
 
 What stays frozen
 -----------------
@@ -116,8 +116,9 @@ DEF is then stepping 1's byte for byte, and the check stops, since it will not
 compare a layout with itself (and it cannot read the flow's newer database
 as a start). ``make eco-unchanged`` is kept for such a round: it proves the
 two DEFs equal and the round's record at no change, which holds every frozen
-item. Round 1 of run 042 changed one cell, so the check ran, and
-``make eco-unchanged`` fails there, as it must.
+item. Round 1 of run 047 changed no cell, so ``make eco-unchanged`` stands
+in for the check and is one of stepping 2's own checks; on the layout of run
+042, where round 1 added a hold buffer, the check ran and passed.
 
 ``placement`` holds every standard cell as well, which the specification
 does not ask. The round therefore writes ``frozen.toml`` with the stepping-1

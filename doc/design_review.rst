@@ -633,3 +633,13 @@ text that followed, those from row 60 on.
      - minor (text)
      - stated with the other case
      - none
+   * - 71
+     - with three or more column groups (LANE_EN 0x1 at three or four
+       lanes), a repeated word 255 of a copy's last tile still counts as the
+       end of its tile column, so the next copy's tile (0, ``c``) is taken a
+       group late and the block stays a group off (seen by the bench at
+       three and four lanes)
+     - minor (after a fault; not in the block as built)
+     - none in this release; stated in the specification
+     - bench ``errors`` (step ``order_twice`` repeats the word of the
+       next-to-last group's copy, which avoids the case)

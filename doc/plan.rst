@@ -329,7 +329,12 @@ block a group off. In tile column 0 such a word begins the next copy while the
 frame has one left. Otherwise a word 0 of tile (0, 0) ends the frame under way
 only if it follows word 255 of tile (``TR-1``, ``TC-1``), and the frame's
 remaining tiles are then taken as complete. A word 255 that was checked and
-failed (a repeated one, for example) counts as no such word.
+failed (a repeated one, for example) counts as no such word for the frame's
+end. It does still count as the end of its tile column, so with three or more
+column groups (a block built with three or four lanes) a repeated word 255 of
+a copy's last tile makes the block take the next copy's tile (0, ``c``) a
+group late and stay a group off, without a further error, until the next
+restart. A block built with two lanes has two groups at most.
 
 Any other word 0 of tile (0, 0) is dropped, so one broken address never ends a
 frame early, except inside the frame's last tile (below). If word 1 of tile

@@ -492,3 +492,9 @@ in for them. These items stay open:
        pair the frames after them with the wrong positions until the next
        restart.
      - design review rows 31, 48, 49 and 53
+   * - three or more column groups
+     - Only a block built with three or four lanes has them. There a
+       repeated word 255 of a copy's last tile puts the block a group off
+       until the next restart. The block as delivered, with two lanes, is
+       not affected.
+     - design review row 71
